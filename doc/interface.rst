@@ -1,0 +1,148 @@
+Chamaeleon-IWF interface
+========================
+
+This page lists what you see at the ports and registers of the block, and the
+outcome wherever two requests can meet on one address or resource. The
+function behind them is in :doc:`specification`.
+
+Top ports (``iwf``)
+-------------------
+
+================================ ===== ======= ======= ===============================================
+port                             dir   width   clock   use
+================================ ===== ======= ======= ===============================================
+``core_clk``                     in    1               core clock, 1.475 GHz
+``core_rst_n``                   in    1       async   core reset, active low
+``ref_clk``                      in    1               network timing reference, 156.25 MHz
+``ref_rst_n``                    in    1       async   ref reset, active low
+``lineN_clk`` (N = 0 to 3)       in    1               line N clock, 850 MHz
+``lineN_rst_n``                  in    1       async   line N reset, active low
+``lineN_data``                   in    128     lineN   line N word, one every cycle
+``osu_data``                     out   512     core    container beat
+``osu_valid``                    out   1       core    beat valid
+``osu_sof``                      out   1       core    first beat of a container
+``xc_clk``                       in    1               switch clock, 1.25 GHz
+``xc_in_data``, ``xc_in_ctrl``   in    512, 32 xc      pass-through bus in
+``xc_out_data``, ``xc_out_ctrl`` out   512, 32 xc      pass-through bus out, three cycles later
+``ring_clk``                     in    1               register ring clock, 125 MHz
+``ring_rst_n``                   in    1       async   ring reset, active low
+``ring_in_data``                 in    8       ring    request byte
+``ring_in_frame``                in    1       ring    request byte valid
+``ring_out_data``                out   8       ring    answer byte
+``ring_out_frame``               out   1       ring    answer byte valid
+``scan_en``                      in    1               scan shift enable
+``scan_mode``                    in    1               scan mode
+``scan_in``, ``scan_out``        in/out 108            scan chains: bits 24N to 24N+23 of partition N, bits 96 to 107 of the top
+================================ ===== ======= ======= ===============================================
+
+Partition ports (``iwf_chan``)
+------------------------------
+
+================================== ===== ===== ========= ==============================================
+port                               dir   width clock     use
+================================== ===== ===== ========= ==============================================
+``core_clk``, ``core_rst_n``       in    1     / async   core clock and raw core reset
+``line_clk``, ``line_rst_n``       in    1     / async   line clock and raw line reset
+``line_data``                      in    128   line      line word
+``es_ce``                          out   4     core      bank enable, bit b for bank b
+``es_we``                          out   4     core      bank write enable
+``es_addr``                        out   32    core      row address of bank b in bits [8b+7:8b]
+``es_wdata``                       out   128   core      write data, shared by the four banks
+``es_rsel``                        out   2     core      registered select of the bank whose read data returns in this cycle
+``es_rdata``                       in    128   core      read data through the top's 4-to-1 multiplexer
+``ps_ren``, ``ps_raddr``           out   1, 6  core      phase-state read, both macros, one service
+``ps_rdata0``, ``ps_rdata1``       in    64    core      phase-state read data of macro 0 and 1
+``ps_wen``, ``ps_waddr``           out   1, 6  core      phase-state write, both macros
+``ps_wdata0``, ``ps_wdata1``       out   64    core      phase-state write data
+``osu_data``                       out   128   core      container beat
+``osu_valid``, ``osu_first``       out   1     core      beat valid, first beat of a container
+``osu_ready``                      in    1     core      the merge takes a beat in this cycle if valid
+``ref_time``                       in    32    core      reference time
+``node_in_data``, ``node_in_frame``   in  8, 1 core      ring chain in
+``node_out_data``, ``node_out_frame`` out 8, 1 core      ring chain out
+``scan_en``, ``scan_mode``         in    1               scan controls
+``scan_in``, ``scan_out``          in/out 24             scan chains
+================================== ===== ===== ========= ==============================================
+
+The macros read in the cycle after ``ce`` or ``ren`` and ``es_rsel`` selects
+the bank read in the previous cycle. Every elastic-store and phase-state
+access leaves a partition register and returns to one; the top's read-data
+multiplexer is the only logic on the way.
+
+Transfers after reset
+---------------------
+
+Each reset port is synchronized by two flops. A reset port that rises between
+two clock edges releases the logic on the second rising edge after it. A
+transfer (line word, ring byte, beat) is accepted from the third rising edge
+on; one presented before that is ignored. The counts below all start at 0
+after the reset that clears them.
+
+Partition registers (nodes 0 to 3)
+----------------------------------
+
+Registers are 32 bits. Addresses are 16 bits. An address that is not listed is
+answered with an error. Bits not listed read 0 and ignore writes. Registers
+from 0x0000 to 0x03FF are in the line domain and reset by the core reset,
+registers from 0x0400 on are in the core domain.
+
+========================= ====== ============ ===============================================================
+address                   name   access       bits and reset value
+========================= ====== ============ ===============================================================
+0x0000 + r (r = 0 to 118) MAP_ROW       RW    shadow map row ``r``. Byte ``j`` (bits ``[31-8j -: 8]``) is the entry of sub-slot ``4r+j``: bit 7 used, bits [5:0] service. Reset: used, service ``(4r+j) mod SERVICES``.
+0x0080                    MAP_FILL      W     writes a range of shadow map rows: bit 31 used, [29:24] first service ``a``, [21:16] service count ``m`` (1 to 63), [14:8] first row ``r0``, [6:0] last row ``r1``. Sub-slot ``i`` of rows ``r0`` to ``r1`` gets service ``a + ((i - 4 r0) mod m)``. ``m = 0``, ``r1 < r0`` or ``r1 > 118`` is answered with an error and writes nothing. Reads 0.
+0x0081                    COMMIT        RW    bit 0: a write of 1 arms an activation at the next multiframe start, reads 1 while armed. Reset 0.
+0x0082                    LINE_STATUS   R     bit 0 in frame, [15:8] last MFAS received.
+0x0083                    CN_ERRORS     RW    [15:0] Cn chunks rejected, saturating. Any write clears it.
+0x0084                    LINE_DROPS    RW    [15:0] words dropped by the crossing, saturating. Any write clears it.
+0x0100 + s                SVC_CFG       RW    shadow settings of service ``s``: bit 31 enable, bit 30 cn_fixed, [15:0] cn_value. Reset: enable 1, cn_fixed 0, cn_value 0.
+0x0140 + s                SVC_SLOTS     R     [8:0] active sub-slot count, [24:16] shadow sub-slot count.
+0x0180 + s                SVC_CN        R     [15:0] Cn in use in the current multiframe.
+0x0400 + s                STORE_CFG     RW    region of service ``s``: bit 31 enable, [26:16] size in words (4 to 1,024), [9:0] base word. The two low bits of size and base are 0. Reset: enable 1, base ``s R``, size ``R``, with ``R = floor(1024 / SERVICES)`` rounded down to a multiple of 4 (32 at 32 services).
+0x0440 + s                STORE_FILL    R     [15:0] fill of service ``s`` in bytes.
+0x0480                    LOOP_SCALE    RW    [19:0] ``K``. Reset ``round(2^24 x SERVICES x 850 / (3824 x 1475))``, 80,902 at 32 services.
+0x0481                    LOOP_TARGET   RW    [15:0] ``G``, target fill in bytes. Reset 184.
+0x0482                    LOSS_COUNT    RW    [15:0] words dropped by the store, saturating. Any write clears it.
+0x0483                    DUE_DROPS     RW    [15:0] due events dropped, saturating. Any write clears it.
+0x0484                    CONTAINERS    R     [31:0] containers sent by the builder, modulo 2^32.
+========================= ====== ============ ===============================================================
+
+Top registers (node 4)
+----------------------
+
+======= ============ ====== ==========================================
+address name         access bits and reset value
+======= ============ ====== ==========================================
+0x0000  ID           R      0x49574631
+0x0001  SCRATCH      RW     [31:0], reset 0
+0x0002  REF_TIME     R      [31:0] ``ref_time`` as the core sees it
+0x0003  OSU_COUNT    R      [31:0] containers sent on the output, modulo 2^32
+======= ============ ====== ==========================================
+
+Where requests meet
+-------------------
+
+====================================================== ====================================================================
+case                                                   outcome
+====================================================== ====================================================================
+store write and builder read on one bank in one cycle  The write is performed, the read waits one cycle.
+two reads or two writes of the store in one cycle      Cannot happen: the crossing delivers one word a cycle and the builder reads one.
+phase-state read and write of one service              Cannot meet: the write-back comes at most 7 cycles after the read, and the next read of that service 16 or more cycles after it. A read and a write of one address in the same cycle would return the old word.
+phase-state read and write of different services       Independent, both performed (two-port macros).
+ring write to a counter in a cycle in which it counts  The write wins: the counter reads 0 afterwards.
+write of 1 to COMMIT in the activation cycle           The activation happens, and the write arms a new one at the next multiframe start.
+shadow write in the activation cycle                   The activation copies the shadow as it was before the write. The write lands in the shadow only.
+MAP_FILL and the shadow map                            A fill is one access: no other access reaches the line side until it is answered.
+STORE_CFG of an enabled service that holds words       Not specified. Disable the service on the line side, commit, wait until STORE_FILL reads 0, then change the region.
+service enabled at a multiframe start                  Its partial word, chunk count and accumulator are cleared; bytes left from earlier use are discarded.
+due event for a service with an empty store            Dropped and counted in DUE_DROPS.
+full due queue (8 events)                              The new event is dropped and counted in DUE_DROPS.
+full region                                            The word is dropped and counted in LOSS_COUNT.
+line word in the first cycles after a line reset       Ignored up to the second edge after the port rises, accepted from the third. The aligner starts in hunt.
+ring access during a core reset                        Answered with an error.
+line-domain ring access during a line reset            Answered with an error when it starts or is still waiting while either side of the handshake is in reset; a write may be lost and must be repeated.
+ring request before the previous answer has been sent  Ignored, not answered.
+ring request in the first cycles after a ring reset    Ignored up to the second edge after the port rises, accepted from the third.
+two channels with a complete container                 Round robin, starting after the last channel served.
+ref sample that is not one Gray step from the last     Ignored, except the first stable sample after a core or ref reset, which is loaded.
+====================================================== ====================================================================
