@@ -14,17 +14,28 @@ module chan_build #(
 
   // store state
   input  logic [SERVICES-1:0][11:0] fill_halves,
+  input  logic [SERVICES-1:0][9:0]  read_pointer,
   input  logic [SERVICES-1:0]       read_half,
-  input  logic [SERVICES-1:0][1:0]  read_bank_next,
+  input  logic [SERVICES-1:0][7:0]  region_base,
+  input  logic [SERVICES-1:0][7:0]  region_last,
 
   // store reads
-  output logic                      read_valid,
-  output logic [5:0]                read_service,
-  output logic [1:0]                read_bank,
-  output logic                      read_finish,
-  input  logic                      read_grant,
+  output logic                      read_valid0,
+  output logic [9:0]                read_address0,
+  output logic [1:0]                read_tag0,
+  output logic                      read_valid1,
+  output logic [9:0]                read_address1,
+  output logic [1:0]                read_tag1,
+  input  logic                      read_taken0,
+  input  logic                      read_taken1,
   input  logic                      read_return,
+  input  logic [1:0]                read_return_tag,
   input  logic [127:0]              es_rdata,
+  output logic                      retire_valid,
+  output logic [5:0]                retire_service,
+  output logic [9:0]                retire_address,
+  output logic                      retire_half,
+  output logic [2:0]                retire_halves,
 
   // container beats
   input  logic [31:0]               ref_time,
@@ -41,7 +52,6 @@ module chan_build #(
 
   localparam int INDEX = $clog2(SERVICES);
   localparam int QUEUE = 8;
-  localparam int CREDITS = 4;
 
   // CRC-8, polynomial 0x07, most significant bit first
   function automatic logic [7:0] header_crc(input logic [55:0] message);
@@ -67,39 +77,51 @@ module chan_build #(
   logic                prep2_valid;
   logic [5:0]          prep2_service;
   logic [11:0]         prep2_fill;
+  logic [9:0]          prep2_pointer;
   logic                prep2_half;
-  logic [1:0]          prep2_bank;
+  logic [7:0]          prep2_base;
+  logic [7:0]          prep2_last;
   logic [7:0]          prep2_sequence;
   logic [4:0]          prep2_halves;
+  logic [5:0]          prep2_span;
   logic                prep2_empty;
   logic                prep3_valid;
-  logic [5:0]          prep3_service;
-  logic                prep3_half;
-  logic [1:0]          prep3_bank;
   logic [4:0]          prep3_halves;
   logic [55:0]         prep3_header;
-  logic [5:0]          prep3_span;
-  logic [3:0]          prep3_words;
 
   logic [SERVICES-1:0][7:0] sequence_number;
   logic                sequence_clk;
 
-  logic [3:0]          reads_left;
-  logic                reads_partial;
-  logic [2:0]          pending;
-  logic [2:0]          pending_next;
-  logic [3:0]          reads_left_next;
+  logic                reads_active;
+  logic [5:0]          read_service;
+  logic [7:0]          read_row;
+  logic [1:0]          read_bank;
+  logic [7:0]          read_base;
+  logic [7:0]          read_last;
+  logic                read_first_half;
+  logic                read_partial;
+  logic [3:0]          read_words;
+  logic [3:0]          read_index;
+  logic                second_taken;
+  logic [2:0]          read_sequence;
+  logic [7:0]          row_after;
+  logic [9:0]          address_next;
+  logic [9:0]          address_skip;
+  logic [3:0]          retired_index;
+  logic [3:0]          index_after;
+  logic [2:0]          halves_first;
+  logic [2:0]          halves_second;
 
   logic [127:0]        read_data;
   logic                read_data_valid;
-  logic [127:0]        fifo_entry [CREDITS];
-  logic [1:0]          fifo_head;
-  logic [1:0]          fifo_tail;
-  logic [2:0]          fifo_count;
+  logic [1:0]          read_data_tag;
+  logic [3:0]          slot_valid;
+  logic [127:0]        slot_word [4];
+  logic [2:0]          beat_sequence;
+  logic                bypass;
   logic [127:0]        word;
   logic                word_ready;
   logic                pop;
-  logic                push;
 
   logic                next_valid;
   logic                next_half;
@@ -149,10 +171,10 @@ module chan_build #(
     end
   end
 
-  // Start the next container once the last read of the one before is granted
-  // The fill is read in the next cycle, after the store has counted that read.
-  assign take = (queue_count != '0) && !prep1_valid && !prep2_valid && !prep3_valid && !next_valid &&
-                ((reads_left == '0) || (reads_left == 4'd1 && read_grant));
+  // Start the next container once the words of the one before are all taken
+  // The last retirement reaches the store in the cycle of this pop, so the lookup
+  // in the cycle after it sees the service's pointer and fill up to date.
+  assign take = (queue_count != '0) && !prep1_valid && !prep2_valid && !reads_active && !next_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -171,19 +193,20 @@ module chan_build #(
     prep1_service <= queue_entry[queue_read];
     prep2_service <= prep1_service;
     prep2_fill <= fill_halves[prep1_service];
+    prep2_pointer <= read_pointer[prep1_service];
     prep2_half <= read_half[prep1_service[INDEX-1:0]];
-    prep2_bank <= read_bank_next[prep1_service];
+    prep2_base <= region_base[prep1_service];
+    prep2_last <= region_last[prep1_service];
     prep2_sequence <= sequence_number[prep1_service];
   end
 
-  // Size the payload and form the header
+  // Size the payload and count the words to read
+  // The last read takes only the first half when the payload ends inside a word.
   assign prep2_halves = (prep2_fill >= 12'd23) ? 5'd23 : prep2_fill[4:0];
   assign prep2_empty = prep2_halves == '0;
+  assign prep2_span = 6'(prep2_half) + 6'(prep2_halves);
 
   always_ff @(posedge clk) begin
-    prep3_service <= prep2_service;
-    prep3_half <= prep2_half;
-    prep3_bank <= prep2_bank;
     prep3_halves <= prep2_halves;
     prep3_header <= {2'b00, prep2_service, prep2_halves, 3'b000, prep2_sequence, ref_time};
   end
@@ -208,42 +231,83 @@ module chan_build #(
     end
   end
 
-  // Count the words to read
-  // The last read takes only the first half when the payload ends inside a word.
-  assign prep3_span = 6'(prep3_half) + 6'(prep3_halves);
-  assign prep3_words = 4'((prep3_span + 6'd1) >> 1);
+  // Offer the next word and the one after it
+  // Both stay within four words of the beats, so every word has its own slot.
+  assign row_after = (read_row == read_last) ? read_base : read_row + 8'd1;
+  assign address_next = {(read_bank == 2'd3) ? row_after : read_row, read_bank + 2'd1};
+  assign address_skip = {read_bank[1] ? row_after : read_row, read_bank + 2'd2};
 
-  // Issue the reads, at most CREDITS words ahead of the beats
-  assign pending_next = pending + 3'(read_grant) - 3'(pop);
-  assign reads_left_next = prep3_valid ? prep3_words : reads_left - 4'(read_grant);
+  assign read_valid0 = reads_active && (read_sequence - beat_sequence) < 3'd4;
+  assign read_address0 = {read_row, read_bank};
+  assign read_tag0 = read_sequence[1:0];
+  assign read_valid1 = reads_active && !second_taken && (read_index + 4'd1 < read_words) &&
+                       (read_sequence + 3'd1 - beat_sequence) < 3'd4;
+  assign read_address1 = address_next;
+  assign read_tag1 = read_sequence[1:0] + 2'd1;
+
+  // Retire the taken words in order
+  // A word gives two halves, less the first half already sent and the half left for the next container.
+  assign retired_index = second_taken ? read_index + 4'd1 : read_index;
+  assign index_after = retired_index + 4'd1;
+  assign halves_first = 3'd2 - 3'(read_index == '0 && read_first_half) -
+                        3'(read_index + 4'd1 == read_words && read_partial);
+  assign halves_second = 3'd2 - 3'(read_index + 4'd2 == read_words && read_partial);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      reads_left <= '0;
-      pending <= '0;
-      read_valid <= 1'b0;
+      reads_active <= 1'b0;
+      second_taken <= 1'b0;
+      read_sequence <= '0;
+      retire_valid <= 1'b0;
     end else begin
-      reads_left <= reads_left_next;
-      pending <= pending_next;
-      read_valid <= (reads_left_next != '0) && (pending_next < 3'(CREDITS));
+      retire_valid <= read_taken0;
+      if (prep2_valid && !prep2_empty) begin
+        reads_active <= 1'b1;
+      end else if (read_taken0) begin
+        reads_active <= index_after != read_words;
+        second_taken <= 1'b0;
+        read_sequence <= read_sequence + (second_taken ? 3'd2 : 3'd1);
+      end else if (read_taken1) begin
+        second_taken <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (prep3_valid) begin
-      read_service <= prep3_service;
-      read_bank <= prep3_bank;
-      reads_partial <= prep3_span[0];
-      read_finish <= !(prep3_words == 4'd1 && prep3_span[0]);
-    end else if (read_grant) begin
-      read_bank <= read_bank + 2'd1;
-      read_finish <= !(reads_left == 4'd2 && reads_partial);
+    if (prep2_valid) begin
+      read_service <= prep2_service;
+      read_row <= prep2_pointer[9:2];
+      read_bank <= prep2_pointer[1:0];
+      read_base <= prep2_base;
+      read_last <= prep2_last;
+      read_first_half <= prep2_half;
+      read_partial <= prep2_span[0];
+      read_words <= 4'((prep2_span + 6'd1) >> 1);
+      read_index <= '0;
+    end else if (read_taken0) begin
+      {read_row, read_bank} <= second_taken ? address_skip : address_next;
+      read_index <= index_after;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_taken0) begin
+      retire_service <= read_service;
+      retire_halves <= second_taken ? halves_first + halves_second : halves_first;
+      if (index_after == read_words && read_partial) begin
+        retire_address <= second_taken ? address_next : {read_row, read_bank};
+        retire_half <= 1'b1;
+      end else begin
+        retire_address <= second_taken ? address_skip : address_next;
+        retire_half <= 1'b0;
+      end
     end
   end
 
   // Take the read data as it arrives
   always_ff @(posedge clk) begin
     read_data <= es_rdata;
+    read_data_tag <= read_return_tag;
   end
 
   always_ff @(posedge clk) begin
@@ -254,39 +318,49 @@ module chan_build #(
     end
   end
 
-  // Buffer words that the beats cannot take yet
-  assign word_ready = (fifo_count != '0) || read_data_valid;
-  assign word = (fifo_count != '0) ? fifo_entry[fifo_head] : read_data;
-  assign push = read_data_valid && !(pop && fifo_count == '0);
+  // Keep words in slots until their beat
+  // The word of the next beat comes from its slot, or straight from the read data.
+  assign bypass = read_data_valid && read_data_tag == beat_sequence[1:0];
+  assign word_ready = slot_valid[beat_sequence[1:0]] || bypass;
+  assign word = slot_valid[beat_sequence[1:0]] ? slot_word[beat_sequence[1:0]] : read_data;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      fifo_head <= '0;
-      fifo_tail <= '0;
-      fifo_count <= '0;
-    end else begin
-      fifo_head <= fifo_head + 2'(pop && fifo_count != '0);
-      fifo_tail <= fifo_tail + 2'(push);
-      fifo_count <= fifo_count + 3'(push) - 3'(pop && fifo_count != '0);
-    end
-  end
-
-  for (genvar entry = 0; entry < CREDITS; entry++) begin : g_fifo
-    logic         entry_clk;
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    logic         slot_clk;
     logic [127:0] stored;
+    logic         store;
+
+    assign store = read_data_valid && read_data_tag == 2'(slot) && !(pop && bypass);
 
     lib_clock_gate u_gate (
       .clk      (clk),
-      .enable   (push && fifo_tail == 2'(entry)),
+      .enable   (store),
       .scan_en  (scan_en),
-      .gated_clk(entry_clk)
+      .gated_clk(slot_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
+    always_ff @(posedge slot_clk) begin
       stored <= read_data;
     end
 
-    assign fifo_entry[entry] = stored;
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        slot_valid[slot] <= 1'b0;
+      end else if (store) begin
+        slot_valid[slot] <= 1'b1;
+      end else if (pop && beat_sequence[1:0] == 2'(slot)) begin
+        slot_valid[slot] <= 1'b0;
+      end
+    end
+
+    assign slot_word[slot] = stored;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      beat_sequence <= '0;
+    end else if (pop) begin
+      beat_sequence <= beat_sequence + 3'd1;
+    end
   end
 
   // Keep the descriptor of the next container
@@ -302,9 +376,9 @@ module chan_build #(
 
   always_ff @(posedge clk) begin
     if (prep3_valid) begin
-      next_half <= prep3_half;
+      next_half <= read_first_half;
       next_halves <= prep3_halves;
-      next_words <= prep3_words;
+      next_words <= read_words;
       next_header <= {prep3_header, header_crc(prep3_header)};
     end
   end

@@ -12,13 +12,24 @@ module chan_store #(
   input  logic [5:0]                word_service,
   input  logic [127:0]              word_data,
 
-  // reads of the builder
-  input  logic                      read_valid,
-  input  logic [5:0]                read_service,
-  input  logic [1:0]                read_bank,
-  input  logic                      read_finish,
-  output logic                      read_grant,
+  // reads of the builder, the next word and the one after it
+  input  logic                      read_valid0,
+  input  logic [9:0]                read_address0,
+  input  logic [1:0]                read_tag0,
+  input  logic                      read_valid1,
+  input  logic [9:0]                read_address1,
+  input  logic [1:0]                read_tag1,
+  output logic                      read_taken0,
+  output logic                      read_taken1,
   output logic                      read_return,
+  output logic [1:0]                read_return_tag,
+
+  // words the builder has read, in order
+  input  logic                      retire_valid,
+  input  logic [5:0]                retire_service,
+  input  logic [9:0]                retire_address,
+  input  logic                      retire_half,
+  input  logic [2:0]                retire_halves,
 
   // regions
   input  logic                      region_write,
@@ -32,8 +43,8 @@ module chan_store #(
 
   // state seen by the loop, the builder and the registers
   output logic [SERVICES-1:0][11:0] fill_halves,
+  output logic [SERVICES-1:0][9:0]  read_pointer,
   output logic [SERVICES-1:0]       read_half,
-  output logic [SERVICES-1:0][1:0]  read_bank_next,
   input  logic                      loss_clear,
   output logic [15:0]               loss_count,
 
@@ -48,17 +59,18 @@ module chan_store #(
   localparam int REGION_ROWS = (1024 / SERVICES) / 4;
 
   logic [SERVICES-1:0][9:0] write_pointer;
-  logic [SERVICES-1:0][9:0] read_pointer;
   logic [SERVICES-1:0]      write_ok;
-  logic [SERVICES-1:0]      read_hit;
+  logic [SERVICES-1:0]      retire_hit;
 
   logic                     pending_valid;
   logic [9:0]               pending_address;
   logic [127:0]             pending_data;
   logic                     loss;
-  logic [7:0]               read_row;
+  logic [9:0]               read_address;
+  logic [1:0]               read_tag;
   logic                     issued;
   logic [1:0]               issued_bank;
+  logic [1:0]               issued_tag;
   logic                     region_clk;
 
   // Check each service for a write and a read
@@ -68,12 +80,17 @@ module chan_store #(
       logic room;
       room = (fill_halves[service] == '0) || (write_pointer[service] != read_pointer[service]);
       write_ok[service] = word_valid && (word_service == 6'(service)) && region_enable[service] && room;
-      read_hit[service] = read_grant && (read_service == 6'(service));
+      retire_hit[service] = retire_valid && (retire_service == 6'(service));
     end
   end
 
-  // Give the write its bank and let a read of another bank pass
-  assign read_grant = read_valid && !(pending_valid && pending_address[1:0] == read_bank);
+  // Give the write its bank and take the first offered read on another bank
+  // A read blocked by the write would stay one bank behind it for as long as the service's words
+  // keep arriving, so the word after it goes first.
+  assign read_taken0 = read_valid0 && !(pending_valid && pending_address[1:0] == read_address0[1:0]);
+  assign read_taken1 = !read_taken0 && read_valid1 && !(pending_valid && pending_address[1:0] == read_address1[1:0]);
+  assign read_address = read_taken0 ? read_address0 : read_address1;
+  assign read_tag = read_taken0 ? read_tag0 : read_tag1;
 
   // Keep the region settings on a gated clock
   lib_clock_gate u_region_gate (
@@ -123,28 +140,14 @@ module chan_store #(
             write_pointer[service] <= write_pointer[service] + 10'd1;
           end
         end
-        if (read_hit[service] && read_finish) begin
-          if (read_pointer[service] == {region_last[service], 2'b11}) begin
-            read_pointer[service] <= {region_base[service], 2'b00};
-          end else begin
-            read_pointer[service] <= read_pointer[service] + 10'd1;
-          end
+        if (retire_hit[service]) begin
+          read_pointer[service] <= retire_address;
+          read_half[service] <= retire_half;
         end
-        if (read_hit[service]) begin
-          read_half[service] <= !read_finish;
-        end
-        case ({write_ok[service], read_hit[service]})
-          2'b10: fill_halves[service] <= fill_halves[service] + 12'd2;
-          2'b01: fill_halves[service] <= fill_halves[service] - ((read_finish && !read_half[service]) ? 12'd2 : 12'd1);
-          2'b11: fill_halves[service] <= fill_halves[service] + ((read_finish && !read_half[service]) ? 12'd0 : 12'd1);
-          default: ;
-        endcase
+        fill_halves[service] <= fill_halves[service] + (write_ok[service] ? 12'd2 : 12'd0) -
+                                (retire_hit[service] ? 12'(retire_halves) : 12'd0);
       end
     end
-  end
-
-  for (genvar service = 0; service < SERVICES; service++) begin : g_bank
-    assign read_bank_next[service] = read_pointer[service][1:0];
   end
 
   // Stage the write
@@ -164,8 +167,6 @@ module chan_store #(
   end
 
   // Drive the banks
-  assign read_row = read_pointer[read_service][9:2];
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       es_ce <= '0;
@@ -173,20 +174,24 @@ module chan_store #(
       es_addr <= '0;
       issued <= 1'b0;
       issued_bank <= '0;
+      issued_tag <= '0;
       es_rsel <= '0;
       read_return <= 1'b0;
+      read_return_tag <= '0;
     end else begin
       for (int bank = 0; bank < 4; bank++) begin
         logic write_here;
         write_here = pending_valid && pending_address[1:0] == 2'(bank);
         es_we[bank] <= write_here;
-        es_ce[bank] <= write_here || (read_grant && read_bank == 2'(bank));
-        es_addr[8*bank +: 8] <= write_here ? pending_address[9:2] : read_row;
+        es_ce[bank] <= write_here || ((read_taken0 || read_taken1) && read_address[1:0] == 2'(bank));
+        es_addr[8*bank +: 8] <= write_here ? pending_address[9:2] : read_address[9:2];
       end
-      issued <= read_grant;
-      issued_bank <= read_bank;
+      issued <= read_taken0 || read_taken1;
+      issued_bank <= read_address[1:0];
+      issued_tag <= read_tag;
       es_rsel <= issued_bank;
       read_return <= issued;
+      read_return_tag <= issued_tag;
     end
   end
 
