@@ -32,47 +32,42 @@ module chan_loop #(
   localparam int INDEX = $clog2(SERVICES);
   localparam logic [63:0] THRESHOLD = 64'd184 << 16;
 
-  logic [5:0]         next_service;
+  logic [5:0]          next_service;
   logic [SERVICES-1:0] written;
 
-  // pipeline of one visit, named by the cycle after the read is issued
-  logic               valid1;
-  logic               valid2;
-  logic               valid3;
-  logic               valid4;
-  logic               valid5;
-  logic [5:0]         service1;
-  logic [5:0]         service2;
-  logic [5:0]         service3;
-  logic [5:0]         service4;
-  logic [5:0]         service5;
+  // pipeline of one visit, each register named by the cycle after the read in which it holds
+  logic [6:1]          valid;
+  logic [6:1][5:0]     service;
 
-  logic [15:0]        cn;
-  logic [3:0][20:0]   partial;
-  logic [17:0]        partial_low;
-  logic [25:0]        partial_high;
-  logic [27:0]        nominal;
+  logic [15:0]         cn;
+  logic [9:0][17:0]    partial1;
+  logic [15:0]         low2;
+  logic [21:0]         middle2;
+  logic [21:0]         high2;
+  logic [27:0]         nominal3;
+  logic signed [28:0]  offset4;
 
-  logic [31:0]        filtered_read;
-  logic [63:0]        phase_read;
-  logic [11:0]        fill2;
-  logic               known2;
+  logic [31:0]         filtered_read2;
+  logic [63:0]         phase_read2;
+  logic [11:0]         fill2;
+  logic                known2;
+  logic [31:0]         base3;
+  logic [11:0]         fill3;
+  logic [31:0]         filtered4;
+  logic [31:0]         filtered5;
+  logic [31:0]         filtered6;
+  logic [63:0]         phase3;
+  logic [63:0]         phase4;
+  logic [63:0]         phase5;
+  logic [63:0]         phase6;
+  logic signed [35:0]  rate_sum5;
+  logic [30:0]         rate6;
 
-  logic [31:0]        filtered_sum;
-  logic [31:0]        filtered3;
-  logic [31:0]        filtered4;
-  logic [63:0]        phase3;
-  logic [63:0]        phase4;
-  logic signed [35:0] rate_sum;
-  logic [30:0]        rate5;
-  logic [63:0]        phase5;
-  logic [31:0]        filtered5;
-
-  logic [64:0]        phase_plain;
-  logic [64:0]        phase_less_one;
-  logic [64:0]        phase_less_two;
-  logic               below_one;
-  logic               below_two;
+  logic [64:0]         phase_plain;
+  logic [64:0]         phase_less_one;
+  logic [64:0]         phase_less_two;
+  logic                below_one;
+  logic                below_two;
 
   // Visit one service index a cycle
   // A disabled region issues no read, so the visit leaves its state and makes nothing due.
@@ -92,106 +87,96 @@ module chan_loop #(
     cn <= cn_copy[next_service];
   end
 
-  // Multiply Cn by K in five-bit slices
-  always_ff @(posedge clk) begin
-    for (int slice = 0; slice < 4; slice++) begin
-      partial[slice] <= 21'(cn) * 21'(loop_scale[5*slice +: 5]);
-    end
-  end
-
-  // Sum the slices in two steps
-  // Bits below 8 of the product reach floor(Cn K / 256) only as carries out of the first step,
-  // so the low sum keeps bits 8 and up.
-  always_ff @(posedge clk) begin
-    partial_low <= 18'((26'(partial[0]) + {partial[1], 5'd0}) >> 8);
-    partial_high <= 26'(partial[2]) + {partial[3], 5'd0};
-  end
-
-  always_ff @(posedge clk) begin
-    nominal <= {26'(partial_low[17:2]) + partial_high, partial_low[1:0]};
-  end
-
   // Track the visit
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      valid1 <= 1'b0;
-      valid2 <= 1'b0;
-      valid3 <= 1'b0;
-      valid4 <= 1'b0;
-      valid5 <= 1'b0;
+      valid <= '0;
     end else begin
-      valid1 <= ps_ren;
-      valid2 <= valid1;
-      valid3 <= valid2;
-      valid4 <= valid3;
-      valid5 <= valid4;
+      valid <= {valid[5:1], ps_ren};
     end
   end
 
   always_ff @(posedge clk) begin
-    service1 <= ps_raddr;
-    service2 <= service1;
-    service3 <= service2;
-    service4 <= service3;
-    service5 <= service4;
+    service <= {service[5:1], ps_raddr};
+  end
+
+  // Multiply Cn by K in two-bit slices
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < 10; slice++) begin
+      partial1[slice] <= 18'(cn) * 18'(loop_scale[2*slice +: 2]);
+    end
+  end
+
+  // Sum the slices in groups
+  // Bits below 8 of the product reach floor(Cn K / 256) only as carries out of the low group,
+  // so that group keeps bits 8 and up.
+  always_ff @(posedge clk) begin
+    low2 <= 16'((24'(partial1[0]) + 24'({partial1[1], 2'd0}) + 24'({partial1[2], 4'd0}) + {partial1[3], 6'd0}) >> 8);
+    middle2 <= 22'(partial1[4]) + 22'({partial1[5], 2'd0}) + {partial1[6], 4'd0};
+    high2 <= 22'(partial1[7]) + 22'({partial1[8], 2'd0}) + {partial1[9], 4'd0};
+  end
+
+  always_ff @(posedge clk) begin
+    nominal3 <= 28'(low2) + 28'(middle2) + {high2, 6'd0};
+  end
+
+  // Take off the target
+  // 4 e is 4 q' - 1024 G, and 1024 G leaves the nominal rate a stage early.
+  always_ff @(posedge clk) begin
+    offset4 <= signed'({1'b0, nominal3}) - signed'({3'd0, loop_target, 10'd0});
   end
 
   // Take the state, the fill and the written flag
   always_ff @(posedge clk) begin
-    filtered_read <= ps_rdata0[63:32];
-    phase_read <= ps_rdata1;
-    fill2 <= fill_halves[service1];
-    known2 <= written[service1[INDEX-1:0]];
+    filtered_read2 <= ps_rdata0[63:32];
+    phase_read2 <= ps_rdata1;
+    fill2 <= fill_halves[service[1]];
+    known2 <= written[service[1][INDEX-1:0]];
   end
 
-  // Filter the fill
+  // Filter the fill in two adds
   // q + ((256 F - q) >>> 3) is q + (~q >>> 3) + 32 F, plus 1 when q[2:0] is 0. The new q
   // lies between q and 256 F, so 32 bits hold every sum.
-  always_comb begin
+  always_ff @(posedge clk) begin
     logic signed [31:0] filtered;
     logic signed [31:0] shifted;
-    filtered = known2 ? signed'(filtered_read) : 32'sd0;
+    filtered = known2 ? signed'(filtered_read2) : 32'sd0;
     shifted = ~filtered >>> 3;
-    filtered_sum = filtered + shifted + 32'({fill2, 8'd0}) + 32'(filtered[2:0] == 3'd0);
+    base3 <= filtered + shifted + 32'(filtered[2:0] == 3'd0);
+    fill3 <= fill2;
+    phase3 <= known2 ? phase_read2 : 64'd0;
   end
 
   always_ff @(posedge clk) begin
-    filtered3 <= filtered_sum;
-    phase3 <= known2 ? phase_read : 64'd0;
-  end
-
-  // Add the proportional term to the nominal rate
-  // 4 e is 4 q' - 1024 G.
-  always_ff @(posedge clk) begin
-    logic signed [35:0] nominal_term;
-    logic signed [35:0] error_term;
-    logic signed [35:0] target_term;
-    nominal_term = signed'(36'(nominal));
-    error_term = 36'(signed'({filtered3, 2'b00}));
-    target_term = signed'(36'({loop_target, 10'd0}));
-    rate_sum <= nominal_term + error_term - target_term;
-    filtered4 <= filtered3;
+    filtered4 <= base3 + {12'd0, fill3, 8'd0};
     phase4 <= phase3;
   end
 
-  // Limit the rate
+  // Add the proportional term to the nominal rate
   always_ff @(posedge clk) begin
-    if (rate_sum < 0) begin
-      rate5 <= '0;
-    end else if (rate_sum > 36'sh7FFFFFFF) begin
-      rate5 <= 31'h7FFFFFFF;
-    end else begin
-      rate5 <= rate_sum[30:0];
-    end
+    rate_sum5 <= 36'(offset4) + 36'(signed'({filtered4, 2'b00}));
     filtered5 <= filtered4;
     phase5 <= phase4;
   end
 
+  // Limit the rate
+  always_ff @(posedge clk) begin
+    if (rate_sum5 < 0) begin
+      rate6 <= '0;
+    end else if (rate_sum5 > 36'sh7FFFFFFF) begin
+      rate6 <= 31'h7FFFFFFF;
+    end else begin
+      rate6 <= rate_sum5[30:0];
+    end
+    filtered6 <= filtered5;
+    phase6 <= phase5;
+  end
+
   // Add the rate to the phase and compare with T and 2T in one cycle
   // The phase wraps at 2^64, and a carry out of the plain sum flips the sign of the other two.
-  assign phase_plain = {1'b0, phase5} + 65'(rate5);
-  assign phase_less_one = {1'b0, phase5} + 65'(rate5) - 65'(THRESHOLD);
-  assign phase_less_two = {1'b0, phase5} + 65'(rate5) - 65'(THRESHOLD << 1);
+  assign phase_plain = {1'b0, phase6} + 65'(rate6);
+  assign phase_less_one = {1'b0, phase6} + 65'(rate6) - 65'(THRESHOLD);
+  assign phase_less_two = {1'b0, phase6} + 65'(rate6) - 65'(THRESHOLD << 1);
   assign below_one = phase_less_one[64] ^ phase_plain[64];
   assign below_two = phase_less_two[64] ^ phase_plain[64];
 
@@ -206,11 +191,11 @@ module chan_loop #(
       ps_wdata1 <= phase_plain[63:0];
       due_count <= 2'd0;
     end
-    ps_wdata0 <= {filtered5, 1'b0, rate5};
-    due_service <= service5;
+    ps_wdata0 <= {filtered6, 1'b0, rate6};
+    due_service <= service[6];
   end
 
-  // Write the state back
+  // Write the state back in the seventh cycle after the read
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ps_wen <= 1'b0;
@@ -218,11 +203,11 @@ module chan_loop #(
       due_valid <= 1'b0;
       written <= '0;
     end else begin
-      ps_wen <= valid5;
-      ps_waddr <= service5;
-      due_valid <= valid5;
-      if (valid5) begin
-        written[service5[INDEX-1:0]] <= 1'b1;
+      ps_wen <= valid[6];
+      ps_waddr <= service[6];
+      due_valid <= valid[6];
+      if (valid[6]) begin
+        written[service[6][INDEX-1:0]] <= 1'b1;
       end
     end
   end
