@@ -133,7 +133,6 @@ module chan_build #(
   logic                beat_half;
   logic [4:0]          beat_halves;
   logic [3:0]          beat_words;
-  logic [63:0]         beat_header;
   logic [63:0]         previous_low;
   logic                need_word;
   logic                advance;
@@ -141,6 +140,12 @@ module chan_build #(
   logic [63:0]         upper;
   logic [63:0]         lower;
   logic                osu_last;
+  logic                out_free;
+  logic                spare_valid;
+  logic [127:0]        spare_data;
+  logic                spare_first;
+  logic                spare_last;
+  logic                sent_last;
 
   logic [1:0]          zero_drop;
   logic [2:0]          drop_total;
@@ -364,12 +369,13 @@ module chan_build #(
   end
 
   // Keep the descriptor of the next container
+  // The slot stays taken until beat 0 has used its header; the rest moves to the beat counter earlier.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       next_valid <= 1'b0;
     end else if (prep3_valid) begin
       next_valid <= 1'b1;
-    end else if (move_next) begin
+    end else if (advance && beat_index == '0) begin
       next_valid <= 1'b0;
     end
   end
@@ -386,14 +392,15 @@ module chan_build #(
   // Form a beat
   // Payload half j of beat k is half 2k - 1 or 2k, so a beat takes the low half of the word
   // before and the high half of its own word, or its whole word when the payload starts mid-word.
-  assign need_word = beat_index < beat_words;
-  assign advance = beat_active && (!need_word || word_ready) && (!osu_valid || osu_ready);
+  // A beat is formed only while the spare register is empty, so osu_ready steers the output
+  // registers alone and reaches nothing else.
+  assign advance = beat_active && (!need_word || word_ready) && !spare_valid;
   assign pop = advance && need_word;
   assign move_next = next_valid && (!beat_active || (advance && beat_index == 4'd11));
 
   always_comb begin
     if (beat_index == '0) begin
-      upper = beat_header;
+      upper = next_header;
     end else if ({beat_index, 1'b0} > 5'(beat_halves)) begin
       upper = '0;
     end else begin
@@ -411,24 +418,15 @@ module chan_build #(
     if (!reset_n) begin
       beat_active <= 1'b0;
       beat_index <= '0;
-      osu_valid <= 1'b0;
-      osu_first <= 1'b0;
-      osu_last <= 1'b0;
-    end else begin
-      if (move_next) begin
-        beat_active <= 1'b1;
-        beat_index <= '0;
-      end else if (advance) begin
-        beat_active <= beat_index != 4'd11;
-        beat_index <= beat_index + 4'd1;
-      end
-      if (advance) begin
-        osu_valid <= 1'b1;
-        osu_first <= beat_index == '0;
-        osu_last <= beat_index == 4'd11;
-      end else if (osu_ready) begin
-        osu_valid <= 1'b0;
-      end
+      need_word <= 1'b0;
+    end else if (move_next) begin
+      beat_active <= 1'b1;
+      beat_index <= '0;
+      need_word <= 1'b1;
+    end else if (advance) begin
+      beat_active <= beat_index != 4'd11;
+      beat_index <= beat_index + 4'd1;
+      need_word <= beat_index + 4'd1 < beat_words;
     end
   end
 
@@ -437,13 +435,39 @@ module chan_build #(
       beat_half <= next_half;
       beat_halves <= next_halves;
       beat_words <= next_words;
-      beat_header <= next_header;
     end
     if (pop) begin
       previous_low <= word[63:0];
     end
-    if (advance) begin
-      osu_data <= {upper, lower};
+  end
+
+  // Send the beat, or park it while the merge is not ready
+  assign out_free = !osu_valid || osu_ready;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      osu_valid <= 1'b0;
+      osu_first <= 1'b0;
+      osu_last <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (out_free) begin
+      osu_valid <= spare_valid || advance;
+      osu_first <= spare_valid ? spare_first : beat_index == '0;
+      osu_last <= spare_valid ? spare_last : beat_index == 4'd11;
+      spare_valid <= 1'b0;
+    end else if (advance) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_free) begin
+      osu_data <= spare_valid ? spare_data : {upper, lower};
+    end
+    if (!spare_valid) begin
+      spare_data <= {upper, lower};
+      spare_first <= beat_index == '0;
+      spare_last <= beat_index == 4'd11;
     end
   end
 
@@ -461,9 +485,13 @@ module chan_build #(
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      sent_last <= 1'b0;
       containers <= '0;
-    end else if (osu_valid && osu_ready && osu_last) begin
-      containers <= containers + 32'd1;
+    end else begin
+      sent_last <= osu_valid && osu_ready && osu_last;
+      if (sent_last) begin
+        containers <= containers + 32'd1;
+      end
     end
   end
 
