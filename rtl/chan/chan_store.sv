@@ -61,6 +61,8 @@ module chan_store #(
   logic [SERVICES-1:0][9:0] write_pointer;
   logic [SERVICES-1:0]      write_ok;
   logic [SERVICES-1:0]      retire_hit;
+  logic [SERVICES-1:0][11:0] grown;
+  logic [SERVICES-1:0][11:0] drained;
 
   logic                     pending_valid;
   logic [9:0]               pending_address;
@@ -81,6 +83,8 @@ module chan_store #(
       room = (fill_halves[service] == '0) || (write_pointer[service] != read_pointer[service]);
       write_ok[service] = word_valid && (word_service == 6'(service)) && region_enable[service] && room;
       retire_hit[service] = retire_valid && (retire_service == 6'(service));
+      grown[service] = fill_halves[service] + 12'd2;
+      drained[service] = fill_halves[service] - 12'(retire_halves);
     end
   end
 
@@ -119,6 +123,7 @@ module chan_store #(
   end
 
   // Move the pointers and the fill of every service
+  // Every sum is formed from registers alone, so that the late write decision only selects one.
   // A region setting restarts both pointers at the new base.
   always_ff @(posedge clk) begin
     for (int service = 0; service < SERVICES; service++) begin
@@ -144,8 +149,12 @@ module chan_store #(
           read_pointer[service] <= retire_address;
           read_half[service] <= retire_half;
         end
-        fill_halves[service] <= fill_halves[service] + (write_ok[service] ? 12'd2 : 12'd0) -
-                                (retire_hit[service] ? 12'(retire_halves) : 12'd0);
+        case ({write_ok[service], retire_hit[service]})
+          2'b10: fill_halves[service] <= grown[service];
+          2'b01: fill_halves[service] <= drained[service];
+          2'b11: fill_halves[service] <= drained[service] + 12'd2;
+          default: ;
+        endcase
       end
     end
   end
