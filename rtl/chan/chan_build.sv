@@ -71,6 +71,8 @@ module chan_build #(
   logic [1:0]          queue_accepted;
   logic [3:0]          queue_space;
   logic                take;
+  logic                read_free;
+  logic                read_load;
 
   logic                prep1_valid;
   logic [5:0]          prep1_service;
@@ -176,10 +178,15 @@ module chan_build #(
     end
   end
 
-  // Start the next container once the words of the one before are all taken
-  // The last retirement reaches the store in the cycle of this pop, so the lookup
-  // in the cycle after it sees the service's pointer and fill up to date.
-  assign take = (queue_count != '0) && !prep1_valid && !prep2_valid && !reads_active && !next_valid;
+  // Look up the next container while the one before is still read
+  // A container of the service being read waits until its last word is taken. That retirement
+  // reaches the store in the cycle of this pop, so the lookup in the cycle after it sees the
+  // service's pointer and fill up to date.
+  // It starts its reads once the descriptor slot is free as well.
+  assign take = (queue_count != '0) && !prep1_valid && !prep2_valid &&
+                (!reads_active || queue_entry[queue_read] != read_service);
+  assign read_free = !reads_active || (read_taken0 && index_after == read_words);
+  assign read_load = prep2_valid && !prep2_empty && read_free && !next_valid && !prep3_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -188,21 +195,27 @@ module chan_build #(
       prep3_valid <= 1'b0;
     end else begin
       prep1_valid <= take;
-      prep2_valid <= prep1_valid;
-      prep3_valid <= prep2_valid && !prep2_empty;
+      if (prep1_valid) begin
+        prep2_valid <= 1'b1;
+      end else if (prep2_empty || read_load) begin
+        prep2_valid <= 1'b0;
+      end
+      prep3_valid <= read_load;
     end
   end
 
   // Look up the service
   always_ff @(posedge clk) begin
     prep1_service <= queue_entry[queue_read];
-    prep2_service <= prep1_service;
-    prep2_fill <= fill_halves[prep1_service];
-    prep2_pointer <= read_pointer[prep1_service];
-    prep2_half <= read_half[prep1_service[INDEX-1:0]];
-    prep2_base <= region_base[prep1_service];
-    prep2_last <= region_last[prep1_service];
-    prep2_sequence <= sequence_number[prep1_service];
+    if (prep1_valid) begin
+      prep2_service <= prep1_service;
+      prep2_fill <= fill_halves[prep1_service];
+      prep2_pointer <= read_pointer[prep1_service];
+      prep2_half <= read_half[prep1_service[INDEX-1:0]];
+      prep2_base <= region_base[prep1_service];
+      prep2_last <= region_last[prep1_service];
+      prep2_sequence <= sequence_number[prep1_service];
+    end
   end
 
   // Size the payload and count the words to read
@@ -212,14 +225,16 @@ module chan_build #(
   assign prep2_span = 6'(prep2_half) + 6'(prep2_halves);
 
   always_ff @(posedge clk) begin
-    prep3_halves <= prep2_halves;
-    prep3_header <= {2'b00, prep2_service, prep2_halves, 3'b000, prep2_sequence, ref_time};
+    if (read_load) begin
+      prep3_halves <= prep2_halves;
+      prep3_header <= {2'b00, prep2_service, prep2_halves, 3'b000, prep2_sequence, ref_time};
+    end
   end
 
   // Count the sequence on a gated clock
   lib_clock_gate u_sequence_gate (
     .clk      (clk),
-    .enable   ((prep2_valid && !prep2_empty) || !reset_n),
+    .enable   (read_load || !reset_n),
     .scan_en  (scan_en),
     .gated_clk(sequence_clk)
   );
@@ -266,20 +281,22 @@ module chan_build #(
       retire_valid <= 1'b0;
     end else begin
       retire_valid <= read_taken0;
-      if (prep2_valid && !prep2_empty) begin
-        reads_active <= 1'b1;
-      end else if (read_taken0) begin
-        reads_active <= index_after != read_words;
+      if (read_taken0) begin
         second_taken <= 1'b0;
         read_sequence <= read_sequence + (second_taken ? 3'd2 : 3'd1);
       end else if (read_taken1) begin
         second_taken <= 1'b1;
       end
+      if (read_load) begin
+        reads_active <= 1'b1;
+      end else if (read_taken0) begin
+        reads_active <= index_after != read_words;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (prep2_valid) begin
+    if (read_load) begin
       read_service <= prep2_service;
       read_row <= prep2_pointer[9:2];
       read_bank <= prep2_pointer[1:0];
