@@ -179,10 +179,9 @@ module chan_build #(
   end
 
   // Look up the next container while the one before is still read
-  // A container of the service being read waits until its last word is taken. That retirement
-  // reaches the store in the cycle of this pop, so the lookup in the cycle after it sees the
-  // service's pointer and fill up to date.
-  // It starts its reads once the descriptor slot is free as well.
+  // A container of the service being read waits for its last word, whose retirement reaches the
+  // store in the cycle of this pop, so the lookup after it sees the pointer and fill up to date.
+  // The result waits for the read side and the descriptor slot.
   assign take = (queue_count != '0) && !prep1_valid && !prep2_valid &&
                 (!reads_active || queue_entry[queue_read] != read_service);
   assign read_free = !reads_active || (read_taken0 && index_after == read_words);
