@@ -98,9 +98,9 @@ address                   name   access       bits and reset value
 0x0100 + s                SVC_CFG       RW    shadow settings of service ``s``: bit 31 enable, bit 30 cn_fixed, [15:0] cn_value. Reset: enable 1, cn_fixed 0, cn_value 0.
 0x0140 + s                SVC_SLOTS     R     [8:0] active sub-slot count, [24:16] shadow sub-slot count.
 0x0180 + s                SVC_CN        R     [15:0] Cn in use in the current multiframe.
-0x0400 + s                STORE_CFG     RW    region of service ``s``: bit 31 enable, [26:16] size in words (4 to 1,024), [9:0] base word. The two low bits of size and base are 0. Reset: enable 1, base ``s R``, size ``R``, with ``R = floor(1024 / SERVICES)`` rounded down to a multiple of 4 (32 at 32 services).
+0x0400 + s                STORE_CFG     RW    region of service ``s``: bit 31 enable, [26:16] size in words (4 to 1,024), [9:0] base word. The two low bits of size and base are 0. Reset: enable 1, base ``s R``, size ``R``, with ``R = floor(1024 / SERVICES)`` rounded down to a multiple of 4 (64 at 16 services).
 0x0440 + s                STORE_FILL    R     [15:0] fill of service ``s`` in bytes.
-0x0480                    LOOP_SCALE    RW    [19:0] ``K``. Reset ``round(2^24 x SERVICES x 850 / (3824 x 1475))``, 80,902 at 32 services.
+0x0480                    LOOP_SCALE    RW    [19:0] ``K``. Reset ``round(2^24 x SERVICES x 850 / (3824 x 1475))``, 40,453 at 16 services.
 0x0481                    LOOP_TARGET   RW    [15:0] ``G``, target fill in bytes. Reset 184.
 0x0482                    LOSS_COUNT    RW    [15:0] words dropped by the store, saturating. Any write clears it.
 0x0483                    DUE_DROPS     RW    [15:0] due events dropped, saturating. Any write clears it.
@@ -136,7 +136,7 @@ MAP_FILL and the shadow map                            A fill is one access: no 
 STORE_CFG of an enabled service that holds words       Not specified. Disable the service on the line side, commit, wait until STORE_FILL reads 0, then change the region.
 service enabled at a multiframe start                  Its partial word, chunk count and accumulator are cleared; bytes left from earlier use are discarded.
 due event for a service with an empty store            Dropped and counted in DUE_DROPS.
-full due queue (8 events)                              The new event is dropped and counted in DUE_DROPS.
+full due queue (32 events)                              The new event is dropped and counted in DUE_DROPS.
 full region                                            The word is dropped and counted in LOSS_COUNT.
 line word in the first cycles after a line reset       Ignored up to the second edge after the port rises, accepted from the third. The aligner starts in hunt.
 ring access during a core reset                        Answered with an error.

@@ -24,8 +24,11 @@ occupies bits [127:120], byte 15 occupies bits [7:0]. A 4-byte chunk ``j``
 The same order holds for container beats and for the 512-bit output: the
 first byte always sits in the most significant bits.
 
-``SERVICES`` is the number of services per channel (parameter of
-``iwf_chan``, default 32, range 16 to 40). Service numbers are 6 bits wide.
+``SERVICES`` is the number of services per channel, a parameter of
+``iwf_chan`` with a range of 16 to 40. It is 16, because the partition
+synthesized to 108,948 cells at 32 services and 82,542 at 16, and 16 comes
+nearest the planned 70,000 placed instances (see ``runs/``). Service numbers
+are 6 bits wide, so every rule below holds at any value in the range.
 
 Line format
 -----------
@@ -205,7 +208,8 @@ Fill-to-rate loop
 ``chan_loop`` visits the services in turn, one service index per core cycle,
 ``0, 1, ..., SERVICES-1, 0, ...``. A visit of a service whose store is
 disabled does nothing. Each service is therefore visited every ``SERVICES``
-core cycles, at least 16, which leaves 8 cycles between visits. A visit reads
+core cycles, at least 16, so at least 8 cycles pass between the write-back of
+one visit and the read of the next. A visit reads
 the service's two 64-bit words from the phase-state macros, updates them, and
 writes them back no later than 7 cycles after the read was issued.
 
@@ -236,8 +240,8 @@ The visit makes ``d`` containers due for the service.
 
 ``K`` converts Cn, in bytes a multiframe, into bytes a visit. For a multiframe
 of 3,824 line cycles at 850 MHz and a visit every ``SERVICES`` cycles at 1,475
-MHz, ``K = round(2^24 x SERVICES x 850 / (3,824 x 1,475))``, which is 80,902
-at 32 services and is the reset value. The proportional term ``4e`` moves the
+MHz, ``K = round(2^24 x SERVICES x 850 / (3,824 x 1,475))``, which is 40,453
+at 16 services (80,906 at 32) and is the reset value. The proportional term ``4e`` moves the
 rate by 1/64 byte a visit for each byte of fill error, so the fill settles at
 ``G`` plus the residual error of ``K``. The core's copy of each service's Cn
 comes from the line side over the status handshake and follows a change
@@ -245,7 +249,7 @@ within about 2 us.
 
 Two containers due in a visit cover one service carrying the whole line: 850
 MHz x 16 bytes is 73.9 million containers a second, one every 20 core cycles,
-or 1.6 containers a visit at 32 services.
+or 0.8 containers a visit at 16 services and 2.0 at 40, which is the limit.
 
 OSU builder
 -----------
@@ -253,8 +257,10 @@ OSU builder
 ``chan_build`` serves the due events in the order in which they were made.
 For a due service with fill ``F`` bytes the container carries
 ``N = min(184, F)`` payload bytes. If ``N`` is 0 the due event is dropped and
-counted in ``DUE_DROPS``; so is an event that finds the queue of 8 due events
-full. ``N`` is always a multiple of 8.
+counted in ``DUE_DROPS``; so is an event that finds the queue of 32 due
+events full. Services of equal rate keep their phases close together, so up
+to one due event per service can arrive within one visit round, and the queue
+holds two rounds of them at 16 services. ``N`` is always a multiple of 8.
 
 Container format (192 bytes, 12 beats of 16 bytes):
 

@@ -51,7 +51,7 @@ module chan_build #(
 );
 
   localparam int INDEX = $clog2(SERVICES);
-  localparam int QUEUE = 8;
+  localparam int QUEUE = 32;
 
   // CRC-8, polynomial 0x07, most significant bit first
   function automatic logic [7:0] header_crc(input logic [55:0] message);
@@ -64,12 +64,12 @@ module chan_build #(
   endfunction
 
   logic [5:0]          queue_entry [QUEUE];
-  logic [2:0]          queue_write;
-  logic [2:0]          queue_read;
-  logic [3:0]          queue_count;
+  logic [4:0]          queue_write;
+  logic [4:0]          queue_read;
+  logic [5:0]          queue_count;
   logic [1:0]          queue_offered;
   logic [1:0]          queue_accepted;
-  logic [3:0]          queue_space;
+  logic [5:0]          queue_space;
   logic                take;
   logic                read_free;
   logic                read_load;
@@ -154,8 +154,8 @@ module chan_build #(
 
   // Queue the due events
   assign queue_offered = due_valid ? due_count : 2'd0;
-  assign queue_space = 4'(QUEUE) - queue_count;
-  assign queue_accepted = (4'(queue_offered) <= queue_space) ? queue_offered : 2'(queue_space);
+  assign queue_space = 6'(QUEUE) - queue_count;
+  assign queue_accepted = (6'(queue_offered) <= queue_space) ? queue_offered : 2'(queue_space);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -163,9 +163,9 @@ module chan_build #(
       queue_read <= '0;
       queue_count <= '0;
     end else begin
-      queue_write <= queue_write + 3'(queue_accepted);
-      queue_read <= queue_read + 3'(take);
-      queue_count <= queue_count + 4'(queue_accepted) - 4'(take);
+      queue_write <= queue_write + 5'(queue_accepted);
+      queue_read <= queue_read + 5'(take);
+      queue_count <= queue_count + 6'(queue_accepted) - 6'(take);
     end
   end
 
@@ -174,7 +174,7 @@ module chan_build #(
       queue_entry[queue_write] <= due_service;
     end
     if (queue_accepted == 2'd2) begin
-      queue_entry[queue_write + 3'd1] <= due_service;
+      queue_entry[queue_write + 5'd1] <= due_service;
     end
   end
 

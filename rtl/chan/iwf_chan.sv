@@ -1,7 +1,7 @@
 // Channel partition
 
 module iwf_chan #(
-  parameter int SERVICES = 32
+  parameter int SERVICES = 16
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
