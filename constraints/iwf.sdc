@@ -1,0 +1,124 @@
+# Top constraints
+
+# Pick the mode
+# The flow runs with the scan pins free and times the functional clocks.
+set mode flow
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(IWF_MODE)]} {
+  set mode $::env(IWF_MODE)
+}
+if {$mode ni {flow func shift}} {
+  error "iwf.sdc: unknown mode $mode"
+}
+
+# Clocks
+set line_clocks {line0_clk line1_clk line2_clk line3_clk}
+if {$mode eq "shift"} {
+  foreach clock [concat core_clk $line_clocks xc_clk ref_clk ring_clk] {
+    create_clock -name $clock -period 5000 [get_ports $clock]
+  }
+  set_clock_uncertainty -setup 150 [all_clocks]
+} else {
+  create_clock -name core_clk -period 678 [get_ports core_clk]
+  foreach clock $line_clocks {
+    create_clock -name $clock -period 1176 [get_ports $clock]
+  }
+  create_clock -name xc_clk -period 800 [get_ports xc_clk]
+  create_clock -name ref_clk -period 6400 [get_ports ref_clk]
+  create_clock -name ring_clk -period 8000 [get_ports ring_clk]
+  set_clock_uncertainty -setup 20 [get_clocks core_clk]
+  set_clock_uncertainty -setup 35 [get_clocks $line_clocks]
+  set_clock_uncertainty -setup 24 [get_clocks xc_clk]
+  set_clock_uncertainty -setup 192 [get_clocks ref_clk]
+  set_clock_uncertainty -setup 240 [get_clocks ring_clk]
+}
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Mode pins
+# The flow leaves both free, so that the scan paths get their own hold repair.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
+} elseif {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports scan_mode]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# On-chip variation
+# The SRAM views are typical only, so they carry 10% in place of 5%.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+
+source /opt/signoff/sdc.tcl
+
+# Line inputs
+foreach clock $line_clocks {
+  regexp {line(\d)_clk} $clock -> channel
+  set outside [at_mean_arrival $clock]
+  set_input_delay {*}$outside -max 470 [get_ports line${channel}_data*]
+  set_input_delay {*}$outside -min 0 [get_ports line${channel}_data*]
+}
+
+# OSU output
+set core_side [at_mean_arrival core_clk]
+set_output_delay {*}$core_side -max 340 [get_ports osu_*]
+set_output_delay {*}$core_side -min 0 [get_ports osu_*]
+
+# Pass-through bus
+set xc_side [at_mean_arrival xc_clk]
+set_input_delay {*}$xc_side -max 360 [get_ports xc_in_*]
+set_input_delay {*}$xc_side -min 0 [get_ports xc_in_*]
+set_output_delay {*}$xc_side -max 360 [get_ports xc_out_*]
+set_output_delay {*}$xc_side -min 0 [get_ports xc_out_*]
+
+# Register ring
+set ring_side [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_side -max 4000 [get_ports ring_in_*]
+set_input_delay {*}$ring_side -min 0 [get_ports ring_in_*]
+set_output_delay {*}$ring_side -max 4000 [get_ports ring_out_*]
+set_output_delay {*}$ring_side -min 0 [get_ports ring_out_*]
+
+# Scan and resets
+# The tester drives the scan pins and resets against the one shift clock, and the flow times
+# them against the core clock, so that the timing views of the partition carry their checks.
+# In the functional mode the scan pins are static and the resets asynchronous, so they only
+# get a bound.
+set reset_ports [get_ports {core_rst_n ref_rst_n ring_rst_n line*_rst_n}]
+if {$mode eq "func"} {
+  set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_in*]
+  set_false_path -hold -from [get_ports scan_in*]
+  set_max_delay 5000 -ignore_clock_latency -to [get_ports scan_out*]
+  set_false_path -hold -to [get_ports scan_out*]
+  set_max_delay 678 -ignore_clock_latency -from $reset_ports
+  set_false_path -hold -from $reset_ports
+} else {
+  set test_inputs [get_ports {scan_en scan_mode scan_in*}]
+  set_input_delay {*}$core_side -max 100 [concat $test_inputs $reset_ports]
+  set_input_delay {*}$core_side -min 0 [concat $test_inputs $reset_ports]
+  set_output_delay {*}$core_side -max 100 [get_ports scan_out*]
+  set_output_delay {*}$core_side -min 0 [get_ports scan_out*]
+}
+
+# Clock crossings
+# The Gray count of the reference time and the ring handshake cross through two-stage
+# synchronizers, and the bound keeps the skew between bits under one core period.
+if {$mode ne "shift"} {
+  foreach {launch capture} {ref_clk core_clk ring_clk core_clk core_clk ring_clk} {
+    set_max_delay 678 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+    set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+  }
+
+  # The reference and ring flops share one scan chain with the core flops, so the chain crosses
+  # from core to ref and on to ring through lockup latches. These paths shift only.
+  foreach {launch capture} {core_clk ref_clk ref_clk ring_clk} {
+    set_max_delay 678 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+    set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+  }
+}

@@ -1,0 +1,112 @@
+# Channel partition constraints
+
+# Pick the mode and the corner
+# Sign-off names both. The flow runs with the scan pins free and several corners loaded, so it
+# times the functional clocks and takes the largest hold budget of any corner.
+set mode flow
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(IWF_MODE)]} {
+  set mode $::env(IWF_MODE)
+}
+set role fast
+if {[info exists ::SIGNOFF_ROLE]} {
+  set role $::SIGNOFF_ROLE
+} elseif {[info exists ::env(IWF_ROLE)]} {
+  set role $::env(IWF_ROLE)
+}
+if {$mode ni {flow func shift}} {
+  error "iwf_chan.sdc: unknown mode $mode"
+}
+
+# Clocks
+if {$mode eq "shift"} {
+  create_clock -name core_clk -period 5000 [get_ports core_clk]
+  create_clock -name line_clk -period 5000 [get_ports line_clk]
+  set_clock_uncertainty -setup 150 [all_clocks]
+} else {
+  create_clock -name core_clk -period 678 [get_ports core_clk]
+  create_clock -name line_clk -period 1176 [get_ports line_clk]
+  set_clock_uncertainty -setup 20 [get_clocks core_clk]
+  set_clock_uncertainty -setup 35 [get_clocks line_clk]
+}
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Mode pins
+# The flow leaves both free, so that the scan paths get their own hold repair.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
+} elseif {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports scan_mode]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+source /opt/signoff/sdc.tcl
+
+# Line interface
+set line_side [at_mean_arrival line_clk]
+set_input_delay {*}$line_side -max 500 [get_ports line_data*]
+set_input_delay {*}$line_side -min 0 [get_ports line_data*]
+
+# Macro interface
+# Outputs to the SRAMs carry a minimum delay, so that the macro hold is fixed inside the partition.
+set core_side [at_mean_arrival core_clk]
+set macro_hold [dict get {slow 41 typical 47 fast 50} $role]
+set macro_outputs [get_ports {es_ce* es_we* es_addr* es_wdata* es_rsel* ps_ren ps_raddr* ps_wen ps_waddr* ps_wdata*}]
+set_output_delay {*}$core_side -max 250 $macro_outputs
+set_output_delay {*}$core_side -min -$macro_hold $macro_outputs
+set_input_delay {*}$core_side -max 330 [get_ports es_rdata*]
+set_input_delay {*}$core_side -max 280 [get_ports {ps_rdata0* ps_rdata1*}]
+set_input_delay {*}$core_side -min 0 [get_ports {es_rdata* ps_rdata0* ps_rdata1*}]
+
+# Merge interface
+set_output_delay {*}$core_side -max 450 [get_ports {osu_data* osu_valid osu_first}]
+set_output_delay {*}$core_side -min 0 [get_ports {osu_data* osu_valid osu_first}]
+set_input_delay {*}$core_side -max 350 [get_ports {osu_ready ref_time*}]
+set_input_delay {*}$core_side -min 0 [get_ports {osu_ready ref_time*}]
+
+# Register ring
+set_input_delay {*}$core_side -max 400 [get_ports {node_in_data* node_in_frame}]
+set_input_delay {*}$core_side -min 0 [get_ports {node_in_data* node_in_frame}]
+set_output_delay {*}$core_side -max 500 [get_ports {node_out_data* node_out_frame}]
+set_output_delay {*}$core_side -min 0 [get_ports {node_out_data* node_out_frame}]
+
+# Scan and resets
+# The tester drives the scan pins and resets against the one shift clock, and the flow times
+# them against the core clock, so that the timing views of the partition carry their checks.
+# In the functional mode the scan pins are static and the resets asynchronous, so they only
+# get a bound.
+set reset_ports [get_ports {core_rst_n line_rst_n}]
+if {$mode eq "func"} {
+  set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_in*]
+  set_false_path -hold -from [get_ports scan_in*]
+  set_max_delay 5000 -ignore_clock_latency -to [get_ports scan_out*]
+  set_false_path -hold -to [get_ports scan_out*]
+  set_max_delay 678 -ignore_clock_latency -from $reset_ports
+  set_false_path -hold -from $reset_ports
+} else {
+  set test_inputs [get_ports {scan_en scan_mode scan_in*}]
+  set_input_delay {*}$core_side -max 100 [concat $test_inputs $reset_ports]
+  set_input_delay {*}$core_side -min 0 [concat $test_inputs $reset_ports]
+  set_output_delay {*}$core_side -max 100 [get_ports scan_out*]
+  set_output_delay {*}$core_side -min 0 [get_ports scan_out*]
+}
+
+# Clock crossings
+# The line and core clocks are asynchronous. Gray pointers and handshake toggles cross through
+# two-stage synchronizers, and the bound keeps the skew between bits under one core period.
+if {$mode ne "shift"} {
+  set_max_delay 678 -ignore_clock_latency -from [get_clocks line_clk] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks line_clk] -to [get_clocks core_clk]
+  set_max_delay 678 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks line_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks line_clk]
+}
