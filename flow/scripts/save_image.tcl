@@ -1,0 +1,20 @@
+# Picture of a placed DEF
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] {
+  read_lef $lef
+}
+foreach lef $::env(IWF_EXTRA_LEFS) {
+  read_lef $lef
+}
+read_def $::env(IWF_DEF)
+
+# Draw cells and macros without routing and power
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Pins/*" visible true
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Misc/Instances/*" visible true
+save_image -resolution 0.25 $::env(IWF_IMAGE)
+puts "save_image: $::env(IWF_IMAGE)"

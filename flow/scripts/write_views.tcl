@@ -1,0 +1,46 @@
+# Partition views for the top
+
+set level $::env(IWF_LEVEL)
+set views $::env(IWF_VIEWS)
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_db $::env(IWF_ODB)
+
+# Abstract
+if {$::env(IWF_VIEW) eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  puts "write_views: $views/$level.lef"
+  exit
+}
+
+# Timing view of one corner
+# The constraints are read without their driving cells, which would otherwise be counted into
+# every arc of the view.
+set corner $::env(IWF_CORNER)
+set role [dict get {SS slow TT typical FF fast} $corner]
+set ::env(IWF_ROLE) $role
+foreach vt {LVT RVT SLVT} {
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib*]] {
+    if {![string match *FAKE* $lib] && ![string match *_250407* $lib]} {
+      read_liberty $lib
+    }
+  }
+}
+set text [read [open $::env(PROJECT_DIR)/constraints/$level.sdc]]
+set kept {}
+foreach line [split $text \n] {
+  if {![string match *set_driving_cell* $line]} {
+    lappend kept $line
+  }
+}
+set sdc [file join $views $level.$corner.sdc]
+set out [open $sdc w]
+puts $out [join $kept \n]
+close $out
+read_sdc $sdc
+
+source $platform/setRC.tcl
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+puts "write_views: $views/${level}_$corner.lib"
