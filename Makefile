@@ -1,0 +1,138 @@
+# Chamaeleon-IWF implementation flow
+
+include tools/tools.mk
+
+.NOTPARALLEL:
+SHELL = /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: all synth place early-defs views check-floorplan check-floorplan-bad ci-flow clean-flow FORCE
+
+FLOW_BUILD = build/flow
+FLOW_THREADS = 8
+
+# The partition is built at the RTL's own SERVICES, so that simulation, equivalence and layout
+# see one design. Give SERVICES on the command line only for a trial synthesis.
+SERVICES =
+CHAN_PARAMS = $(if $(SERVICES),SERVICES=$(SERVICES))
+
+CHAN_RTL ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/chan/*.sv))
+TOP_RTL ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/chan/iwf_chan.sv
+
+CHAN = $(FLOW_BUILD)/iwf_chan
+TOP = $(FLOW_BUILD)/iwf
+CHAN_RESULTS = $(CHAN)/results/asap7/iwf_chan/base
+TOP_RESULTS = $(TOP)/results/asap7/iwf/base
+STAMPS = $(FLOW_BUILD)/stamps
+
+CHAN_FLOORPLAN_SCRIPTS = flow/common.mk flow/scripts/chan_pins.tcl flow/scripts/pin_util.tcl flow/scripts/chan_pdn.tcl flow/scripts/scan_swap.tcl
+TOP_FLOORPLAN_SCRIPTS = flow/common.mk flow/scripts/top_pins.tcl flow/scripts/pin_util.tcl flow/scripts/top_geometry.tcl flow/scripts/top_macros.tcl flow/scripts/top_pdn.tcl flow/scripts/top_rc.tcl flow/scripts/scan_swap.tcl
+PLACE_SCRIPTS = flow/common.mk flow/scripts/scan_stitch.tcl flow/scripts/report_place.tcl
+
+all: place early-defs check-floorplan
+
+# Record what a stage reads, by content, so that a stage reruns only when that changes
+# $(1) signature file, $(2) input files, $(3) settings
+define signature
+$(1): FORCE
+	@mkdir -p $$(dir $$@)
+	@{ printf '%s\n' '$(3)'; sha256sum $(2) | sed 's|  $(CURDIR)/|  |'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "changed: $$(notdir $$@)"; fi
+endef
+
+# Synthesis
+$(eval $(call signature,$(STAMPS)/iwf_chan.synth,$(CHAN_RTL) constraints/iwf_chan.sdc tools/synth.tcl tools/tools.mk,$(CHAN_PARAMS) $(CHAN_RTL)))
+$(eval $(call signature,$(STAMPS)/iwf.synth,$(TOP_RTL) constraints/iwf.sdc tools/synth.tcl tools/tools.mk,$(TOP_RTL)))
+
+$(CHAN)/synth/iwf_chan.v: $(STAMPS)/iwf_chan.synth
+	$(call run_synthesis,iwf_chan,$(CHAN)/synth,$(CHAN_RTL),constraints/iwf_chan.sdc,$(CHAN_PARAMS),)
+
+$(TOP)/synth/iwf.v: $(STAMPS)/iwf.synth
+	$(call run_synthesis,iwf,$(TOP)/synth,$(TOP_RTL),constraints/iwf.sdc,,iwf_chan)
+
+synth: $(CHAN)/synth/iwf_chan.v $(TOP)/synth/iwf.v
+
+# Partition floorplan and placement
+$(eval $(call signature,$(STAMPS)/iwf_chan.floorplan,$(CHAN_FLOORPLAN_SCRIPTS) flow/iwf_chan/config.mk constraints/iwf_chan.sdc tools/tools.mk,threads=$(FLOW_THREADS)))
+$(eval $(call signature,$(STAMPS)/iwf_chan.place,$(PLACE_SCRIPTS) flow/iwf_chan/config.mk,threads=$(FLOW_THREADS)))
+
+$(CHAN_RESULTS)/2_floorplan.odb: $(CHAN)/synth/iwf_chan.v $(STAMPS)/iwf_chan.floorplan
+	rm -rf $(CHAN)/results $(CHAN)/logs $(CHAN)/reports $(CHAN)/objects
+	mkdir -p $(CHAN_RESULTS)
+	cp $(CHAN)/synth/iwf_chan.v $(CHAN_RESULTS)/1_2_yosys.v
+	cp constraints/iwf_chan.sdc $(CHAN_RESULTS)/1_2_yosys.sdc
+	$(call run_layout,iwf_chan,do-1_synth do-floorplan)
+
+$(CHAN_RESULTS)/3_place.odb: $(CHAN_RESULTS)/2_floorplan.odb $(STAMPS)/iwf_chan.place
+	$(call run_layout,iwf_chan,do-place)
+	$(call run_router,flow/scripts/report_place.tcl,$(CHAN)/report_place.log,IWF_LEVEL=iwf_chan IWF_ODB=$@ IWF_REPORT=$(CHAN)/place_timing.rpt IWF_EXTRA_LIBS=)
+	cat $(CHAN)/place_timing.rpt
+
+# Partition views for the top: LEF and one timing view a corner, each in a session of its own
+CHAN_VIEW_VARS = IWF_LEVEL=iwf_chan IWF_ODB=$(CHAN_RESULTS)/3_place.odb IWF_VIEWS=$(CHAN)/views
+$(eval $(call signature,$(STAMPS)/iwf_chan.views,flow/scripts/write_views.tcl constraints/iwf_chan.sdc,threads=$(FLOW_THREADS)))
+
+$(CHAN)/views/iwf_chan.lef: $(CHAN_RESULTS)/3_place.odb $(STAMPS)/iwf_chan.views
+	mkdir -p $(CHAN)/views
+	$(call run_router,flow/scripts/write_views.tcl,$(CHAN)/views/lef.log,$(CHAN_VIEW_VARS) IWF_VIEW=lef)
+	$(call run_router,flow/scripts/write_views.tcl,$(CHAN)/views/SS.log,$(CHAN_VIEW_VARS) IWF_VIEW=lib IWF_CORNER=SS)
+	$(call run_router,flow/scripts/write_views.tcl,$(CHAN)/views/TT.log,$(CHAN_VIEW_VARS) IWF_VIEW=lib IWF_CORNER=TT)
+	$(call run_router,flow/scripts/write_views.tcl,$(CHAN)/views/FF.log,$(CHAN_VIEW_VARS) IWF_VIEW=lib IWF_CORNER=FF)
+
+views: $(CHAN)/views/iwf_chan.lef
+
+# Top floorplan and placement
+$(eval $(call signature,$(STAMPS)/iwf.floorplan,$(TOP_FLOORPLAN_SCRIPTS) flow/iwf/config.mk constraints/iwf.sdc tools/tools.mk,threads=$(FLOW_THREADS)))
+$(eval $(call signature,$(STAMPS)/iwf.place,$(PLACE_SCRIPTS) flow/iwf/config.mk,threads=$(FLOW_THREADS)))
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP)/synth/iwf.v $(CHAN)/views/iwf_chan.lef $(STAMPS)/iwf.floorplan
+	rm -rf $(TOP)/results $(TOP)/logs $(TOP)/reports $(TOP)/objects
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP)/synth/iwf.v $(TOP_RESULTS)/1_2_yosys.v
+	cp constraints/iwf.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call run_layout,iwf,do-1_synth do-floorplan)
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(STAMPS)/iwf.place
+	$(call run_layout,iwf,do-place)
+	$(call run_router,flow/scripts/report_place.tcl,$(TOP)/report_place.log,IWF_LEVEL=iwf IWF_ODB=$@ IWF_REPORT=$(TOP)/place_timing.rpt IWF_EXTRA_LIBS='$(MACRO_LIBS) $(CHAN)/views/iwf_chan_SS.lib' IWF_RC=flow/scripts/top_rc.tcl)
+	cat $(TOP)/place_timing.rpt
+
+place: $(CHAN_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
+
+# Placed DEFs for the early sign-off run, and their pictures
+SRAM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+TOP_LEFS = $(SRAM_LEFS) $(CHAN)/views/iwf_chan.lef
+
+$(CHAN)/iwf_chan.placed.def: $(CHAN_RESULTS)/3_place.odb
+	$(call run_router,flow/scripts/write_def.tcl,$(CHAN)/write_def.log,IWF_ODB=$< IWF_DEF=$@)
+	$(call run_openroad,flow/scripts/save_image.tcl,$(CHAN)/save_image.log,IWF_DEF=$@ IWF_EXTRA_LEFS= IWF_IMAGE=$(CHAN)/iwf_chan.placed.png)
+
+$(TOP)/iwf.placed.def: $(TOP_RESULTS)/3_place.odb
+	$(call run_router,flow/scripts/write_def.tcl,$(TOP)/write_def.log,IWF_ODB=$< IWF_DEF=$@)
+	$(call run_openroad,flow/scripts/save_image.tcl,$(TOP)/save_image.log,IWF_DEF=$@ IWF_EXTRA_LEFS='$(TOP_LEFS)' IWF_IMAGE=$(TOP)/iwf.placed.png)
+
+early-defs: $(CHAN)/iwf_chan.placed.def $(TOP)/iwf.placed.def
+
+# Floorplan and scan check of both placed levels
+check-floorplan: early-defs
+	$(call run_openroad,scripts/check_floorplan.tcl,$(CHAN)/check_floorplan.log,IWF_LEVEL=iwf_chan IWF_DEF=$(CHAN)/iwf_chan.placed.def IWF_CONFIG=flow/iwf_chan/config.mk)
+	cat $(CHAN)/check_floorplan.log | grep -E '^(PASS|FAIL|[0-9]+ passed)'
+	$(call run_openroad,scripts/check_floorplan.tcl,$(TOP)/check_floorplan.log,IWF_LEVEL=iwf IWF_DEF=$(TOP)/iwf.placed.def IWF_CONFIG=flow/iwf/config.mk IWF_EXTRA_LEFS='$(TOP_LEFS)')
+	cat $(TOP)/check_floorplan.log | grep -E '^(PASS|FAIL|[0-9]+ passed)'
+
+# The same check on a partition with one line pin moved north: this target must fail
+check-floorplan-bad: $(CHAN)/iwf_chan.placed.def
+	tclsh tests/cases/pin_on_wrong_side.tcl $< $(CHAN)/pin_on_wrong_side.def
+	env PROJECT_DIR=$(CURDIR) IWF_LEVEL=iwf_chan IWF_DEF=$(CHAN)/pin_on_wrong_side.def IWF_CONFIG=flow/iwf_chan/config.mk \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl | tee $(CHAN)/check_floorplan_bad.log | grep -E '^(PASS|FAIL|[0-9]+ passed)'; \
+	  exit $${PIPESTATUS[0]}
+
+# The flow part of CI: both levels through placement, their DEFs and the checks
+ci-flow: check-floorplan
+	@if $(MAKE) --no-print-directory check-floorplan-bad > $(FLOW_BUILD)/check_floorplan_bad.out 2>&1; then \
+	  echo "check-floorplan-bad passed on a bad input"; exit 1; fi
+	@grep -q '^FAIL pin_sides: .*line_data\[5\] on north not south' $(CHAN)/check_floorplan_bad.log || \
+	  { echo "check-floorplan-bad failed for another reason"; cat $(CHAN)/check_floorplan_bad.log; exit 1; }
+	@echo "check-floorplan-bad fails as it must: line_data[5] on the wrong side"
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)
