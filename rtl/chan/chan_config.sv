@@ -314,9 +314,14 @@ module chan_config #(
       cfg_err <= 1'b1;
     end else begin
       case (state)
+        // Follow the request while idle. The two are equal here, but a reset
+        // of only two edges at power-up leaves the synchronizer unknown on its
+        // last edge, and this clears what the acknowledge copied from it.
         IDLE: begin
           if (request != cfg_ack_toggle) begin
             state <= EXECUTE;
+          end else begin
+            cfg_ack_toggle <= request;
           end
         end
         EXECUTE: begin
