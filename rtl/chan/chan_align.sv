@@ -35,7 +35,7 @@ module chan_align #(
     SYNC
   } align_state_t;
 
-  // Input words
+  // Register the input words
   logic [127:0] word_new;
   logic [127:0] word_old;
   logic [127:0] word_last;
@@ -103,7 +103,7 @@ module chan_align #(
   assign shift_window = {word_last, word_old};
   assign aligned = shift_window[255-8*offset -: 128];
 
-  // Frame state
+  // Follow the frame state
   align_state_t state;
   align_state_t state_next;
   logic [1:0]   row;

@@ -102,7 +102,7 @@ module chan_config #(
   assign is_svc_slots = access_addr[9:6] == 4'b0101 && service_listed;
   assign is_svc_cn = access_addr[9:6] == 4'b0110 && service_listed;
 
-  // MAP_FILL fields: used [31], first service [29:24], count [21:16], rows [14:8] to [6:0]
+  // Refuse a fill without services or with a bad row range
   assign fill_bad = access_data[21:16] == 6'd0 || access_data[6:0] < access_data[14:8] || access_data[6:0] > LAST_ROW;
 
   assign access_error = !(is_map_row || is_map_fill || is_commit || is_status || is_cn_errors || is_line_drops || is_svc_cfg || is_svc_slots || is_svc_cn) || (access_write && is_map_fill && fill_bad);
@@ -157,7 +157,7 @@ module chan_config #(
     end
   end
 
-  // Map
+  // Shadow and active map
   logic [27:0]               row_data;
   logic [SERVICES-1:0][8:0]  slots_shadow;
   logic                      armed;
@@ -179,7 +179,7 @@ module chan_config #(
     .slots_active(svc_slots)
   );
 
-  // Services
+  // Per-service settings and Cn
   logic [SERVICES-1:0]       enable_shadow;
   logic [SERVICES-1:0]       fixed_shadow;
   logic [SERVICES-1:0][15:0] value_shadow;
