@@ -670,13 +670,17 @@ package iwf_model_pkg;
     function string describe(int channel, int service, logic [7:0] value);
       iwf_far_end source = far_end[channel];
       int unsigned here = position[channel][service];
+      string note;
       if (here >= source.sent[service]) begin
         return $sformatf("byte %02h beyond the %0d bytes sent", value, source.sent[service]);
       end
+      note = "";
+      if (gap_required[channel][service]) begin
+        note = ", bytes from before the reset";
+      end
       return $sformatf("byte %02h, expected %02h (stream index %0d of %0d sent, word base %0d%s)",
                        value, expected(channel, service, here), here, source.sent[service],
-                       word_base[channel][service],
-                       gap_required[channel][service] ? ", bytes from before the reset" : "");
+                       word_base[channel][service], note);
     endfunction
 
     function void match_payload(int channel, int service, logic [7:0] payload [PAYLOAD_BYTES], int count);
