@@ -1,0 +1,1609 @@
+// Chamaeleon-IWF top-level testbench
+
+module iwf_tb;
+  import iwf_model_pkg::*;
+
+  localparam real LINE_PERIOD = 1.176;
+  localparam real XC_PERIOD = 0.800;
+  localparam real REF_PERIOD = 6.400;
+  localparam real RING_PERIOD = 8.000;
+  localparam int ALLOWANCE = 2 * PAYLOAD_BYTES + 32;
+  localparam int FAILURE_LIMIT = 20;
+
+  // Run settings
+  string test = "workload";
+  int unsigned seed = 1;
+  real core_period = 0.678;
+  real watchdog_ns = 60000.0;
+  int services = 32;
+
+  // Clocks and resets
+  logic core_clk = 1'b0;
+  logic ref_clk = 1'b0;
+  logic xc_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic line_clk [CHANNELS];
+  logic core_rst_n = 1'b0;
+  logic ref_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic line_rst_n [CHANNELS];
+
+  // Ports
+  logic [127:0] line_data [CHANNELS];
+  logic [511:0] osu_data;
+  logic osu_valid;
+  logic osu_sof;
+  logic [511:0] xc_in_data = '0;
+  logic [31:0] xc_in_ctrl = '0;
+  logic [511:0] xc_out_data;
+  logic [31:0] xc_out_ctrl;
+  logic [7:0] ring_in_data = '0;
+  logic ring_in_frame = 1'b0;
+  logic [7:0] ring_out_data;
+  logic ring_out_frame;
+  logic [107:0] scan_out;
+
+  iwf dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ref_clk        (ref_clk),
+    .ref_rst_n      (ref_rst_n),
+    .line0_clk      (line_clk[0]),
+    .line0_rst_n    (line_rst_n[0]),
+    .line0_data     (line_data[0]),
+    .line1_clk      (line_clk[1]),
+    .line1_rst_n    (line_rst_n[1]),
+    .line1_data     (line_data[1]),
+    .line2_clk      (line_clk[2]),
+    .line2_rst_n    (line_rst_n[2]),
+    .line2_data     (line_data[2]),
+    .line3_clk      (line_clk[3]),
+    .line3_rst_n    (line_rst_n[3]),
+    .line3_data     (line_data[3]),
+    .osu_data       (osu_data),
+    .osu_valid      (osu_valid),
+    .osu_sof        (osu_sof),
+    .xc_clk         (xc_clk),
+    .xc_in_data     (xc_in_data),
+    .xc_in_ctrl     (xc_in_ctrl),
+    .xc_out_data    (xc_out_data),
+    .xc_out_ctrl    (xc_out_ctrl),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame),
+    .scan_en        (1'b0),
+    .scan_mode      (1'b0),
+    .scan_in        ('0),
+    .scan_out       (scan_out)
+  );
+
+  // Core clock at the period the run gives
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  // Line clocks, one phase each
+  for (genvar n = 0; n < CHANNELS; n++) begin : line_clock
+    initial begin
+      line_clk[n] = 1'b0;
+      line_rst_n[n] = 1'b0;
+      line_data[n] = '0;
+      #(0.050 + 0.283 * n);
+      forever #(LINE_PERIOD / 2.0) line_clk[n] = ~line_clk[n];
+    end
+  end
+
+  initial begin
+    #0.173;
+    forever #(XC_PERIOD / 2.0) xc_clk = ~xc_clk;
+  end
+
+  initial begin
+    #1.111;
+    forever #(REF_PERIOD / 2.0) ref_clk = ~ref_clk;
+  end
+
+  initial begin
+    #2.229;
+    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // Far ends and the container checker
+  iwf_far_end far_end [CHANNELS];
+  iwf_osu_checker osu_checker;
+  int multiframe [CHANNELS];
+  int line_resets [CHANNELS];
+  int release_frame [CHANNELS];
+  int release_lead [CHANNELS];
+  real release_time [CHANNELS];
+
+  // Throughput window
+  bit window_open = 1'b0;
+  int window_length = 20000;
+  int window_words [CHANNELS];
+  logic [127:0] window_record [CHANNELS][$];
+  longint fill_at_open [CHANNELS][MAX_SERVICES];
+  longint fill_at_close [CHANNELS][MAX_SERVICES];
+
+  function automatic longint fill_seen(int channel, int service);
+    return longint'(far_end[channel].sent[service]) - longint'(osu_checker.bytes_out[channel][service]);
+  endfunction
+
+  function automatic void record_word(int n);
+    logic [127:0] entry;
+    entry = '0;
+    for (int j = 0; j < 4; j++) begin
+      if (far_end[n].word_service[j] >= 0) begin
+        entry[127 - 32 * j -: 32] = {1'b1, 6'(far_end[n].word_service[j]), 3'(far_end[n].word_count[j]),
+                                     22'(far_end[n].word_end[j])};
+      end
+    end
+    window_record[n].push_back(entry);
+    if (window_words[n] == 0) begin
+      for (int s = 0; s < MAX_SERVICES; s++) begin
+        fill_at_open[n][s] = fill_seen(n, s);
+      end
+    end
+    window_words[n]++;
+    if (window_words[n] == window_length) begin
+      for (int s = 0; s < MAX_SERVICES; s++) begin
+        fill_at_close[n][s] = fill_seen(n, s);
+      end
+    end
+  endfunction
+
+  // Drive each line word half a cycle before the edge that takes it
+  for (genvar n = 0; n < CHANNELS; n++) begin : line_driver
+    always @(negedge line_clk[n]) begin
+      if (far_end[n] != null) begin
+        if (release_frame[n] > 0 && far_end[n].frames == release_frame[n] - 1 &&
+            far_end[n].word_in_frame == FRAME_WORDS - release_lead[n]) begin
+          line_rst_n[n] = 1'b1;
+          release_frame[n] = 0;
+          release_time[n] = $realtime;
+        end
+        line_data[n] = far_end[n].next_word();
+        multiframe[n] = far_end[n].multiframe;
+        if (window_open && window_words[n] < window_length) begin
+          record_word(n);
+        end
+      end
+    end
+  end
+
+  // Reference count as the bench sees it
+  int unsigned ref_edges = 0;
+  real ref_grace_until = 0.0;
+  logic [31:0] ref_frozen = '0;
+
+  always @(posedge ref_clk) begin
+    if (ref_rst_n) begin
+      ref_edges++;
+    end
+  end
+
+  function automatic logic [31:0] ref_count();
+    return ref_edges > 2 ? ref_edges - 2 : 0;
+  endfunction
+
+  function automatic bit ref_fits(logic [31:0] value, logic [31:0] low, logic [31:0] high);
+    if (value - low <= high - low) begin
+      return 1;
+    end
+    return $realtime < ref_grace_until && value - (ref_frozen - 16) <= 20;
+  endfunction
+
+  // Output monitor
+  bit monitor_on = 1'b0;
+  int beat = 0;
+  int core_reset_cycles = 0;
+  logic [CONTAINER_BITS-1:0] container;
+  int unsigned osu_count = 0;
+  int unsigned channel_count [CHANNELS];
+  real last_container_ns = 0.0;
+
+  always @(negedge core_clk) begin
+    if (!core_rst_n) begin
+      beat = 0;
+      core_reset_cycles++;
+      if (core_reset_cycles == 8 && osu_valid !== 1'b0) begin
+        fail("osu_valid is not 0 while the core is in reset");
+      end
+    end else begin
+      core_reset_cycles = 0;
+      if (monitor_on) begin
+        take_beat();
+      end
+    end
+  end
+
+  function automatic void take_beat();
+    if ($isunknown({osu_valid, osu_sof})) begin
+      fail("osu_valid or osu_sof unknown");
+      beat = 0;
+      return;
+    end
+    if (beat == 0) begin
+      if (osu_valid && osu_sof) begin
+        container[CONTAINER_BITS - 1 -: 512] = osu_data;
+        beat = 1;
+      end else if (osu_valid) begin
+        fail("osu_valid without osu_sof where a container must start");
+      end else if (osu_sof) begin
+        fail("osu_sof without osu_valid");
+      end
+      return;
+    end
+    if (!osu_valid || osu_sof) begin
+      fail($sformatf("container beat %0d: osu_valid %0b osu_sof %0b, three consecutive beats expected",
+                     beat, osu_valid, osu_sof));
+      beat = 0;
+      return;
+    end
+    container[CONTAINER_BITS - 1 - 512 * beat -: 512] = osu_data;
+    beat++;
+    if (beat == 3) begin
+      beat = 0;
+      deliver();
+    end
+  endfunction
+
+  function automatic void deliver();
+    osu_checker.stamp_low = ref_count() - 16;
+    osu_checker.stamp_high = ref_count() + 1;
+    osu_checker.stamp_frozen_valid = $realtime < ref_grace_until;
+    osu_checker.stamp_frozen_low = ref_frozen - 16;
+    osu_checker.stamp_frozen_high = ref_frozen + 4;
+    osu_checker.check(container);
+    osu_count++;
+    channel_count[container[CONTAINER_BITS - 1 -: 2]]++;
+    last_container_ns = $realtime;
+  endfunction
+
+  // Pass-through bus: random words in, the same words out three cycles later
+  logic [543:0] xc_history [3];
+  int unsigned xc_cycles = 0;
+  int unsigned xc_noise = 32'h1234_5678;
+  int xc_failures = 0;
+
+  always @(negedge xc_clk) begin
+    logic [543:0] word;
+    if (xc_cycles >= 3 && {xc_out_ctrl, xc_out_data} !== xc_history[2]) begin
+      xc_failures++;
+      if (xc_failures <= 3) begin
+        fail($sformatf("pass-through: output %0h after three cycles, expected %0h",
+                       {xc_out_ctrl, xc_out_data}, xc_history[2]));
+      end
+    end
+    for (int k = 0; k < 17; k++) begin
+      xc_noise ^= xc_noise << 13;
+      xc_noise ^= xc_noise >> 17;
+      xc_noise ^= xc_noise << 5;
+      word[32 * k +: 32] = xc_noise;
+    end
+    xc_history[2] = xc_history[1];
+    xc_history[1] = xc_history[0];
+    xc_history[0] = word;
+    {xc_in_ctrl, xc_in_data} = word;
+    xc_cycles++;
+  end
+
+  // Ring answers
+  bit ring_on = 1'b0;
+  bit ring_busy = 1'b0;
+  logic [39:0] ring_answers [$];
+  logic [39:0] answer_shift = '0;
+  int answer_bytes = 0;
+  int ring_reset_cycles = 0;
+  real access_start = 0.0;
+  real access_end = 0.0;
+  logic [31:0] access_ref_start;
+  logic [31:0] access_ref_end;
+  int unsigned access_osu_start;
+  int unsigned access_osu_end;
+  int unsigned access_channel_start [CHANNELS];
+  int unsigned access_channel_end [CHANNELS];
+
+  always @(negedge ring_clk) begin
+    if (!ring_rst_n) begin
+      answer_bytes = 0;
+      ring_reset_cycles++;
+      if (ring_on && ring_reset_cycles == 4 && ring_out_frame !== 1'b0) begin
+        fail("ring_out_frame is not 0 while the ring is in reset");
+      end
+    end else begin
+      ring_reset_cycles = 0;
+      if (ring_on) begin
+        if ($isunknown(ring_out_frame)) begin
+          fail("ring_out_frame unknown");
+        end else if (ring_out_frame) begin
+          answer_shift = {answer_shift[31:0], ring_out_data};
+          answer_bytes++;
+          if (answer_bytes == 5) begin
+            ring_answers.push_back(answer_shift);
+            answer_bytes = 0;
+          end
+        end else if (answer_bytes != 0) begin
+          fail($sformatf("ring answer of %0d bytes", answer_bytes));
+          answer_bytes = 0;
+        end
+      end
+    end
+  end
+
+  function automatic string access_name(int operation, int node, int address);
+    return $sformatf("%s node %0d address %04h", operation == OP_WRITE ? "write" : operation == OP_READ ? "read" : "request",
+                     node, address);
+  endfunction
+
+  // Send a request of `length` bytes, one a cycle from the next falling edge
+  task automatic ring_send(logic [55:0] request, int length);
+    for (int k = 0; k < length; k++) begin
+      @(negedge ring_clk);
+      ring_in_frame = 1'b1;
+      ring_in_data = k < 7 ? request[55 - 8 * k -: 8] : 8'hA5;
+    end
+    @(negedge ring_clk);
+    ring_in_frame = 1'b0;
+    ring_in_data = '0;
+  endtask
+
+  task automatic ring_lock();
+    while (ring_busy) begin
+      @(negedge ring_clk);
+    end
+    ring_busy = 1'b1;
+    if (ring_answers.size() != 0) begin
+      fail($sformatf("%0d ring answers without a request", ring_answers.size()));
+      ring_answers.delete();
+    end
+  endtask
+
+  task automatic ring_wait(int cycles);
+    for (int t = 0; t < cycles && ring_answers.size() == 0; t++) begin
+      @(negedge ring_clk);
+    end
+  endtask
+
+  // One process serves and checks every access, so that each call stays small
+  localparam int PLAIN = 0;
+  localparam int WRITE = 1;
+  localparam int READ = 2;
+  localparam int CHECK = 3;
+  localparam int ERROR = 4;
+
+  bit ring_go = 1'b0;
+  int ring_mode;
+  int ring_operation;
+  int ring_node;
+  int ring_address;
+  logic [31:0] ring_data;
+  logic [31:0] ring_expected;
+  logic [31:0] ring_mask;
+  bit ring_error;
+  logic [31:0] ring_value;
+
+  function automatic void judge_access();
+    string name = access_name(ring_operation, ring_node, ring_address);
+    case (ring_mode)
+      WRITE: begin
+        if (ring_error) begin
+          fail($sformatf("%s data %08h answered with an error", name, ring_data));
+        end
+      end
+      READ: begin
+        if (ring_error) begin
+          fail($sformatf("%s answered with an error", name));
+        end
+      end
+      CHECK: begin
+        if (ring_error) begin
+          fail($sformatf("%s answered with an error", name));
+        end else if ((ring_value & ring_mask) != (ring_expected & ring_mask)) begin
+          fail($sformatf("%s: %08h, expected %08h", name, ring_value & ring_mask, ring_expected & ring_mask));
+        end
+      end
+      ERROR: begin
+        if (!ring_error) begin
+          fail($sformatf("%s: answered without an error, expected one", name));
+        end
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  initial begin
+    logic [39:0] answer;
+    forever begin
+      @(negedge ring_clk);
+      if (ring_go) begin
+        ring_lock();
+        access_start = $realtime;
+        access_ref_start = ref_count();
+        access_osu_start = osu_count;
+        access_channel_start = channel_count;
+        ring_send(ring_request(ring_operation, ring_node, ring_address, ring_data), 7);
+        ring_wait(600);
+        access_end = $realtime;
+        access_ref_end = ref_count();
+        access_osu_end = osu_count;
+        access_channel_end = channel_count;
+        ring_busy = 1'b0;
+        if (ring_answers.size() == 0) begin
+          fail($sformatf("no answer to %s", access_name(ring_operation, ring_node, ring_address)));
+          ring_error = 1'b1;
+          ring_value = '0;
+        end else begin
+          answer = ring_answers.pop_front();
+          ring_error = answer[33];
+          ring_value = answer[31:0];
+          if (answer[32] !== 1'b1 || answer[39:34] != 0) begin
+            fail($sformatf("%s: status byte %02h", access_name(ring_operation, ring_node, ring_address),
+                           answer[39:32]));
+          end
+          if (ring_error && ring_value != 0) begin
+            fail($sformatf("%s: error answer with data %08h", access_name(ring_operation, ring_node, ring_address),
+                           ring_value));
+          end
+          judge_access();
+        end
+        ring_go = 1'b0;
+      end
+    end
+  end
+
+  task automatic ring_call(int mode, int operation, int node, int address, logic [31:0] data,
+                           logic [31:0] expected = '0, logic [31:0] mask = '1);
+    while (ring_go) begin
+      @(negedge ring_clk);
+    end
+    ring_mode = mode;
+    ring_operation = operation;
+    ring_node = node;
+    ring_address = address;
+    ring_data = data;
+    ring_expected = expected;
+    ring_mask = mask;
+    ring_go = 1'b1;
+    while (ring_go) begin
+      @(negedge ring_clk);
+    end
+  endtask
+
+  task automatic ring_access(input int operation, input int node, input int address, input logic [31:0] data,
+                             output bit error, output logic [31:0] value);
+    ring_call(PLAIN, operation, node, address, data);
+    error = ring_error;
+    value = ring_value;
+  endtask
+
+  task automatic write_register(int node, int address, logic [31:0] data);
+    ring_call(WRITE, OP_WRITE, node, address, data);
+  endtask
+
+  task automatic read_register(input int node, input int address, output logic [31:0] value);
+    ring_call(READ, OP_READ, node, address, '0);
+    value = ring_value;
+  endtask
+
+  task automatic check_register(int node, int address, logic [31:0] expected, logic [31:0] mask = '1);
+    ring_call(CHECK, OP_READ, node, address, '0, expected, mask);
+  endtask
+
+  task automatic expect_error(int operation, int node, int address, logic [31:0] data = '0);
+    ring_call(ERROR, operation, node, address, data);
+  endtask
+
+  // Expect no answer within `cycles` ring cycles
+  task automatic expect_silence(string what, int cycles);
+    ring_wait(cycles);
+    if (ring_answers.size() != 0) begin
+      fail($sformatf("%s: answered, expected no answer", what));
+      ring_answers.delete();
+    end
+  endtask
+
+  // Falling edge of one line clock
+  task automatic line_edge(int n);
+    case (n)
+      0: @(negedge line_clk[0]);
+      1: @(negedge line_clk[1]);
+      2: @(negedge line_clk[2]);
+      default: @(negedge line_clk[3]);
+    endcase
+  endtask
+
+  // Resets
+  task automatic hold_line_reset(int n);
+    line_edge(n);
+    line_rst_n[n] = 1'b0;
+    line_resets[n]++;
+    osu_checker.line_reset(n, far_end[n].multiframe);
+  endtask
+
+  // Release line `n` `lead` words before the start of frame `number`
+  task automatic release_line(int n, int number, int lead);
+    release_lead[n] = lead;
+    release_frame[n] = number;
+    while (release_frame[n] != 0) begin
+      line_edge(n);
+    end
+  endtask
+
+  task automatic hold_core_reset();
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      osu_checker.core_reset(c, far_end[c].multiframe);
+    end
+  endtask
+
+  task automatic release_core_reset();
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    osu_count = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      channel_count[c] = 0;
+    end
+  endtask
+
+  task automatic hold_ref_reset();
+    @(negedge ref_clk);
+    ref_frozen = ref_count();
+    ref_rst_n = 1'b0;
+    ref_edges = 0;
+    ref_grace_until = 1.0e12;
+  endtask
+
+  task automatic release_ref_reset();
+    @(negedge ref_clk);
+    ref_rst_n = 1'b1;
+    ref_grace_until = $realtime + 12 * REF_PERIOD + 60.0;
+  endtask
+
+  // Power-up: every reset released on a falling edge of its own clock
+  task automatic power_up();
+    #20.0;
+    @(negedge ref_clk);
+    ref_rst_n = 1'b1;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    for (int n = 0; n < CHANNELS; n++) begin
+      line_edge(n);
+      line_rst_n[n] = 1'b1;
+    end
+    repeat (4) @(negedge core_clk);
+    monitor_on = 1'b1;
+    repeat (3) @(negedge ring_clk);
+    ring_on = 1'b1;
+  endtask
+
+  // Number of services from the reset value of LOOP_SCALE
+  task automatic discover_services();
+    logic [31:0] scale;
+    int region;
+    read_register(0, LOOP_SCALE, scale);
+    services = 0;
+    for (int s = 1; s <= 40; s++) begin
+      if (scale == loop_scale_reset(s)) begin
+        services = s;
+      end
+    end
+    if (services == 0 && scale == 80902) begin
+      services = 32;
+      $display("NOTE LOOP_SCALE reads 80902, the value the specification quotes for 32 services; the formula gives %0d",
+               loop_scale_reset(32));
+    end
+    if (services == 0) begin
+      fail($sformatf("LOOP_SCALE reset value %0d matches no number of services", scale));
+      services = 32;
+    end
+    region = region_reset(services);
+    check_register(0, STORE_CFG + 1, store_cfg_word(1, region, region));
+    for (int c = 0; c < CHANNELS; c++) begin
+      far_end[c].set_services(services);
+    end
+    osu_checker.services = services;
+    $display("[%0.3f ns] %0d services per channel, regions of %0d words", $realtime, services, region);
+  endtask
+
+  // Plan Cn at capacity, some services below it and moving by a few bytes
+  task automatic plan_cn(int channel, iwf_map map, int effective, int margin = 1);
+    for (int s = 0; s < services; s++) begin
+      int capacity = 4 * SUBSLOT_CHUNKS * map.slots(s);
+      int below = margin != 0 && s % 3 == 1 ? 1 + s % 5 : 0;
+      far_end[channel].cn_jitter[s] = margin != 0 && s % 4 == 3 ? 2 : 0;
+      far_end[channel].set_cn(s, capacity - below, effective);
+    end
+  endtask
+
+  // Configuration writes must be answered before the last frame of multiframe 0
+  task automatic configuration_done();
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (far_end[c].frames >= far_end[c].frame_number(0, 3)) begin
+        fail($sformatf("channel %0d: configuration finished too late for multiframe 1", c));
+      end
+    end
+    $display("[%0.3f ns] configuration done", $realtime);
+  endtask
+
+  task automatic wait_multiframe(int channel, int which);
+    while (multiframe[channel] < which) begin
+      line_edge(channel);
+    end
+  endtask
+
+  task automatic wait_frame(int channel, int number);
+    while (far_end[channel].frames < number) begin
+      line_edge(channel);
+    end
+  endtask
+
+  // Every line in frame once multiframe 0 has begun
+  task automatic check_aligned();
+    for (int c = 0; c < CHANNELS; c++) begin
+      wait_multiframe(c, 0);
+    end
+    #100.0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      check_register(c, LINE_STATUS, 32'h1, 32'h1);
+    end
+    $display("[%0.3f ns] lines aligned", $realtime);
+  endtask
+
+  // COMMIT reads 0 once the activation has happened
+  task automatic check_activation(int channel);
+    check_register(channel, COMMIT, 32'h0, 32'h1);
+  endtask
+
+  task automatic check_ref_time();
+    logic [31:0] value;
+    read_register(TOP_NODE, TOP_REF_TIME, value);
+    if (!ref_fits(value, access_ref_start - 4, access_ref_end + 1)) begin
+      fail($sformatf("REF_TIME %0d, the count ran from %0d to %0d during the read", value, access_ref_start,
+                     access_ref_end));
+    end
+  endtask
+
+  task automatic check_counts();
+    logic [31:0] value;
+    read_register(TOP_NODE, TOP_OSU_COUNT, value);
+    if (value < access_osu_start || value > access_osu_end) begin
+      fail($sformatf("OSU_COUNT %0d, the output carried %0d to %0d containers during the read", value,
+                     access_osu_start, access_osu_end));
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      read_register(c, CONTAINERS, value);
+      if (value < access_channel_start[c] || value > access_channel_end[c] + 2) begin
+        fail($sformatf("channel %0d: CONTAINERS %0d, the output carried %0d to %0d of its containers", c, value,
+                       access_channel_start[c], access_channel_end[c]));
+      end
+    end
+  endtask
+
+  task automatic progress();
+    $display("[%0.3f ns] containers seen %0d (channels %0d %0d %0d %0d), multiframe %0d", $realtime, osu_count,
+             channel_count[0], channel_count[1], channel_count[2], channel_count[3], multiframe[0]);
+  endtask
+
+  // Every stream delivered up to what was sent `drain_ns` before the end
+  task automatic check_drained(real drain_ns);
+    int unsigned snapshot [CHANNELS][MAX_SERVICES];
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int s = 0; s < services; s++) begin
+        snapshot[c][s] = far_end[c].sent[s];
+      end
+    end
+    #(drain_ns);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int s = 0; s < services; s++) begin
+        if (!osu_checker.refused[c][s] && !osu_checker.broken[c][s] && osu_checker.position[c][s] + ALLOWANCE < snapshot[c][s]) begin
+          fail($sformatf("channel %0d service %0d: %0d bytes delivered in order, %0d had been sent %0.0f ns before",
+                         c, s, osu_checker.position[c][s], snapshot[c][s], drain_ns));
+        end
+      end
+    end
+  endtask
+
+  task automatic check_no_loss();
+    for (int c = 0; c < CHANNELS; c++) begin
+      check_register(c, LOSS_COUNT, 32'h0, 32'hFFFF);
+    end
+  endtask
+
+  task automatic wait_delivered(int channel, int service, int unsigned index, real timeout_ns);
+    real limit = $realtime + timeout_ns;
+    while (osu_checker.good_limit(channel, service) < index && $realtime < limit) begin
+      #100.0;
+    end
+  endtask
+
+  // Runs
+  // Fill shadow map rows on a partition and in the model
+  task automatic fill_map(int channel, iwf_map map, logic [31:0] word);
+    void'(map.fill(word));
+    write_register(channel, MAP_FILL, word);
+  endtask
+
+  // Cn in two steps, half from multiframe 1 and all from multiframe 2, so that the core's copy of Cn
+  // never lags a big step
+  task automatic plan_ramp(int channel, iwf_map map);
+    for (int s = 0; s < services; s++) begin
+      int capacity = 4 * SUBSLOT_CHUNKS * map.slots(s);
+      int below = s % 3 == 1 ? 1 + s % 5 : 0;
+      far_end[channel].cn_jitter[s] = s % 4 == 3 ? 2 : 0;
+      far_end[channel].set_cn(s, (capacity - below) / 2, 1);
+      far_end[channel].set_cn(s, capacity - below, 2);
+    end
+  endtask
+
+  // Half of capacity on every service
+  task automatic plan_half(int channel, iwf_map map, int effective);
+    for (int s = 0; s < services; s++) begin
+      int capacity = 4 * SUBSLOT_CHUNKS * map.slots(s);
+      far_end[channel].cn_jitter[s] = s % 4 == 3 ? 2 : 0;
+      far_end[channel].set_cn(s, capacity / 2 - s % 3, effective);
+    end
+  endtask
+
+  task automatic plan_half_all();
+    for (int c = 0; c < CHANNELS; c++) begin
+      plan_half(c, far_end[c].map, 1);
+    end
+  endtask
+
+  // Wait until word `word` of frame `number` is next on line `n`
+  task automatic wait_position(int n, int number, int word);
+    while (far_end[n].frames < number || (far_end[n].frames == number && far_end[n].word_in_frame < word)) begin
+      line_edge(n);
+    end
+  endtask
+
+  task automatic run_workload();
+    iwf_map maps [CHANNELS];
+    int big_row [CHANNELS] = '{0, 60, 30, 45};
+    int region = region_reset(services);
+    int unused = 256 / region - 1;
+    longint offered = 0;
+    longint good = 0;
+
+    // Map one big service over 59 rows and many little ones over the rest. The big service also takes the
+    // regions of the `unused` services next to it, which get no sub-slot.
+    for (int c = 0; c < CHANNELS; c++) begin
+      int big = c % 2 == 0 ? 0 : services - 1;
+      int little = c % 2 == 0 ? unused + 1 : 0;
+      int first = big_row[c];
+      int last = first + 58;
+      maps[c] = new(services);
+      void'(maps[c].fill(map_fill_word(1, big, 1, first, last)));
+      if (first > 0) begin
+        void'(maps[c].fill(map_fill_word(1, little, services - 1 - unused, 0, first - 1)));
+      end
+      if (last < MAP_ROWS - 1) begin
+        void'(maps[c].fill(map_fill_word(1, little, services - 1 - unused, last + 1, MAP_ROWS - 1)));
+      end
+      far_end[c].switch_map(maps[c], 1);
+      plan_ramp(c, maps[c]);
+    end
+
+    // Configure every partition
+    for (int c = 0; c < CHANNELS; c++) begin
+      int big = c % 2 == 0 ? 0 : services - 1;
+      int little = c % 2 == 0 ? unused + 1 : 0;
+      int first = big_row[c];
+      int last = first + 58;
+      write_register(c, MAP_FILL, map_fill_word(1, big, 1, first, last));
+      if (first > 0) begin
+        write_register(c, MAP_FILL, map_fill_word(1, little, services - 1 - unused, 0, first - 1));
+      end
+      if (last < MAP_ROWS - 1) begin
+        write_register(c, MAP_FILL, map_fill_word(1, little, services - 1 - unused, last + 1, MAP_ROWS - 1));
+      end
+      write_register(c, STORE_CFG + big, store_cfg_word(1, c % 2 == 0 ? 0 : (services - 1 - unused) * region,
+                                                         (unused + 1) * region));
+      write_register(c, COMMIT, 32'h1);
+    end
+    configuration_done();
+    check_aligned();
+
+    // Activation at multiframe 1
+    wait_multiframe(3, 1);
+    #300.0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      check_activation(c);
+      check_register(c, SVC_SLOTS + (c % 2 == 0 ? 0 : services - 1), 236, 32'h1FF);
+    end
+
+    // Window of line words from multiframe 2 on, once the loops have settled
+    wait_multiframe(0, 2);
+    #1500.0;
+    progress();
+    window_open = 1'b1;
+    $display("[%0.3f ns] window opens for %0d line cycles", $realtime, window_length);
+    while (window_words[0] < window_length || window_words[1] < window_length ||
+           window_words[2] < window_length || window_words[3] < window_length) begin
+      #5000.0;
+      progress();
+    end
+    $display("[%0.3f ns] window closed", $realtime);
+
+    // Fill growth over the window
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int s = 0; s < services; s++) begin
+        if (fill_at_close[c][s] - fill_at_open[c][s] > 2 * PAYLOAD_BYTES) begin
+          fail($sformatf("channel %0d service %0d: fill grew from %0d to %0d bytes across the window", c, s,
+                         fill_at_open[c][s], fill_at_close[c][s]));
+        end
+      end
+    end
+
+    // Full load for another 10 us
+    repeat (2) begin
+      #5000.0;
+      progress();
+    end
+    check_no_loss();
+    check_counts();
+
+    // Words of the window whose data bytes all arrived intact and in order
+    for (int c = 0; c < CHANNELS; c++) begin
+      longint channel_good = 0;
+      for (int w = 0; w < window_record[c].size(); w++) begin
+        bit whole = 1;
+        for (int j = 0; j < 4; j++) begin
+          logic [31:0] entry = window_record[c][w][127 - 32 * j -: 32];
+          if (entry[31] && !osu_checker.delivered(c, entry[30:25], entry[21:0], entry[24:22])) begin
+            whole = 0;
+          end
+        end
+        channel_good += whole;
+      end
+      $display("[%0.3f ns] channel %0d: %0d of %0d window words delivered", $realtime, c, channel_good,
+               window_record[c].size());
+      offered += window_record[c].size();
+      good += channel_good;
+    end
+    $display("FIGURE throughput_permille %0d", 1000 * good / offered);
+  endtask
+
+  task automatic run_whole_line();
+    iwf_map maps [CHANNELS];
+    int capacity;
+
+    // One service owns line 0, two share every row of line 1 and three interleave on line 2
+    for (int c = 0; c < CHANNELS; c++) begin
+      maps[c] = new(services);
+    end
+    void'(maps[0].fill(map_fill_word(1, 0, 1, 0, MAP_ROWS - 1)));
+    void'(maps[1].fill(map_fill_word(1, 3, 2, 0, MAP_ROWS - 1)));
+    void'(maps[2].fill(map_fill_word(1, 7, 3, 0, MAP_ROWS - 1)));
+    for (int c = 0; c < 3; c++) begin
+      far_end[c].switch_map(maps[c], 1);
+    end
+    capacity = 4 * SUBSLOT_CHUNKS * SUBSLOTS;
+    far_end[0].set_cn(0, capacity / 2, 1);
+    far_end[0].set_cn(0, capacity, 2);
+    capacity = capacity / 2;
+    far_end[1].set_cn(3, capacity / 2, 1);
+    far_end[1].set_cn(3, capacity - 1000, 2);
+    far_end[1].cn_jitter[3] = 3;
+    far_end[1].set_cn(4, capacity / 2, 1);
+    far_end[1].set_cn(4, capacity - 7, 2);
+    capacity = 4 * SUBSLOT_CHUNKS * maps[2].slots(7);
+    far_end[2].set_cn(7, capacity / 2, 1);
+    far_end[2].set_cn(7, capacity, 2);
+    capacity = 4 * SUBSLOT_CHUNKS * maps[2].slots(8);
+    far_end[2].set_cn(8, capacity / 2, 1);
+    far_end[2].set_cn(8, capacity - 50, 2);
+    capacity = 4 * SUBSLOT_CHUNKS * maps[2].slots(9);
+    far_end[2].set_cn(9, capacity / 2, 1);
+    far_end[2].set_cn(9, capacity - 3, 2);
+    far_end[2].cn_jitter[9] = 2;
+    plan_ramp(3, far_end[3].map);
+
+    // Maps and regions, where unused services keep overlapping regions and never receive a word
+    write_register(0, MAP_FILL, map_fill_word(1, 0, 1, 0, MAP_ROWS - 1));
+    write_register(0, STORE_CFG + 0, store_cfg_word(1, 0, 1024));
+    write_register(0, COMMIT, 32'h1);
+    write_register(1, MAP_FILL, map_fill_word(1, 3, 2, 0, MAP_ROWS - 1));
+    write_register(1, STORE_CFG + 3, store_cfg_word(1, 0, 512));
+    write_register(1, STORE_CFG + 4, store_cfg_word(1, 512, 512));
+    write_register(1, COMMIT, 32'h1);
+    write_register(2, MAP_FILL, map_fill_word(1, 7, 3, 0, MAP_ROWS - 1));
+    write_register(2, STORE_CFG + 7, store_cfg_word(1, 0, 256));
+    write_register(2, STORE_CFG + 8, store_cfg_word(1, 256, 256));
+    write_register(2, STORE_CFG + 9, store_cfg_word(1, 512, 256));
+    write_register(2, COMMIT, 32'h1);
+    configuration_done();
+    check_aligned();
+
+    wait_multiframe(3, 1);
+    #300.0;
+    for (int c = 0; c < 3; c++) begin
+      check_activation(c);
+    end
+    check_register(0, SVC_SLOTS + 0, SUBSLOTS, 32'h1FF);
+    check_register(1, SVC_SLOTS + 4, SUBSLOTS / 2, 32'h1FF);
+
+    // Full load from multiframe 2
+    wait_multiframe(0, 2);
+    #1000.0;
+    progress();
+    check_register(0, SVC_CN + 0, 4 * SUBSLOT_CHUNKS * SUBSLOTS, 32'hFFFF);
+    check_drained(2500.0);
+    progress();
+    check_no_loss();
+    check_counts();
+  endtask
+
+  int polls_pending = 0;
+
+  // In-frame poll after a line reset: `expected` at 1.2 us, in frame at 2.4 us
+  task automatic poll_alignment(int n, bit expected);
+    logic [31:0] value;
+    while ($realtime < release_time[n] + 1200.0) begin
+      #20.0;
+    end
+    read_register(n, LINE_STATUS, value);
+    if (access_end > release_time[n] + 2150.0) begin
+      fail($sformatf("line %0d: alignment poll answered too late to judge the first word", n));
+    end else if (value[0] != expected) begin
+      fail($sformatf("line %0d: in frame %0b at 1.2 us after reset, expected %0b (first word %s)", n, value[0],
+                     expected, expected ? "accepted on the third edge" : "ignored on the second edge"));
+    end
+    if (!expected) begin
+      while ($realtime < release_time[n] + 2400.0) begin
+        #20.0;
+      end
+      check_register(n, LINE_STATUS, 32'h1, 32'h1);
+    end
+    check_register(n, SVC_CFG + services - 1, svc_cfg_word(1, 0, 16'h1230 + n));
+    $display("[%0.3f ns] line %0d aligned again", $realtime, n);
+  endtask
+
+  task automatic run_line_resets();
+    int frame_of [CHANNELS] = '{3, 0, 1, 2};
+    int multiframe_of [CHANNELS] = '{1, 2, 2, 2};
+    int lead_of [CHANNELS] = '{2, 1, 2, 2};
+    iwf_map reset_map = new(services);
+    plan_half_all();
+
+    // Markers in the line-side configuration, which a line reset keeps
+    for (int c = 0; c < CHANNELS; c++) begin
+      write_register(c, SVC_CFG + services - 1, svc_cfg_word(1, 0, 16'h1230 + c));
+    end
+    configuration_done();
+    check_aligned();
+    wait_multiframe(0, 1);
+    #1200.0;
+    progress();
+
+    // Each line alone, one frame apart, released a word or two before a frame start
+    for (int n = 0; n < CHANNELS; n++) begin
+      int number = far_end[n].frame_number(multiframe_of[n], frame_of[n]);
+      wait_position(n, number - 1, FRAME_WORDS - 500);
+      hold_line_reset(n);
+      release_lead[n] = lead_of[n];
+      release_frame[n] = number;
+      if (n == 2) begin
+        far_end[n].offset = (far_end[n].offset + 7) % 16;
+      end
+      expect_error(OP_READ, n, LINE_STATUS);
+      check_register(n, LOOP_TARGET, 184, 32'hFFFF);
+      if (release_frame[n] == 0) begin
+        fail($sformatf("line %0d: released before its accesses finished", n));
+      end
+      while (release_frame[n] != 0) begin
+        line_edge(n);
+      end
+      $display("[%0.3f ns] line %0d released %0d words before a frame start", $realtime, n, lead_of[n]);
+      polls_pending++;
+      fork
+        automatic int m = n;
+        automatic bit accepted = lead_of[n] == 2;
+        begin
+          poll_alignment(m, accepted);
+          polls_pending--;
+        end
+      join_none
+    end
+    while (polls_pending != 0) begin
+      #100.0;
+    end
+
+    // Traffic resumes without configuration, and the other lines never stopped
+    wait_multiframe(0, 4);
+    progress();
+    check_drained(2500.0);
+    progress();
+    for (int c = 0; c < CHANNELS; c++) begin
+      check_register(c, LINE_DROPS, 32'h0, 32'hFFFF);
+      check_register(c, CN_ERRORS, 32'h0, 32'hFFFF);
+      check_register(c, MAP_ROW + 7, reset_map.row_word(7));
+    end
+    check_no_loss();
+    check_counts();
+  endtask
+
+  task automatic run_other_resets();
+    logic [31:0] value;
+    int after;
+    plan_half_all();
+    write_register(TOP_NODE, TOP_SCRATCH, 32'hA5C3_0F01);
+    write_register(0, SVC_CFG + services - 1, svc_cfg_word(1, 0, 16'h4321));
+    configuration_done();
+    check_aligned();
+    wait_multiframe(0, 1);
+    #1200.0;
+    progress();
+    check_ref_time();
+
+    // Reset the ref domain far from a count of 0, so REF_TIME holds and then follows the new count
+    hold_ref_reset();
+    $display("[%0.3f ns] ref reset, count was %0d", $realtime, ref_frozen);
+    read_register(TOP_NODE, TOP_REF_TIME, value);
+    if (value - (ref_frozen - 16) > 20) begin
+      fail($sformatf("REF_TIME %0d during the ref reset, expected it frozen near %0d", value, ref_frozen));
+    end
+    release_ref_reset();
+    check_ref_time();
+    #300.0;
+    check_ref_time();
+    progress();
+
+    // Reset the core, where accesses meet an error and the first one after it is served
+    #500.0;
+    hold_core_reset();
+    $display("[%0.3f ns] core reset, count %0d", $realtime, ref_count());
+    expect_error(OP_READ, TOP_NODE, TOP_SCRATCH);
+    expect_error(OP_READ, 1, LOOP_TARGET);
+    after = far_end[1].multiframe;
+    for (int s = 5; s < 7; s++) begin
+      far_end[1].set_client(s, 1, after + 1);
+    end
+    release_core_reset();
+    check_register(TOP_NODE, TOP_SCRATCH, 32'h0);
+    check_ref_time();
+    check_register(0, SVC_CFG + services - 1, svc_cfg_word(1, 0, 0));
+    check_register(2, LOOP_TARGET, 184, 32'hFFFF);
+    check_register(3, STORE_CFG + 2, store_cfg_word(1, 2 * region_reset(services), region_reset(services)));
+    for (int c = 0; c < CHANNELS; c++) begin
+      read_register(c, LINE_DROPS, value);
+      $display("[%0.3f ns] channel %0d: LINE_DROPS %0d after the core reset", $realtime, c, value[15:0]);
+    end
+    check_counts();
+
+    // Reset the ring with a write in flight, which gets no answer while the core side finishes it
+    ring_lock();
+    ring_send(ring_request(OP_WRITE, 3, LOOP_TARGET, 32'd180), 7);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (6) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_answers.delete();
+    @(negedge ring_clk);
+    ring_busy = 1'b0;
+    check_register(3, LOOP_TARGET, 180, 32'hFFFF);
+    expect_silence("write abandoned by the ring reset", 60);
+    $display("[%0.3f ns] ring reset with an access in flight", $realtime);
+
+    // Reset the ring and send a request from the second edge, whose first byte is ignored
+    ring_lock();
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (4) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_send(ring_request(OP_READ, TOP_NODE, TOP_ID, '0), 7);
+    ring_wait(80);
+    ring_busy = 1'b0;
+    if (ring_answers.size() != 0) begin
+      fail("request whose first byte came on the second edge after the ring reset was answered");
+      ring_answers.delete();
+    end
+    check_register(TOP_NODE, TOP_ID, ID_VALUE);
+
+    // Traffic again from a multiframe start after the core reset
+    wait_multiframe(0, after + 2);
+    progress();
+    check_drained(2500.0);
+    progress();
+    check_ref_time();
+    check_no_loss();
+    check_counts();
+  endtask
+
+  task automatic run_reassign();
+    iwf_map next;
+    int first = 5;
+    int second = 6;
+    int moved = 0;
+    int returned = 0;
+    bit changed [MAP_ROWS];
+    logic [31:0] value;
+
+    // Move seven sub-slots of line 3 from one service to another and two back, all lines half loaded
+    for (int c = 0; c < 3; c++) begin
+      plan_half(c, far_end[c].map, 1);
+    end
+    plan_half(3, far_end[3].map, 1);
+    next = far_end[3].map.copy();
+    foreach (changed[r]) begin
+      changed[r] = 0;
+    end
+    for (int i = 0; i < SUBSLOTS; i++) begin
+      if (next.service[i] == first && moved < 7) begin
+        next.service[i] = second;
+        moved++;
+        changed[i / 4] = 1;
+      end else if (next.service[i] == second && returned < 2) begin
+        next.service[i] = first;
+        returned++;
+        changed[i / 4] = 1;
+      end
+    end
+    far_end[3].switch_map(next, 2);
+    far_end[3].set_cn(first, 4 * SUBSLOT_CHUNKS * next.slots(first) - 5, 2);
+    far_end[3].set_cn(second, 4 * SUBSLOT_CHUNKS * next.slots(second) * 3 / 5, 2);
+    for (int r = 0; r < MAP_ROWS; r++) begin
+      if (changed[r]) begin
+        write_register(3, MAP_ROW + r, next.row_word(r));
+      end
+    end
+    check_register(3, SVC_SLOTS + first, (next.slots(first) << 16) | far_end[3].map.slots(first), 32'h01FF_01FF);
+    check_register(3, SVC_SLOTS + second, (next.slots(second) << 16) | far_end[3].map.slots(second), 32'h01FF_01FF);
+    configuration_done();
+    check_aligned();
+
+    // Commit early in multiframe 1, so the change lands at multiframe 2 on both ends
+    wait_multiframe(3, 1);
+    #100.0;
+    write_register(3, COMMIT, 32'h1);
+    check_register(3, COMMIT, 32'h1, 32'h1);
+    progress();
+    wait_multiframe(3, 2);
+    #300.0;
+    check_activation(3);
+    check_register(3, SVC_SLOTS + first, (next.slots(first) << 16) | next.slots(first), 32'h01FF_01FF);
+    check_register(3, SVC_SLOTS + second, (next.slots(second) << 16) | next.slots(second), 32'h01FF_01FF);
+    check_register(3, SVC_CN + first, far_end[3].cn_now[first], 32'hFFFF);
+    $display("[%0.3f ns] sub-slots moved between services %0d and %0d", $realtime, first, second);
+
+    // Both streams go on across the change
+    #2000.0;
+    progress();
+    check_drained(2000.0);
+    progress();
+    check_no_loss();
+    check_counts();
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] low;
+    logic [31:0] high;
+    int region = region_reset(services);
+    int dropped = services - 2;
+    iwf_map shadow = new(services);
+    iwf_map reset_map = new(services);
+    logic [7:0] mfas_before;
+    plan_half_all();
+
+    // Corrupt the Cn chunks of two services on line 1 in multiframe 1, which keep their values
+    far_end[1].corrupt_plan[2] = 1'b1;
+    far_end[1].corrupt_plan[13] = 1'b1;
+
+    // A service whose store side is disabled loses every word
+    write_register(0, STORE_CFG + dropped, store_cfg_word(0, dropped * region, region));
+    osu_checker.refused[0][dropped] = 1'b1;
+    check_register(0, STORE_CFG + dropped, store_cfg_word(0, dropped * region, region));
+    configuration_done();
+    check_aligned();
+
+    // Top registers
+    check_register(TOP_NODE, TOP_ID, ID_VALUE);
+    check_register(TOP_NODE, TOP_SCRATCH, 32'h0);
+    write_register(TOP_NODE, TOP_SCRATCH, 32'h8BAD_F00D);
+    check_register(TOP_NODE, TOP_SCRATCH, 32'h8BAD_F00D);
+    write_register(TOP_NODE, TOP_SCRATCH, 32'h1234_5678 ^ mix(seed));
+    check_register(TOP_NODE, TOP_SCRATCH, 32'h1234_5678 ^ mix(seed));
+    write_register(TOP_NODE, TOP_ID, 32'h0);
+    check_register(TOP_NODE, TOP_ID, ID_VALUE);
+    check_ref_time();
+    check_counts();
+
+    // Error answers
+    expect_error(0, TOP_NODE, TOP_ID);
+    expect_error(3, 1, LOOP_TARGET);
+    for (int node = 5; node < 8; node++) begin
+      expect_error(OP_READ, node, 0);
+    end
+    expect_error(OP_READ, TOP_NODE, 'h0004);
+    expect_error(OP_WRITE, TOP_NODE, 'hFFFF, 32'h1);
+    expect_error(OP_READ, 0, MAP_ROW + MAP_ROWS);
+    expect_error(OP_READ, 1, 'h0085);
+    expect_error(OP_READ, 2, SVC_CFG + services);
+    expect_error(OP_READ, 3, 'h0200);
+    expect_error(OP_READ, 0, CONTAINERS + 1);
+    expect_error(OP_WRITE, 1, STORE_CFG + services, 32'h0);
+    expect_error(OP_READ, 2, 'hFFFF);
+    $display("[%0.3f ns] error answers checked", $realtime);
+
+    // Every node answers for itself
+    for (int node = 0; node < CHANNELS; node++) begin
+      write_register(node, SVC_CFG + services - 1, svc_cfg_word(1, 0, 16'h0100 + node));
+    end
+    for (int node = 0; node < CHANNELS; node++) begin
+      check_register(node, SVC_CFG + services - 1, svc_cfg_word(1, 0, 16'h0100 + node));
+      check_register(node, MAP_ROW + 3 * node, reset_map.row_word(3 * node));
+      check_register(node, STORE_CFG + node, store_cfg_word(1, node * region, region));
+      check_register(node, SVC_SLOTS + node, (reset_map.slots(node) << 16) | reset_map.slots(node));
+    end
+
+    // Unlisted bits read 0
+    write_register(1, SVC_CFG + services - 2, 32'hFFFF_FFFF);
+    check_register(1, SVC_CFG + services - 2, 32'hC000_FFFF);
+    write_register(1, SVC_CFG + services - 2, svc_cfg_word(1, 0, 0));
+    write_register(3, LOOP_TARGET, 32'h1234_00B8);
+    check_register(3, LOOP_TARGET, 32'h0000_00B8);
+    write_register(3, LOOP_SCALE, {12'hABC, 20'(loop_scale_reset(services))});
+    check_register(3, LOOP_SCALE, loop_scale_reset(services));
+    write_register(2, MAP_ROW + 100, 32'hC1FF_0083);
+    shadow.set_row(100, 32'hC1FF_0083);
+    check_register(2, MAP_ROW + 100, shadow.row_word(100));
+
+    // Check that rejected MAP_FILL ranges write nothing and a good one writes its rows
+    expect_error(OP_WRITE, 2, MAP_FILL, map_fill_word(1, 3, 0, 10, 20));
+    expect_error(OP_WRITE, 2, MAP_FILL, map_fill_word(1, 3, 5, 20, 10));
+    expect_error(OP_WRITE, 2, MAP_FILL, map_fill_word(1, 3, 5, 100, 119));
+    check_register(2, MAP_ROW + 15, reset_map.row_word(15));
+    fill_map(2, shadow, map_fill_word(1, 3, 5, 10, 20));
+    check_register(2, MAP_FILL, 32'h0);
+    for (int r = 10; r <= 20; r += 5) begin
+      check_register(2, MAP_ROW + r, shadow.row_word(r));
+    end
+    check_register(2, MAP_ROW + 21, reset_map.row_word(21));
+    check_register(2, SVC_SLOTS + 3, (shadow.slots(3) << 16) | reset_map.slots(3), 32'h01FF_01FF);
+    check_register(2, SVC_SLOTS + 0, (shadow.slots(0) << 16) | reset_map.slots(0), 32'h01FF_01FF);
+    write_register(2, MAP_FILL, map_fill_word(1, 0, services, 0, MAP_ROWS - 1));
+    check_register(2, SVC_SLOTS + 3, (reset_map.slots(3) << 16) | reset_map.slots(3), 32'h01FF_01FF);
+    check_register(2, MAP_ROW + 100, reset_map.row_word(100));
+
+    // Arm COMMIT, which clears at the next multiframe start with the shadow equal to the active map
+    wait_multiframe(2, multiframe[2] + 1);
+    #100.0;
+    write_register(2, COMMIT, 32'h1);
+    check_register(2, COMMIT, 32'h1);
+    wait_multiframe(2, multiframe[2] + 1);
+    #300.0;
+    check_register(2, COMMIT, 32'h0);
+    progress();
+
+    // Line status, Cn in use, sub-slot counts
+    for (int c = 0; c < CHANNELS; c++) begin
+      mfas_before = far_end[c].mfas;
+      read_register(c, LINE_STATUS, value);
+      if (value[0] !== 1'b1 || (value[15:8] != mfas_before && value[15:8] != far_end[c].mfas &&
+                                value[15:8] != mfas_before - 8'd1)) begin
+        fail($sformatf("channel %0d: LINE_STATUS %08h, MFAS on the line %02h to %02h", c, value, mfas_before,
+                       far_end[c].mfas));
+      end
+      check_register(c, SVC_CN + 4 + c, far_end[c].cn_now[4 + c], 32'hFFFF);
+    end
+
+    // Fill of a busy service against what the bench has sent and seen
+    low = fill_seen(0, 4);
+    read_register(0, STORE_FILL + 4, value);
+    high = fill_seen(0, 4);
+    if (value[15:0] % 8 != 0 || value[15:0] > high + 16 || value[15:0] + ALLOWANCE + 64 < low) begin
+      fail($sformatf("channel 0 service 4: STORE_FILL %0d, the bench holds %0d to %0d bytes in flight", value[15:0],
+                     low, high));
+    end
+
+    // Store losses of the disabled service
+    low = far_end[0].sent[dropped] / 16;
+    read_register(0, LOSS_COUNT, value);
+    high = far_end[0].sent[dropped] / 16;
+    if (value[15:0] + 2 < low || value[15:0] > high || value[15:0] == 0) begin
+      fail($sformatf("LOSS_COUNT %0d, the disabled service completed %0d to %0d words", value[15:0], low, high));
+    end
+    write_register(0, LOSS_COUNT, 32'h0);
+    read_register(0, LOSS_COUNT, value);
+    if (value[15:0] > 4) begin
+      fail($sformatf("LOSS_COUNT %0d right after a write cleared it", value[15:0]));
+    end
+
+    // Due events that find an empty store
+    write_register(2, LOOP_TARGET, 32'h0);
+    #1500.0;
+    write_register(2, LOOP_TARGET, 32'd184);
+    read_register(2, DUE_DROPS, value);
+    if (value[15:0] == 0) begin
+      fail("DUE_DROPS stayed 0 with a target fill of 0");
+    end
+    write_register(2, DUE_DROPS, 32'h0);
+    read_register(2, DUE_DROPS, high);
+    if (high[15:0] >= value[15:0] && value[15:0] != 16'hFFFF) begin
+      fail($sformatf("DUE_DROPS %0d after a write cleared it, %0d before", high[15:0], value[15:0]));
+    end
+
+    // Check ring framing with extra bytes, a short frame and a request before the previous answer
+    ring_lock();
+    ring_send(ring_request(OP_READ, TOP_NODE, TOP_ID, '0), 9);
+    ring_wait(600);
+    ring_busy = 1'b0;
+    if (ring_answers.size() != 1 || ring_answers[0][31:0] != ID_VALUE) begin
+      fail("request of nine bytes not answered as one of seven");
+    end
+    ring_answers.delete();
+    ring_lock();
+    ring_send(ring_request(OP_WRITE, TOP_NODE, TOP_SCRATCH, 32'h0BAD_0BAD), 5);
+    ring_wait(100);
+    ring_busy = 1'b0;
+    if (ring_answers.size() != 0) begin
+      fail("request of five bytes answered");
+      ring_answers.delete();
+    end
+    ring_lock();
+    ring_send(ring_request(OP_READ, 1, LOOP_SCALE, '0), 7);
+    ring_send(ring_request(OP_WRITE, TOP_NODE, TOP_SCRATCH, 32'h0BAD_0BAD), 7);
+    ring_wait(600);
+    ring_wait(100);
+    repeat (100) @(negedge ring_clk);
+    ring_busy = 1'b0;
+    if (ring_answers.size() != 1 || ring_answers[0][31:0] != loop_scale_reset(services) && ring_answers[0][31:0] != 80902) begin
+      fail($sformatf("request sent before the previous answer: %0d answers, the first %010h", ring_answers.size(),
+                     ring_answers.size() > 0 ? ring_answers[0] : 40'h0));
+    end
+    ring_answers.delete();
+    check_register(TOP_NODE, TOP_SCRATCH, 32'h1234_5678 ^ mix(seed));
+    $display("[%0.3f ns] ring framing checked", $realtime);
+
+    // Rejected Cn chunks counted once each, chunks of services out of range ignored
+    wait_multiframe(1, 2);
+    #300.0;
+    check_register(1, CN_ERRORS, 32'd2, 32'hFFFF);
+    check_register(0, CN_ERRORS, 32'h0, 32'hFFFF);
+    write_register(1, CN_ERRORS, 32'h0);
+    check_register(1, CN_ERRORS, 32'h0, 32'hFFFF);
+    for (int c = 0; c < CHANNELS; c++) begin
+      check_register(c, LINE_DROPS, 32'h0, 32'hFFFF);
+      write_register(c, LINE_DROPS, 32'h0);
+    end
+    check_counts();
+    check_ref_time();
+    check_drained(1500.0);
+    for (int c = 1; c < CHANNELS; c++) begin
+      check_register(c, LOSS_COUNT, 32'h0, 32'hFFFF);
+    end
+  endtask
+
+  task automatic run_client_change();
+    iwf_map map = new(services);
+    iwf_map reset_map = new(services);
+    int client = 9;
+    int line = 1;
+    int reset_multiframe;
+    int unsigned start;
+
+    // Give the service one sub-slot and Cn 121, alone on its line. A twelvefold loop scale and a target fill
+    // of 0 drain its slow stream in small containers.
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (c != line) begin
+        plan_half(c, far_end[c].map, 1);
+      end
+    end
+    void'(map.fill(map_fill_word(1, client + 1, services - client - 1, 0, MAP_ROWS - 1)));
+    map.service[20] = client;
+    far_end[line].switch_map(map, 1);
+    far_end[line].set_cn(client, 121, 1);
+    write_register(line, MAP_FILL, map_fill_word(1, client + 1, services - client - 1, 0, MAP_ROWS - 1));
+    write_register(line, MAP_ROW + 5, map.row_word(5));
+    write_register(line, LOOP_TARGET, 32'd0);
+    write_register(line, LOOP_SCALE, 12 * loop_scale_reset(services));
+    write_register(line, COMMIT, 32'h1);
+    configuration_done();
+    check_aligned();
+    wait_multiframe(line, 1);
+    #300.0;
+    check_activation(line);
+    check_register(line, SVC_SLOTS + client, 32'h0001_0001, 32'h01FF_01FF);
+
+    // Disable from multiframe 2, with 121 bytes sent and 9 of them in the partial word
+    write_register(line, SVC_CFG + client, svc_cfg_word(0, 0, 0));
+    write_register(line, COMMIT, 32'h1);
+    far_end[line].set_client(client, 0, 2);
+    wait_multiframe(line, 2);
+    #300.0;
+    check_activation(line);
+    $display("[%0.3f ns] service %0d disabled after %0d bytes", $realtime, client, far_end[line].sent[client]);
+
+    // Enable for a new client from multiframe 3
+    write_register(line, SVC_CFG + client, svc_cfg_word(1, 0, 0));
+    write_register(line, COMMIT, 32'h1);
+    far_end[line].set_client(client, 1, 3);
+    wait_multiframe(line, 3);
+    #300.0;
+    check_activation(line);
+    start = far_end[line].client_starts[client][0];
+    wait_delivered(line, client, start + 8, 3500.0);
+    if (osu_checker.good_limit(line, client) < start + 8) begin
+      fail($sformatf("new client of service %0d not delivered", client));
+    end
+    progress();
+
+    // Reset the core while the new client has a partial word, and start a third client after it
+    wait_delivered(line, client, start + 40, 1500.0);
+    hold_core_reset();
+    reset_multiframe = far_end[line].multiframe;
+    $display("[%0.3f ns] core reset with %0d bytes of the new client sent, %0d delivered", $realtime,
+             far_end[line].sent[client] - start, osu_checker.position[line][client] - start);
+    #100.0;
+    release_core_reset();
+    far_end[line].switch_map(reset_map, reset_multiframe + 1);
+    far_end[line].set_client(client, 1, reset_multiframe + 1);
+    write_register(line, LOOP_TARGET, 32'd0);
+    write_register(line, LOOP_SCALE, 12 * loop_scale_reset(services));
+    check_register(line, SVC_SLOTS + client, (reset_map.slots(client) << 16) | reset_map.slots(client),
+                   32'h01FF_01FF);
+    wait_multiframe(line, reset_multiframe + 1);
+    start = far_end[line].client_starts[client][1];
+    wait_delivered(line, client, start + 8, 6000.0);
+    if (osu_checker.good_limit(line, client) < start + 8) begin
+      fail($sformatf("client of service %0d after the core reset not delivered", client));
+    end
+    progress();
+    check_drained(3000.0);
+    progress();
+    check_no_loss();
+  endtask
+
+  // Write `data` to SVC_CFG and begin a line reset `delay` ns after the last request byte
+  task automatic write_into_line_reset(int n, int address, logic [31:0] data, real delay, output bit error);
+    logic [39:0] answer;
+    ring_lock();
+    ring_send(ring_request(OP_WRITE, n, address, data), 7);
+    #(delay);
+    hold_line_reset(n);
+    ring_wait(600);
+    ring_busy = 1'b0;
+    if (ring_answers.size() == 0) begin
+      fail("write in flight at a line reset not answered");
+      error = 1'b1;
+    end else begin
+      answer = ring_answers.pop_front();
+      error = answer[33];
+    end
+    #200.0;
+    line_edge(n);
+    line_rst_n[n] = 1'b1;
+    #60.0;
+  endtask
+
+  task automatic run_config_in_reset();
+    int line = 2;
+    int marker = SVC_CFG + services - 1;
+    logic [31:0] written;
+    bit error;
+    int errors = 0;
+    iwf_map reset_map = new(services);
+    plan_half_all();
+    write_register(line, marker, svc_cfg_word(1, 0, 16'h0A0A));
+    write_register(line, MAP_ROW + 50, 32'h8182_8384);
+    written = svc_cfg_word(1, 0, 16'h0A0A);
+    configuration_done();
+    check_aligned();
+    wait_multiframe(0, 1);
+    #800.0;
+    progress();
+
+    // Line-domain accesses during a line reset are answered with an error and change nothing
+    hold_line_reset(line);
+    expect_error(OP_WRITE, line, marker, svc_cfg_word(1, 0, 16'h0B0B));
+    expect_error(OP_WRITE, line, MAP_ROW + 50, 32'h8586_8788);
+    expect_error(OP_READ, line, marker);
+    expect_error(OP_WRITE, line, MAP_FILL, map_fill_word(1, 0, 1, 0, 118));
+    write_register(line, LOOP_TARGET, 32'd184);
+    line_edge(line);
+    line_rst_n[line] = 1'b1;
+    #60.0;
+    check_register(line, marker, written);
+    check_register(line, MAP_ROW + 50, 32'h8182_8384);
+    check_register(line, MAP_ROW + 51, reset_map.row_word(51));
+
+    // A write in flight when the line reset begins
+    for (int k = 0; k < 4; k++) begin
+      logic [31:0] data = svc_cfg_word(1, 0, 16'h0C00 + k);
+      write_into_line_reset(line, marker, data, 16.0 * k, error);
+      errors += error;
+      if (!error) begin
+        written = data;
+      end
+      check_register(line, marker, written);
+    end
+    if (errors == 0) begin
+      fail("no write in flight met the line reset");
+    end
+    $display("[%0.3f ns] %0d of 4 writes in flight answered with an error", $realtime, errors);
+
+    // The other lines went on; this one resumes
+    wait_multiframe(line, far_end[line].multiframe + 2);
+    progress();
+    check_drained(2500.0);
+    progress();
+    check_no_loss();
+    check_counts();
+  endtask
+
+  // Watchdog
+  initial begin
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run not finished after %0.0f ns", watchdog_ns));
+    finish();
+  end
+
+  task automatic finish();
+    $display("[%0.3f ns] %0d containers checked, %0d failures", $realtime, osu_checker.total, failures);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d checks failed", failures);
+    end
+    $finish;
+  endtask
+
+  // Stop early once enough has failed
+  always @(negedge ring_clk) begin
+    if (failures >= FAILURE_LIMIT) begin
+      $display("[%0.3f ns] stopping after %0d failures", $realtime, failures);
+      finish();
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    for (int c = 0; c < CHANNELS; c++) begin
+      far_end[c] = new(c, services, (5 * c + 3 * seed) % 16, mix(seed * 4 + c), 100 + 17 * c);
+      line_resets[c] = 0;
+      release_frame[c] = 0;
+      release_lead[c] = 0;
+      release_time[c] = 0.0;
+      multiframe[c] = -1;
+      window_words[c] = 0;
+      channel_count[c] = 0;
+    end
+    osu_checker = new(services);
+    osu_checker.far_end = far_end;
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int s = 0; s < MAX_SERVICES; s++) begin
+        osu_checker.allow_gap(c, s, -1, 2, 16);
+      end
+    end
+    $display("[%0.3f ns] run %s, seed %0d, core period %0.3f ns", $realtime, test, seed, core_period);
+
+    power_up();
+    discover_services();
+    case (test)
+      "workload": run_workload();
+      "whole_line": run_whole_line();
+      "line_resets": run_line_resets();
+      "other_resets": run_other_resets();
+      "reassign": run_reassign();
+      "registers": run_registers();
+      "client_change": run_client_change();
+      "config_in_reset": run_config_in_reset();
+      default: fail($sformatf("unknown run %s", test));
+    endcase
+    finish();
+  end
+
+endmodule
