@@ -9,6 +9,7 @@ module chan_demap_rf #(
   // distribution accumulators
   input  logic                    acc_clear,
   input  logic [3:0][5:0]         acc_read_service,
+  input  logic [3:0][3:0]         acc_forward,
   output logic [3:0][13:0]        acc_read_data,
   input  logic [3:0]              acc_write_enable,
   input  logic [3:0][5:0]         acc_write_service,
@@ -17,6 +18,7 @@ module chan_demap_rf #(
   // partial words
   input  logic [SERVICES-1:0]     part_clear,
   input  logic [3:0][5:0]         part_read_service,
+  input  logic [3:0][3:0]         part_forward,
   output logic [3:0][3:0]         part_read_count,
   output logic [3:0][119:0]       part_read_bytes,
   input  logic [3:0]              part_write_enable,
@@ -92,11 +94,12 @@ module chan_demap_rf #(
 
   // Read accumulators
   // A read returns the entry as this cycle's clear and writes leave it, which forwards
-  // the previous word's result to the next word of the same service.
+  // the previous word's result to the next word of the same service. The caller
+  // compares the services a cycle early, and forward[port][source] is set when
+  // write port source writes the entry that read port port reads.
   always_comb begin
     for (int port = 0; port < 4; port++) begin
       logic [13:0] stored;
-      logic [3:0]  match;
       logic [13:0] forwarded;
       stored = '0;
       for (int entry = 0; entry < SERVICES; entry++) begin
@@ -104,12 +107,11 @@ module chan_demap_rf #(
       end
       forwarded = '0;
       for (int source = 0; source < 4; source++) begin
-        match[source] = acc_write_enable[source] && acc_write_service[source] == acc_read_service[port];
-        forwarded |= {14{match[source]}} & acc_write_data[source];
+        forwarded |= {14{acc_forward[port][source]}} & acc_write_data[source];
       end
       if (acc_clear) begin
         acc_read_data[port] = '0;
-      end else if (|match) begin
+      end else if (|acc_forward[port]) begin
         acc_read_data[port] = forwarded;
       end else begin
         acc_read_data[port] = stored;
@@ -123,7 +125,6 @@ module chan_demap_rf #(
       logic         cleared;
       logic [3:0]   stored_count;
       logic [119:0] stored_bytes;
-      logic [3:0]   match;
       logic [3:0]   forwarded_count;
       logic [119:0] forwarded_bytes;
       cleared = 1'b0;
@@ -137,18 +138,17 @@ module chan_demap_rf #(
       forwarded_count = '0;
       forwarded_bytes = '0;
       for (int source = 0; source < 4; source++) begin
-        match[source] = part_write_enable[source] && part_write_service[source] == part_read_service[port];
-        forwarded_count |= {4{match[source]}} & part_write_count[source];
-        forwarded_bytes |= {120{match[source]}} & part_write_bytes[source];
+        forwarded_count |= {4{part_forward[port][source]}} & part_write_count[source];
+        forwarded_bytes |= {120{part_forward[port][source]}} & part_write_bytes[source];
       end
       if (cleared) begin
         part_read_count[port] = '0;
-      end else if (|match) begin
+      end else if (|part_forward[port]) begin
         part_read_count[port] = forwarded_count;
       end else begin
         part_read_count[port] = stored_count;
       end
-      if (|match) begin
+      if (|part_forward[port]) begin
         part_read_bytes[port] = forwarded_bytes;
       end else begin
         part_read_bytes[port] = stored_bytes;
@@ -157,9 +157,21 @@ module chan_demap_rf #(
   end
 
   // Check one write per entry
-  for (genvar entry = 0; entry < SERVICES; entry++) begin : g_check
+  for (genvar entry = 0; entry < SERVICES; entry++) begin : g_check_write
     assert property (@(posedge line_clk) disable iff (!rst_n) $onehot0(acc_hit[entry]));
     assert property (@(posedge line_clk) disable iff (!rst_n) $onehot0(part_hit[entry]));
+  end
+
+  // Check the forward selects against the write ports
+  for (genvar port = 0; port < 4; port++) begin : g_check_forward
+    for (genvar source = 0; source < 4; source++) begin : g_source
+      assert property (@(posedge line_clk) disable iff (!rst_n)
+                       acc_forward[port][source] == (acc_write_enable[source]
+                                                     && acc_write_service[source] == acc_read_service[port]));
+      assert property (@(posedge line_clk) disable iff (!rst_n)
+                       part_forward[port][source] == (part_write_enable[source]
+                                                      && part_write_service[source] == part_read_service[port]));
+    end
   end
 
 endmodule
