@@ -526,12 +526,11 @@ package iwf_model_pkg;
     int unsigned skip_from [CHANNELS][MAX_SERVICES][$];
     int unsigned skip_to [CHANNELS][MAX_SERVICES][$];
 
-    // A gap is accepted once after a reset, from a word boundary to a later multiframe start
-    bit gap_allowed [CHANNELS][MAX_SERVICES];
+    // Each reset permits one gap, from a word boundary to a later multiframe start
+    int gap_after [CHANNELS][MAX_SERVICES][$];
+    int gap_until [CHANNELS][MAX_SERVICES][$];
+    int gap_alignment [CHANNELS][MAX_SERVICES][$];
     bit gap_required [CHANNELS][MAX_SERVICES];
-    int gap_after [CHANNELS][MAX_SERVICES];
-    int gap_until [CHANNELS][MAX_SERVICES];
-    int gap_alignment [CHANNELS][MAX_SERVICES];
 
     // Headers
     int number_next [CHANNELS][MAX_SERVICES];
@@ -559,9 +558,7 @@ package iwf_model_pkg;
           client_index[c][s] = 0;
           broken[c][s] = 0;
           broken_at[c][s] = 0;
-          gap_allowed[c][s] = 0;
           gap_required[c][s] = 0;
-          gap_alignment[c][s] = 16;
           number_next[c][s] = 0;
           refused[c][s] = 0;
           bytes_out[c][s] = 0;
@@ -571,10 +568,9 @@ package iwf_model_pkg;
 
     // Allow one gap to a multiframe start after `after` and no later than `latest`
     function void allow_gap(int channel, int service, int after, int latest, int alignment);
-      gap_allowed[channel][service] = 1;
-      gap_after[channel][service] = after;
-      gap_until[channel][service] = latest;
-      gap_alignment[channel][service] = alignment;
+      gap_after[channel][service].push_back(after);
+      gap_until[channel][service].push_back(latest);
+      gap_alignment[channel][service].push_back(alignment);
     endfunction
 
     // Core reset: stores are emptied, so every stream must go on from a later multiframe start
@@ -621,47 +617,49 @@ package iwf_model_pkg;
       end
     endfunction
 
-    // A gap starts at the last word boundary at or before the mismatch; bytes after that boundary may
-    // have matched by chance
+    // A gap starts at the last word boundary at or before the mismatch, since bytes after that boundary may
+    // have matched by chance. Taking a permit also uses up the ones granted before it.
     function bit try_gap(int channel, int service, logic [7:0] payload [PAYLOAD_BYTES], int first, int count);
       iwf_far_end source = far_end[channel];
-      int unsigned here = position[channel][service];
-      int back;
-      if (!gap_allowed[channel][service]) begin
-        return 0;
-      end
-      back = (here - word_base[channel][service]) % gap_alignment[channel][service];
-      if (back > first) begin
-        return 0;
-      end
-      here -= back;
-      first -= back;
-      for (int b = 0; b < source.boundaries[service].size(); b++) begin
-        boundary_t target = source.boundaries[service][b];
-        bit same = 1;
-        int compare;
-        if (target.multiframe <= gap_after[channel][service] || target.index < here) begin
+      for (int p = 0; p < gap_after[channel][service].size(); p++) begin
+        int unsigned here = position[channel][service];
+        int back = (here - word_base[channel][service]) % gap_alignment[channel][service][p];
+        int start = first - back;
+        if (back > first) begin
           continue;
         end
-        if (target.multiframe > gap_until[channel][service]) begin
-          break;
-        end
-        compare = back > 8 ? back : 8;
-        compare = count - first < compare ? count - first : compare;
-        for (int k = 0; k < compare; k++) begin
-          if (target.index + k >= source.sent[service] ||
-              payload[first + k] != expected(channel, service, target.index + k)) begin
-            same = 0;
+        here -= back;
+        for (int b = 0; b < source.boundaries[service].size(); b++) begin
+          boundary_t target = source.boundaries[service][b];
+          bit same = 1;
+          int compare;
+          if (target.multiframe <= gap_after[channel][service][p] || target.index < here) begin
+            continue;
           end
-        end
-        if (same) begin
-          skip_from[channel][service].push_back(here);
-          skip_to[channel][service].push_back(target.index);
-          position[channel][service] = target.index + back;
-          word_base[channel][service] = target.index;
-          gap_allowed[channel][service] = 0;
-          gap_required[channel][service] = 0;
-          return 1;
+          if (target.multiframe > gap_until[channel][service][p]) begin
+            break;
+          end
+          compare = back > 8 ? back : 8;
+          compare = count - start < compare ? count - start : compare;
+          for (int k = 0; k < compare; k++) begin
+            if (target.index + k >= source.sent[service] ||
+                payload[start + k] != expected(channel, service, target.index + k)) begin
+              same = 0;
+            end
+          end
+          if (same) begin
+            skip_from[channel][service].push_back(here);
+            skip_to[channel][service].push_back(target.index);
+            position[channel][service] = target.index + back;
+            word_base[channel][service] = target.index;
+            for (int k = 0; k <= p; k++) begin
+              void'(gap_after[channel][service].pop_front());
+              void'(gap_until[channel][service].pop_front());
+              void'(gap_alignment[channel][service].pop_front());
+            end
+            gap_required[channel][service] = 0;
+            return 1;
+          end
         end
       end
       return 0;
