@@ -126,6 +126,8 @@ module iwf_tb;
   int window_length = 20000;
   int window_words [CHANNELS];
   logic [127:0] window_record [CHANNELS][$];
+  localparam int FILL_SPAN = 2048;
+  localparam int FILL_STEP = 32;
   longint fill_at_open [CHANNELS][MAX_SERVICES];
   longint fill_at_close [CHANNELS][MAX_SERVICES];
 
@@ -143,17 +145,18 @@ module iwf_tb;
       end
     end
     window_record[n].push_back(entry);
-    if (window_words[n] == 0) begin
-      for (int s = 0; s < MAX_SERVICES; s++) begin
-        fill_at_open[n][s] = fill_seen(n, s);
+
+    // Average the fill over the first and the last FILL_SPAN words of the window
+    if (window_words[n] % FILL_STEP == 0) begin
+      for (int s = 0; s < services; s++) begin
+        if (window_words[n] < FILL_SPAN) begin
+          fill_at_open[n][s] += fill_seen(n, s);
+        end else if (window_words[n] >= window_length - FILL_SPAN) begin
+          fill_at_close[n][s] += fill_seen(n, s);
+        end
       end
     end
     window_words[n]++;
-    if (window_words[n] == window_length) begin
-      for (int s = 0; s < MAX_SERVICES; s++) begin
-        fill_at_close[n][s] = fill_seen(n, s);
-      end
-    end
   endfunction
 
   // Drive each line word half a cycle before the edge that takes it
@@ -732,15 +735,31 @@ module iwf_tb;
     write_register(channel, MAP_FILL, word);
   endtask
 
-  // Cn in two steps, half from multiframe 1 and all from multiframe 2, so that the core's copy of Cn
+  // Plan Cn in two steps, half from multiframe `first` and all from the next, so that the core's copy of Cn
   // never lags a big step
-  task automatic plan_ramp(int channel, iwf_map map);
+  task automatic plan_ramp(int channel, iwf_map map, int first);
     for (int s = 0; s < services; s++) begin
       int capacity = 4 * SUBSLOT_CHUNKS * map.slots(s);
       int below = s % 3 == 1 ? 1 + s % 5 : 0;
       far_end[channel].cn_jitter[s] = s % 4 == 3 ? 2 : 0;
-      far_end[channel].set_cn(s, (capacity - below) / 2, 1);
-      far_end[channel].set_cn(s, capacity - below, 2);
+      far_end[channel].set_cn(s, (capacity - below) / 2, first);
+      far_end[channel].set_cn(s, capacity - below, first + 1);
+    end
+  endtask
+
+  // Write COMMIT early in multiframe `which` - 1, so that both ends change at multiframe `which`
+  task automatic commit_at(int first, int last, int which);
+    for (int c = first; c <= last; c++) begin
+      wait_multiframe(c, which - 1);
+    end
+    #100.0;
+    for (int c = first; c <= last; c++) begin
+      write_register(c, COMMIT, 32'h1);
+    end
+    for (int c = first; c <= last; c++) begin
+      if (far_end[c].frames >= far_end[c].frame_number(which - 1, 3)) begin
+        fail($sformatf("channel %0d: COMMIT written too late for multiframe %0d", c, which));
+      end
     end
   endtask
 
@@ -789,11 +808,11 @@ module iwf_tb;
       if (last < MAP_ROWS - 1) begin
         void'(maps[c].fill(map_fill_word(1, little, services - 1 - unused, last + 1, MAP_ROWS - 1)));
       end
-      far_end[c].switch_map(maps[c], 1);
-      plan_ramp(c, maps[c]);
+      far_end[c].switch_map(maps[c], 2);
+      plan_ramp(c, maps[c], 2);
     end
 
-    // Configure every partition
+    // Configure every partition, with the change at multiframe 2
     for (int c = 0; c < CHANNELS; c++) begin
       int big = c % 2 == 0 ? 0 : services - 1;
       int little = c % 2 == 0 ? unused + 1 : 0;
@@ -808,21 +827,19 @@ module iwf_tb;
       end
       write_register(c, STORE_CFG + big, store_cfg_word(1, c % 2 == 0 ? 0 : (services - 1 - unused) * region,
                                                          (unused + 1) * region));
-      write_register(c, COMMIT, 32'h1);
     end
-    configuration_done();
     check_aligned();
-
-    // Activation at multiframe 1
-    wait_multiframe(3, 1);
+    commit_at(0, CHANNELS - 1, 2);
+    $display("[%0.3f ns] configuration done", $realtime);
+    wait_multiframe(3, 2);
     #300.0;
     for (int c = 0; c < CHANNELS; c++) begin
       check_activation(c);
       check_register(c, SVC_SLOTS + (c % 2 == 0 ? 0 : services - 1), 236, 32'h1FF);
     end
 
-    // Window of line words from multiframe 2 on, once the loops have settled
-    wait_multiframe(0, 2);
+    // Window of line words from multiframe 3 on, once the loops have settled
+    wait_multiframe(0, 3);
     #1500.0;
     progress();
     window_open = 1'b1;
@@ -834,12 +851,14 @@ module iwf_tb;
     end
     $display("[%0.3f ns] window closed", $realtime);
 
-    // Fill growth over the window
+    // Fill growth over the window, from the average fill at its start and at its end
     for (int c = 0; c < CHANNELS; c++) begin
       for (int s = 0; s < services; s++) begin
-        if (fill_at_close[c][s] - fill_at_open[c][s] > 2 * PAYLOAD_BYTES) begin
-          fail($sformatf("channel %0d service %0d: fill grew from %0d to %0d bytes across the window", c, s,
-                         fill_at_open[c][s], fill_at_close[c][s]));
+        longint open = fill_at_open[c][s] / (FILL_SPAN / FILL_STEP);
+        longint close = fill_at_close[c][s] / (FILL_SPAN / FILL_STEP);
+        if (close - open > 2 * PAYLOAD_BYTES) begin
+          fail($sformatf("channel %0d service %0d: average fill grew from %0d to %0d bytes across the window", c,
+                         s, open, close));
         end
       end
     end
@@ -885,46 +904,43 @@ module iwf_tb;
     void'(maps[1].fill(map_fill_word(1, 3, 2, 0, MAP_ROWS - 1)));
     void'(maps[2].fill(map_fill_word(1, 7, 3, 0, MAP_ROWS - 1)));
     for (int c = 0; c < 3; c++) begin
-      far_end[c].switch_map(maps[c], 1);
+      far_end[c].switch_map(maps[c], 2);
     end
     capacity = 4 * SUBSLOT_CHUNKS * SUBSLOTS;
-    far_end[0].set_cn(0, capacity / 2, 1);
-    far_end[0].set_cn(0, capacity, 2);
+    far_end[0].set_cn(0, capacity / 2, 2);
+    far_end[0].set_cn(0, capacity, 3);
     capacity = capacity / 2;
-    far_end[1].set_cn(3, capacity / 2, 1);
-    far_end[1].set_cn(3, capacity - 1000, 2);
+    far_end[1].set_cn(3, capacity / 2, 2);
+    far_end[1].set_cn(3, capacity - 1000, 3);
     far_end[1].cn_jitter[3] = 3;
-    far_end[1].set_cn(4, capacity / 2, 1);
-    far_end[1].set_cn(4, capacity - 7, 2);
+    far_end[1].set_cn(4, capacity / 2, 2);
+    far_end[1].set_cn(4, capacity - 7, 3);
     capacity = 4 * SUBSLOT_CHUNKS * maps[2].slots(7);
-    far_end[2].set_cn(7, capacity / 2, 1);
-    far_end[2].set_cn(7, capacity, 2);
+    far_end[2].set_cn(7, capacity / 2, 2);
+    far_end[2].set_cn(7, capacity, 3);
     capacity = 4 * SUBSLOT_CHUNKS * maps[2].slots(8);
-    far_end[2].set_cn(8, capacity / 2, 1);
-    far_end[2].set_cn(8, capacity - 50, 2);
+    far_end[2].set_cn(8, capacity / 2, 2);
+    far_end[2].set_cn(8, capacity - 50, 3);
     capacity = 4 * SUBSLOT_CHUNKS * maps[2].slots(9);
-    far_end[2].set_cn(9, capacity / 2, 1);
-    far_end[2].set_cn(9, capacity - 3, 2);
+    far_end[2].set_cn(9, capacity / 2, 2);
+    far_end[2].set_cn(9, capacity - 3, 3);
     far_end[2].cn_jitter[9] = 2;
-    plan_ramp(3, far_end[3].map);
+    plan_ramp(3, far_end[3].map, 1);
 
     // Maps and regions, where unused services keep overlapping regions and never receive a word
     write_register(0, MAP_FILL, map_fill_word(1, 0, 1, 0, MAP_ROWS - 1));
     write_register(0, STORE_CFG + 0, store_cfg_word(1, 0, 1024));
-    write_register(0, COMMIT, 32'h1);
     write_register(1, MAP_FILL, map_fill_word(1, 3, 2, 0, MAP_ROWS - 1));
     write_register(1, STORE_CFG + 3, store_cfg_word(1, 0, 512));
     write_register(1, STORE_CFG + 4, store_cfg_word(1, 512, 512));
-    write_register(1, COMMIT, 32'h1);
     write_register(2, MAP_FILL, map_fill_word(1, 7, 3, 0, MAP_ROWS - 1));
     write_register(2, STORE_CFG + 7, store_cfg_word(1, 0, 256));
     write_register(2, STORE_CFG + 8, store_cfg_word(1, 256, 256));
     write_register(2, STORE_CFG + 9, store_cfg_word(1, 512, 256));
-    write_register(2, COMMIT, 32'h1);
-    configuration_done();
     check_aligned();
-
-    wait_multiframe(3, 1);
+    commit_at(0, 2, 2);
+    $display("[%0.3f ns] configuration done", $realtime);
+    wait_multiframe(2, 2);
     #300.0;
     for (int c = 0; c < 3; c++) begin
       check_activation(c);
@@ -932,8 +948,8 @@ module iwf_tb;
     check_register(0, SVC_SLOTS + 0, SUBSLOTS, 32'h1FF);
     check_register(1, SVC_SLOTS + 4, SUBSLOTS / 2, 32'h1FF);
 
-    // Full load from multiframe 2
-    wait_multiframe(0, 2);
+    // Full load from multiframe 3
+    wait_multiframe(0, 3);
     #1000.0;
     progress();
     check_register(0, SVC_CN + 0, 4 * SUBSLOT_CHUNKS * SUBSLOTS, 32'hFFFF);
@@ -946,7 +962,7 @@ module iwf_tb;
   int polls_pending = 0;
 
   // In-frame poll after a line reset: `expected` at 1.2 us, in frame at 2.4 us
-  task automatic poll_alignment(int n, bit expected);
+  task automatic poll_alignment(int n, bit expected, logic [31:0] kept);
     logic [31:0] value;
     while ($realtime < release_time[n] + 1200.0) begin
       #20.0;
@@ -964,28 +980,78 @@ module iwf_tb;
       end
       check_register(n, LINE_STATUS, 32'h1, 32'h1);
     end
-    check_register(n, SVC_CFG + services - 1, svc_cfg_word(1, 0, 16'h1230 + n));
+    check_register(n, SVC_CFG + services - 1, kept);
     $display("[%0.3f ns] line %0d aligned again", $realtime, n);
   endtask
 
-  task automatic run_line_resets();
+  // Give a service of line `line` one sub-slot (sub-slot 20) and Cn 121, the other services of the line
+  // idle. A twelvefold loop scale and a target fill of 0 drain its slow stream in small containers.
+  task automatic setup_single_slot(int line, int client, int effective);
+    iwf_map map = new(services);
+    void'(map.fill(map_fill_word(1, client + 1, services - client - 1, 0, MAP_ROWS - 1)));
+    map.service[20] = client;
+    far_end[line].switch_map(map, effective);
+    far_end[line].set_cn(client, 121, effective);
+    write_register(line, MAP_FILL, map_fill_word(1, client + 1, services - client - 1, 0, MAP_ROWS - 1));
+    write_register(line, MAP_ROW + 5, map.row_word(5));
+    write_register(line, LOOP_TARGET, 32'd0);
+    write_register(line, LOOP_SCALE, 12 * loop_scale_reset(services));
+  endtask
+
+  task automatic run_reset_line();
     int frame_of [CHANNELS] = '{3, 0, 1, 2};
-    int multiframe_of [CHANNELS] = '{1, 2, 2, 2};
+    int multiframe_of [CHANNELS] = '{2, 3, 3, 3};
     int lead_of [CHANNELS] = '{2, 1, 2, 2};
+    int line = 2;
+    int marker = SVC_CFG + services - 1;
+    logic [31:0] written;
+    bit error;
+    int errors = 0;
     iwf_map reset_map = new(services);
     plan_half_all();
 
-    // Markers in the line-side configuration, which a line reset keeps
+    // Write markers into the line-side configuration, which a line reset keeps
     for (int c = 0; c < CHANNELS; c++) begin
       write_register(c, SVC_CFG + services - 1, svc_cfg_word(1, 0, 16'h1230 + c));
     end
+    write_register(line, MAP_ROW + 50, 32'h8182_8384);
+    written = svc_cfg_word(1, 0, 16'h1230 + line);
     configuration_done();
     check_aligned();
     wait_multiframe(0, 1);
-    #1200.0;
+    #800.0;
     progress();
 
-    // Each line alone, one frame apart, released a word or two before a frame start
+    // Answer line-domain accesses during a line reset with an error, and change nothing
+    hold_line_reset(line);
+    expect_error(OP_WRITE, line, marker, svc_cfg_word(1, 0, 16'h0B0B));
+    expect_error(OP_WRITE, line, MAP_ROW + 50, 32'h8586_8788);
+    expect_error(OP_READ, line, marker);
+    expect_error(OP_WRITE, line, MAP_FILL, map_fill_word(1, 0, 1, 0, 118));
+    check_register(line, LOOP_TARGET, 184, 32'hFFFF);
+    line_edge(line);
+    line_rst_n[line] = 1'b1;
+    #60.0;
+    check_register(line, marker, written);
+    check_register(line, MAP_ROW + 50, 32'h8182_8384);
+    check_register(line, MAP_ROW + 51, reset_map.row_word(51));
+
+    // Begin a line reset with a write in flight
+    for (int k = 0; k < 4; k++) begin
+      logic [31:0] data = svc_cfg_word(1, 0, 16'h0C00 + k);
+      write_into_line_reset(line, marker, data, 16.0 * k, error);
+      errors += error;
+      if (!error) begin
+        written = data;
+      end
+      check_register(line, marker, written);
+    end
+    if (errors == 0) begin
+      fail("no write in flight met the line reset");
+    end
+    $display("[%0.3f ns] %0d of 4 writes in flight answered with an error", $realtime, errors);
+
+    // Reset each line alone, one frame apart, and release it a word or two before a frame start
     for (int n = 0; n < CHANNELS; n++) begin
       int number = far_end[n].frame_number(multiframe_of[n], frame_of[n]);
       wait_position(n, number - 1, FRAME_WORDS - 500);
@@ -1008,8 +1074,9 @@ module iwf_tb;
       fork
         automatic int m = n;
         automatic bit accepted = lead_of[n] == 2;
+        automatic logic [31:0] kept = m == line ? written : svc_cfg_word(1, 0, 16'h1230 + m);
         begin
-          poll_alignment(m, accepted);
+          poll_alignment(m, accepted, kept);
           polls_pending--;
         end
       join_none
@@ -1019,7 +1086,7 @@ module iwf_tb;
     end
 
     // Traffic resumes without configuration, and the other lines never stopped
-    wait_multiframe(0, 4);
+    wait_multiframe(0, 5);
     progress();
     check_drained(2500.0);
     progress();
@@ -1032,16 +1099,88 @@ module iwf_tb;
     check_counts();
   endtask
 
-  task automatic run_other_resets();
+  task automatic run_reset_core();
     logic [31:0] value;
+    iwf_map reset_map = new(services);
+    int client = 9;
+    int line = 1;
     int after;
-    plan_half_all();
+    int unsigned start;
+
+    // Old client on a one-sub-slot service of line 1, half load elsewhere
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (c != line) begin
+        plan_half(c, far_end[c].map, 1);
+      end
+    end
+    setup_single_slot(line, client, 1);
+    write_register(line, COMMIT, 32'h1);
     write_register(TOP_NODE, TOP_SCRATCH, 32'hA5C3_0F01);
     write_register(0, SVC_CFG + services - 1, svc_cfg_word(1, 0, 16'h4321));
     configuration_done();
     check_aligned();
+    wait_multiframe(line, 1);
+    #300.0;
+    check_activation(line);
+    wait_delivered(line, client, 40, 4000.0);
+    progress();
+    $display("[%0.3f ns] service %0d of line %0d: %0d bytes sent, %0d delivered", $realtime, client, line,
+             far_end[line].sent[client], osu_checker.position[line][client]);
+
+    // Reset the core, where accesses meet an error and the first one after it is served
+    hold_core_reset();
+    after = far_end[line].multiframe;
+    $display("[%0.3f ns] core reset, count %0d", $realtime, ref_count());
+    expect_error(OP_READ, TOP_NODE, TOP_SCRATCH);
+    expect_error(OP_READ, 3, LOOP_TARGET);
+    release_core_reset();
+    check_register(TOP_NODE, TOP_SCRATCH, 32'h0);
+    check_ref_time();
+
+    // New clients from the next multiframe, on the reset map
+    far_end[line].switch_map(reset_map, after + 1);
+    far_end[line].set_client(client, 1, after + 1);
+    for (int s = 5; s < 7; s++) begin
+      far_end[0].set_client(s, 1, after + 1);
+    end
+
+    // Check the reset values, and that the counts start again
+    check_register(0, SVC_CFG + services - 1, svc_cfg_word(1, 0, 0));
+    check_register(2, LOOP_TARGET, 184, 32'hFFFF);
+    check_register(3, STORE_CFG + 2, store_cfg_word(1, 2 * region_reset(services), region_reset(services)));
+    check_register(line, SVC_SLOTS + client, (reset_map.slots(client) << 16) | reset_map.slots(client),
+                   32'h01FF_01FF);
+    for (int c = 0; c < CHANNELS; c++) begin
+      read_register(c, LINE_DROPS, value);
+      $display("[%0.3f ns] channel %0d: LINE_DROPS %0d after the core reset", $realtime, c, value[15:0]);
+    end
+    check_counts();
+    write_register(line, LOOP_TARGET, 32'd0);
+    write_register(line, LOOP_SCALE, 12 * loop_scale_reset(services));
+
+    // Streams go on from a multiframe start after the reset, none with bytes from before it
+    wait_multiframe(line, after + 1);
+    start = far_end[line].client_starts[client][0];
+    wait_delivered(line, client, start + 8, 6000.0);
+    if (osu_checker.good_limit(line, client) < start + 8) begin
+      fail($sformatf("client of service %0d after the core reset not delivered", client));
+    end
+    wait_multiframe(0, after + 2);
+    progress();
+    check_drained(2500.0);
+    progress();
+    check_ref_time();
+    check_no_loss();
+    check_counts();
+  endtask
+
+  task automatic run_reset_ref();
+    logic [31:0] value;
+    plan_half_all();
+    configuration_done();
+    check_aligned();
     wait_multiframe(0, 1);
-    #1200.0;
+    #1500.0;
     progress();
     check_ref_time();
 
@@ -1058,27 +1197,22 @@ module iwf_tb;
     check_ref_time();
     progress();
 
-    // Reset the core, where accesses meet an error and the first one after it is served
-    #500.0;
-    hold_core_reset();
-    $display("[%0.3f ns] core reset, count %0d", $realtime, ref_count());
-    expect_error(OP_READ, TOP_NODE, TOP_SCRATCH);
-    expect_error(OP_READ, 1, LOOP_TARGET);
-    after = far_end[1].multiframe;
-    for (int s = 5; s < 7; s++) begin
-      far_end[1].set_client(s, 1, after + 1);
-    end
-    release_core_reset();
-    check_register(TOP_NODE, TOP_SCRATCH, 32'h0);
+    // Containers keep their timestamps close to the new count
+    #1500.0;
+    progress();
     check_ref_time();
-    check_register(0, SVC_CFG + services - 1, svc_cfg_word(1, 0, 0));
-    check_register(2, LOOP_TARGET, 184, 32'hFFFF);
-    check_register(3, STORE_CFG + 2, store_cfg_word(1, 2 * region_reset(services), region_reset(services)));
-    for (int c = 0; c < CHANNELS; c++) begin
-      read_register(c, LINE_DROPS, value);
-      $display("[%0.3f ns] channel %0d: LINE_DROPS %0d after the core reset", $realtime, c, value[15:0]);
-    end
+    check_drained(1000.0);
+    check_no_loss();
     check_counts();
+  endtask
+
+  task automatic run_reset_ring();
+    plan_half_all();
+    configuration_done();
+    check_aligned();
+    wait_multiframe(0, 1);
+    #1500.0;
+    progress();
 
     // Reset the ring with a write in flight, which gets no answer while the core side finishes it
     ring_lock();
@@ -1108,13 +1242,12 @@ module iwf_tb;
       ring_answers.delete();
     end
     check_register(TOP_NODE, TOP_ID, ID_VALUE);
+    write_register(3, LOOP_TARGET, 32'd184);
 
-    // Traffic again from a multiframe start after the core reset
-    wait_multiframe(0, after + 2);
+    // Traffic never stopped
+    #1000.0;
     progress();
-    check_drained(2500.0);
-    progress();
-    check_ref_time();
+    check_drained(1000.0);
     check_no_loss();
     check_counts();
   endtask
@@ -1126,13 +1259,20 @@ module iwf_tb;
     int moved = 0;
     int returned = 0;
     bit changed [MAP_ROWS];
-    logic [31:0] value;
+    int client = 9;
+    int line = 1;
+    int unsigned start;
 
-    // Move seven sub-slots of line 3 from one service to another and two back, all lines half loaded
-    for (int c = 0; c < 3; c++) begin
-      plan_half(c, far_end[c].map, 1);
+    // A one-sub-slot service on line 1, activated at multiframe 1
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (c != line) begin
+        plan_half(c, far_end[c].map, 1);
+      end
     end
-    plan_half(3, far_end[3].map, 1);
+    setup_single_slot(line, client, 1);
+    write_register(line, COMMIT, 32'h1);
+
+    // Move seven sub-slots of line 3 from one service to another and two back, at multiframe 2
     next = far_end[3].map.copy();
     foreach (changed[r]) begin
       changed[r] = 0;
@@ -1158,27 +1298,45 @@ module iwf_tb;
     end
     check_register(3, SVC_SLOTS + first, (next.slots(first) << 16) | far_end[3].map.slots(first), 32'h01FF_01FF);
     check_register(3, SVC_SLOTS + second, (next.slots(second) << 16) | far_end[3].map.slots(second), 32'h01FF_01FF);
-    configuration_done();
     check_aligned();
+    wait_multiframe(line, 1);
+    #300.0;
+    check_activation(line);
+    check_register(line, SVC_SLOTS + client, 32'h0001_0001, 32'h01FF_01FF);
 
-    // Commit early in multiframe 1, so the change lands at multiframe 2 on both ends
-    wait_multiframe(3, 1);
-    #100.0;
-    write_register(3, COMMIT, 32'h1);
+    // Commit line 3, and disable the service of line 1 with 121 bytes sent and 9 in its partial word
+    commit_at(3, 3, 2);
     check_register(3, COMMIT, 32'h1, 32'h1);
+    write_register(line, SVC_CFG + client, svc_cfg_word(0, 0, 0));
+    commit_at(line, line, 2);
+    far_end[line].set_client(client, 0, 2);
     progress();
     wait_multiframe(3, 2);
     #300.0;
     check_activation(3);
+    check_activation(line);
     check_register(3, SVC_SLOTS + first, (next.slots(first) << 16) | next.slots(first), 32'h01FF_01FF);
     check_register(3, SVC_SLOTS + second, (next.slots(second) << 16) | next.slots(second), 32'h01FF_01FF);
     check_register(3, SVC_CN + first, far_end[3].cn_now[first], 32'hFFFF);
-    $display("[%0.3f ns] sub-slots moved between services %0d and %0d", $realtime, first, second);
+    $display("[%0.3f ns] sub-slots moved between services %0d and %0d, service %0d disabled after %0d bytes",
+             $realtime, first, second, client, far_end[line].sent[client]);
 
-    // Both streams go on across the change
-    #2000.0;
+    // Enable the service again for a new client from multiframe 3
+    write_register(line, SVC_CFG + client, svc_cfg_word(1, 0, 0));
+    commit_at(line, line, 3);
+    far_end[line].set_client(client, 1, 3);
+    wait_multiframe(line, 3);
+    #300.0;
+    check_activation(line);
+    start = far_end[line].client_starts[client][0];
+    wait_delivered(line, client, start + 8, 4000.0);
+    if (osu_checker.good_limit(line, client) < start + 8) begin
+      fail($sformatf("new client of service %0d not delivered", client));
+    end
+
+    // Both streams of line 3 went on across the change
     progress();
-    check_drained(2000.0);
+    check_drained(1500.0);
     progress();
     check_no_loss();
     check_counts();
@@ -1319,13 +1477,15 @@ module iwf_tb;
       fail($sformatf("LOSS_COUNT %0d right after a write cleared it", value[15:0]));
     end
 
-    // Due events that find an empty store
-    write_register(2, LOOP_TARGET, 32'h0);
-    #1500.0;
-    write_register(2, LOOP_TARGET, 32'd184);
+    // Make due events far faster than the data with the largest loop scale, so that they find empty stores
+    read_register(2, DUE_DROPS, low);
+    write_register(2, LOOP_SCALE, 32'hF_FFFF);
+    #600.0;
+    write_register(2, LOOP_SCALE, loop_scale_reset(services));
     read_register(2, DUE_DROPS, value);
-    if (value[15:0] == 0) begin
-      fail("DUE_DROPS stayed 0 with a target fill of 0");
+    if (value[15:0] <= low[15:0] && value[15:0] != 16'hFFFF) begin
+      fail($sformatf("DUE_DROPS went from %0d to %0d with due events far faster than the data", low[15:0],
+                     value[15:0]));
     end
     write_register(2, DUE_DROPS, 32'h0);
     read_register(2, DUE_DROPS, high);
@@ -1384,86 +1544,6 @@ module iwf_tb;
     end
   endtask
 
-  task automatic run_client_change();
-    iwf_map map = new(services);
-    iwf_map reset_map = new(services);
-    int client = 9;
-    int line = 1;
-    int reset_multiframe;
-    int unsigned start;
-
-    // Give the service one sub-slot and Cn 121, alone on its line. A twelvefold loop scale and a target fill
-    // of 0 drain its slow stream in small containers.
-    for (int c = 0; c < CHANNELS; c++) begin
-      if (c != line) begin
-        plan_half(c, far_end[c].map, 1);
-      end
-    end
-    void'(map.fill(map_fill_word(1, client + 1, services - client - 1, 0, MAP_ROWS - 1)));
-    map.service[20] = client;
-    far_end[line].switch_map(map, 1);
-    far_end[line].set_cn(client, 121, 1);
-    write_register(line, MAP_FILL, map_fill_word(1, client + 1, services - client - 1, 0, MAP_ROWS - 1));
-    write_register(line, MAP_ROW + 5, map.row_word(5));
-    write_register(line, LOOP_TARGET, 32'd0);
-    write_register(line, LOOP_SCALE, 12 * loop_scale_reset(services));
-    write_register(line, COMMIT, 32'h1);
-    configuration_done();
-    check_aligned();
-    wait_multiframe(line, 1);
-    #300.0;
-    check_activation(line);
-    check_register(line, SVC_SLOTS + client, 32'h0001_0001, 32'h01FF_01FF);
-
-    // Disable from multiframe 2, with 121 bytes sent and 9 of them in the partial word
-    write_register(line, SVC_CFG + client, svc_cfg_word(0, 0, 0));
-    write_register(line, COMMIT, 32'h1);
-    far_end[line].set_client(client, 0, 2);
-    wait_multiframe(line, 2);
-    #300.0;
-    check_activation(line);
-    $display("[%0.3f ns] service %0d disabled after %0d bytes", $realtime, client, far_end[line].sent[client]);
-
-    // Enable for a new client from multiframe 3
-    write_register(line, SVC_CFG + client, svc_cfg_word(1, 0, 0));
-    write_register(line, COMMIT, 32'h1);
-    far_end[line].set_client(client, 1, 3);
-    wait_multiframe(line, 3);
-    #300.0;
-    check_activation(line);
-    start = far_end[line].client_starts[client][0];
-    wait_delivered(line, client, start + 8, 3500.0);
-    if (osu_checker.good_limit(line, client) < start + 8) begin
-      fail($sformatf("new client of service %0d not delivered", client));
-    end
-    progress();
-
-    // Reset the core while the new client has a partial word, and start a third client after it
-    wait_delivered(line, client, start + 40, 1500.0);
-    hold_core_reset();
-    reset_multiframe = far_end[line].multiframe;
-    $display("[%0.3f ns] core reset with %0d bytes of the new client sent, %0d delivered", $realtime,
-             far_end[line].sent[client] - start, osu_checker.position[line][client] - start);
-    #100.0;
-    release_core_reset();
-    far_end[line].switch_map(reset_map, reset_multiframe + 1);
-    far_end[line].set_client(client, 1, reset_multiframe + 1);
-    write_register(line, LOOP_TARGET, 32'd0);
-    write_register(line, LOOP_SCALE, 12 * loop_scale_reset(services));
-    check_register(line, SVC_SLOTS + client, (reset_map.slots(client) << 16) | reset_map.slots(client),
-                   32'h01FF_01FF);
-    wait_multiframe(line, reset_multiframe + 1);
-    start = far_end[line].client_starts[client][1];
-    wait_delivered(line, client, start + 8, 6000.0);
-    if (osu_checker.good_limit(line, client) < start + 8) begin
-      fail($sformatf("client of service %0d after the core reset not delivered", client));
-    end
-    progress();
-    check_drained(3000.0);
-    progress();
-    check_no_loss();
-  endtask
-
   // Write `data` to SVC_CFG and begin a line reset `delay` ns after the last request byte
   task automatic write_into_line_reset(int n, int address, logic [31:0] data, real delay, output bit error);
     logic [39:0] answer;
@@ -1484,61 +1564,6 @@ module iwf_tb;
     line_edge(n);
     line_rst_n[n] = 1'b1;
     #60.0;
-  endtask
-
-  task automatic run_config_in_reset();
-    int line = 2;
-    int marker = SVC_CFG + services - 1;
-    logic [31:0] written;
-    bit error;
-    int errors = 0;
-    iwf_map reset_map = new(services);
-    plan_half_all();
-    write_register(line, marker, svc_cfg_word(1, 0, 16'h0A0A));
-    write_register(line, MAP_ROW + 50, 32'h8182_8384);
-    written = svc_cfg_word(1, 0, 16'h0A0A);
-    configuration_done();
-    check_aligned();
-    wait_multiframe(0, 1);
-    #800.0;
-    progress();
-
-    // Line-domain accesses during a line reset are answered with an error and change nothing
-    hold_line_reset(line);
-    expect_error(OP_WRITE, line, marker, svc_cfg_word(1, 0, 16'h0B0B));
-    expect_error(OP_WRITE, line, MAP_ROW + 50, 32'h8586_8788);
-    expect_error(OP_READ, line, marker);
-    expect_error(OP_WRITE, line, MAP_FILL, map_fill_word(1, 0, 1, 0, 118));
-    write_register(line, LOOP_TARGET, 32'd184);
-    line_edge(line);
-    line_rst_n[line] = 1'b1;
-    #60.0;
-    check_register(line, marker, written);
-    check_register(line, MAP_ROW + 50, 32'h8182_8384);
-    check_register(line, MAP_ROW + 51, reset_map.row_word(51));
-
-    // A write in flight when the line reset begins
-    for (int k = 0; k < 4; k++) begin
-      logic [31:0] data = svc_cfg_word(1, 0, 16'h0C00 + k);
-      write_into_line_reset(line, marker, data, 16.0 * k, error);
-      errors += error;
-      if (!error) begin
-        written = data;
-      end
-      check_register(line, marker, written);
-    end
-    if (errors == 0) begin
-      fail("no write in flight met the line reset");
-    end
-    $display("[%0.3f ns] %0d of 4 writes in flight answered with an error", $realtime, errors);
-
-    // The other lines went on; this one resumes
-    wait_multiframe(line, far_end[line].multiframe + 2);
-    progress();
-    check_drained(2500.0);
-    progress();
-    check_no_loss();
-    check_counts();
   endtask
 
   // Watchdog
@@ -1580,6 +1605,10 @@ module iwf_tb;
       multiframe[c] = -1;
       window_words[c] = 0;
       channel_count[c] = 0;
+      for (int s = 0; s < MAX_SERVICES; s++) begin
+        fill_at_open[c][s] = 0;
+        fill_at_close[c][s] = 0;
+      end
     end
     osu_checker = new(services);
     osu_checker.far_end = far_end;
@@ -1595,12 +1624,12 @@ module iwf_tb;
     case (test)
       "workload": run_workload();
       "whole_line": run_whole_line();
-      "line_resets": run_line_resets();
-      "other_resets": run_other_resets();
+      "reset_line": run_reset_line();
+      "reset_core": run_reset_core();
+      "reset_ref": run_reset_ref();
+      "reset_ring": run_reset_ring();
       "reassign": run_reassign();
       "registers": run_registers();
-      "client_change": run_client_change();
-      "config_in_reset": run_config_in_reset();
       default: fail($sformatf("unknown run %s", test));
     endcase
     finish();
