@@ -1,0 +1,89 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+review of the plan added the cases R2-1 to R2-3. Each finding below has the
+failing case, its severity, the fix (or the reason for none) and the test or
+run that covers it. Test runs are the runs of the top-level testbench
+(``tb/iwf_tb.sv``), named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - One service owns all 476 sub-slots. The four chunks of a word read the same register-file entry, append at the same byte, and four writes to one entry leave one, so 12 of 16 bytes are lost. Below capacity the four chunks also take their byte counts from one stale state.
+     - high
+     - ``chan_compact`` groups a word's chunks by service, chains the distribution steps and the packing in chunk order, and makes one read and one write per distinct service, with the result forwarded to the next word.
+     - run ``whole_line`` (one service owning the line at and below capacity, two services sharing every map row at and below capacity)
+   * - DR-2
+     - With contiguous regions a whole-line service's write and read pointers sit in one single-port bank, which then needs 1.17 accesses a cycle.
+     - high
+     - Banks interleaved on word-address bits [1:0], regions in multiples of 4 words, write priority with a one-cycle builder wait, included in the crossing's burst bound.
+     - run ``whole_line`` at full load with no loss
+   * - DR-3
+     - A line reset alone zeroes one FIFO pointer; a core reset clears an acknowledge toggle; a ref reset jumps the Gray count.
+     - high
+     - Every reset is synchronized into each peer domain. FIFO pointers held at zero and released together, toggles forced equal, ring access during a core reset answered with an error, ``ref_time`` frozen and moving one Gray step at a time.
+     - runs ``line_resets`` (each line alone) and ``other_resets`` (core, ref, ring), each with an access in the first cycle after the reset ends
+   * - DR-4
+     - A line reset returns the line-side map to its reset value, so the channel delivers nothing until it is rewritten.
+     - high
+     - The line-side configuration is reset by the core reset synchronized into the line domain.
+     - run ``line_resets``: traffic resumes after realignment without reconfiguration
+   * - DR-5
+     - A 50 um centre column holds the merge buffers, output flops, two pass-through stages and the select at 89% before clock buffers and repeaters.
+     - high
+     - Groups 1 and 2 flush with their partitions' outer edges (90 um centre column); pass-through stages between groups 0 and 1, between groups 2 and 3 and at the east end.
+     - floorplan check of the placed top (centre-column utilization) and the congestion map at global route
+   * - DR-6
+     - Moving a sub-slot between services lands at an arbitrary word; growing a region before its neighbour shrinks overwrites unread words.
+     - medium
+     - Shadow map and settings, made active together at the first multiframe start after a commit. A region is changed only while its service is disabled and drained.
+     - run ``reassign``: sub-slots move between two services in mid-traffic, both byte streams checked
+   * - DR-7
+     - Bytes still stored at the window's end counted as lost cap a correct design near 981; a slow overflow escapes a 23.5 us window; Cn at capacity never exercises justification.
+     - medium
+     - Only words offered in the window are judged, traffic runs at least 10 us after it, a run fails on a loss count or on a fill that grows by more than two containers, and the workload keeps Cn below capacity on some services.
+     - run ``workload``, which prints ``FIGURE throughput_permille``
+   * - DR-8
+     - M5 and M7 are both vertical in ASAP7, so M5 straps over the macros cannot reach the M7 grid.
+     - medium
+     - Coarse M6 straps (about 10.8 um pitch) over the macros; the group's own wiring runs in the bands.
+     - the top's grid check in sign-off, and the congestion map over the macro groups
+   * - DR-9
+     - The macros need 63 ps of hold; the clock offset leaves 13 to 22 ps after OCV, so 1,296 macro inputs miss hold by about 11 ps at FF.
+     - medium
+     - A minimum output delay on ``es_*`` and ``ps_*`` for each corner (see :doc:`implementation`), fixed inside the partitions.
+     - flat timing of the routed design at SS, TT and FF in both modes, and the hold-buffer record
+   * - DR-10
+     - A partition draws 3.3 W/mm2, not the 2.3 W/mm2 average, so a 1%/2% split of the drop leaves the top over its share.
+     - medium
+     - 0.5% inside a partition and 2.5% at the top, with the top's feed points modelled as bumps at most 45 um apart.
+     - sign-off's static drop at each level, and the sum of the two levels' drops
+   * - DR-11
+     - The locked cell ceiling of 140,000 lets a partition reach 210,000 synthesized cells, beyond the 110,000 that one level can sign off on this machine.
+     - medium
+     - No change to the lock. SERVICES is lowered, below its range if needed, when a partition synthesizes to more than about 100,000 cells.
+     - the cell count at first synthesis, recorded with the SERVICES choice in ``runs/``
+   * - R2-1
+     - The ref count reaches 2^31 and ``ref_rst_n`` alone is pulsed. Restarted samples are not one Gray step from the last accepted one, so ``ref_time`` stays frozen for another 13.7 s. A core reset alone does the same.
+     - high
+     - After a core reset, and after the core sees the ref reset released, the first sample that is equal in two successive core cycles is loaded; the one-step rule applies from then on.
+     - run ``other_resets`` (timestamps follow the count within a few ref cycles after a ref reset and after a core reset)
+   * - R2-2
+     - A service with one sub-slot and Cn = 121 keeps 9 bytes in its partial word after a disable. When the number is given to another client, its first word holds 9 old bytes. A core reset alone does the same.
+     - high
+     - A service's partial word, chunk count and accumulator are cleared when its enable becomes active, and by the core reset synchronized into the line domain. Leftover bytes are discarded.
+     - run ``client_change`` (disable and re-enable with leftover bytes, and the same across a core reset)
+   * - R2-3
+     - Software writes the map while a line is in reset. The handshake toggles are forced equal, which also reads as a completed transfer, so the write is reported done but never happened.
+     - high
+     - Any line-domain access that starts, or is still waiting, while either side of the handshake is in reset is answered with an error.
+     - run ``config_in_reset`` (writes during a line reset and one in flight when it begins)
