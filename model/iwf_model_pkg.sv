@@ -2,6 +2,9 @@
 
 package iwf_model_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   // Line format
   localparam int ROW_WORDS = 239;
   localparam int FRAME_WORDS = 956;
@@ -530,6 +533,7 @@ package iwf_model_pkg;
     int gap_after [CHANNELS][MAX_SERVICES][$];
     int gap_until [CHANNELS][MAX_SERVICES][$];
     int gap_alignment [CHANNELS][MAX_SERVICES][$];
+    int unsigned gap_floor [CHANNELS][MAX_SERVICES][$];
     bit gap_required [CHANNELS][MAX_SERVICES];
 
     // Headers
@@ -567,10 +571,11 @@ package iwf_model_pkg;
     endfunction
 
     // Allow one gap to a multiframe start after `after` and no later than `latest`
-    function void allow_gap(int channel, int service, int after, int latest, int alignment);
+    function void allow_gap(int channel, int service, int after, int latest, int alignment, int unsigned floor = 0);
       gap_after[channel][service].push_back(after);
       gap_until[channel][service].push_back(latest);
       gap_alignment[channel][service].push_back(alignment);
+      gap_floor[channel][service].push_back(floor);
     endfunction
 
     // Core reset: stores are emptied, so every stream must go on from a later multiframe start
@@ -582,9 +587,12 @@ package iwf_model_pkg;
       end
     endfunction
 
+    // Line reset: words already in the store must still come out, so a gap may only begin among the last
+    // words sent, which the crossing may have held
     function void line_reset(int channel, int after);
       for (int s = 0; s < MAX_SERVICES; s++) begin
-        allow_gap(channel, s, after, after + 3, 16);
+        int unsigned sent = far_end[channel].sent[s];
+        allow_gap(channel, s, after, after + 3, 16, sent > 160 ? sent - 160 : 0);
       end
     endfunction
 
@@ -618,14 +626,21 @@ package iwf_model_pkg;
     endfunction
 
     // A gap starts at the last word boundary at or before the mismatch, since bytes after that boundary may
-    // have matched by chance. Taking a permit also uses up the ones granted before it.
+    // have matched by chance. Taking a permit also uses up the ones granted before it, so the earliest of them
+    // sets where the gap may begin.
     function bit try_gap(int channel, int service, logic [7:0] payload [PAYLOAD_BYTES], int first, int count);
       iwf_far_end source = far_end[channel];
       for (int p = 0; p < gap_after[channel][service].size(); p++) begin
         int unsigned here = position[channel][service];
-        int back = (here - word_base[channel][service]) % gap_alignment[channel][service][p];
-        int start = first - back;
-        if (back > first) begin
+        int alignment = gap_alignment[channel][service][p];
+        int back;
+        int start;
+        for (int k = 0; k < p; k++) begin
+          alignment = gap_alignment[channel][service][k] < alignment ? gap_alignment[channel][service][k] : alignment;
+        end
+        back = (here - word_base[channel][service]) % alignment;
+        start = first - back;
+        if (back > first || here - back < gap_floor[channel][service][0]) begin
           continue;
         end
         here -= back;
@@ -656,6 +671,7 @@ package iwf_model_pkg;
               void'(gap_after[channel][service].pop_front());
               void'(gap_until[channel][service].pop_front());
               void'(gap_alignment[channel][service].pop_front());
+              void'(gap_floor[channel][service].pop_front());
             end
             gap_required[channel][service] = 0;
             return 1;
