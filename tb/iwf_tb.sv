@@ -3,6 +3,9 @@
 module iwf_tb;
   import iwf_model_pkg::*;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam real LINE_PERIOD = 1.176;
   localparam real XC_PERIOD = 0.800;
   localparam real REF_PERIOD = 6.400;
@@ -1136,6 +1139,10 @@ module iwf_tb;
     release_core_reset();
     check_register(TOP_NODE, TOP_SCRATCH, 32'h0);
     check_ref_time();
+    check_register(2, DUE_DROPS, 32'h0, 32'hFFFF);
+    for (int c = 0; c < CHANNELS; c++) begin
+      check_register(c, LINE_STATUS, 32'h1, 32'h1);
+    end
 
     // New clients from the next multiframe, on the reset map
     far_end[line].switch_map(reset_map, after + 1);
@@ -1455,13 +1462,19 @@ module iwf_tb;
       check_register(c, SVC_CN + 4 + c, far_end[c].cn_now[4 + c], 32'hFFFF);
     end
 
-    // Fill of a busy service against what the bench has sent and seen
-    low = fill_seen(0, 4);
-    read_register(0, STORE_FILL + 4, value);
-    high = fill_seen(0, 4);
-    if (value[15:0] % 8 != 0 || value[15:0] > high + 16 || value[15:0] + ALLOWANCE + 64 < low) begin
-      fail($sformatf("channel 0 service 4: STORE_FILL %0d, the bench holds %0d to %0d bytes in flight", value[15:0],
-                     low, high));
+    // Fill of a busy service against what the bench sent and saw while the read was under way
+    begin
+      longint sent_before = far_end[0].sent[4];
+      longint out_before = osu_checker.bytes_out[0][4];
+      longint most;
+      longint least;
+      read_register(0, STORE_FILL + 4, value);
+      most = sent_before - out_before + (far_end[0].sent[4] - sent_before) + 16;
+      least = sent_before - out_before - (osu_checker.bytes_out[0][4] - out_before) - ALLOWANCE - 64;
+      if (value[2:0] != 0 || longint'(value[15:0]) > most || longint'(value[15:0]) < least) begin
+        fail($sformatf("channel 0 service 4: STORE_FILL %0d, the bench allows %0d to %0d bytes", value[15:0],
+                       least, most));
+      end
     end
 
     // Store losses of the disabled service
