@@ -1001,15 +1001,10 @@ module iwf_tb;
     write_register(line, LOOP_SCALE, 12 * loop_scale_reset(services));
   endtask
 
-  task automatic run_reset_line();
+  task automatic run_line_resets();
     int frame_of [CHANNELS] = '{3, 0, 1, 2};
-    int multiframe_of [CHANNELS] = '{2, 3, 3, 3};
+    int multiframe_of [CHANNELS] = '{1, 2, 2, 2};
     int lead_of [CHANNELS] = '{2, 1, 2, 2};
-    int line = 2;
-    int marker = SVC_CFG + services - 1;
-    logic [31:0] written;
-    bit error;
-    int errors = 0;
     iwf_map reset_map = new(services);
     plan_half_all();
 
@@ -1017,8 +1012,293 @@ module iwf_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       write_register(c, SVC_CFG + services - 1, svc_cfg_word(1, 0, 16'h1230 + c));
     end
+    configuration_done();
+    check_aligned();
+    wait_multiframe(0, 1);
+    #1200.0;
+    progress();
+
+    // Reset each line alone, one frame apart, and release it a word or two before a frame start
+    for (int n = 0; n < CHANNELS; n++) begin
+      int number = far_end[n].frame_number(multiframe_of[n], frame_of[n]);
+      wait_position(n, number - 1, FRAME_WORDS - 500);
+      hold_line_reset(n);
+      release_lead[n] = lead_of[n];
+      release_frame[n] = number;
+      if (n == 2) begin
+        far_end[n].offset = (far_end[n].offset + 7) % 16;
+      end
+      expect_error(OP_READ, n, LINE_STATUS);
+      check_register(n, LOOP_TARGET, 184, 32'hFFFF);
+      if (release_frame[n] == 0) begin
+        fail($sformatf("line %0d: released before its accesses finished", n));
+      end
+      while (release_frame[n] != 0) begin
+        line_edge(n);
+      end
+      $display("[%0.3f ns] line %0d released %0d words before a frame start", $realtime, n, lead_of[n]);
+      polls_pending++;
+      fork
+        automatic int m = n;
+        automatic bit accepted = lead_of[n] == 2;
+        begin
+          poll_alignment(m, accepted, svc_cfg_word(1, 0, 16'h1230 + m));
+          polls_pending--;
+        end
+      join_none
+    end
+    while (polls_pending != 0) begin
+      #100.0;
+    end
+
+    // Traffic resumes without configuration, and the other lines never stopped
+    wait_multiframe(0, 4);
+    progress();
+    check_drained(2500.0);
+    progress();
+    for (int c = 0; c < CHANNELS; c++) begin
+      check_register(c, LINE_DROPS, 32'h0, 32'hFFFF);
+      check_register(c, CN_ERRORS, 32'h0, 32'hFFFF);
+      check_register(c, MAP_ROW + 7, reset_map.row_word(7));
+    end
+    check_no_loss();
+    check_counts();
+  endtask
+
+  task automatic run_other_resets();
+    logic [31:0] value;
+    iwf_map reset_map = new(services);
+    int after;
+    plan_half_all();
+    write_register(TOP_NODE, TOP_SCRATCH, 32'hA5C3_0F01);
+    write_register(0, SVC_CFG + services - 1, svc_cfg_word(1, 0, 16'h4321));
+    configuration_done();
+    check_aligned();
+    wait_multiframe(0, 1);
+    #1200.0;
+    progress();
+    check_ref_time();
+
+    // Reset the ref domain far from a count of 0, so REF_TIME holds and then follows the new count
+    hold_ref_reset();
+    $display("[%0.3f ns] ref reset, count was %0d", $realtime, ref_frozen);
+    read_register(TOP_NODE, TOP_REF_TIME, value);
+    if (value - (ref_frozen - 16) > 20) begin
+      fail($sformatf("REF_TIME %0d during the ref reset, expected it frozen near %0d", value, ref_frozen));
+    end
+    release_ref_reset();
+    check_ref_time();
+    #300.0;
+    check_ref_time();
+    progress();
+
+    // Reset the ring with a write in flight, which gets no answer while the core side finishes it
+    ring_lock();
+    ring_send(ring_request(OP_WRITE, 3, LOOP_TARGET, 32'd180), 7);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (6) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_answers.delete();
+    @(negedge ring_clk);
+    ring_busy = 1'b0;
+    check_register(3, LOOP_TARGET, 180, 32'hFFFF);
+    expect_silence("write abandoned by the ring reset", 60);
+    $display("[%0.3f ns] ring reset with an access in flight", $realtime);
+
+    // Reset the ring and send a request from the second edge, whose first byte is ignored
+    ring_lock();
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (4) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_send(ring_request(OP_READ, TOP_NODE, TOP_ID, '0), 7);
+    ring_wait(80);
+    ring_busy = 1'b0;
+    if (ring_answers.size() != 0) begin
+      fail("request whose first byte came on the second edge after the ring reset was answered");
+      ring_answers.delete();
+    end
+    check_register(TOP_NODE, TOP_ID, ID_VALUE);
+    write_register(3, LOOP_TARGET, 32'd184);
+    progress();
+
+    // Reset the core, where accesses meet an error and the first one after it is served
+    hold_core_reset();
+    after = far_end[0].multiframe;
+    $display("[%0.3f ns] core reset, count %0d", $realtime, ref_count());
+    expect_error(OP_READ, TOP_NODE, TOP_SCRATCH);
+    expect_error(OP_READ, 1, LOOP_TARGET);
+    for (int s = 5; s < 7; s++) begin
+      far_end[1].set_client(s, 1, after + 1);
+    end
+    release_core_reset();
+    check_register(TOP_NODE, TOP_SCRATCH, 32'h0);
+    check_ref_time();
+    check_register(2, DUE_DROPS, 32'h0, 32'hFFFF);
+    for (int c = 0; c < CHANNELS; c++) begin
+      check_register(c, LINE_STATUS, 32'h1, 32'h1);
+    end
+    check_register(0, SVC_CFG + services - 1, svc_cfg_word(1, 0, 0));
+    check_register(2, LOOP_TARGET, 184, 32'hFFFF);
+    check_register(3, STORE_CFG + 2, store_cfg_word(1, 2 * region_reset(services), region_reset(services)));
+    for (int c = 0; c < CHANNELS; c++) begin
+      read_register(c, LINE_DROPS, value);
+      $display("[%0.3f ns] channel %0d: LINE_DROPS %0d after the core reset", $realtime, c, value[15:0]);
+    end
+    check_counts();
+
+    // Streams go on from a multiframe start after the reset, none with bytes from before it
+    wait_multiframe(0, after + 2);
+    progress();
+    check_drained(2500.0);
+    progress();
+    check_ref_time();
+    check_no_loss();
+    check_counts();
+  endtask
+
+  task automatic run_reassign();
+    iwf_map next;
+    int first = 5;
+    int second = 6;
+    int moved = 0;
+    int returned = 0;
+    bit changed [MAP_ROWS];
+
+    // Move seven sub-slots of line 3 from one service to another and two back, all lines half loaded
+    plan_half_all();
+    next = far_end[3].map.copy();
+    foreach (changed[r]) begin
+      changed[r] = 0;
+    end
+    for (int i = 0; i < SUBSLOTS; i++) begin
+      if (next.service[i] == first && moved < 7) begin
+        next.service[i] = second;
+        moved++;
+        changed[i / 4] = 1;
+      end else if (next.service[i] == second && returned < 2) begin
+        next.service[i] = first;
+        returned++;
+        changed[i / 4] = 1;
+      end
+    end
+    far_end[3].switch_map(next, 2);
+    far_end[3].set_cn(first, 4 * SUBSLOT_CHUNKS * next.slots(first) - 5, 2);
+    far_end[3].set_cn(second, 4 * SUBSLOT_CHUNKS * next.slots(second) * 3 / 5, 2);
+    for (int r = 0; r < MAP_ROWS; r++) begin
+      if (changed[r]) begin
+        write_register(3, MAP_ROW + r, next.row_word(r));
+      end
+    end
+    check_register(3, SVC_SLOTS + first, (next.slots(first) << 16) | far_end[3].map.slots(first), 32'h01FF_01FF);
+    check_register(3, SVC_SLOTS + second, (next.slots(second) << 16) | far_end[3].map.slots(second), 32'h01FF_01FF);
+    configuration_done();
+    check_aligned();
+
+    // Commit early in multiframe 1, so the change lands at multiframe 2 on both ends
+    commit_at(3, 3, 2);
+    check_register(3, COMMIT, 32'h1, 32'h1);
+    progress();
+    wait_multiframe(3, 2);
+    #300.0;
+    check_activation(3);
+    check_register(3, SVC_SLOTS + first, (next.slots(first) << 16) | next.slots(first), 32'h01FF_01FF);
+    check_register(3, SVC_SLOTS + second, (next.slots(second) << 16) | next.slots(second), 32'h01FF_01FF);
+    check_register(3, SVC_CN + first, far_end[3].cn_now[first], 32'hFFFF);
+    $display("[%0.3f ns] sub-slots moved between services %0d and %0d", $realtime, first, second);
+
+    // Both streams go on across the change
+    #2000.0;
+    progress();
+    check_drained(2000.0);
+    progress();
+    check_no_loss();
+    check_counts();
+  endtask
+
+  task automatic run_client_change();
+    iwf_map reset_map = new(services);
+    int client = 9;
+    int line = 1;
+    int after;
+    int unsigned start;
+
+    // Old client on a one-sub-slot service of line 1, half load elsewhere
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (c != line) begin
+        plan_half(c, far_end[c].map, 1);
+      end
+    end
+    setup_single_slot(line, client, 1);
+    write_register(line, COMMIT, 32'h1);
+    configuration_done();
+    check_aligned();
+    wait_multiframe(line, 1);
+    #300.0;
+    check_activation(line);
+    check_register(line, SVC_SLOTS + client, 32'h0001_0001, 32'h01FF_01FF);
+
+    // Disable from multiframe 2, with 121 bytes sent and 9 of them in the partial word
+    write_register(line, SVC_CFG + client, svc_cfg_word(0, 0, 0));
+    commit_at(line, line, 2);
+    far_end[line].set_client(client, 0, 2);
+    wait_multiframe(line, 2);
+    #300.0;
+    check_activation(line);
+    $display("[%0.3f ns] service %0d disabled after %0d bytes", $realtime, client, far_end[line].sent[client]);
+
+    // Enable for a new client from multiframe 3
+    write_register(line, SVC_CFG + client, svc_cfg_word(1, 0, 0));
+    commit_at(line, line, 3);
+    far_end[line].set_client(client, 1, 3);
+    wait_multiframe(line, 3);
+    #300.0;
+    check_activation(line);
+    start = far_end[line].client_starts[client][0];
+    wait_delivered(line, client, start + 8, 4000.0);
+    if (osu_checker.good_limit(line, client) < start + 8) begin
+      fail($sformatf("new client of service %0d not delivered", client));
+    end
+    progress();
+
+    // Reset the core while the new client has a partial word, and start a third client after it
+    wait_delivered(line, client, start + 40, 1500.0);
+    hold_core_reset();
+    after = far_end[line].multiframe;
+    $display("[%0.3f ns] core reset with %0d bytes of the new client sent, %0d delivered", $realtime,
+             far_end[line].sent[client] - start, osu_checker.position[line][client] - start);
+    #100.0;
+    release_core_reset();
+    far_end[line].switch_map(reset_map, after + 1);
+    far_end[line].set_client(client, 1, after + 1);
+    write_register(line, LOOP_TARGET, 32'd0);
+    write_register(line, LOOP_SCALE, 12 * loop_scale_reset(services));
+    check_register(line, SVC_SLOTS + client, (reset_map.slots(client) << 16) | reset_map.slots(client),
+                   32'h01FF_01FF);
+    wait_multiframe(line, after + 1);
+    start = far_end[line].client_starts[client][1];
+    wait_delivered(line, client, start + 8, 6000.0);
+    if (osu_checker.good_limit(line, client) < start + 8) begin
+      fail($sformatf("client of service %0d after the core reset not delivered", client));
+    end
+    progress();
+    check_drained(3000.0);
+    progress();
+    check_no_loss();
+  endtask
+
+  task automatic run_config_in_reset();
+    int line = 2;
+    int marker = SVC_CFG + services - 1;
+    logic [31:0] written;
+    bit error;
+    int errors = 0;
+    iwf_map reset_map = new(services);
+    plan_half_all();
+    write_register(line, marker, svc_cfg_word(1, 0, 16'h0A0A));
     write_register(line, MAP_ROW + 50, 32'h8182_8384);
-    written = svc_cfg_word(1, 0, 16'h1230 + line);
+    written = svc_cfg_word(1, 0, 16'h0A0A);
     configuration_done();
     check_aligned();
     wait_multiframe(0, 1);
@@ -1054,296 +1334,17 @@ module iwf_tb;
     end
     $display("[%0.3f ns] %0d of 4 writes in flight answered with an error", $realtime, errors);
 
-    // Reset each line alone, one frame apart, and release it a word or two before a frame start
-    for (int n = 0; n < CHANNELS; n++) begin
-      int number = far_end[n].frame_number(multiframe_of[n], frame_of[n]);
-      wait_position(n, number - 1, FRAME_WORDS - 500);
-      hold_line_reset(n);
-      release_lead[n] = lead_of[n];
-      release_frame[n] = number;
-      if (n == 2) begin
-        far_end[n].offset = (far_end[n].offset + 7) % 16;
-      end
-      expect_error(OP_READ, n, LINE_STATUS);
-      check_register(n, LOOP_TARGET, 184, 32'hFFFF);
-      if (release_frame[n] == 0) begin
-        fail($sformatf("line %0d: released before its accesses finished", n));
-      end
-      while (release_frame[n] != 0) begin
-        line_edge(n);
-      end
-      $display("[%0.3f ns] line %0d released %0d words before a frame start", $realtime, n, lead_of[n]);
-      polls_pending++;
-      fork
-        automatic int m = n;
-        automatic bit accepted = lead_of[n] == 2;
-        automatic logic [31:0] kept = m == line ? written : svc_cfg_word(1, 0, 16'h1230 + m);
-        begin
-          poll_alignment(m, accepted, kept);
-          polls_pending--;
-        end
-      join_none
+    // Release the line a last time before frame 3, so that its traffic resumes two multiframes later
+    begin
+      int resume = far_end[line].multiframe + 1;
+      int number = far_end[line].frame_number(resume, 3);
+      wait_position(line, number - 1, FRAME_WORDS - 300);
+      hold_line_reset(line);
+      release_line(line, number, 2);
+      wait_multiframe(line, resume + 2);
     end
-    while (polls_pending != 0) begin
-      #100.0;
-    end
-
-    // Traffic resumes without configuration, and the other lines never stopped
-    wait_multiframe(0, 5);
     progress();
     check_drained(2500.0);
-    progress();
-    for (int c = 0; c < CHANNELS; c++) begin
-      check_register(c, LINE_DROPS, 32'h0, 32'hFFFF);
-      check_register(c, CN_ERRORS, 32'h0, 32'hFFFF);
-      check_register(c, MAP_ROW + 7, reset_map.row_word(7));
-    end
-    check_no_loss();
-    check_counts();
-  endtask
-
-  task automatic run_reset_core();
-    logic [31:0] value;
-    iwf_map reset_map = new(services);
-    int client = 9;
-    int line = 1;
-    int after;
-    int unsigned start;
-
-    // Old client on a one-sub-slot service of line 1, half load elsewhere
-    for (int c = 0; c < CHANNELS; c++) begin
-      if (c != line) begin
-        plan_half(c, far_end[c].map, 1);
-      end
-    end
-    setup_single_slot(line, client, 1);
-    write_register(line, COMMIT, 32'h1);
-    write_register(TOP_NODE, TOP_SCRATCH, 32'hA5C3_0F01);
-    write_register(0, SVC_CFG + services - 1, svc_cfg_word(1, 0, 16'h4321));
-    configuration_done();
-    check_aligned();
-    wait_multiframe(line, 1);
-    #300.0;
-    check_activation(line);
-    wait_delivered(line, client, 40, 4000.0);
-    progress();
-    $display("[%0.3f ns] service %0d of line %0d: %0d bytes sent, %0d delivered", $realtime, client, line,
-             far_end[line].sent[client], osu_checker.position[line][client]);
-
-    // Reset the core, where accesses meet an error and the first one after it is served
-    hold_core_reset();
-    after = far_end[line].multiframe;
-    $display("[%0.3f ns] core reset, count %0d", $realtime, ref_count());
-    expect_error(OP_READ, TOP_NODE, TOP_SCRATCH);
-    expect_error(OP_READ, 3, LOOP_TARGET);
-    release_core_reset();
-    check_register(TOP_NODE, TOP_SCRATCH, 32'h0);
-    check_ref_time();
-    check_register(2, DUE_DROPS, 32'h0, 32'hFFFF);
-    for (int c = 0; c < CHANNELS; c++) begin
-      check_register(c, LINE_STATUS, 32'h1, 32'h1);
-    end
-
-    // New clients from the next multiframe, on the reset map
-    far_end[line].switch_map(reset_map, after + 1);
-    far_end[line].set_client(client, 1, after + 1);
-    for (int s = 5; s < 7; s++) begin
-      far_end[0].set_client(s, 1, after + 1);
-    end
-
-    // Check the reset values, and that the counts start again
-    check_register(0, SVC_CFG + services - 1, svc_cfg_word(1, 0, 0));
-    check_register(2, LOOP_TARGET, 184, 32'hFFFF);
-    check_register(3, STORE_CFG + 2, store_cfg_word(1, 2 * region_reset(services), region_reset(services)));
-    check_register(line, SVC_SLOTS + client, (reset_map.slots(client) << 16) | reset_map.slots(client),
-                   32'h01FF_01FF);
-    for (int c = 0; c < CHANNELS; c++) begin
-      read_register(c, LINE_DROPS, value);
-      $display("[%0.3f ns] channel %0d: LINE_DROPS %0d after the core reset", $realtime, c, value[15:0]);
-    end
-    check_counts();
-    write_register(line, LOOP_TARGET, 32'd0);
-    write_register(line, LOOP_SCALE, 12 * loop_scale_reset(services));
-
-    // Streams go on from a multiframe start after the reset, none with bytes from before it
-    wait_multiframe(line, after + 1);
-    start = far_end[line].client_starts[client][0];
-    wait_delivered(line, client, start + 8, 6000.0);
-    if (osu_checker.good_limit(line, client) < start + 8) begin
-      fail($sformatf("client of service %0d after the core reset not delivered", client));
-    end
-    wait_multiframe(0, after + 2);
-    progress();
-    check_drained(2500.0);
-    progress();
-    check_ref_time();
-    check_no_loss();
-    check_counts();
-  endtask
-
-  task automatic run_reset_ref();
-    logic [31:0] value;
-    plan_half_all();
-    configuration_done();
-    check_aligned();
-    wait_multiframe(0, 1);
-    #1500.0;
-    progress();
-    check_ref_time();
-
-    // Reset the ref domain far from a count of 0, so REF_TIME holds and then follows the new count
-    hold_ref_reset();
-    $display("[%0.3f ns] ref reset, count was %0d", $realtime, ref_frozen);
-    read_register(TOP_NODE, TOP_REF_TIME, value);
-    if (value - (ref_frozen - 16) > 20) begin
-      fail($sformatf("REF_TIME %0d during the ref reset, expected it frozen near %0d", value, ref_frozen));
-    end
-    release_ref_reset();
-    check_ref_time();
-    #300.0;
-    check_ref_time();
-    progress();
-
-    // Containers keep their timestamps close to the new count
-    #1500.0;
-    progress();
-    check_ref_time();
-    check_drained(1000.0);
-    check_no_loss();
-    check_counts();
-  endtask
-
-  task automatic run_reset_ring();
-    plan_half_all();
-    configuration_done();
-    check_aligned();
-    wait_multiframe(0, 1);
-    #1500.0;
-    progress();
-
-    // Reset the ring with a write in flight, which gets no answer while the core side finishes it
-    ring_lock();
-    ring_send(ring_request(OP_WRITE, 3, LOOP_TARGET, 32'd180), 7);
-    @(negedge ring_clk);
-    ring_rst_n = 1'b0;
-    repeat (6) @(negedge ring_clk);
-    ring_rst_n = 1'b1;
-    ring_answers.delete();
-    @(negedge ring_clk);
-    ring_busy = 1'b0;
-    check_register(3, LOOP_TARGET, 180, 32'hFFFF);
-    expect_silence("write abandoned by the ring reset", 60);
-    $display("[%0.3f ns] ring reset with an access in flight", $realtime);
-
-    // Reset the ring and send a request from the second edge, whose first byte is ignored
-    ring_lock();
-    @(negedge ring_clk);
-    ring_rst_n = 1'b0;
-    repeat (4) @(negedge ring_clk);
-    ring_rst_n = 1'b1;
-    ring_send(ring_request(OP_READ, TOP_NODE, TOP_ID, '0), 7);
-    ring_wait(80);
-    ring_busy = 1'b0;
-    if (ring_answers.size() != 0) begin
-      fail("request whose first byte came on the second edge after the ring reset was answered");
-      ring_answers.delete();
-    end
-    check_register(TOP_NODE, TOP_ID, ID_VALUE);
-    write_register(3, LOOP_TARGET, 32'd184);
-
-    // Traffic never stopped
-    #1000.0;
-    progress();
-    check_drained(1000.0);
-    check_no_loss();
-    check_counts();
-  endtask
-
-  task automatic run_reassign();
-    iwf_map next;
-    int first = 5;
-    int second = 6;
-    int moved = 0;
-    int returned = 0;
-    bit changed [MAP_ROWS];
-    int client = 9;
-    int line = 1;
-    int unsigned start;
-
-    // A one-sub-slot service on line 1, activated at multiframe 1
-    for (int c = 0; c < CHANNELS; c++) begin
-      if (c != line) begin
-        plan_half(c, far_end[c].map, 1);
-      end
-    end
-    setup_single_slot(line, client, 1);
-    write_register(line, COMMIT, 32'h1);
-
-    // Move seven sub-slots of line 3 from one service to another and two back, at multiframe 2
-    next = far_end[3].map.copy();
-    foreach (changed[r]) begin
-      changed[r] = 0;
-    end
-    for (int i = 0; i < SUBSLOTS; i++) begin
-      if (next.service[i] == first && moved < 7) begin
-        next.service[i] = second;
-        moved++;
-        changed[i / 4] = 1;
-      end else if (next.service[i] == second && returned < 2) begin
-        next.service[i] = first;
-        returned++;
-        changed[i / 4] = 1;
-      end
-    end
-    far_end[3].switch_map(next, 2);
-    far_end[3].set_cn(first, 4 * SUBSLOT_CHUNKS * next.slots(first) - 5, 2);
-    far_end[3].set_cn(second, 4 * SUBSLOT_CHUNKS * next.slots(second) * 3 / 5, 2);
-    for (int r = 0; r < MAP_ROWS; r++) begin
-      if (changed[r]) begin
-        write_register(3, MAP_ROW + r, next.row_word(r));
-      end
-    end
-    check_register(3, SVC_SLOTS + first, (next.slots(first) << 16) | far_end[3].map.slots(first), 32'h01FF_01FF);
-    check_register(3, SVC_SLOTS + second, (next.slots(second) << 16) | far_end[3].map.slots(second), 32'h01FF_01FF);
-    check_aligned();
-    wait_multiframe(line, 1);
-    #300.0;
-    check_activation(line);
-    check_register(line, SVC_SLOTS + client, 32'h0001_0001, 32'h01FF_01FF);
-
-    // Commit line 3, and disable the service of line 1 with 121 bytes sent and 9 in its partial word
-    commit_at(3, 3, 2);
-    check_register(3, COMMIT, 32'h1, 32'h1);
-    write_register(line, SVC_CFG + client, svc_cfg_word(0, 0, 0));
-    commit_at(line, line, 2);
-    far_end[line].set_client(client, 0, 2);
-    progress();
-    wait_multiframe(3, 2);
-    #300.0;
-    check_activation(3);
-    check_activation(line);
-    check_register(3, SVC_SLOTS + first, (next.slots(first) << 16) | next.slots(first), 32'h01FF_01FF);
-    check_register(3, SVC_SLOTS + second, (next.slots(second) << 16) | next.slots(second), 32'h01FF_01FF);
-    check_register(3, SVC_CN + first, far_end[3].cn_now[first], 32'hFFFF);
-    $display("[%0.3f ns] sub-slots moved between services %0d and %0d, service %0d disabled after %0d bytes",
-             $realtime, first, second, client, far_end[line].sent[client]);
-
-    // Enable the service again for a new client from multiframe 3
-    write_register(line, SVC_CFG + client, svc_cfg_word(1, 0, 0));
-    commit_at(line, line, 3);
-    far_end[line].set_client(client, 1, 3);
-    wait_multiframe(line, 3);
-    #300.0;
-    check_activation(line);
-    start = far_end[line].client_starts[client][0];
-    wait_delivered(line, client, start + 8, 4000.0);
-    if (osu_checker.good_limit(line, client) < start + 8) begin
-      fail($sformatf("new client of service %0d not delivered", client));
-    end
-
-    // Both streams of line 3 went on across the change
-    progress();
-    check_drained(1500.0);
     progress();
     check_no_loss();
     check_counts();
@@ -1637,12 +1638,12 @@ module iwf_tb;
     case (test)
       "workload": run_workload();
       "whole_line": run_whole_line();
-      "reset_line": run_reset_line();
-      "reset_core": run_reset_core();
-      "reset_ref": run_reset_ref();
-      "reset_ring": run_reset_ring();
+      "line_resets": run_line_resets();
+      "other_resets": run_other_resets();
       "reassign": run_reassign();
       "registers": run_registers();
+      "client_change": run_client_change();
+      "config_in_reset": run_config_in_reset();
       default: fail($sformatf("unknown run %s", test));
     endcase
     finish();
