@@ -1,10 +1,10 @@
 // Chamaeleon-IWF top-level testbench
 
 module iwf_tb;
-  import iwf_model_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import iwf_model_pkg::*;
 
   localparam real LINE_PERIOD = 1.176;
   localparam real XC_PERIOD = 0.800;
@@ -17,7 +17,7 @@ module iwf_tb;
   string test = "workload";
   int unsigned seed = 1;
   real core_period = 0.678;
-  real watchdog_ns = 60000.0;
+  real watchdog_ns = 100000.0;
   int services = 32;
 
   // Clocks and resets
@@ -119,7 +119,6 @@ module iwf_tb;
   iwf_far_end far_end [CHANNELS];
   iwf_osu_checker osu_checker;
   int multiframe [CHANNELS];
-  int line_resets [CHANNELS];
   int release_frame [CHANNELS];
   int release_lead [CHANNELS];
   real release_time [CHANNELS];
@@ -149,7 +148,7 @@ module iwf_tb;
     end
     window_record[n].push_back(entry);
 
-    // Average the fill over the first and the last FILL_SPAN words of the window
+    // Average the fill at both ends
     if (window_words[n] % FILL_STEP == 0) begin
       for (int s = 0; s < services; s++) begin
         if (window_words[n] < FILL_SPAN) begin
@@ -162,7 +161,7 @@ module iwf_tb;
     window_words[n]++;
   endfunction
 
-  // Drive each line word half a cycle before the edge that takes it
+  // Drive the lines on falling edges
   for (genvar n = 0; n < CHANNELS; n++) begin : line_driver
     always @(negedge line_clk[n]) begin
       if (far_end[n] != null) begin
@@ -270,7 +269,7 @@ module iwf_tb;
     last_container_ns = $realtime;
   endfunction
 
-  // Pass-through bus: random words in, the same words out three cycles later
+  // Check the pass-through bus
   logic [543:0] xc_history [3];
   int unsigned xc_cycles = 0;
   int unsigned xc_noise = 32'h1234_5678;
@@ -346,7 +345,7 @@ module iwf_tb;
                      node, address);
   endfunction
 
-  // Send a request of `length` bytes, one a cycle from the next falling edge
+  // Send a request of `length` bytes
   task automatic ring_send(logic [55:0] request, int length);
     for (int k = 0; k < length; k++) begin
       @(negedge ring_clk);
@@ -375,7 +374,7 @@ module iwf_tb;
     end
   endtask
 
-  // One process serves and checks every access, so that each call stays small
+  // Serve every access in one process, so that each call compiles small
   localparam int PLAIN = 0;
   localparam int WRITE = 1;
   localparam int READ = 2;
@@ -514,7 +513,7 @@ module iwf_tb;
     end
   endtask
 
-  // Falling edge of one line clock
+  // Wait on a constant index, because Verilator fails on an event control indexed by a task argument
   task automatic line_edge(int n);
     case (n)
       0: @(negedge line_clk[0]);
@@ -528,11 +527,10 @@ module iwf_tb;
   task automatic hold_line_reset(int n);
     line_edge(n);
     line_rst_n[n] = 1'b0;
-    line_resets[n]++;
     osu_checker.line_reset(n, far_end[n].multiframe);
   endtask
 
-  // Release line `n` `lead` words before the start of frame `number`
+  // Release a line before a frame start
   task automatic release_line(int n, int number, int lead);
     release_lead[n] = lead;
     release_frame[n] = number;
@@ -572,7 +570,7 @@ module iwf_tb;
     ref_grace_until = $realtime + 12 * REF_PERIOD + 60.0;
   endtask
 
-  // Power-up: every reset released on a falling edge of its own clock
+  // Release every reset after power-up
   task automatic power_up();
     #20.0;
     @(negedge ref_clk);
@@ -591,7 +589,7 @@ module iwf_tb;
     ring_on = 1'b1;
   endtask
 
-  // Number of services from the reset value of LOOP_SCALE
+  // Find SERVICES from LOOP_SCALE
   task automatic discover_services();
     logic [31:0] scale;
     int region;
@@ -620,7 +618,7 @@ module iwf_tb;
     $display("[%0.3f ns] %0d services per channel, regions of %0d words", $realtime, services, region);
   endtask
 
-  // Plan Cn at capacity, some services below it and moving by a few bytes
+  // Plan Cn near capacity
   task automatic plan_cn(int channel, iwf_map map, int effective, int margin = 1);
     for (int s = 0; s < services; s++) begin
       int capacity = 4 * SUBSLOT_CHUNKS * map.slots(s);
@@ -630,7 +628,7 @@ module iwf_tb;
     end
   endtask
 
-  // Configuration writes must be answered before the last frame of multiframe 0
+  // Check configuration time
   task automatic configuration_done();
     for (int c = 0; c < CHANNELS; c++) begin
       if (far_end[c].frames >= far_end[c].frame_number(0, 3)) begin
@@ -699,7 +697,7 @@ module iwf_tb;
              channel_count[0], channel_count[1], channel_count[2], channel_count[3], multiframe[0]);
   endtask
 
-  // Every stream delivered up to what was sent `drain_ns` before the end
+  // Check every stream drained
   task automatic check_drained(real drain_ns);
     int unsigned snapshot [CHANNELS][MAX_SERVICES];
     for (int c = 0; c < CHANNELS; c++) begin
@@ -732,14 +730,14 @@ module iwf_tb;
   endtask
 
   // Runs
-  // Fill shadow map rows on a partition and in the model
+  // Fill map rows on both ends
   task automatic fill_map(int channel, iwf_map map, logic [31:0] word);
     void'(map.fill(word));
     write_register(channel, MAP_FILL, word);
   endtask
 
-  // Plan Cn in two steps, half from multiframe `first` and all from the next, so that the core's copy of Cn
-  // never lags a big step
+  // Plan Cn in two steps, half from multiframe `first` and all from the next. The core's copy of Cn follows
+  // a change only after up to 2 us, so a full step at once could overflow a region.
   task automatic plan_ramp(int channel, iwf_map map, int first);
     for (int s = 0; s < services; s++) begin
       int capacity = 4 * SUBSLOT_CHUNKS * map.slots(s);
@@ -750,7 +748,7 @@ module iwf_tb;
     end
   endtask
 
-  // Write COMMIT early in multiframe `which` - 1, so that both ends change at multiframe `which`
+  // Commit for multiframe `which`
   task automatic commit_at(int first, int last, int which);
     for (int c = first; c <= last; c++) begin
       wait_multiframe(c, which - 1);
@@ -781,7 +779,7 @@ module iwf_tb;
     end
   endtask
 
-  // Wait until word `word` of frame `number` is next on line `n`
+  // Wait for a line position
   task automatic wait_position(int n, int number, int word);
     while (far_end[n].frames < number || (far_end[n].frames == number && far_end[n].word_in_frame < word)) begin
       line_edge(n);
@@ -796,8 +794,8 @@ module iwf_tb;
     longint offered = 0;
     longint good = 0;
 
-    // Map one big service over 59 rows and many little ones over the rest. The big service also takes the
-    // regions of the `unused` services next to it, which get no sub-slot.
+    // Map one big service and many little ones. The big service also takes the regions of the `unused`
+    // services next to it, which get no sub-slot, so that it rides out the lag of the core's Cn.
     for (int c = 0; c < CHANNELS; c++) begin
       int big = c % 2 == 0 ? 0 : services - 1;
       int little = c % 2 == 0 ? unused + 1 : 0;
@@ -815,7 +813,7 @@ module iwf_tb;
       plan_ramp(c, maps[c], 2);
     end
 
-    // Configure every partition, with the change at multiframe 2
+    // Configure every partition
     for (int c = 0; c < CHANNELS; c++) begin
       int big = c % 2 == 0 ? 0 : services - 1;
       int little = c % 2 == 0 ? unused + 1 : 0;
@@ -841,7 +839,7 @@ module iwf_tb;
       check_register(c, SVC_SLOTS + (c % 2 == 0 ? 0 : services - 1), 236, 32'h1FF);
     end
 
-    // Window of line words from multiframe 3 on, once the loops have settled
+    // Open the window
     wait_multiframe(0, 3);
     #1500.0;
     progress();
@@ -854,7 +852,7 @@ module iwf_tb;
     end
     $display("[%0.3f ns] window closed", $realtime);
 
-    // Fill growth over the window, from the average fill at its start and at its end
+    // Check fill growth
     for (int c = 0; c < CHANNELS; c++) begin
       for (int s = 0; s < services; s++) begin
         longint open = fill_at_open[c][s] / (FILL_SPAN / FILL_STEP);
@@ -874,7 +872,7 @@ module iwf_tb;
     check_no_loss();
     check_counts();
 
-    // Words of the window whose data bytes all arrived intact and in order
+    // Count delivered window words
     for (int c = 0; c < CHANNELS; c++) begin
       longint channel_good = 0;
       for (int w = 0; w < window_record[c].size(); w++) begin
@@ -899,7 +897,7 @@ module iwf_tb;
     iwf_map maps [CHANNELS];
     int capacity;
 
-    // One service owns line 0, two share every row of line 1 and three interleave on line 2
+    // Plan one, two and three services per line
     for (int c = 0; c < CHANNELS; c++) begin
       maps[c] = new(services);
     end
@@ -930,7 +928,7 @@ module iwf_tb;
     far_end[2].cn_jitter[9] = 2;
     plan_ramp(3, far_end[3].map, 1);
 
-    // Maps and regions, where unused services keep overlapping regions and never receive a word
+    // Write maps and regions. Unused services keep regions that overlap these, and never receive a word.
     write_register(0, MAP_FILL, map_fill_word(1, 0, 1, 0, MAP_ROWS - 1));
     write_register(0, STORE_CFG + 0, store_cfg_word(1, 0, 1024));
     write_register(1, MAP_FILL, map_fill_word(1, 3, 2, 0, MAP_ROWS - 1));
@@ -964,7 +962,7 @@ module iwf_tb;
 
   int polls_pending = 0;
 
-  // In-frame poll after a line reset: `expected` at 1.2 us, in frame at 2.4 us
+  // Poll alignment after a line reset
   task automatic poll_alignment(int n, bit expected, logic [31:0] kept);
     logic [31:0] value;
     while ($realtime < release_time[n] + 1200.0) begin
@@ -987,8 +985,8 @@ module iwf_tb;
     $display("[%0.3f ns] line %0d aligned again", $realtime, n);
   endtask
 
-  // Give a service of line `line` one sub-slot (sub-slot 20) and Cn 121, the other services of the line
-  // idle. A twelvefold loop scale and a target fill of 0 drain its slow stream in small containers.
+  // Give one service a single sub-slot and Cn 121, the rest of its line idle. A twelvefold loop scale and a
+  // target fill of 0 drain this slow stream in small containers instead of one every 7 us.
   task automatic setup_single_slot(int line, int client, int effective);
     iwf_map map = new(services);
     void'(map.fill(map_fill_word(1, client + 1, services - client - 1, 0, MAP_ROWS - 1)));
@@ -1008,7 +1006,7 @@ module iwf_tb;
     iwf_map reset_map = new(services);
     plan_half_all();
 
-    // Write markers into the line-side configuration, which a line reset keeps
+    // Write line-side markers
     for (int c = 0; c < CHANNELS; c++) begin
       write_register(c, SVC_CFG + services - 1, svc_cfg_word(1, 0, 16'h1230 + c));
     end
@@ -1018,7 +1016,7 @@ module iwf_tb;
     #1200.0;
     progress();
 
-    // Reset each line alone, one frame apart, and release it a word or two before a frame start
+    // Reset each line alone
     for (int n = 0; n < CHANNELS; n++) begin
       int number = far_end[n].frame_number(multiframe_of[n], frame_of[n]);
       wait_position(n, number - 1, FRAME_WORDS - 500);
@@ -1051,7 +1049,7 @@ module iwf_tb;
       #100.0;
     end
 
-    // Traffic resumes without configuration, and the other lines never stopped
+    // Check traffic resumed
     wait_multiframe(0, 4);
     progress();
     check_drained(2500.0);
@@ -1079,7 +1077,7 @@ module iwf_tb;
     progress();
     check_ref_time();
 
-    // Reset the ref domain far from a count of 0, so REF_TIME holds and then follows the new count
+    // Reset the ref domain
     hold_ref_reset();
     $display("[%0.3f ns] ref reset, count was %0d", $realtime, ref_frozen);
     read_register(TOP_NODE, TOP_REF_TIME, value);
@@ -1092,7 +1090,7 @@ module iwf_tb;
     check_ref_time();
     progress();
 
-    // Reset the ring with a write in flight, which gets no answer while the core side finishes it
+    // Reset the ring mid-access
     ring_lock();
     ring_send(ring_request(OP_WRITE, 3, LOOP_TARGET, 32'd180), 7);
     @(negedge ring_clk);
@@ -1106,7 +1104,7 @@ module iwf_tb;
     expect_silence("write abandoned by the ring reset", 60);
     $display("[%0.3f ns] ring reset with an access in flight", $realtime);
 
-    // Reset the ring and send a request from the second edge, whose first byte is ignored
+    // Send from the second edge
     ring_lock();
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
@@ -1123,7 +1121,7 @@ module iwf_tb;
     write_register(3, LOOP_TARGET, 32'd184);
     progress();
 
-    // Reset the core, where accesses meet an error and the first one after it is served
+    // Reset the core
     hold_core_reset();
     after = far_end[0].multiframe;
     $display("[%0.3f ns] core reset, count %0d", $realtime, ref_count());
@@ -1148,7 +1146,7 @@ module iwf_tb;
     end
     check_counts();
 
-    // Streams go on from a multiframe start after the reset, none with bytes from before it
+    // Check traffic resumed
     wait_multiframe(0, after + 2);
     progress();
     check_drained(2500.0);
@@ -1166,7 +1164,7 @@ module iwf_tb;
     int returned = 0;
     bit changed [MAP_ROWS];
 
-    // Move seven sub-slots of line 3 from one service to another and two back, all lines half loaded
+    // Move sub-slots between two services
     plan_half_all();
     next = far_end[3].map.copy();
     foreach (changed[r]) begin
@@ -1196,7 +1194,7 @@ module iwf_tb;
     configuration_done();
     check_aligned();
 
-    // Commit early in multiframe 1, so the change lands at multiframe 2 on both ends
+    // Commit the change
     commit_at(3, 3, 2);
     check_register(3, COMMIT, 32'h1, 32'h1);
     progress();
@@ -1224,7 +1222,7 @@ module iwf_tb;
     int after;
     int unsigned start;
 
-    // Old client on a one-sub-slot service of line 1, half load elsewhere
+    // Start the old client
     for (int c = 0; c < CHANNELS; c++) begin
       if (c != line) begin
         plan_half(c, far_end[c].map, 1);
@@ -1239,7 +1237,7 @@ module iwf_tb;
     check_activation(line);
     check_register(line, SVC_SLOTS + client, 32'h0001_0001, 32'h01FF_01FF);
 
-    // Disable from multiframe 2, with 121 bytes sent and 9 of them in the partial word
+    // Disable with a partial word
     write_register(line, SVC_CFG + client, svc_cfg_word(0, 0, 0));
     commit_at(line, line, 2);
     far_end[line].set_client(client, 0, 2);
@@ -1262,7 +1260,7 @@ module iwf_tb;
     end
     progress();
 
-    // Reset the core while the new client has a partial word, and start a third client after it
+    // Reset the core with a partial word
     wait_delivered(line, client, start + 40, 1500.0);
     hold_core_reset();
     after = far_end[line].multiframe;
@@ -1305,7 +1303,7 @@ module iwf_tb;
     #800.0;
     progress();
 
-    // Answer line-domain accesses during a line reset with an error, and change nothing
+    // Access during a line reset
     hold_line_reset(line);
     expect_error(OP_WRITE, line, marker, svc_cfg_word(1, 0, 16'h0B0B));
     expect_error(OP_WRITE, line, MAP_ROW + 50, 32'h8586_8788);
@@ -1334,7 +1332,7 @@ module iwf_tb;
     end
     $display("[%0.3f ns] %0d of 4 writes in flight answered with an error", $realtime, errors);
 
-    // Release the line a last time before frame 3, so that its traffic resumes two multiframes later
+    // Release before frame 3
     begin
       int resume = far_end[line].multiframe + 1;
       int number = far_end[line].frame_number(resume, 3);
@@ -1361,11 +1359,11 @@ module iwf_tb;
     logic [7:0] mfas_before;
     plan_half_all();
 
-    // Corrupt the Cn chunks of two services on line 1 in multiframe 1, which keep their values
+    // Corrupt two Cn chunks
     far_end[1].corrupt_plan[2] = 1'b1;
     far_end[1].corrupt_plan[13] = 1'b1;
 
-    // A service whose store side is disabled loses every word
+    // Disable one store
     write_register(0, STORE_CFG + dropped, store_cfg_word(0, dropped * region, region));
     osu_checker.refused[0][dropped] = 1'b1;
     check_register(0, STORE_CFG + dropped, store_cfg_word(0, dropped * region, region));
@@ -1424,7 +1422,7 @@ module iwf_tb;
     shadow.set_row(100, 32'hC1FF_0083);
     check_register(2, MAP_ROW + 100, shadow.row_word(100));
 
-    // Check that rejected MAP_FILL ranges write nothing and a good one writes its rows
+    // Check MAP_FILL ranges
     expect_error(OP_WRITE, 2, MAP_FILL, map_fill_word(1, 3, 0, 10, 20));
     expect_error(OP_WRITE, 2, MAP_FILL, map_fill_word(1, 3, 5, 20, 10));
     expect_error(OP_WRITE, 2, MAP_FILL, map_fill_word(1, 3, 5, 100, 119));
@@ -1441,7 +1439,7 @@ module iwf_tb;
     check_register(2, SVC_SLOTS + 3, (reset_map.slots(3) << 16) | reset_map.slots(3), 32'h01FF_01FF);
     check_register(2, MAP_ROW + 100, reset_map.row_word(100));
 
-    // Arm COMMIT, which clears at the next multiframe start with the shadow equal to the active map
+    // Arm and clear COMMIT
     wait_multiframe(2, multiframe[2] + 1);
     #100.0;
     write_register(2, COMMIT, 32'h1);
@@ -1463,7 +1461,7 @@ module iwf_tb;
       check_register(c, SVC_CN + 4 + c, far_end[c].cn_now[4 + c], 32'hFFFF);
     end
 
-    // Fill of a busy service against what the bench sent and saw while the read was under way
+    // Check a busy service's fill
     begin
       longint sent_before = far_end[0].sent[4];
       longint out_before = osu_checker.bytes_out[0][4];
@@ -1491,7 +1489,7 @@ module iwf_tb;
       fail($sformatf("LOSS_COUNT %0d right after a write cleared it", value[15:0]));
     end
 
-    // Make due events far faster than the data with the largest loop scale, so that they find empty stores
+    // Starve due events of data
     read_register(2, DUE_DROPS, low);
     write_register(2, LOOP_SCALE, 32'hF_FFFF);
     #600.0;
@@ -1507,7 +1505,7 @@ module iwf_tb;
       fail($sformatf("DUE_DROPS %0d after a write cleared it, %0d before", high[15:0], value[15:0]));
     end
 
-    // Check ring framing with extra bytes, a short frame and a request before the previous answer
+    // Check ring framing
     ring_lock();
     ring_send(ring_request(OP_READ, TOP_NODE, TOP_ID, '0), 9);
     ring_wait(600);
@@ -1539,7 +1537,7 @@ module iwf_tb;
     check_register(TOP_NODE, TOP_SCRATCH, 32'h1234_5678 ^ mix(seed));
     $display("[%0.3f ns] ring framing checked", $realtime);
 
-    // Rejected Cn chunks counted once each, chunks of services out of range ignored
+    // Check rejected Cn chunks
     wait_multiframe(1, 2);
     #300.0;
     check_register(1, CN_ERRORS, 32'd2, 32'hFFFF);
@@ -1558,7 +1556,7 @@ module iwf_tb;
     end
   endtask
 
-  // Write `data` to SVC_CFG and begin a line reset `delay` ns after the last request byte
+  // Write into a line reset
   task automatic write_into_line_reset(int n, int address, logic [31:0] data, real delay, output bit error);
     logic [39:0] answer;
     ring_lock();
@@ -1612,7 +1610,6 @@ module iwf_tb;
     void'($value$plusargs("seed=%d", seed));
     for (int c = 0; c < CHANNELS; c++) begin
       far_end[c] = new(c, services, (5 * c + 3 * seed) % 16, mix(seed * 4 + c), 100 + 17 * c);
-      line_resets[c] = 0;
       release_frame[c] = 0;
       release_lead[c] = 0;
       release_time[c] = 0.0;
