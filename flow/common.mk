@@ -16,12 +16,14 @@ export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BC_MACRO_LIBS)
 export SYNTH_NETLIST_FILES = $(RESULTS_DIR)/1_2_yosys.v
 
 # Floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export REMOVE_ABC_BUFFERS = 0
 export SKIP_REPAIR_TIE_FANOUT = 0
 
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1

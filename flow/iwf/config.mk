@@ -19,8 +19,8 @@ export BC_MACRO_LIBS = $(SRAM_LIBS) $(CHAN_VIEWS)/iwf_chan_FF.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # Outline
-export DIE_AREA = 0 0 752.814 235.98
-export CORE_AREA = 1.08 1.08 751.734 234.9
+export DIE_AREA = 0 0 752.814 247.86
+export CORE_AREA = 1.08 1.08 751.734 246.78
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/top_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/top_macros.tcl
 export MACRO_PLACE_HALO = 2 2

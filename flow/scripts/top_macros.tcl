@@ -81,35 +81,45 @@ for {set channel 0} {$channel < 4} {incr channel} {
   place_fixed u_ps_${channel}_1/u_ram $x $y MY
 }
 
-# Keep each logic group in its column of the strip
-# The pass-through stages stand between groups 0 and 1, between groups 2 and 3 and at the east
-# end, so that no segment of the bus crosses more than about 350 um. The stages hold registers
-# only. The merge, the reference time and the ring master are left free, because synthesis
-# names only registers after their module, and the repair buffers of a region's nets join no
-# region and had to stand outside it.
-proc fence {name pattern x0 y0 x1 y1} {
+# Keep each pass-through stage in a box of its own
+# The stages stand between groups 0 and 1, in the centre column and between groups 2 and 3, so
+# that each of the four segments of the bus crosses one SRAM group and about 200 um. The stages
+# hold registers only, and their boxes keep to the middle of the strip at half their area in
+# cells, because no other cell may enter them. The merge, the reference time and the ring master
+# are left free: synthesis names only registers after their module, so a box would hold their
+# registers without their logic.
+proc fence {name pattern x_middle y_middle width} {
   set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
-    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
-  set group [odb::dbGroup_create $region $name]
-  set members 0
+  set members {}
+  set area 0.0
   foreach inst [$block getInsts] {
     if {[regexp $pattern [$inst getName]]} {
-      $group addInst $inst
-      incr members
+      lappend members $inst
+      set master [$inst getMaster]
+      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     }
   }
-  if {$members == 0} {
+  if {![llength $members]} {
     error "top_macros: no instance matches $pattern for $name"
   }
-  puts "top_macros: $name holds $members registers in $x0 $y0 $x1 $y1"
+  set height [expr {max(10.0, 2.0 * $area / $width)}]
+  set x0 [expr {$x_middle - $width / 2}]
+  set y0 [expr {$y_middle - $height / 2}]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+    [ord::microns_to_dbu [expr {$x0 + $width}]] [ord::microns_to_dbu [expr {$y0 + $height}]]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "top_macros: %s holds %d registers, %.0f um2, in %.1f %.1f %.1f %.1f" \
+    $name [llength $members] $area $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]]
 }
-set strip_low [expr {$strip_bottom + 1.0}]
-set strip_high [expr {$die_top - 1.0}]
-fence xc_stage1 {^u_xc_pipe\.stage1_} [expr {[lindex $group_east 0] + 2.0}] $strip_low \
-  [expr {[lindex $group_x 1] - 2.0}] $strip_high
-fence xc_stage2 {^u_xc_pipe\.stage2_} [expr {[lindex $group_east 2] + 2.0}] $strip_low \
-  [expr {[lindex $group_x 3] - 2.0}] $strip_high
-fence xc_stage3 {^u_xc_pipe\.stage3_} [expr {[lindex $group_east 3] + 2.0}] $strip_low \
-  [expr {$die_right - 1.0}] $strip_high
+set strip_middle [expr {($strip_bottom + $die_top) / 2}]
+set stage_width 30.0
+fence xc_stage1 {^u_xc_pipe\.stage1_} [expr {([lindex $group_east 0] + [lindex $group_x 1]) / 2}] \
+  $strip_middle $stage_width
+fence xc_stage2 {^u_xc_pipe\.stage2_} [expr {($centre_west + $centre_east) / 2}] \
+  $strip_middle $stage_width
+fence xc_stage3 {^u_xc_pipe\.stage3_} [expr {([lindex $group_east 2] + [lindex $group_x 3]) / 2}] \
+  $strip_middle $stage_width
