@@ -106,6 +106,16 @@ if {$mode eq "func"} {
   set_output_delay {*}$core_side -min 0 [get_ports scan_out*]
 }
 
+# The test pins change only in shift, at 200 MHz, so the flow gives their paths seven core periods.
+# Timed in one core period they ask for enable, reset and scan trees that no mode needs.
+if {$mode eq "flow"} {
+  set test_inputs [concat [get_ports {scan_en scan_mode scan_in*}] $reset_ports]
+  set_multicycle_path -setup 7 -from $test_inputs
+  set_multicycle_path -hold 6 -from $test_inputs
+  set_multicycle_path -setup 7 -to [get_ports scan_out*]
+  set_multicycle_path -hold 6 -to [get_ports scan_out*]
+}
+
 # Clock crossings
 # The Gray count of the reference time and the ring handshake cross through two-stage
 # synchronizers, and the bound keeps the skew between bits under one core period.

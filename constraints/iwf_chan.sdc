@@ -61,9 +61,14 @@ set_input_delay {*}$line_side -min 0 [get_ports line_data*]
 # Outputs to the SRAMs carry a minimum delay, so that the macro hold is fixed inside the partition.
 set core_side [at_mean_arrival core_clk]
 set macro_hold [dict get {slow 41 typical 47 fast 50} $role]
-set macro_outputs [get_ports {es_ce* es_we* es_addr* es_wdata* es_rsel* ps_ren ps_raddr* ps_wen ps_waddr* ps_wdata*}]
+set macro_outputs [get_ports {es_ce* es_we* es_addr* es_wdata* ps_ren ps_raddr* ps_wen ps_waddr* ps_wdata*}]
 set_output_delay {*}$core_side -max 250 $macro_outputs
 set_output_delay {*}$core_side -min -$macro_hold $macro_outputs
+
+# The read select drives no macro. It must leave early, because the top's multiplexer and its
+# select tree stand between it and es_rdata within the same cycle.
+set_output_delay {*}$core_side -max 520 [get_ports es_rsel*]
+set_output_delay {*}$core_side -min 0 [get_ports es_rsel*]
 set_input_delay {*}$core_side -max 330 [get_ports es_rdata*]
 set_input_delay {*}$core_side -max 280 [get_ports {ps_rdata0* ps_rdata1*}]
 set_input_delay {*}$core_side -min 0 [get_ports {es_rdata* ps_rdata0* ps_rdata1*}]
@@ -99,6 +104,16 @@ if {$mode eq "func"} {
   set_input_delay {*}$core_side -min 0 [concat $test_inputs $reset_ports]
   set_output_delay {*}$core_side -max 100 [get_ports scan_out*]
   set_output_delay {*}$core_side -min 0 [get_ports scan_out*]
+}
+
+# The test pins change only in shift, at 200 MHz, so the flow gives their paths seven core periods.
+# Timed in one core period they ask for enable, reset and scan trees that no mode needs.
+if {$mode eq "flow"} {
+  set test_inputs [concat [get_ports {scan_en scan_mode scan_in*}] $reset_ports]
+  set_multicycle_path -setup 7 -from $test_inputs
+  set_multicycle_path -hold 6 -from $test_inputs
+  set_multicycle_path -setup 7 -to [get_ports scan_out*]
+  set_multicycle_path -hold 6 -to [get_ports scan_out*]
 }
 
 # Clock crossings
