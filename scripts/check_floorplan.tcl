@@ -289,7 +289,8 @@ result layers [expr {[llength $problems] == 0}] \
   "signals up to $max_layer, supply pins on [dict keys $supply_layers], problems [lrange $problems 0 4]"
 
 # Scan chains
-# Follow each chain from its scan input through scan pins, buffers and lockup latches.
+# Follow each chain from its scan input through scan pins, buffers, inverters and lockup latches.
+# Repair may put inverter pairs on a scan net, and an odd number only inverts the shifted data.
 proc clock_root {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -318,7 +319,7 @@ proc clock_root {iterm} {
   return ""
 }
 
-# The next scan element reached from a net, through buffers only
+# The next scan element reached from a net, through buffers and inverters only
 proc next_scan {net} {
   set queue [list $net]
   set found {}
@@ -326,7 +327,7 @@ proc next_scan {net} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
         lappend found [list port [$bterm getName]]
       }
     }
@@ -341,7 +342,7 @@ proc next_scan {net} {
         lappend found [list flop $inst]
       } elseif {[string match DLL* $master_name] && $pin eq "D"} {
         lappend found [list lockup $inst]
-      } elseif {[regexp {^(BUF|HB)} $master_name]} {
+      } elseif {[regexp {^(BUF|HB|INV)} $master_name]} {
         set out [$inst findITerm Y]
         if {$out ne "NULL" && [$out getNet] ne "NULL"} {
           lappend queue [$out getNet]
@@ -374,7 +375,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   while {$length < 5000} {
     set next [next_scan $net]
     if {[llength $next] != 1} {
-      lappend problems "chain $chain forks or stops after $length flops ([llength $next] successors)"
+      set names [lmap item $next { lassign $item kind object; expr {$kind eq "port" ? $object : [$object getName]} }]
+      lappend problems "chain $chain forks or stops after $length flops at {$names}"
       break
     }
     lassign [lindex $next 0] kind object

@@ -9,7 +9,7 @@ if {![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> x0 y
 }
 
 # Move line_data[5] from the south edge to the north edge
-set pattern {(- line_data\[5\] .*?\+ PLACED \( )(-?\d+) (-?\d+)( \) )N}
+set pattern {(- line_data\[5\] .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) )N}
 if {![regexp $pattern $text]} {
   error "no placed pin line_data\[5\] on the south edge of $source"
 }
