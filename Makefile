@@ -24,9 +24,9 @@ CHAN_RESULTS = $(CHAN)/results/asap7/iwf_chan/base
 TOP_RESULTS = $(TOP)/results/asap7/iwf/base
 STAMPS = $(FLOW_BUILD)/stamps
 
-CHAN_FLOORPLAN_SCRIPTS = flow/common.mk flow/scripts/chan_pins.tcl flow/scripts/pin_util.tcl flow/scripts/chan_pdn.tcl flow/scripts/scan_swap.tcl
-TOP_FLOORPLAN_SCRIPTS = flow/common.mk flow/scripts/top_pins.tcl flow/scripts/pin_util.tcl flow/scripts/top_geometry.tcl flow/scripts/top_macros.tcl flow/scripts/top_pdn.tcl flow/scripts/top_rc.tcl flow/scripts/scan_swap.tcl
-PLACE_SCRIPTS = flow/common.mk flow/scripts/scan_stitch.tcl flow/scripts/report_place.tcl
+CHAN_FLOORPLAN_SCRIPTS = flow/common.mk flow/scripts/dont_use.tcl flow/scripts/chan_pins.tcl flow/scripts/pin_util.tcl flow/scripts/chan_pdn.tcl flow/scripts/scan_swap.tcl
+TOP_FLOORPLAN_SCRIPTS = flow/common.mk flow/scripts/dont_use.tcl flow/scripts/top_pins.tcl flow/scripts/pin_util.tcl flow/scripts/top_geometry.tcl flow/scripts/top_macros.tcl flow/scripts/top_pdn.tcl flow/scripts/top_rc.tcl flow/scripts/scan_swap.tcl
+PLACE_SCRIPTS = flow/common.mk flow/scripts/dont_use.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/report_place.tcl
 
 all: place early-defs check-floorplan
 
@@ -120,16 +120,18 @@ check-floorplan: early-defs
 	cat $(TOP)/check_floorplan.log | grep -E '^(PASS|FAIL|[0-9]+ passed)'
 
 # The same check on a partition with one line pin moved north: this target must fail
+BAD_DEF = $(CHAN)/pin_on_wrong_side.def
+check_bad_case = rm -f $(CHAN)/check_floorplan_bad.log && tclsh tests/cases/pin_on_wrong_side.tcl $(CHAN)/iwf_chan.placed.def $(BAD_DEF) && \
+  env PROJECT_DIR=$(CURDIR) IWF_LEVEL=iwf_chan IWF_DEF=$(BAD_DEF) IWF_CONFIG=flow/iwf_chan/config.mk \
+  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(CHAN)/check_floorplan_bad.log 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL|[0-9]+ passed)' $(CHAN)/check_floorplan_bad.log; exit $$status
+
 check-floorplan-bad: $(CHAN)/iwf_chan.placed.def
-	tclsh tests/cases/pin_on_wrong_side.tcl $< $(CHAN)/pin_on_wrong_side.def
-	env PROJECT_DIR=$(CURDIR) IWF_LEVEL=iwf_chan IWF_DEF=$(CHAN)/pin_on_wrong_side.def IWF_CONFIG=flow/iwf_chan/config.mk \
-	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl | tee $(CHAN)/check_floorplan_bad.log | grep -E '^(PASS|FAIL|[0-9]+ passed)'; \
-	  exit $${PIPESTATUS[0]}
+	$(check_bad_case)
 
 # The flow part of CI: both levels through placement, their DEFs and the checks
 ci-flow: check-floorplan
-	@if $(MAKE) --no-print-directory check-floorplan-bad > $(FLOW_BUILD)/check_floorplan_bad.out 2>&1; then \
-	  echo "check-floorplan-bad passed on a bad input"; exit 1; fi
+	@if ( $(check_bad_case) ); then echo "check-floorplan-bad passed on a bad input"; exit 1; fi
 	@grep -q '^FAIL pin_sides: .*line_data\[5\] on north not south' $(CHAN)/check_floorplan_bad.log || \
 	  { echo "check-floorplan-bad failed for another reason"; cat $(CHAN)/check_floorplan_bad.log; exit 1; }
 	@echo "check-floorplan-bad fails as it must: line_data[5] on the wrong side"
