@@ -1,0 +1,471 @@
+Chamaeleon-IWF implementation
+=============================
+
+The design is built in two levels. The channel partition ``iwf_chan`` is
+hardened once and placed four times in the top ``iwf``, as ``u_chan0`` to
+``u_chan3``, all in R0. The top holds its own logic, the 24 SRAM macros behind
+their wrappers, and the four partitions as abstracts. This document gives the
+floorplan, the pins, the clocking, the power grid and the scan chains, and
+derives the main sizes, the margins and the port budgets of the partition.
+The flow itself, its make targets and its checks are described at the end.
+
+Floorplan
+---------
+
+The die is a wide rectangle with the four partitions in a row along the south
+edge and a strip of SRAM groups and top logic along the north edge.
+
+.. list-table:: Main sizes
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+     - Derivation
+   * - Partition
+     - 178.2 x 135.0
+     - core of 176.04 x 132.84 um for 64% utilization of 15,117 um2 of cells after the scan swap, aspect kept near the plan's 4:3
+   * - Band under the partitions
+     - 4.86
+     - 18 rows for the buffers of the line and scan ports
+   * - Plain channel between partitions
+     - 10.0
+     - routing of the ring link and the supply only, under the limit of 12 um
+   * - SRAM group
+     - 107.24
+     - two bank pairs of 2 x 16.72 + 12 um, two gaps of 4 um and the 8.36 um phase-state column
+   * - Strip
+     - 108.0
+     - 84 um banks with a band of 12 um above and below for the group's own wires and their buffers
+   * - Centre column
+     - 152
+     - between the east edge of group 1 and the west edge of group 2
+   * - Die
+     - 752.814 x 247.86
+     - 4 partitions, 3 channels and 5 um at each end, over the band, partitions and strip (3.04 to 1)
+
+Partitions
+~~~~~~~~~~
+
+The partition outline is sized from the measured area. Its core keeps 1.08 um
+(4 rows) to the die edge on every side, so that the pins and the top's wires
+meet no cell. Cells use 64% of the core after the flops have become scan
+flops, because the demap register file is wire-bound. Clock tree, repair and
+hold buffers then take the utilization to about 72%, which still routes on M1
+to M6.
+
+SRAM groups
+~~~~~~~~~~~
+
+Each channel's macros stand directly above its partition. The four elastic
+store banks (``fakeram_256x128``, pins on one edge in M4) form two pairs. In a
+pair the left bank is placed MY and the right bank R0, so that their pins face
+each other across a 12 um pin channel. The channel leaves room for about five
+hold buffers on every input of both banks. The two phase-state macros
+(``fakeregfile_64x64``) stand in a column at the east end of the group, placed
+MY so that their pins face east, away from the banks.
+
+Groups 1 and 2 sit flush with the outer edges of partitions 1 and 2, which
+leaves the centre column for the merge. Groups 0 and 3 are centred on their
+partitions. The banks are centred in the strip, and the bands above and below
+them carry the write bus and the read multiplexer of each group. A band is
+12 um, because with the 2 um halos of the banks and the partitions a band of
+6 um left about 2 um of rows, and placement then pushed the buffers of long
+top nets through the partitions into the band under them.
+
+Top logic
+~~~~~~~~~
+
+The three pass-through stages are held in boxes of their own in the middle of
+the strip. Each box is 30 um wide and tall enough to be half filled by its
+544 flops, so that other cells and buffers pass above and below it.
+
+.. list-table:: Pass-through stages
+   :header-rows: 1
+
+   * - Region
+     - Instances
+     - Place
+   * - ``xc_stage1``
+     - ``u_xc_pipe.stage1_*``
+     - column between groups 0 and 1
+   * - ``xc_stage2``
+     - ``u_xc_pipe.stage2_*``
+     - centre column
+   * - ``xc_stage3``
+     - ``u_xc_pipe.stage3_*``
+     - column between groups 2 and 3
+
+Each of the four segments of the 544-bit bus then crosses one SRAM group and
+about 200 um. The bus crosses a group on M6 over the banks and on M4 in the
+bands. The merge, the reference time and the ring master are not held in a
+region. Synthesis names only the registers after their module, so a region
+would hold the registers without their logic, and the repair buffers of its
+nets, which join no region, had to stand outside it.
+
+Keep-outs
+~~~~~~~~~
+
+Every macro and partition has a halo of 2 um (``MACRO_PLACE_HALO`` and the rows
+cut around them). The rows of the plain channels between partitions are
+removed, so the channels hold no cell.
+
+Pins
+----
+
+Partition pins face their neighbours. All are on M5, on the edge across which
+their signals leave.
+
+.. list-table:: Partition pins (shares of the width, from the west)
+   :header-rows: 1
+
+   * - Edge
+     - From
+     - To
+     - Pins
+   * - north
+     - 0.01
+     - 0.04
+     - ``node_in_*``
+   * - north
+     - 0.10
+     - 0.40
+     - bank 0 and 1 controls, ``es_wdata[63:0]``, ``es_rdata[63:0]``
+   * - north
+     - 0.40
+     - 0.53
+     - ``osu_*``, ``core_rst_n``, ``core_clk``, ``ref_time``
+   * - north
+     - 0.53
+     - 0.75
+     - ``es_wdata[127:64]``, ``es_rdata[127:64]``, ``es_rsel``, bank 2 and 3 controls
+   * - north
+     - 0.75
+     - 0.96
+     - ``ps_*``
+   * - north
+     - 0.96
+     - 0.99
+     - ``node_out_*``
+   * - south
+     - 0.013
+     - 0.12
+     - ``scan_en``, ``scan_mode``, ``scan_in``
+   * - south
+     - 0.133
+     - 0.867
+     - ``line_rst_n``, ``line_data[63:0]``, ``line_clk``, ``line_data[127:64]``
+   * - south
+     - 0.88
+     - 0.987
+     - ``scan_out``
+
+The top puts the line and scan pins of channel N on its south edge at the same
+shares under partition N, so each of these signals passes one port buffer in
+the band. The scan ports of partition N are ``scan_in[24N+23:24N]`` and
+``scan_out[24N+23:24N]``.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - Edge
+     - Place
+     - Pins
+   * - south
+     - under partition N
+     - ``lineN_*``, ``scan_in[24N+23:24N]``, ``scan_out[24N+23:24N]``
+   * - north
+     - centre column
+     - ``osu_data``, ``osu_valid``, ``osu_sof``
+   * - north
+     - west of the centre column
+     - ``core_clk``, ``core_rst_n``, ``ref_clk``, ``ref_rst_n``, ring, ``scan_en``, ``scan_mode``, ``scan_in[107:96]``, ``scan_out[107:96]``
+   * - west
+     - across the strip, on M4
+     - ``xc_clk``, ``xc_in_data``, ``xc_in_ctrl``
+   * - east
+     - across the strip, on M4
+     - ``xc_out_data``, ``xc_out_ctrl``
+
+Clocking
+--------
+
+``core_clk`` enters at the north centre. Its top trunk feeds the partitions'
+``core_clk`` pins, the macros and the top's own flops. ``xc_clk`` enters at the
+west edge and runs along the strip to the three stage columns. Each
+``lineN_clk`` passes one buffer in the band on its way to partition N.
+
+The insertion delay from the top pin to partition flops is at most 650 ps,
+about 300 ps in the top trunk and 300 ps in the partition. The macros' clock
+pins are placed about 50 ps ahead of the partition flops at the slow corner,
+so that the read data come back earlier and the write data have the same
+margin. That offset does not cover the macro hold of 63 ps (50 ps in the
+typical view, with the 10% derate and 8 ps of uncertainty), because on-chip
+variation on the unshared clock paths takes part of it. The rest is a minimum
+output delay on the partition's outputs to the macros (``es_*`` but
+``es_rsel``, and ``ps_*``), so that these outputs are held inside the
+partition and not on top nets.
+
+.. list-table:: Minimum output delay on ``es_*`` and ``ps_*``
+   :header-rows: 1
+
+   * - Corner
+     - Offset left after OCV (ps)
+     - Minimum output delay (ps)
+   * - SS
+     - 22
+     - -41
+   * - TT
+     - 16
+     - -47
+   * - FF
+     - 13
+     - -50
+
+The SDC picks the value from the corner of the timer session
+(``SIGNOFF_ROLE``, or ``IWF_ROLE`` in the flow's own sessions). The flow loads
+the slow and the fast corner in one session, so it takes the fast corner's
+-50 ps, which over-fixes the slow corner by 9 ps.
+
+Port budgets of the partition
+-----------------------------
+
+Budgets count from the mean clock arrival at the partition's registers. The
+top's budgets are those of the specification. The partition's follow from the
+top's paths, so that a partition that meets its own and a top that meets the
+rest add up to the period. The core period is 678 ps with 20 ps of setup
+uncertainty, and the line period 1,176 ps with 35 ps.
+
+.. list-table:: Partition port budgets (functional mode)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Delay (ps)
+     - Left in the partition (ps)
+     - Derivation
+   * - ``line_data``
+     - line
+     - input 500
+     - 641
+     - top input delay of 470 and 30 for the port buffer and band wire
+   * - ``es_*`` outputs but ``es_rsel``
+     - core
+     - output 250, minimum as above
+     - 408
+     - macro setup 55 (50 with 10% derate), macro clock 50 ps early, 145 for the top's wires and the write-bus buffers to four banks
+   * - ``es_rsel``
+     - core
+     - output 520, minimum 0
+     - 138
+     - selects the top's 4-to-1 read multiplexer, whose select tree to 128 bits and wires take about 200 ps before ``es_rdata`` is due at 330
+   * - ``es_rdata``
+     - core
+     - input 330
+     - 328
+     - macro clock 50 ps early, read 240 (218 with 10% derate), 140 for the top's 4-to-1 multiplexer and wires
+   * - ``ps_*`` outputs
+     - core
+     - output 250, minimum as above
+     - 408
+     - as ``es_*``
+   * - ``ps_rdata0``, ``ps_rdata1``
+     - core
+     - input 280
+     - 378
+     - as ``es_rdata`` without the multiplexer
+   * - ``osu_data``, ``osu_valid``, ``osu_first``
+     - core
+     - output 450
+     - 208
+     - registered outputs; the top keeps 420 ps for up to 300 um to the merge in the centre column
+   * - ``osu_ready``, ``ref_time``
+     - core
+     - input 350
+     - 308
+     - registered in the centre column, 290 ps of wire and buffers on the top
+   * - ``node_in_*``
+     - core
+     - input 400
+     - 258
+     - from the neighbour's ``node_out`` across one plain channel
+   * - ``node_out_*``
+     - core
+     - output 500
+     - 158
+     - registered outputs; with ``node_in`` this leaves 242 ps for the link
+   * - ``scan_*``, resets
+     - core
+     - input 100, output 100
+     - 558
+     - flow and shift mode only; in the functional mode scan pins and resets are bounded, not clocked
+
+All other minimum input and output delays are 0. ``es_rsel`` drives no macro,
+so it carries no minimum output delay.
+
+Constraints
+-----------
+
+Each level has one SDC, ``constraints/iwf_chan.sdc`` and
+``constraints/iwf.sdc``, in ps and fF. It is arranged by clock and interface,
+and picks its mode from ``SIGNOFF_MODE`` (or ``IWF_MODE``).
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - ``scan_en``, ``scan_mode``
+     - Scan pins and resets
+     - Crossings
+   * - ``func``
+     - each at its own period, asynchronous to the others
+     - 0 by case analysis
+     - ``set_max_delay`` and ``set_false_path -hold``
+     - ``set_max_delay -ignore_clock_latency`` of one core period and ``set_false_path -hold``, for each pair that has a crossing
+   * - ``shift``
+     - every clock port at 5,000 ps, one synchronous group
+     - 1 by case analysis
+     - clocked against ``core_clk``
+     - timed, no exception
+   * - ``flow``
+     - as ``func``
+     - free, so that the scan paths get hold repair
+     - clocked against ``core_clk``, so that the partition's views carry their checks
+     - as ``func``
+
+Every cell and net carries 5% early and late derates, and the SRAMs, whose
+views are typical only, carry 10%. At the top the crossings are ``ref`` to
+``core`` (the reference time) and both ways between ``ring`` and ``core`` (the
+ring handshake). The top's scan chain that collects the ``ref`` and ``ring``
+flops crosses from ``core`` to ``ref`` and from ``ref`` to ``ring`` through
+lockup latches, and these pairs get the same bound, because they are timed in
+shift mode only.
+
+Power grid
+----------
+
+Cells use the M1 and M2 rails in both levels. A partition adds M5 straps
+(0.12 um at 5.4 um pitch) and M6 straps (0.288 um at 5.4 um pitch), and
+exposes its supplies as M6 pins. The top adds M5 and M6 straps at 10.8 um pitch
+for its own cells, M7 straps (0.544 um at 10.8 um pitch) over the whole die,
+and meshes of 1.6 um straps at 21.6 um pitch on M8 and M9. Each M7 strap that
+crosses a partition lands on its M6 pins, which feeds the partition at every
+crossing.
+
+Over the SRAMs the top adds M5 straps at 2.16 um pitch, which cross the macros'
+horizontal M4 supply pins, and M6 straps at 10.8 um pitch. M5 and M7 both run
+vertically, so without these M6 straps the macro supply would have no path to
+M7. Vias between M6 and M7 keep 0.34 um between cuts and vias between M8 and M9
+0.114 um, because pdngen's default arrays break the kit's spacing rules there.
+
+Signals route on M1 to M6 inside partitions and up to M7 at the top. M8 and M9
+carry power only.
+
+Scan
+----
+
+Every flop becomes a scan flop except the asynchronous-reset flops of the reset
+synchronizers. After the floorplan each DFFHQN is replaced by the SDFH of the
+same drive and threshold, with ``SE`` on ``scan_en``. SDFH has only ``QN``,
+like DFFHQN, so the stored polarity stays as synthesized and the chains invert
+from flop to flop.
+
+After the first global placement the flops are stitched by location, within
+one level. Each clock domain is ordered along a snake of narrow strips, whose
+height of about sqrt(2A/N) keeps the scan wire near its least. A domain gets
+chains of its own in proportion to its flops. A domain with less than half a
+chain of flops joins the largest domain behind a lockup latch (DLLx1, clocked
+by the domain it leaves), in the order of the clock names. No chain ends on the
+first stage of a synchronizer. The scan outputs, which the RTL ties low, are
+then driven by the last flop of their chain through a buffer.
+
+.. list-table:: Chains
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Ports
+     - Longest allowed
+   * - ``iwf_chan``
+     - 24
+     - ``scan_in[23:0]``, ``scan_out[23:0]``
+     - 1,000 flops
+   * - ``iwf``
+     - 12 of its own flops
+     - ``scan_in[107:96]``, ``scan_out[107:96]``
+     - 1,000 flops
+
+The flow leaves ``scan_en`` free, so the placement repair builds its buffer
+tree.
+
+Flow
+----
+
+The top-level ``Makefile`` runs the flow. The commands of the tools stand in
+``tools/`` (see ``tools/README.rst``). Everything is built in ``build/flow``.
+
+.. list-table:: Make targets
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make synth``
+     - synthesized netlists of both levels
+   * - ``make place``
+     - floorplan, power grid, scan swap, placement and scan stitch of the partition, its views, then the same for the top
+   * - ``make early-defs``
+     - ``iwf_chan.placed.def`` and ``iwf.placed.def`` for ``signoff run --early``, with a picture of each
+   * - ``make check-floorplan``
+     - the floorplan and scan check of both placed levels
+   * - ``make check-floorplan-bad``
+     - the same check on a partition with one line pin moved north, which must fail
+   * - ``make ci-flow``
+     - all of the above, and proof that the bad case fails for its pin
+
+A stage is redone when the content of what it reads changes, not its date.
+Each stage records the hashes of its inputs and settings in
+``build/flow/stamps``, and make compares them on every call. The flow runs at
+8 threads, so that runs repeat exactly. ``make clean-flow`` removes the whole
+build, and one ``make ci-flow`` rebuilds it from the committed files.
+
+The partition is built at the RTL's own ``SERVICES``. For a trial synthesis
+you can give another value on the command line (``make synth SERVICES=16``).
+
+After detailed placement a hook repairs setup at the slow corner on placement
+wires (``flow/scripts/place_repair.tcl``), and legalizes again. The flow's
+floorplan and detailed placement steps read no list of barred cells, so the
+hooks of both steps set it first, or repair would use the hold buffers and
+the smallest cells.
+
+The top's nets run between blocks and across the SRAM groups, whose
+obstructions end at M4, so the top estimates its wires on M4 to M7
+(``flow/scripts/top_rc.tcl``) and not on the platform's mean of all layers.
+
+The partition's views for the top are written from its placed database: an
+abstract LEF, and one Liberty view each for SS, TT and FF, each in a session
+of its own and from a copy of the SDC without its ``set_driving_cell`` line,
+which would otherwise be counted into every arc. The views hold
+``scan_mode`` low. In scan mode a reset input also reaches every flop through
+the synchronizer bypass, and that tree set a reset check of about 800 ps that
+the top then held in every mode. The top's shift-mode timing of the resets
+into a partition therefore rests on the partition's own run. Figures of the top that rest
+on these views or on the typical-only SRAM views are estimates.
+
+After placement the flow times each level at the slow corner, in the
+functional mode, with the scan flops, clock gates, 5% derates and uncertainty
+in, and writes ``place_timing.rpt`` with the worst and total negative slack of
+each clock, and ``place_timing.rpt.paths`` with the worst paths.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+``scripts/check_floorplan.tcl`` runs in OpenROAD on a placed DEF and the
+level's ``config.mk``. It fails on any missing input, and checks:
+
+* the die against ``DIE_AREA``;
+* the utilization of the rows (50% to 75% in the partition);
+* that no cell stands in a macro's halo or on a blockage;
+* the edge of every pin;
+* the partitions in R0, the bank pairs in MY and R0 across 12 um, the phase-state macros in MY, and channels of at most 12 um;
+* ``MAX_ROUTING_LAYER``, the layers of the pins, and the supply pins on M6 (partition) or M9 (top);
+* the chains, followed from each ``scan_in`` through buffers and lockup latches to its own ``scan_out``: their count, their length, a lockup at every change of domain, every scan flop on exactly one chain, and no chain ending on a synchronizer's first stage.
