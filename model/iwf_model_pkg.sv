@@ -279,12 +279,15 @@ package iwf_model_pkg;
     int unsigned sent [MAX_SERVICES];
     bit corrupt_plan [MAX_SERVICES];
     bit corrupt [MAX_SERVICES];
+    int fixed_cn [MAX_SERVICES];
+    int unsigned bad_fas [$];
     boundary_t boundaries [MAX_SERVICES][$];
     int unsigned client_starts [MAX_SERVICES][$];
 
     // Scheduled changes
     event_t cn_events [$];
     event_t client_events [$];
+    event_t fixed_events [$];
 
     // Data chunks of the last word
     int word_service [4];
@@ -315,6 +318,7 @@ package iwf_model_pkg;
         sent[s] = 0;
         corrupt_plan[s] = 0;
         corrupt[s] = 0;
+        fixed_cn[s] = -1;
       end
       set_services(services);
     endfunction
@@ -365,6 +369,19 @@ package iwf_model_pkg;
       client_events.push_back('{at_multiframe, service, int'(start)});
     endfunction
 
+    // Use `value` in place of the announced Cn from a multiframe start on, or the announced one for -1
+    function void set_fixed(int service, int value, int at_multiframe);
+      if (at_multiframe <= multiframe) begin
+        fail($sformatf("far end %0d: fixed Cn at multiframe %0d planned too late", channel, at_multiframe));
+      end
+      fixed_events.push_back('{at_multiframe, service, value});
+    endfunction
+
+    // Send a wrong frame alignment signal in frame `number`
+    function void spoil_fas(int unsigned number);
+      bad_fas.push_back(number);
+    endfunction
+
     function int unsigned random_word();
       noise ^= noise << 13;
       noise ^= noise >> 17;
@@ -398,9 +415,19 @@ package iwf_model_pkg;
       end
       client_events = pending;
 
-      // Take the announced Cn into use
+      // Take the announced or the fixed Cn into use
+      pending = {};
+      foreach (fixed_events[i]) begin
+        if (fixed_events[i].multiframe == multiframe) begin
+          fixed_cn[fixed_events[i].service] = fixed_events[i].value;
+        end else begin
+          pending.push_back(fixed_events[i]);
+        end
+      end
+      fixed_events = pending;
       for (int s = 0; s < MAX_SERVICES; s++) begin
-        cn_now[s] = cn_received[s] < capacity(s) ? cn_received[s] : capacity(s);
+        int value = fixed_cn[s] >= 0 ? fixed_cn[s] : cn_received[s];
+        cn_now[s] = value < capacity(s) ? value : capacity(s);
         accumulator[s] = 0;
         boundaries[s].push_back('{multiframe, sent[s]});
       end
@@ -469,7 +496,13 @@ package iwf_model_pkg;
 
       // Frame alignment and MFAS
       if (column == 0 && row == 0) begin
-        return {FAS, mfas, random_word(), random_word(), 8'(random_word())};
+        logic [47:0] signal = FAS;
+        foreach (bad_fas[i]) begin
+          if (bad_fas[i] == frames) begin
+            signal ^= 48'h0000_0010_0000;
+          end
+        end
+        return {signal, mfas, random_word(), random_word(), 8'(random_word())};
       end
 
       // Justification control
@@ -596,6 +629,14 @@ package iwf_model_pkg;
       end
     endfunction
 
+    // Loss of frame: the partial word may be kept, so the gap may begin at any byte
+    function void frame_loss(int channel, int after);
+      for (int s = 0; s < MAX_SERVICES; s++) begin
+        int unsigned sent = far_end[channel].sent[s];
+        allow_gap(channel, s, after, after + 3, 1, sent > 160 ? sent - 160 : 0);
+      end
+    endfunction
+
     function logic [7:0] expected(int channel, int service, int unsigned index);
       return client_byte(far_end[channel].seed, channel, service, index);
     endfunction
@@ -639,42 +680,44 @@ package iwf_model_pkg;
           alignment = gap_alignment[channel][service][k] < alignment ? gap_alignment[channel][service][k] : alignment;
         end
         back = (here - word_base[channel][service]) % alignment;
-        start = first - back;
-        if (back > first || here - back < gap_floor[channel][service][0]) begin
-          continue;
-        end
-        here -= back;
-        for (int b = 0; b < source.boundaries[service].size(); b++) begin
-          boundary_t target = source.boundaries[service][b];
-          bit same = 1;
-          int compare;
-          if (target.multiframe <= gap_after[channel][service][p] || target.index < here) begin
-            continue;
-          end
-          if (target.multiframe > gap_until[channel][service][p]) begin
+        for (; back <= first && back < 16; back += alignment) begin
+          int unsigned from = here - back;
+          start = first - back;
+          if (from < gap_floor[channel][service][0]) begin
             break;
           end
-          compare = back > 8 ? back : 8;
-          compare = count - start < compare ? count - start : compare;
-          for (int k = 0; k < compare; k++) begin
-            if (target.index + k >= source.sent[service] ||
-                payload[start + k] != expected(channel, service, target.index + k)) begin
-              same = 0;
+          for (int b = 0; b < source.boundaries[service].size(); b++) begin
+            boundary_t target = source.boundaries[service][b];
+            bit same = 1;
+            int compare;
+            if (target.multiframe <= gap_after[channel][service][p] || target.index < from) begin
+              continue;
             end
-          end
-          if (same) begin
-            skip_from[channel][service].push_back(here);
-            skip_to[channel][service].push_back(target.index);
-            position[channel][service] = target.index + back;
-            word_base[channel][service] = target.index;
-            for (int k = 0; k <= p; k++) begin
-              void'(gap_after[channel][service].pop_front());
-              void'(gap_until[channel][service].pop_front());
-              void'(gap_alignment[channel][service].pop_front());
-              void'(gap_floor[channel][service].pop_front());
+            if (target.multiframe > gap_until[channel][service][p]) begin
+              break;
             end
-            gap_required[channel][service] = 0;
-            return 1;
+            compare = back >= 8 ? back + 1 : 8;
+            compare = count - start < compare ? count - start : compare;
+            for (int k = 0; k < compare; k++) begin
+              if (target.index + k >= source.sent[service] ||
+                  payload[start + k] != expected(channel, service, target.index + k)) begin
+                same = 0;
+              end
+            end
+            if (same) begin
+              skip_from[channel][service].push_back(from);
+              skip_to[channel][service].push_back(target.index);
+              position[channel][service] = target.index + back;
+              word_base[channel][service] = target.index;
+              for (int k = 0; k <= p; k++) begin
+                void'(gap_after[channel][service].pop_front());
+                void'(gap_until[channel][service].pop_front());
+                void'(gap_alignment[channel][service].pop_front());
+                void'(gap_floor[channel][service].pop_front());
+              end
+              gap_required[channel][service] = 0;
+              return 1;
+            end
           end
         end
       end
