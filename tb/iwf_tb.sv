@@ -532,6 +532,10 @@ module iwf_tb;
 
   // Release a line before a frame start
   task automatic release_line(int n, int number, int lead);
+    if (far_end[n].frames >= number) begin
+      fail($sformatf("line %0d: release before frame %0d planned too late", n, number));
+      number = far_end[n].frames + 2;
+    end
     release_lead[n] = lead;
     release_frame[n] = number;
     while (release_frame[n] != 0) begin
@@ -904,6 +908,8 @@ module iwf_tb;
     void'(maps[0].fill(map_fill_word(1, 0, 1, 0, MAP_ROWS - 1)));
     void'(maps[1].fill(map_fill_word(1, 3, 2, 0, MAP_ROWS - 1)));
     void'(maps[2].fill(map_fill_word(1, 7, 3, 0, MAP_ROWS - 1)));
+    void'(maps[2].fill(map_fill_word(0, 0, 1, 100, 101)));
+    maps[2].set_row(50, 32'hBF00_8889);
     for (int c = 0; c < 3; c++) begin
       far_end[c].switch_map(maps[c], 2);
     end
@@ -935,6 +941,8 @@ module iwf_tb;
     write_register(1, STORE_CFG + 3, store_cfg_word(1, 0, 512));
     write_register(1, STORE_CFG + 4, store_cfg_word(1, 512, 512));
     write_register(2, MAP_FILL, map_fill_word(1, 7, 3, 0, MAP_ROWS - 1));
+    write_register(2, MAP_FILL, map_fill_word(0, 0, 1, 100, 101));
+    write_register(2, MAP_ROW + 50, 32'hBF00_8889);
     write_register(2, STORE_CFG + 7, store_cfg_word(1, 0, 256));
     write_register(2, STORE_CFG + 8, store_cfg_word(1, 256, 256));
     write_register(2, STORE_CFG + 9, store_cfg_word(1, 512, 256));
@@ -948,6 +956,7 @@ module iwf_tb;
     end
     check_register(0, SVC_SLOTS + 0, SUBSLOTS, 32'h1FF);
     check_register(1, SVC_SLOTS + 4, SUBSLOTS / 2, 32'h1FF);
+    check_register(2, SVC_SLOTS + 8, maps[2].slots(8), 32'h1FF);
 
     // Full load from multiframe 3
     wait_multiframe(0, 3);
@@ -1162,6 +1171,7 @@ module iwf_tb;
     int second = 6;
     int moved = 0;
     int returned = 0;
+    int fixed;
     bit changed [MAP_ROWS];
 
     // Move sub-slots between two services
@@ -1184,6 +1194,11 @@ module iwf_tb;
     far_end[3].switch_map(next, 2);
     far_end[3].set_cn(first, 4 * SUBSLOT_CHUNKS * next.slots(first) - 5, 2);
     far_end[3].set_cn(second, 4 * SUBSLOT_CHUNKS * next.slots(second) * 3 / 5, 2);
+
+    // Fix the Cn of a third service at a third of its capacity, while the line announces about a half
+    fixed = 4 * SUBSLOT_CHUNKS * next.slots(7) / 3;
+    far_end[3].set_fixed(7, fixed, 2);
+    write_register(3, SVC_CFG + 7, svc_cfg_word(1, 1, fixed));
     for (int r = 0; r < MAP_ROWS; r++) begin
       if (changed[r]) begin
         write_register(3, MAP_ROW + r, next.row_word(r));
@@ -1204,6 +1219,7 @@ module iwf_tb;
     check_register(3, SVC_SLOTS + first, (next.slots(first) << 16) | next.slots(first), 32'h01FF_01FF);
     check_register(3, SVC_SLOTS + second, (next.slots(second) << 16) | next.slots(second), 32'h01FF_01FF);
     check_register(3, SVC_CN + first, far_end[3].cn_now[first], 32'hFFFF);
+    check_register(3, SVC_CN + 7, fixed, 32'hFFFF);
     $display("[%0.3f ns] sub-slots moved between services %0d and %0d", $realtime, first, second);
 
     // Both streams go on across the change
@@ -1344,6 +1360,78 @@ module iwf_tb;
     progress();
     check_drained(2500.0);
     progress();
+    check_no_loss();
+    check_counts();
+  endtask
+
+  // Read LINE_STATUS `delay` ns after the start of frame `number`
+  task automatic check_in_frame(int n, int number, real delay, bit expected);
+    wait_frame(n, number);
+    #(delay);
+    check_register(n, LINE_STATUS, expected, 32'h1);
+  endtask
+
+  task automatic fail_presync(int n);
+    int number = far_end[n].frame_number(2, 0);
+    far_end[n].spoil_fas(number + 1);
+    wait_position(n, number - 1, FRAME_WORDS - 500);
+    hold_line_reset(n);
+    release_line(n, number, 2);
+    check_in_frame(n, number + 1, 300.0, 0);
+    check_in_frame(n, number + 3, 300.0, 1);
+    $display("[%0.3f ns] line %0d in frame after a failed presync", $realtime, n);
+  endtask
+
+  task automatic run_frame_loss();
+    int first [CHANNELS];
+    plan_half_all();
+    for (int c = 0; c < CHANNELS; c++) begin
+      first[c] = far_end[c].frame_number(1, 1);
+    end
+
+    // Spoil four signals in a row on line 0, one good, four more; five in a row on line 1
+    for (int k = 0; k < 9; k++) begin
+      if (k != 4) begin
+        far_end[0].spoil_fas(first[0] + k);
+      end
+    end
+    for (int k = 0; k < 5; k++) begin
+      far_end[1].spoil_fas(first[1] + k);
+    end
+    configuration_done();
+    check_aligned();
+
+    // Reset line 2 and spoil the signal that would confirm its first one, so that presync fails
+    polls_pending++;
+    fork
+      begin
+        fail_presync(2);
+        polls_pending--;
+      end
+    join_none
+
+    // Line 0 stays in frame, line 1 hunts after the fifth miss
+    check_in_frame(0, first[0] + 3, 300.0, 1);
+    wait_frame(1, first[1] + 4);
+    osu_checker.frame_loss(1, far_end[1].multiframe);
+    #300.0;
+    check_register(1, LINE_STATUS, 32'h0, 32'h1);
+    $display("[%0.3f ns] line 1 lost frame after five missed signals", $realtime);
+    check_in_frame(0, first[0] + 8, 300.0, 1);
+    check_in_frame(1, first[1] + 7, 300.0, 1);
+    while (polls_pending != 0) begin
+      #100.0;
+    end
+
+    // Check traffic resumed
+    wait_multiframe(0, 4);
+    progress();
+    check_drained(2500.0);
+    progress();
+    for (int c = 0; c < CHANNELS; c++) begin
+      check_register(c, LINE_DROPS, 32'h0, 32'hFFFF);
+      check_register(c, CN_ERRORS, 32'h0, 32'hFFFF);
+    end
     check_no_loss();
     check_counts();
   endtask
@@ -1641,6 +1729,7 @@ module iwf_tb;
       "registers": run_registers();
       "client_change": run_client_change();
       "config_in_reset": run_config_in_reset();
+      "frame_loss": run_frame_loss();
       default: fail($sformatf("unknown run %s", test));
     endcase
     finish();
