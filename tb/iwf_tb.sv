@@ -604,11 +604,6 @@ module iwf_tb;
         services = s;
       end
     end
-    if (services == 0 && scale == 80902) begin
-      services = 32;
-      $display("NOTE LOOP_SCALE reads 80902, the value the specification quotes for 32 services; the formula gives %0d",
-               loop_scale_reset(32));
-    end
     if (services == 0) begin
       fail($sformatf("LOOP_SCALE reset value %0d matches no number of services", scale));
       services = 32;
@@ -1617,7 +1612,7 @@ module iwf_tb;
     ring_wait(100);
     repeat (100) @(negedge ring_clk);
     ring_busy = 1'b0;
-    if (ring_answers.size() != 1 || ring_answers[0][31:0] != loop_scale_reset(services) && ring_answers[0][31:0] != 80902) begin
+    if (ring_answers.size() != 1 || ring_answers[0][31:0] != loop_scale_reset(services)) begin
       fail($sformatf("request sent before the previous answer: %0d answers, the first %010h", ring_answers.size(),
                      ring_answers.size() > 0 ? ring_answers[0] : 40'h0));
     end
