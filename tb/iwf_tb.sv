@@ -617,16 +617,6 @@ module iwf_tb;
     $display("[%0.3f ns] %0d services per channel, regions of %0d words", $realtime, services, region);
   endtask
 
-  // Plan Cn near capacity
-  task automatic plan_cn(int channel, iwf_map map, int effective, int margin = 1);
-    for (int s = 0; s < services; s++) begin
-      int capacity = 4 * SUBSLOT_CHUNKS * map.slots(s);
-      int below = margin != 0 && s % 3 == 1 ? 1 + s % 5 : 0;
-      far_end[channel].cn_jitter[s] = margin != 0 && s % 4 == 3 ? 2 : 0;
-      far_end[channel].set_cn(s, capacity - below, effective);
-    end
-  endtask
-
   // Check configuration time
   task automatic configuration_done();
     for (int c = 0; c < CHANNELS; c++) begin
