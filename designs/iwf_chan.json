@@ -71,7 +71,8 @@
       "+test=reassign",
       "+test=registers",
       "+test=client_change",
-      "+test=config_in_reset"
+      "+test=config_in_reset",
+      "+test=frame_loss"
     ]
   },
   "macros": [],
