@@ -46,3 +46,10 @@ endef
 define run_openroad
 	env PROJECT_DIR=$(CURDIR) QT_QPA_PLATFORM=offscreen $(3) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
+
+# Four-state simulation for the project's own checks
+SIMULATOR_FOUR_STATE = poppy sim
+SIMULATOR_UNTIMED = -nospecify
+
+# The simulator's command line: $(1) file list, $(2) top, $(3) threads, $(4) more options
+simulate = $(SIMULATOR_FOUR_STATE) -f $(1) --top $(2) --threads $(3) --build-threads $(3) $(4)
