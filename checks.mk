@@ -1,9 +1,10 @@
 # Checks that sign-off does not make
 
-.PHONY: check-reset-x check-reset-x-bad
+.PHONY: check-reset-x check-reset-x-bad check-scan-shift check-scan-shift-bad
 
 CHECKS_BUILD = build/checks
 CHECKS_THREADS = 3
+FLOW_BUILD ?= build/flow
 
 # Four-state reset check of the top RTL
 RESET_X_ARGS = --simulator '$(call simulate,{files},{top},$(CHECKS_THREADS))' \
@@ -24,3 +25,44 @@ check-reset-x-bad:
 	grep -q '^FAIL reset_x_tb.top_osu_valid: unknown' $(RESET_X_BAD)/check.log || \
 	  { echo "check-reset-x-bad: the check failed for another reason"; exit 1; }; \
 	echo "check-reset-x-bad: the check fails as it must, osu_valid is unknown after reset"
+
+# Scan shift through every chain of both placed levels
+SCAN_SHIFT_BUILD = $(CHECKS_BUILD)/scan_shift
+SCAN_SHIFT_ARGS = --simulator '$(call simulate,{files},{top},$(CHECKS_THREADS),$(SIMULATOR_UNTIMED))' \
+  --cells $(FLOW_HOME)/platforms/asap7/verilog/stdcell --scripts scripts/scan_shift \
+  --macro-models sim/fakeram_256x128.sv sim/fakeregfile_64x64.sv \
+  --chan-logs '$(FLOW_BUILD)/iwf_chan/logs/asap7/iwf_chan/base/*.log' \
+  --top-logs '$(FLOW_BUILD)/iwf/logs/asap7/iwf/base/*.log'
+
+# Write the netlist of a placed level, or leave none: $(1) level
+define write_placed_netlist
+	@rm -f $(SCAN_SHIFT_BUILD)/$(1).v
+	@( $(call run_router,scripts/scan_shift/write_netlist.tcl,$(SCAN_SHIFT_BUILD)/$(1).netlist.log,\
+	  IWF_ODB=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/3_place.odb IWF_NETLIST=$(SCAN_SHIFT_BUILD)/$(1).v) ) || \
+	  echo "scan_shift: no placed netlist of $(1)"
+endef
+
+check-scan-shift check-scan-shift-bad: FLOW_THREADS = $(CHECKS_THREADS)
+
+check-scan-shift:
+	@mkdir -p $(SCAN_SHIFT_BUILD)
+	$(call write_placed_netlist,iwf_chan)
+	$(call write_placed_netlist,iwf)
+	python3 scripts/scan_shift/scan_shift.py $(SCAN_SHIFT_ARGS) --work $(SCAN_SHIFT_BUILD) \
+	  --chan-netlist $(SCAN_SHIFT_BUILD)/iwf_chan.v --top-netlist $(SCAN_SHIFT_BUILD)/iwf.v
+
+# The partition with chain 5 cut halfway: this target must see that chain fail
+SCAN_SHIFT_BAD = $(SCAN_SHIFT_BUILD)/bad
+
+check-scan-shift-bad:
+	@mkdir -p $(SCAN_SHIFT_BAD)
+	$(call write_placed_netlist,iwf_chan)
+	python3 tests/cases/scan_shift_cut_chain.py $(SCAN_SHIFT_BUILD)/iwf_chan.v $(SCAN_SHIFT_BAD)/iwf_chan.v 5
+	@python3 scripts/scan_shift/scan_shift.py $(SCAN_SHIFT_ARGS) --work $(SCAN_SHIFT_BAD) --levels iwf_chan \
+	  --chan-netlist $(SCAN_SHIFT_BAD)/iwf_chan.v --top-netlist none > $(SCAN_SHIFT_BAD)/check.log 2>&1; \
+	status=$$?; grep -v '^PASS' $(SCAN_SHIFT_BAD)/check.log; \
+	if [ $$status -eq 0 ]; then echo "check-scan-shift-bad: the check passed on a bad input"; exit 1; fi; \
+	grep -q '^FAIL iwf_chan chain 5 scan_out\[5\]: trace broken' $(SCAN_SHIFT_BAD)/check.log && \
+	  [ "$$(grep -c '^FAIL iwf_chan chain' $(SCAN_SHIFT_BAD)/check.log)" -eq 1 ] || \
+	  { echo "check-scan-shift-bad: the check failed for another reason"; exit 1; }; \
+	echo "check-scan-shift-bad: the check fails as it must, on chain 5 alone"
