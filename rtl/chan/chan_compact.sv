@@ -605,7 +605,7 @@ module chan_compact #(
 
   // Check the settings that the arithmetic relies on
   for (genvar chunk = 0; chunk < 4; chunk++) begin : g_check
-    assert property (@(posedge line_clk) disable iff (!rst_n)
+    assert property (@(posedge line_clk) disable iff (rst_n !== 1'b1)
                      s1_valid[chunk] |-> s1_slots[chunk] != '0 && s1_cn[chunk] <= {s1_slots[chunk], 7'b0});
   end
 

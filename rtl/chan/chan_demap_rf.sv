@@ -158,17 +158,17 @@ module chan_demap_rf #(
 
   // Check one write per entry
   for (genvar entry = 0; entry < SERVICES; entry++) begin : g_check_write
-    assert property (@(posedge line_clk) disable iff (!rst_n) $onehot0(acc_hit[entry]));
-    assert property (@(posedge line_clk) disable iff (!rst_n) $onehot0(part_hit[entry]));
+    assert property (@(posedge line_clk) disable iff (rst_n !== 1'b1) $onehot0(acc_hit[entry]));
+    assert property (@(posedge line_clk) disable iff (rst_n !== 1'b1) $onehot0(part_hit[entry]));
   end
 
   // Check the forward selects against the write ports
   for (genvar port = 0; port < 4; port++) begin : g_check_forward
     for (genvar source = 0; source < 4; source++) begin : g_source
-      assert property (@(posedge line_clk) disable iff (!rst_n)
+      assert property (@(posedge line_clk) disable iff (rst_n !== 1'b1)
                        acc_forward[port][source] == (acc_write_enable[source]
                                                      && acc_write_service[source] == acc_read_service[port]));
-      assert property (@(posedge line_clk) disable iff (!rst_n)
+      assert property (@(posedge line_clk) disable iff (rst_n !== 1'b1)
                        part_forward[port][source] == (part_write_enable[source]
                                                       && part_write_service[source] == part_read_service[port]));
     end

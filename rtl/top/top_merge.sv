@@ -194,7 +194,7 @@ module top_merge (
 
   // Check that every container starts on a quad boundary
   for (genvar c = 0; c < 4; c++) begin : g_check
-    first_aligned : assert property (@(posedge clk) disable iff (!reset_n)
+    first_aligned : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
       write[c] && beat_first[c] |-> write_slot[c][0] || write_slot[c][4] || write_slot[c][8] || write_slot[c][12]);
   end
 
