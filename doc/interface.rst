@@ -133,7 +133,7 @@ ring write to a counter in a cycle in which it counts  The write wins: the count
 write of 1 to COMMIT in the activation cycle           The activation happens, and the write arms a new one at the next multiframe start.
 shadow write in the activation cycle                   The activation copies the shadow as it was before the write. The write lands in the shadow only.
 MAP_FILL and the shadow map                            A fill is one access: no other access reaches the line side until it is answered.
-STORE_CFG of an enabled service that holds words       Not specified. Disable the service on the line side, commit, wait until STORE_FILL reads 0, then change the region.
+STORE_CFG write                                        Empties the region: both pointers move to the new base and the fill reads 0, so words stored before are discarded. Disable the service on the line side, commit and wait until STORE_FILL reads 0 first, so that nothing is lost.
 service enabled at a multiframe start                  Its partial word, chunk count and accumulator are cleared; bytes left from earlier use are discarded.
 due event for a service with an empty store            Dropped and counted in DUE_DROPS.
 full due queue (32 events)                              The new event is dropped and counted in DUE_DROPS.

@@ -157,9 +157,9 @@ line domain, and survives a line reset. Its reset values are in
 (``sub-slot mod SERVICES``), every service is enabled and takes Cn from the
 overhead, so a channel carries traffic without any configuration.
 
-A region of the elastic store (``STORE_CFG``) must be changed only while its
-service is disabled on the line side and its store is empty. The result of
-another order is not specified.
+A region of the elastic store (``STORE_CFG``) should be changed only while
+its service is disabled on the line side and its store is empty, because a
+write to ``STORE_CFG`` empties the region and discards any words in it.
 
 Line to core crossing
 ---------------------
