@@ -24,9 +24,13 @@ CHAN_RESULTS = $(CHAN)/results/asap7/iwf_chan/base
 TOP_RESULTS = $(TOP)/results/asap7/iwf/base
 STAMPS = $(FLOW_BUILD)/stamps
 
-CHAN_FLOORPLAN_SCRIPTS = flow/common.mk flow/scripts/dont_use.tcl flow/scripts/chan_pins.tcl flow/scripts/pin_util.tcl flow/scripts/chan_pdn.tcl flow/scripts/scan_swap.tcl
-TOP_FLOORPLAN_SCRIPTS = flow/common.mk flow/scripts/dont_use.tcl flow/scripts/top_pins.tcl flow/scripts/pin_util.tcl flow/scripts/top_geometry.tcl flow/scripts/top_macros.tcl flow/scripts/top_pdn.tcl flow/scripts/top_rc.tcl flow/scripts/scan_swap.tcl
-PLACE_SCRIPTS = flow/common.mk flow/scripts/dont_use.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/report_place.tcl
+CHAN_FLOORPLAN_SCRIPTS = flow/common.mk flow/scripts/dont_use.tcl flow/scripts/chan_pins.tcl \
+  flow/scripts/pin_util.tcl flow/scripts/chan_pdn.tcl flow/scripts/scan_swap.tcl
+TOP_FLOORPLAN_SCRIPTS = flow/common.mk flow/scripts/dont_use.tcl flow/scripts/top_pins.tcl \
+  flow/scripts/pin_util.tcl flow/scripts/top_geometry.tcl flow/scripts/top_macros.tcl \
+  flow/scripts/top_pdn.tcl flow/scripts/top_rc.tcl flow/scripts/scan_swap.tcl
+PLACE_SCRIPTS = flow/common.mk flow/scripts/dont_use.tcl flow/scripts/scan_stitch.tcl \
+  flow/scripts/place_repair.tcl flow/scripts/report_place.tcl
 
 all: place early-defs check-floorplan
 
@@ -91,9 +95,12 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP)/synth/iwf.v $(CHAN)/views/iwf_chan.lef $(
 	cp constraints/iwf.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	$(call run_layout,iwf,do-1_synth do-floorplan)
 
+TOP_REPORT_VARS = IWF_LEVEL=iwf IWF_ODB=$(TOP_RESULTS)/3_place.odb IWF_REPORT=$(TOP)/place_timing.rpt \
+  IWF_EXTRA_LIBS='$(MACRO_LIBS) $(CHAN)/views/iwf_chan_SS.lib' IWF_RC=flow/scripts/top_rc.tcl
+
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(STAMPS)/iwf.place
 	$(call run_layout,iwf,do-place)
-	$(call run_router,flow/scripts/report_place.tcl,$(TOP)/report_place.log,IWF_LEVEL=iwf IWF_ODB=$@ IWF_REPORT=$(TOP)/place_timing.rpt IWF_EXTRA_LIBS='$(MACRO_LIBS) $(CHAN)/views/iwf_chan_SS.lib' IWF_RC=flow/scripts/top_rc.tcl)
+	$(call run_router,flow/scripts/report_place.tcl,$(TOP)/report_place.log,$(TOP_REPORT_VARS))
 	cat $(TOP)/place_timing.rpt
 
 place: $(CHAN_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb

@@ -89,31 +89,38 @@ set_output_delay {*}$core_side -min 0 [get_ports {node_out_data* node_out_frame}
 # The tester drives the scan pins and resets against the one shift clock, and the flow times
 # them against the core clock, so that the timing views of the partition carry their checks.
 # In the functional mode the scan pins are static and the resets asynchronous, so they only
-# get a bound.
+# get a bound. Resets are bounded by 400 ps from the partition's pin, its share of the top's
+# one core period. The top takes about 270 ps of it to reach the four partitions.
+set reset_bound 400
 set reset_ports [get_ports {core_rst_n line_rst_n}]
+set test_inputs [get_ports {scan_en scan_mode scan_in*}]
 if {$mode eq "func"} {
   set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_in*]
   set_false_path -hold -from [get_ports scan_in*]
   set_max_delay 5000 -ignore_clock_latency -to [get_ports scan_out*]
   set_false_path -hold -to [get_ports scan_out*]
-  set_max_delay 678 -ignore_clock_latency -from $reset_ports
+  set_max_delay $reset_bound -ignore_clock_latency -from $reset_ports
   set_false_path -hold -from $reset_ports
-} else {
-  set test_inputs [get_ports {scan_en scan_mode scan_in*}]
+} elseif {$mode eq "shift"} {
   set_input_delay {*}$core_side -max 100 [concat $test_inputs $reset_ports]
   set_input_delay {*}$core_side -min 0 [concat $test_inputs $reset_ports]
   set_output_delay {*}$core_side -max 100 [get_ports scan_out*]
   set_output_delay {*}$core_side -min 0 [get_ports scan_out*]
-}
+} else {
+  set_input_delay {*}$core_side -max 100 $test_inputs
+  set_input_delay {*}$core_side -min 0 $test_inputs
+  set_input_delay {*}$core_side 0 $reset_ports
+  set_output_delay {*}$core_side -max 100 [get_ports scan_out*]
+  set_output_delay {*}$core_side -min 0 [get_ports scan_out*]
 
-# The test pins change only in shift, at 200 MHz, so the flow gives their paths seven core periods.
-# Timed in one core period they ask for enable, reset and scan trees that no mode needs.
-if {$mode eq "flow"} {
-  set test_inputs [concat [get_ports {scan_en scan_mode scan_in*}] $reset_ports]
-  set_multicycle_path -setup 7 -from $test_inputs
-  set_multicycle_path -hold 6 -from $test_inputs
-  set_multicycle_path -setup 7 -to [get_ports scan_out*]
-  set_multicycle_path -hold 6 -to [get_ports scan_out*]
+  # Bound the scan pins by the shift period and the resets as in the functional mode
+  # The scan pins change only in shift, at 200 MHz. Timed in one core period, or as crossings,
+  # they ask for enable and scan trees that no mode needs. The resets keep their bound on every
+  # path, the synchronizer bypass included, because synthesis merges the bypass into the logic
+  # behind it and case analysis cannot take those paths out of the partition's views.
+  set_max_delay 5000 -from $test_inputs
+  set_max_delay 5000 -to [get_ports scan_out*]
+  set_max_delay $reset_bound -ignore_clock_latency -from $reset_ports
 }
 
 # Clock crossings

@@ -293,11 +293,16 @@ uncertainty, and the line period 1,176 ps with 35 ps.
      - output 500
      - 158
      - registered outputs; with ``node_in`` this leaves 242 ps for the link
-   * - ``scan_*``, resets
+   * - ``scan_*``
      - core
      - input 100, output 100
      - 558
-     - flow and shift mode only; in the functional mode scan pins and resets are bounded, not clocked
+     - flow and shift mode only; in the functional mode the scan pins are static and bounded by 5,000 ps
+   * - ``core_rst_n``, ``line_rst_n``
+     - none
+     - bound 400 to every flop
+     - 400
+     - the top bounds its resets by one core period, and reaching the four partitions from its north pin takes it about 270 ps
 
 All other minimum input and output delays are 0. ``es_rsel`` drives no macro,
 so it carries no minimum output delay.
@@ -330,7 +335,7 @@ and picks its mode from ``SIGNOFF_MODE`` (or ``IWF_MODE``).
    * - ``flow``
      - as ``func``
      - free, so that the scan paths get hold repair
-     - clocked against ``core_clk``, so that the partition's views carry their checks
+     - clocked against ``core_clk``, so that the partition's views carry their checks; scan pins bounded by 5,000 ps, resets by 678 ps
      - as ``func``
 
 Every cell and net carries 5% early and late derates, and the SRAMs, whose
@@ -445,10 +450,13 @@ The partition's views for the top are written from its placed database: an
 abstract LEF, and one Liberty view each for SS, TT and FF, each in a session
 of its own and from a copy of the SDC without its ``set_driving_cell`` line,
 which would otherwise be counted into every arc. The views hold
-``scan_mode`` low. In scan mode a reset input also reaches every flop through
-the synchronizer bypass, and that tree set a reset check of about 800 ps that
-the top then held in every mode. The top's shift-mode timing of the resets
-into a partition therefore rests on the partition's own run. Figures of the top that rest
+``scan_mode`` low. Synthesis merges the multiplexer of each reset
+synchronizer's scan bypass into the logic that it feeds, so case analysis does
+not remove the paths from a reset input through the bypass to every flop. The
+flow therefore bounds every reset path by one core period, the bypass
+included. When it gave them the shift period instead, the partition's reset
+inputs carried checks of about 640 ps, which the top then held in every mode.
+Figures of the top that rest
 on these views or on the typical-only SRAM views are estimates.
 
 After placement the flow times each level at the slow corner, in the

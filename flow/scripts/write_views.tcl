@@ -38,9 +38,7 @@ puts $out [join $kept \n]
 close $out
 read_sdc $sdc
 
-# Hold scan_mode low, so that the view gives the resets their functional checks
-# In scan mode a reset input also reaches every flop through the synchronizer bypass, and that
-# tree would otherwise set the reset's check for every mode of the top.
+# Hold scan_mode low, as in the functional mode that the views mostly serve
 set_case_analysis 0 [get_ports scan_mode]
 
 source $platform/setRC.tcl

@@ -1,0 +1,18 @@
+run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2),notes
+syn-1,iwf_chan,synthesis,,,,,,17160,"SERVICES=32: 110006 cells, 27589 registers; over the 100000-cell bound"
+syn-2,iwf_chan,synthesis,,,,,,15039,"SERVICES=24: 95282 cells, 25189 registers"
+syn-3,iwf_chan,synthesis,,,,,,13377,"SERVICES=16: 85459 cells, 22789 registers; chosen"
+syn-4,iwf,synthesis,,,,,,29373,"36807 cells, 11028 registers, partitions as black boxes, area with SRAMs"
+place-1,iwf_chan,placement,core +0.1 / line +6.8,0 / 0,+20.2,not routed,not routed,15117,"first placement at SERVICES=16 on a 178.2 x 135.0 um outline, 65% of rows"
+place-2,iwf,placement,core -1342.2 / xc -1100.2,-344467 / -61886,+30.3,not routed,not routed,9628,"6 um bands, stage fences over the whole strip height, mean wire estimate"
+place-3,iwf,placement,core -4421.9 / xc -1904.3,-18478171 / -293219,+31.3,not routed,not routed,,"centre fence held the merge's registers without their logic; reverted"
+place-4,iwf,placement,core -810.3 / xc -408.4,-117993 / -6915,+32.7,not routed,not routed,9166,"top wires estimated on M4 to M7"
+place-5,iwf,placement,core -40.4 / xc -561.2,-412 / -5271,+35.6,not routed,not routed,,"12 um bands, compact stage boxes"
+place-6,iwf,placement,core +58.5 / xc -57.2,0 / -57,+25.4,not routed,not routed,9486,"stage 2 in the centre column, setup repair after detailed placement"
+place-7,iwf_chan,placement,core +3.0 / line +9.4,0 / 0,+20.2,not routed,not routed,15285,"81457 cells; repair with barred cells set, es_rsel budget, test pins relaxed in the flow"
+place-7,iwf,placement,core +70.9 / xc +73.9,0 / 0,+37.6,not routed,not routed,9492,"as place-6 with barred cells set in the repair hooks; resets to partitions -198 ps in func mode"
+place-8,iwf_chan,placement,core +35.0 / line +15.7,0 / 0,+20.2,not routed,not routed,,"test pins bounded by 5000 ps in the flow's mode; flow mode showed -55 ps from scan_mode as a crossing"
+place-8,iwf,placement,core +36.9 / xc +71.1,0 / 0,+38.7,not routed,not routed,,"all path groups met in the functional mode"
+place-9,iwf,placement,core +73.9 / xc +81.0,0 / 0,+35.1,not routed,not routed,,"resets relaxed with the scan pins: partition reset check 640 ps, u_chan3/core_rst_n -229 ps"
+place-10,iwf_chan,placement,core -5.8 / line -13.6,-20.0 / -13.6,+20.3,not routed,not routed,15563,"clean rebuild; 83732 cells, 93515 placed cells, reset bound 400 ps, SLVT 5.4%"
+place-10,iwf,placement,core +51.1 / xc +88.5,0 / 0,+33.5,not routed,not routed,9513,"clean rebuild; all path groups +29.2 ps; SLVT 9.6%; whole ci-flow 9 min at 8 threads"
