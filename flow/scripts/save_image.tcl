@@ -10,11 +10,8 @@ foreach lef $::env(IWF_EXTRA_LEFS) {
 }
 read_def $::env(IWF_DEF)
 
-# Draw cells and macros without routing and power
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Pins/*" visible true
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -resolution 0.25 $::env(IWF_IMAGE)
+# Draw cells and macros without the power grid
+# The display controls take effect only through save_image when no window is open.
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(IWF_IMAGE)
 puts "save_image: $::env(IWF_IMAGE)"
