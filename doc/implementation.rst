@@ -49,9 +49,9 @@ Partitions
 The partition outline is sized from the measured area. Its core keeps 1.08 um
 (4 rows) to the die edge on every side, so that the pins and the top's wires
 meet no cell. Cells use 64% of the core after the flops have become scan
-flops, because the demap register file is wire-bound. Clock tree, repair and
-hold buffers then take the utilization to about 72%, which still routes on M1
-to M6.
+flops, because the demap register file is wire-bound. After placement and its
+setup repair the cells fill about 67% of the rows. The clock tree and the hold
+buffers come on top of that, and routing has not been tried yet.
 
 SRAM groups
 ~~~~~~~~~~~
@@ -192,7 +192,9 @@ Clocking
 ``core_clk`` enters at the north centre. Its top trunk feeds the partitions'
 ``core_clk`` pins, the macros and the top's own flops. ``xc_clk`` enters at the
 west edge and runs along the strip to the three stage columns. Each
-``lineN_clk`` passes one buffer in the band on its way to partition N.
+``lineN_clk`` passes one buffer in the band on its way to partition N. The
+flow does not build these trees yet, and placement is judged with ideal
+clocks.
 
 The insertion delay from the top pin to partition flops is at most 650 ps,
 about 300 ps in the top trunk and 300 ps in the partition. The macros' clock
