@@ -126,7 +126,8 @@
       "+test=registers",
       "+test=client_change",
       "+test=config_in_reset",
-      "+test=frame_loss"
+      "+test=frame_loss",
+      "+test=mixed_map"
     ]
   },
   "macros": [

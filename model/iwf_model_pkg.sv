@@ -572,6 +572,7 @@ package iwf_model_pkg;
     // Headers
     int number_next [CHANNELS][MAX_SERVICES];
     bit refused [CHANNELS][MAX_SERVICES];
+    bit quiet [CHANNELS][MAX_SERVICES];
     int unsigned bytes_out [CHANNELS][MAX_SERVICES];
     int unsigned containers [CHANNELS];
     int unsigned total;
@@ -598,6 +599,7 @@ package iwf_model_pkg;
           gap_required[c][s] = 0;
           number_next[c][s] = 0;
           refused[c][s] = 0;
+          quiet[c][s] = 0;
           bytes_out[c][s] = 0;
         end
       end
@@ -798,6 +800,9 @@ package iwf_model_pkg;
       end
       if (refused[channel][service]) begin
         fail($sformatf("%s: container of a service whose store is disabled", name));
+      end
+      if (quiet[channel][service]) begin
+        fail($sformatf("%s: container of a service that must carry nothing", name));
       end
 
       // Padding

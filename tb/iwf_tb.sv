@@ -697,7 +697,8 @@ module iwf_tb;
     #(drain_ns);
     for (int c = 0; c < CHANNELS; c++) begin
       for (int s = 0; s < services; s++) begin
-        if (!osu_checker.refused[c][s] && !osu_checker.broken[c][s] && osu_checker.position[c][s] + ALLOWANCE < snapshot[c][s]) begin
+        if (!osu_checker.refused[c][s] && !osu_checker.quiet[c][s] && !osu_checker.broken[c][s] &&
+            osu_checker.position[c][s] + ALLOWANCE < snapshot[c][s]) begin
           fail($sformatf("channel %0d service %0d: %0d bytes delivered in order, %0d had been sent %0.0f ns before",
                          c, s, osu_checker.position[c][s], snapshot[c][s], drain_ns));
         end
@@ -1421,6 +1422,282 @@ module iwf_tb;
     check_counts();
   endtask
 
+  // Services of the mixed map: two mapped but disabled at first, one that changes client, and three with a fixed
+  // Cn, the last of them above its capacity
+  int quiet_service [CHANNELS][2] = '{'{11, 4}, '{10, 14}, '{9, 1}, '{8, 3}};
+  int changed_service [CHANNELS] = '{7, 3, 12, 14};
+  int fixed_service [CHANNELS][3] = '{'{13, 2, 9}, '{13, 5, 0}, '{13, 6, 15}, '{13, 0, 6}};
+
+  function automatic bit plain_service(int channel, int service);
+    return service != quiet_service[channel][0] && service != quiet_service[channel][1] &&
+           service != changed_service[channel];
+  endfunction
+
+  function automatic int fixed_role(int channel, int service);
+    for (int k = 0; k < 3; k++) begin
+      if (fixed_service[channel][k] == service) begin
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  // First of two services that differ only in bit `b`, both carrying traffic throughout
+  function automatic int pair_base(int channel, int b);
+    for (int k = 0; k < 16; k++) begin
+      int low = (5 * channel + 3 * b + k) % 16;
+      int high = low + (1 << b);
+      if (low[b] == 1'b0 && plain_service(channel, low) && plain_service(channel, high)) begin
+        return low;
+      end
+    end
+    fail($sformatf("channel %0d: no pair of services differing in bit %0d", channel, b));
+    return 0;
+  endfunction
+
+  task automatic write_row(int channel, iwf_map map, int row, logic [31:0] word);
+    map.set_row(row, word);
+    write_register(channel, MAP_ROW + row, word);
+  endtask
+
+  // Rotate every service over the four chunk positions, give the quiet services whole rows, and pair services
+  // that differ in one bit in all four arrangements of a row
+  task automatic write_mixed_map(int channel, iwf_map map);
+    fill_map(channel, map, map_fill_word(1, 0, 15, 0, 47));
+    fill_map(channel, map, map_fill_word(1, quiet_service[channel][0], 1, 48, 50));
+    fill_map(channel, map, map_fill_word(1, quiet_service[channel][1], 1, 51, 52));
+    fill_map(channel, map, map_fill_word(1, 1, 15, 53, 100));
+    for (int b = 0; b < 4; b++) begin
+      int low = pair_base(channel, b);
+      logic [7:0] low_entry = {2'b10, 6'(low)};
+      logic [7:0] high_entry = {2'b10, 6'(low + (1 << b))};
+      write_row(channel, map, 101 + 4 * b, {low_entry, high_entry, low_entry, high_entry});
+      write_row(channel, map, 102 + 4 * b, {high_entry, low_entry, high_entry, low_entry});
+      write_row(channel, map, 103 + 4 * b, {low_entry, low_entry, high_entry, high_entry});
+      write_row(channel, map, 104 + 4 * b, {high_entry, high_entry, low_entry, low_entry});
+    end
+    fill_map(channel, map, map_fill_word(0, 0, 1, 117, 117));
+    write_row(channel, map, 118, {8'hBF, 8'(8'h80 + services + channel), 8'h00, 8'h8C});
+  endtask
+
+  function automatic logic [15:0] value_pattern(int service);
+    return 16'(32'hA5A5 ^ (service * 32'h1111));
+  endfunction
+
+  // Fixed Cn of role `role` in phase `phase`: bits 0 to 9 alternate between the phases, and the third role
+  // asks for more than the capacity
+  function automatic int fixed_value(iwf_map map, int service, int role, int phase);
+    int capacity = 4 * SUBSLOT_CHUNKS * map.slots(service);
+    if (role == 2) begin
+      return 'hC000 | capacity / 4;
+    end
+    return (capacity / 2) | ((role + phase) % 2 == 0 ? 'h155 : 'h2AA);
+  endfunction
+
+  task automatic check_fixed_cn(int phase);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int k = 0; k < 3 - phase; k++) begin
+        check_register(c, SVC_CN + fixed_service[c][k], far_end[c].cn_now[fixed_service[c][k]], 32'hFFFF);
+      end
+    end
+  endtask
+
+  // SVC_CFG of a service at the start (stage 0), with the quiet services enabled and the changing one stopped
+  // (stage 1), and with all enabled (stage 2)
+  function automatic logic [31:0] mixed_setting(int channel, iwf_map map, int service, int stage);
+    int role = fixed_role(channel, service);
+    bit quiet = service == quiet_service[channel][0] || service == quiet_service[channel][1];
+    if (stage == 0 && quiet || stage == 1 && service == changed_service[channel]) begin
+      return svc_cfg_word(0, 0, value_pattern(service));
+    end
+    if (role >= 0 && (stage == 0 || role < 2)) begin
+      return svc_cfg_word(1, 1, fixed_value(map, service, role, stage > 0));
+    end
+    return svc_cfg_word(1, 0, value_pattern(service));
+  endfunction
+
+  task automatic run_mixed_map();
+    iwf_map maps [CHANNELS];
+    iwf_map empty = new(services);
+    int first;
+    int region = region_reset(services);
+    int base = 0;
+    int emptied = 0;
+    logic [31:0] value;
+
+    // Write the maps and the settings of the special services
+    for (int c = 0; c < CHANNELS; c++) begin
+      maps[c] = new(services);
+      write_mixed_map(c, maps[c]);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int s = 0; s < services; s++) begin
+        if (mixed_setting(c, maps[c], s, 0) != svc_cfg_word(1, 0, value_pattern(s))) begin
+          write_register(c, SVC_CFG + s, mixed_setting(c, maps[c], s, 0));
+        end
+      end
+    end
+    check_aligned();
+
+    // Plan the far ends
+    first = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      first = far_end[c].multiframe + 2 > first ? far_end[c].multiframe + 2 : first;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      far_end[c].switch_map(maps[c], first);
+      for (int s = 0; s < services; s++) begin
+        int capacity = 4 * SUBSLOT_CHUNKS * maps[c].slots(s);
+        int cn = capacity * (11 + (7 * s + 3 * c) % 9) / 20 - 1 - (s + c) % 5;
+        int role = fixed_role(c, s);
+        if (capacity == 0) begin
+          continue;
+        end
+        far_end[c].cn_jitter[s] = (s + c) % 4 == 3 ? 2 : 0;
+        if (s == changed_service[c]) begin
+          far_end[c].cn_jitter[s] = 0;
+          cn |= 1;
+        end
+        far_end[c].set_cn(s, cn, first);
+        if (role >= 0) begin
+          far_end[c].set_fixed(s, fixed_value(maps[c], s, role, 0), first);
+          if (role < 2 && fixed_value(maps[c], s, role, 0) > capacity) begin
+            fail($sformatf("channel %0d service %0d: fixed Cn above a capacity of %0d", c, s, capacity));
+          end
+        end
+      end
+      for (int k = 0; k < 2; k++) begin
+        far_end[c].set_client(quiet_service[c][k], 0, first);
+        osu_checker.quiet[c][quiet_service[c][k]] = 1'b1;
+      end
+    end
+    commit_at(0, CHANNELS - 1, first);
+    $display("[%0.3f ns] configuration done for multiframe %0d", $realtime, first);
+
+    // Move every region of channel 0 to a new base and size before data arrives
+    for (int s = services - 1; s >= 0; s--) begin
+      int size = region >= 32 ? (s % 2 == 0 ? region - 16 : region + 16) : region;
+      write_register(0, STORE_CFG + s, store_cfg_word(1, base, size));
+      base += size;
+    end
+
+    // Give the other services of channel 0 varied shadow settings, which the next activations carry along
+    for (int s = 0; s < services; s++) begin
+      if (mixed_setting(0, maps[0], s, 0) == svc_cfg_word(1, 0, value_pattern(s))) begin
+        write_register(0, SVC_CFG + s, mixed_setting(0, maps[0], s, 0));
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      wait_multiframe(c, first);
+    end
+    #300.0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      check_activation(c);
+    end
+
+    // Enable the quiet services, stop the changing one with a partial word, and swap the fixed patterns
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int s = 0; s < services; s++) begin
+        if (mixed_setting(c, maps[c], s, 1) != mixed_setting(c, maps[c], s, 0)) begin
+          write_register(c, SVC_CFG + s, mixed_setting(c, maps[c], s, 1));
+        end
+      end
+      for (int k = 0; k < 2; k++) begin
+        far_end[c].set_client(quiet_service[c][k], 1, first + 2);
+      end
+      far_end[c].set_client(changed_service[c], 0, first + 2);
+      for (int k = 0; k < 3; k++) begin
+        far_end[c].set_fixed(fixed_service[c][k], k < 2 ? fixed_value(maps[c], fixed_service[c][k], k, 1) : -1,
+                             first + 2);
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      wait_multiframe(c, first + 1);
+    end
+    commit_at(0, CHANNELS - 1, first + 2);
+    check_fixed_cn(0);
+    progress();
+    for (int c = 0; c < CHANNELS; c++) begin
+      osu_checker.quiet[c][quiet_service[c][0]] = 1'b0;
+      osu_checker.quiet[c][quiet_service[c][1]] = 1'b0;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      wait_multiframe(c, first + 2);
+    end
+    #300.0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      int changed = changed_service[c];
+      check_activation(c);
+      if (far_end[c].sent[changed] % 16 == 0) begin
+        fail($sformatf("channel %0d service %0d stopped without a partial word", c, changed));
+      end
+    end
+    $display("[%0.3f ns] quiet services enabled, services %0d %0d %0d %0d stopped", $realtime,
+             changed_service[0], changed_service[1], changed_service[2], changed_service[3]);
+
+    // Start a new client on the stopped service
+    for (int c = 0; c < CHANNELS; c++) begin
+      write_register(c, SVC_CFG + changed_service[c], mixed_setting(c, maps[c], changed_service[c], 2));
+      far_end[c].set_client(changed_service[c], 1, first + 3);
+    end
+    commit_at(0, CHANNELS - 1, first + 3);
+
+    // Read the settings back
+    for (int s = 0; s < services; s++) begin
+      check_register(0, SVC_CFG + s, mixed_setting(0, maps[0], s, 2));
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      int quiet = quiet_service[c][0];
+      check_register(c, MAP_ROW + 118, maps[c].row_word(118));
+      check_register(c, SVC_SLOTS + quiet, (maps[c].slots(quiet) << 16) | maps[c].slots(quiet));
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      wait_multiframe(c, first + 3);
+    end
+    #300.0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      check_activation(c);
+    end
+    check_fixed_cn(1);
+    progress();
+    wait_multiframe(0, first + 4);
+
+    // Unmap channel 0 from the next multiframe on
+    void'(empty.fill(map_fill_word(0, 0, 1, 0, MAP_ROWS - 1)));
+    far_end[0].switch_map(empty, first + 5);
+    write_register(0, MAP_FILL, map_fill_word(0, 0, 1, 0, MAP_ROWS - 1));
+    commit_at(0, 0, first + 5);
+    check_drained(2500.0);
+    progress();
+    check_no_loss();
+
+    // Stop the loop of channel 0, so that every store keeps what it holds
+    wait_multiframe(0, first + 5);
+    #1000.0;
+    write_register(0, LOOP_TARGET, 32'hFFFF);
+    #400.0;
+
+    // Empty every region by writing it, and sample what every fourth held before
+    for (int s = 0; s < services; s++) begin
+      if (s % 4 == 0) begin
+        read_register(0, STORE_FILL + s, value);
+        emptied += value[15:0] != 0;
+      end
+      osu_checker.quiet[0][s] = 1'b1;
+      write_register(0, STORE_CFG + s, store_cfg_word(1, s * region, region));
+      check_register(0, STORE_FILL + s, 32'h0, 32'hFFFF);
+    end
+    $display("[%0.3f ns] channel 0: %0d of %0d sampled regions held data when written", $realtime, emptied,
+             (services + 3) / 4);
+    if (emptied < services / 8) begin
+      fail($sformatf("channel 0: only %0d sampled regions held data when written", emptied));
+    end
+    #500.0;
+    progress();
+    check_no_loss();
+    check_counts();
+  endtask
+
   task automatic run_registers();
     logic [31:0] value;
     logic [31:0] low;
@@ -1715,6 +1992,7 @@ module iwf_tb;
       "client_change": run_client_change();
       "config_in_reset": run_config_in_reset();
       "frame_loss": run_frame_loss();
+      "mixed_map": run_mixed_map();
       default: fail($sformatf("unknown run %s", test));
     endcase
     finish();
