@@ -1747,6 +1747,12 @@ module iwf_tb;
     expect_error(OP_READ, 0, CONTAINERS + 1);
     expect_error(OP_WRITE, 1, STORE_CFG + services, 32'h0);
     expect_error(OP_READ, 2, 'hFFFF);
+    for (int node = 0; node < CHANNELS; node++) begin
+      expect_error(OP_READ, node, STORE_FILL + services + node);
+    end
+    expect_error(OP_READ, 0, STORE_FILL + 63);
+    expect_error(OP_READ, 1, SVC_SLOTS + services);
+    expect_error(OP_READ, 3, SVC_CN + services);
     $display("[%0.3f ns] error answers checked", $realtime);
 
     // Every node answers for itself
@@ -1839,20 +1845,32 @@ module iwf_tb;
       fail($sformatf("LOSS_COUNT %0d right after a write cleared it", value[15:0]));
     end
 
-    // Starve due events of data
-    read_register(2, DUE_DROPS, low);
-    write_register(2, LOOP_SCALE, 32'hF_FFFF);
-    #600.0;
-    write_register(2, LOOP_SCALE, loop_scale_reset(services));
-    read_register(2, DUE_DROPS, value);
-    if (value[15:0] <= low[15:0] && value[15:0] != 16'hFFFF) begin
-      fail($sformatf("DUE_DROPS went from %0d to %0d with due events far faster than the data", low[15:0],
-                     value[15:0]));
-    end
-    write_register(2, DUE_DROPS, 32'h0);
-    read_register(2, DUE_DROPS, high);
-    if (high[15:0] >= value[15:0] && value[15:0] != 16'hFFFF) begin
-      fail($sformatf("DUE_DROPS %0d after a write cleared it, %0d before", high[15:0], value[15:0]));
+    // Starve due events of data on every channel at once, which runs all four builders flat out into the merge
+    begin
+      logic [31:0] drops [CHANNELS];
+      for (int c = 0; c < CHANNELS; c++) begin
+        read_register(c, DUE_DROPS, drops[c]);
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        write_register(c, LOOP_SCALE, 32'hF_FFFF);
+      end
+      #800.0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        write_register(c, LOOP_SCALE, loop_scale_reset(services));
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        read_register(c, DUE_DROPS, value);
+        if (value[15:0] <= drops[c][15:0] && value[15:0] != 16'hFFFF) begin
+          fail($sformatf("channel %0d: DUE_DROPS went from %0d to %0d with due events far faster than the data", c,
+                         drops[c][15:0], value[15:0]));
+        end
+        write_register(c, DUE_DROPS, 32'h0);
+        read_register(c, DUE_DROPS, high);
+        if (high[15:0] >= value[15:0] && value[15:0] != 16'hFFFF) begin
+          fail($sformatf("channel %0d: DUE_DROPS %0d after a write cleared it, %0d before", c, high[15:0],
+                         value[15:0]));
+        end
+      end
     end
 
     // Check ring framing
