@@ -1368,6 +1368,15 @@ module iwf_tb;
     $display("[%0.3f ns] line %0d in frame after a failed presync", $realtime, n);
   endtask
 
+  // Expect line `n` out of frame after the missed signal of frame `number`
+  task automatic lose_frame(int n, int number);
+    wait_frame(n, number);
+    osu_checker.frame_loss(n, far_end[n].multiframe);
+    #300.0;
+    check_register(n, LINE_STATUS, 32'h0, 32'h1);
+    $display("[%0.3f ns] line %0d lost frame after five missed signals", $realtime, n);
+  endtask
+
   task automatic run_frame_loss();
     int first [CHANNELS];
     plan_half_all();
@@ -1375,14 +1384,16 @@ module iwf_tb;
       first[c] = far_end[c].frame_number(1, 1);
     end
 
-    // Spoil four signals in a row on line 0, one good, four more; five in a row on line 1
-    for (int k = 0; k < 9; k++) begin
+    // Spoil four signals in a row on line 0, one good, then five more. Line 1 misses five from the second frame
+    // of a multiframe and line 3 from the third, so that both lose frame part-way through a multiframe.
+    for (int k = 0; k < 10; k++) begin
       if (k != 4) begin
         far_end[0].spoil_fas(first[0] + k);
       end
     end
     for (int k = 0; k < 5; k++) begin
       far_end[1].spoil_fas(first[1] + k);
+      far_end[3].spoil_fas(first[3] + 1 + k);
     end
     configuration_done();
     check_aligned();
@@ -1396,21 +1407,24 @@ module iwf_tb;
       end
     join_none
 
-    // Line 0 stays in frame, line 1 hunts after the fifth miss
+    // Line 0 stays in frame, lines 1 and 3 hunt after the fifth miss
     check_in_frame(0, first[0] + 3, 300.0, 1);
-    wait_frame(1, first[1] + 4);
-    osu_checker.frame_loss(1, far_end[1].multiframe);
-    #300.0;
-    check_register(1, LINE_STATUS, 32'h0, 32'h1);
-    $display("[%0.3f ns] line 1 lost frame after five missed signals", $realtime);
-    check_in_frame(0, first[0] + 8, 300.0, 1);
+    lose_frame(1, first[1] + 4);
+    lose_frame(3, first[3] + 5);
     check_in_frame(1, first[1] + 7, 300.0, 1);
+    check_in_frame(0, first[0] + 8, 300.0, 1);
+    check_in_frame(3, first[3] + 8, 300.0, 1);
+
+    // Line 0 hunts after five more
+    lose_frame(0, first[0] + 9);
+    check_in_frame(0, first[0] + 12, 300.0, 1);
     while (polls_pending != 0) begin
       #100.0;
     end
 
-    // Check traffic resumed
-    wait_multiframe(0, 4);
+    // Check traffic resumed, on line 0 once Cn has been received again
+    wait_multiframe(0, 5);
+    #1500.0;
     progress();
     check_drained(2500.0);
     progress();
