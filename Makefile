@@ -145,3 +145,6 @@ ci-flow: check-floorplan
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# The project's own checks and the CI targets, kept in files of their own
+-include checks.mk ci.mk
