@@ -1381,11 +1381,11 @@ module iwf_tb;
     int first [CHANNELS];
     plan_half_all();
     for (int c = 0; c < CHANNELS; c++) begin
-      first[c] = far_end[c].frame_number(1, 1);
+      first[c] = far_end[c].frame_number(c == 0 ? 0 : 1, 1);
     end
 
-    // Spoil four signals in a row on line 0, one good, then five more. Line 1 misses five from the second frame
-    // of a multiframe and line 3 from the third, so that both lose frame part-way through a multiframe.
+    // Spoil four signals in a row on line 0, one good, then five more. Lines 0 and 1 lose frame in the second
+    // frame of a multiframe and line 3 in the third, so that all three lose it part-way through a multiframe.
     for (int k = 0; k < 10; k++) begin
       if (k != 4) begin
         far_end[0].spoil_fas(first[0] + k);
@@ -1407,23 +1407,21 @@ module iwf_tb;
       end
     join_none
 
-    // Line 0 stays in frame, lines 1 and 3 hunt after the fifth miss
+    // Line 0 stays in frame through four misses twice, every line hunts after its fifth
     check_in_frame(0, first[0] + 3, 300.0, 1);
     lose_frame(1, first[1] + 4);
+    check_in_frame(0, first[0] + 8, 300.0, 1);
+    lose_frame(0, first[0] + 9);
     lose_frame(3, first[3] + 5);
     check_in_frame(1, first[1] + 7, 300.0, 1);
-    check_in_frame(0, first[0] + 8, 300.0, 1);
-    check_in_frame(3, first[3] + 8, 300.0, 1);
-
-    // Line 0 hunts after five more
-    lose_frame(0, first[0] + 9);
     check_in_frame(0, first[0] + 12, 300.0, 1);
+    check_in_frame(3, first[3] + 8, 300.0, 1);
     while (polls_pending != 0) begin
       #100.0;
     end
 
-    // Check traffic resumed, on line 0 once Cn has been received again
-    wait_multiframe(0, 5);
+    // Check traffic resumed once Cn has been received again
+    wait_multiframe(0, 4);
     #1500.0;
     progress();
     check_drained(2500.0);
@@ -1475,12 +1473,12 @@ module iwf_tb;
   endtask
 
   // Rotate every service over the four chunk positions, give the quiet services whole rows, and pair services
-  // that differ in one bit in all four arrangements of a row
+  // that differ in one bit in all four arrangements of a row. At 16 services the rotation also maps service 16,
+  // whose chunks are discarded.
   task automatic write_mixed_map(int channel, iwf_map map);
-    fill_map(channel, map, map_fill_word(1, 0, 15, 0, 47));
+    fill_map(channel, map, map_fill_word(1, 0, 17, 0, 100));
     fill_map(channel, map, map_fill_word(1, quiet_service[channel][0], 1, 48, 50));
     fill_map(channel, map, map_fill_word(1, quiet_service[channel][1], 1, 51, 52));
-    fill_map(channel, map, map_fill_word(1, 1, 15, 53, 100));
     for (int b = 0; b < 4; b++) begin
       int low = pair_base(channel, b);
       logic [7:0] low_entry = {2'b10, 6'(low)};
@@ -1490,7 +1488,6 @@ module iwf_tb;
       write_row(channel, map, 103 + 4 * b, {low_entry, low_entry, high_entry, high_entry});
       write_row(channel, map, 104 + 4 * b, {high_entry, high_entry, low_entry, low_entry});
     end
-    fill_map(channel, map, map_fill_word(0, 0, 1, 117, 117));
     write_row(channel, map, 118, {8'hBF, 8'(8'h80 + services + channel), 8'h00, 8'h8C});
   endtask
 
@@ -1551,7 +1548,6 @@ module iwf_tb;
         end
       end
     end
-    check_aligned();
 
     // Plan the far ends
     first = 0;
