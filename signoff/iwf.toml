@@ -37,3 +37,45 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# port budgets in the shift mode: the functional ones, and the tester's scan pins and resets
+[[timing.port]]
+name = "line*_data*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "osu_*"
+modes = ["shift"]
+output_ns = [0.0, 0.340]
+
+[[timing.port]]
+name = "xc_in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = "xc_out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+
+[[timing.port]]
+name = "*_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 0.100]
