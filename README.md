@@ -1,0 +1,71 @@
+# Chamaeleon-IWF
+
+Chamaeleon-IWF is an fgOTN-to-OSU interworking converter for ASAP7. It takes
+four 100G client lines of ODU4-class frames, each a 128-bit word per 850 MHz
+line cycle, removes the stuff bytes of every fine-grain service, and sends the
+services' bytes as 192-byte OSU containers on one 512-bit stream at 1.475 GHz.
+Each line has its own channel partition (`iwf_chan`, hardened once and placed
+four times). The top (`iwf`) holds the 16 elastic-store and 8 phase-state SRAMs,
+the merge onto the output, the reference-time counter, the register-ring master
+and the three-stage pass-through bus of the switch.
+
+![Placed top, run place-10](doc/images/iwf_placed.png)
+
+The picture is the placed top of run place-10 (`make picture`): the four
+partitions along the south edge, each channel's SRAM group above its partition.
+
+**Status: not signed off.** Both levels are synthesized and placed at full
+size. Clock trees, routing, GDS and the whole sign-off run are open; see
+[Open items](#open-items).
+
+## Targets and results
+
+Figures come from commit `HEAD` of this file's last change unless a run is
+named; `runs/` holds the records.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput, four lines at full load | at least 1000 permille | 1000 | bench `workload` |
+| Bench runs on the RTL, both levels | all pass | 9 of 9 | sign-off `bench` |
+| RTL lines and branches covered | 90% | 98.1% and 97.0% (partition), 98.4% and 97.4% (top) | sign-off `coverage` |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | see `signoff/pending` | sign-off `mutants` |
+| Partition size | about 70,000 placed instances, under 100,000 synthesized cells | 83,732 cells synthesized, 93,515 placed | syn-3, place-10 |
+| Setup at placement, SS, partition | core -0.034 ns, line -0.059 ns or better | core -0.006 ns, line -0.014 ns | place-10 |
+| Setup at placement, SS, top | core -0.034 ns, xc -0.040 ns or better | core +0.051 ns, xc +0.089 ns | place-10 |
+| Partition utilization | 64% | 66.6% of rows after placement | place-10 |
+| Plain channels between partitions | at most 12 um | 10 um | floorplan check |
+| SLVT share | at most 32% of cells | 5.4% (partition), 9.6% (top) | place-10 |
+| Scan chains | at most about 1,000 flops | 924 to 964 (partition), 816 to 939 (top) | scan shift check |
+| Hold, setup after routing, skew, insertion, IR drop, DRC, LVS | as in `signoff/*.limits.toml` | not run yet | |
+
+## Using the repository
+
+You need the tools that the flow calls: `signoff` (the sign-off command, which
+judges every level), OpenROAD-flow-scripts with OpenROAD, Verilator, and the
+synthesis, place-and-route, simulation and equivalence tools named in
+[tools/README.rst](tools/README.rst), which also says which tool runs each step.
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | the landing checks (the test command): bench, coverage and mutants on the RTL at both levels, synthesis and placement of both levels, the early sign-off run on each placed level, the floorplan and scan check, the reset and scan shift checks, each check also seen to fail on a bad input |
+| `make place` | synthesis and placement of the partition, its views, then the top |
+| `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan chains and layers of both placed levels |
+| `make check-reset-x` | four-state simulation: no control output unknown after reset |
+| `make check-scan-shift` | shift through every scan chain of both placed levels |
+| `make picture` | the picture above |
+
+`build/` holds every result and is never committed. Make it a link to a folder
+on a large disk if you like; every stage is redone when the content of its
+inputs changes.
+
+## Documents
+
+- [doc/specification.rst](doc/specification.rst): the function, line and container formats, the loop, the ring, resets and crossings.
+- [doc/interface.rst](doc/interface.rst): ports, registers, and the outcome where requests meet.
+- [doc/implementation.rst](doc/implementation.rst): floorplan, pins, clocking, power grid, scan, the derivation of sizes and partition port budgets, and the flow.
+- [doc/design_review.rst](doc/design_review.rst): the review findings and the test or run that covers each.
+- [runs/](runs/): the table of runs and a record of each run that decided something.
+
+## Open items
+
+Every miss stands in `signoff/pending` with its figure.
