@@ -4,7 +4,7 @@
 
 CI_BUILD = build/ci
 CI_THREADS = 8
-FUNCTION_CHECKS = lock,design,bench
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 ci: ci-function ci-flow ci-early ci-own
 
