@@ -109,7 +109,9 @@ if {$mode eq "func"} {
 } else {
   set_input_delay {*}$core_side -max 100 $test_inputs
   set_input_delay {*}$core_side -min 0 $test_inputs
-  set_input_delay {*}$core_side 0 $reset_ports
+  # The resets count from the pin, as in the functional mode. Counted from the mean clock arrival,
+  # they would lose the whole insertion delay of the tree from their bound.
+  set_input_delay -clock core_clk 0 $reset_ports
   set_output_delay {*}$core_side -max 100 [get_ports scan_out*]
   set_output_delay {*}$core_side -min 0 [get_ports scan_out*]
 
@@ -121,6 +123,7 @@ if {$mode eq "func"} {
   set_max_delay 5000 -from $test_inputs
   set_max_delay 5000 -to [get_ports scan_out*]
   set_max_delay $reset_bound -ignore_clock_latency -from $reset_ports
+  set_false_path -hold -from $reset_ports
 }
 
 # Clock crossings
