@@ -53,3 +53,7 @@ SIMULATOR_UNTIMED = -nospecify
 
 # The simulator's command line: $(1) file list, $(2) top, $(3) threads, $(4) more options
 simulate = $(SIMULATOR_FOUR_STATE) -f $(1) --top $(2) --threads $(3) --build-threads $(3) $(4)
+
+# Clock tree options of the router
+# Its tree builder spends skew on setup unless a bound is given, in ps.
+CTS_TREE_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40
