@@ -5,7 +5,8 @@ include tools/tools.mk
 .NOTPARALLEL:
 SHELL = /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth place early-defs views check-floorplan check-floorplan-bad ci-flow clean-flow FORCE
+.PHONY: all synth place early-defs views check-floorplan check-floorplan-bad ci-flow clean-flow FORCE \
+  cts-chan grt-chan route-chan cts-top grt-top route
 
 FLOW_BUILD = build/flow
 FLOW_THREADS = 8
@@ -142,6 +143,83 @@ ci-flow: check-floorplan
 	@grep -q '^FAIL pin_sides: .*line_data\[5\] on north not south' $(CHAN)/check_floorplan_bad.log || \
 	  { echo "check-floorplan-bad failed for another reason"; cat $(CHAN)/check_floorplan_bad.log; exit 1; }
 	@echo "check-floorplan-bad fails as it must: line_data[5] on the wrong side"
+
+# Clock tree, routing and GDS of both levels
+include flow/route.mk
+
+CHAN_ROUTE_SETTINGS = $(call cts_settings,iwf_chan) $(repair_settings) $(route_settings)
+TOP_ROUTE_SETTINGS = $(call cts_settings,iwf) $(repair_settings) $(route_settings)
+
+$(eval $(call signature,$(STAMPS)/iwf_chan.cts,$(CTS_SCRIPTS) flow/iwf_chan/config.mk constraints/iwf_chan.sdc tools/tools.mk,threads=$(FLOW_THREADS) $(CHAN_ROUTE_SETTINGS)))
+$(eval $(call signature,$(STAMPS)/iwf_chan.grt,$(GRT_SCRIPTS) flow/iwf_chan/config.mk tools/tools.mk,threads=$(FLOW_THREADS) $(CHAN_ROUTE_SETTINGS)))
+$(eval $(call signature,$(STAMPS)/iwf_chan.route,flow/route.mk tools/route_repair.tcl flow/iwf_chan/config.mk tools/tools.mk,threads=$(FLOW_THREADS) $(CHAN_ROUTE_SETTINGS)))
+
+$(CHAN_RESULTS)/4_cts.odb: $(CHAN_RESULTS)/3_place.odb $(STAMPS)/iwf_chan.cts
+	$(call run_layout,iwf_chan,$(CHAN_ROUTE_SETTINGS) do-cts)
+
+$(CHAN_RESULTS)/5_1_grt.odb: $(CHAN_RESULTS)/4_cts.odb $(STAMPS)/iwf_chan.grt
+	$(call run_layout,iwf_chan,$(CHAN_ROUTE_SETTINGS) do-5_1_grt)
+
+$(CHAN_RESULTS)/5_route.odb: $(CHAN_RESULTS)/5_1_grt.odb $(STAMPS)/iwf_chan.route
+	$(call run_layout,iwf_chan,$(CHAN_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$(CHAN_RESULTS)/6_final.gds: $(CHAN_RESULTS)/5_route.odb
+	$(call run_layout,iwf_chan,$(CHAN_ROUTE_SETTINGS) do-finish do-gds)
+
+$(CHAN)/iwf_chan.final.def: $(CHAN_RESULTS)/6_final.gds
+	cp $(CHAN_RESULTS)/6_final.def $@
+	cp $(CHAN_RESULTS)/6_final.gds $(CHAN)/iwf_chan.final.gds
+
+# Views of the routed partition for the top, each corner in a session of its own
+CHAN_ROUTED_VIEWS = $(CHAN)/views_routed
+CHAN_ROUTED_VIEW_VARS = IWF_LEVEL=iwf_chan IWF_ODB=$(CHAN_RESULTS)/6_final.odb IWF_VIEWS=$(CHAN_ROUTED_VIEWS) IWF_PARASITICS=extracted
+
+$(CHAN_ROUTED_VIEWS)/iwf_chan.lef: $(CHAN)/iwf_chan.final.def $(STAMPS)/iwf_chan.views
+	mkdir -p $(CHAN_ROUTED_VIEWS)
+	$(call run_router,flow/scripts/write_views.tcl,$(CHAN_ROUTED_VIEWS)/lef.log,$(CHAN_ROUTED_VIEW_VARS) IWF_VIEW=lef)
+	$(call run_router,flow/scripts/write_views.tcl,$(CHAN_ROUTED_VIEWS)/SS.log,$(CHAN_ROUTED_VIEW_VARS) IWF_VIEW=lib IWF_CORNER=SS)
+	$(call run_router,flow/scripts/write_views.tcl,$(CHAN_ROUTED_VIEWS)/TT.log,$(CHAN_ROUTED_VIEW_VARS) IWF_VIEW=lib IWF_CORNER=TT)
+	$(call run_router,flow/scripts/write_views.tcl,$(CHAN_ROUTED_VIEWS)/FF.log,$(CHAN_ROUTED_VIEW_VARS) IWF_VIEW=lib IWF_CORNER=FF)
+	grep -h 'write_views' $(CHAN_ROUTED_VIEWS)/*.log
+	@if ! diff <(grep -E '^ *PIN ' $(CHAN)/views/iwf_chan.lef) <(grep -E '^ *PIN ' $@) > /dev/null; then \
+	  echo "routed partition LEF has other pins than the placed one"; exit 1; fi
+
+# Top: clock tree to GDS with the routed partition
+# The top keeps the placed partition's LEF, whose pins the routed one repeats, and times the
+# partition by its routed views from the tree on.
+TOP_ROUTE_SETTINGS += 'WC_MACRO_LIBS=$(SRAM_VIEW_LIBS) $(abspath $(CHAN_ROUTED_VIEWS))/iwf_chan_SS.lib' \
+  'BC_MACRO_LIBS=$(SRAM_VIEW_LIBS) $(abspath $(CHAN_ROUTED_VIEWS))/iwf_chan_FF.lib' \
+  ADDITIONAL_GDS=$(abspath $(CHAN))/iwf_chan.final.gds \
+  PRE_FINAL_REPORT_TCL=$(abspath flow/scripts/final_pre.tcl)
+SRAM_VIEW_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+
+$(eval $(call signature,$(STAMPS)/iwf.cts,$(CTS_SCRIPTS) flow/scripts/sram_clocks.tcl flow/iwf/config.mk constraints/iwf.sdc tools/tools.mk,threads=$(FLOW_THREADS) $(TOP_ROUTE_SETTINGS)))
+$(eval $(call signature,$(STAMPS)/iwf.grt,$(GRT_SCRIPTS) flow/iwf/config.mk tools/tools.mk,threads=$(FLOW_THREADS) $(TOP_ROUTE_SETTINGS)))
+$(eval $(call signature,$(STAMPS)/iwf.route,flow/route.mk tools/route_repair.tcl flow/iwf/config.mk tools/tools.mk,threads=$(FLOW_THREADS) $(TOP_ROUTE_SETTINGS)))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(CHAN_ROUTED_VIEWS)/iwf_chan.lef $(STAMPS)/iwf.cts
+	$(call run_layout,iwf,$(TOP_ROUTE_SETTINGS) do-cts)
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/iwf.grt
+	$(call run_layout,iwf,$(TOP_ROUTE_SETTINGS) do-5_1_grt)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMPS)/iwf.route
+	$(call run_layout,iwf,$(TOP_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
+	$(call run_layout,iwf,$(TOP_ROUTE_SETTINGS) do-finish do-gds)
+
+$(TOP)/iwf.final.def: $(TOP_RESULTS)/6_final.gds
+	cp $(TOP_RESULTS)/6_final.def $@
+	cp $(TOP_RESULTS)/6_final.gds $(TOP)/iwf.final.gds
+
+cts-top: $(TOP_RESULTS)/4_cts.odb
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+route: route-chan $(TOP)/iwf.final.def
+
+cts-chan: $(CHAN_RESULTS)/4_cts.odb
+grt-chan: $(CHAN_RESULTS)/5_1_grt.odb
+route-chan: $(CHAN)/iwf_chan.final.def
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -36,13 +36,23 @@ set sdc [file join $views $level.$corner.sdc]
 set out [open $sdc w]
 puts $out [join $kept \n]
 close $out
+set routed [expr {[info exists ::env(IWF_PARASITICS)] && $::env(IWF_PARASITICS) eq "extracted"}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc
 
 # Hold scan_mode low, as in the functional mode that the views mostly serve
 set_case_analysis 0 [get_ports scan_mode]
 
+# A routed partition is timed with its tree and extracted wires
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 report_worst_slack -max
 report_worst_slack -min
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib

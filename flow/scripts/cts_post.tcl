@@ -1,0 +1,39 @@
+# Timing repair after the clock tree
+
+source $::env(FLOW_DIR)/scripts/dont_use.tcl
+
+# Hang the SRAM clock pins on the register tree
+if {[info exists ::sram_clock_pins]} {
+  attach_sram_clocks
+}
+
+# Read the constraints again with the tree built
+# The port budgets then count from the registers' mean clock arrival at each corner.
+set ::clock_tree_built 1
+read_sdc $::env(IWF_SDC)
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+}
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Report the tree before repair
+report_clock_skew -setup
+report_clock_skew -hold
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup, then hold at both loaded corners, and legalize
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# Report the repaired tree
+report_clock_skew -setup
+report_clock_skew -hold
+report_worst_slack -max
+report_worst_slack -min
+report_tns

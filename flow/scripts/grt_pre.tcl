@@ -1,0 +1,3 @@
+# Global route set-up
+
+source $::env(FLOW_DIR)/scripts/dont_use.tcl

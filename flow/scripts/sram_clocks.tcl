@@ -1,0 +1,71 @@
+# SRAM clock pins off the tree and back on the register tree
+
+proc is_clock_pin {iterm} {
+  set mterm [$iterm getMTerm]
+  return [expr {[$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK"}]
+}
+
+# Take the SRAM clock pins off their nets before the tree is built
+# The tree builder would put them on a macro tree of their own, which clocks them well ahead of
+# the flops. Each pin is noted with the nearest register on the same net, whose leaf it joins later.
+proc detach_sram_clocks {} {
+  set block [ord::get_db_block]
+  set ::sram_clock_pins {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match fakeram* $master] && ![string match fakeregfile* $master]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set nearest ""
+      set best 0
+      foreach other [$net getITerms] {
+        set owner [$other getInst]
+        if {![[$owner getMaster] isCoreAutoPlaceable] || ![is_clock_pin $other]} {
+          continue
+        }
+        lassign [$owner getLocation] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+          set nearest [$owner getName]
+          set best $distance
+        }
+      }
+      lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName] $nearest]
+      $iterm disconnect
+    }
+  }
+  puts "sram_clocks: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+}
+
+# Put each SRAM clock pin on the leaf net of its register
+proc attach_sram_clocks {} {
+  set block [ord::get_db_block]
+  foreach entry $::sram_clock_pins {
+    lassign $entry inst_name pin_name net_name register
+    set inst [$block findInst $inst_name]
+    set net ""
+    if {$register ne ""} {
+      foreach iterm [[$block findInst $register] getITerms] {
+        if {[is_clock_pin $iterm]} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+    if {$net eq "" || $net eq "NULL"} {
+      set net [$block findNet $net_name]
+    }
+    [$inst findITerm $pin_name] connect $net
+    puts "sram_clocks: $inst_name/$pin_name on [$net getName]"
+  }
+}
