@@ -133,5 +133,14 @@ if {$mode ne "shift"} {
   set_max_delay 678 -ignore_clock_latency -from [get_clocks line_clk] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks line_clk] -to [get_clocks core_clk]
   set_max_delay 678 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks line_clk]
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks line_clk]
+
+  # Keep the hold check of the scan inputs into line flops in the flow's mode
+  # They are timed against the core clock, and in shift the line tree clocks its flops about
+  # 100 ps later, so the flow must repair that hold although the clocks are asynchronous.
+  if {$mode eq "flow"} {
+    set_false_path -hold -from [all_registers -clock core_clk] -to [get_clocks line_clk]
+  } else {
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks line_clk]
+  }
 }
+
