@@ -16,3 +16,7 @@ place-8,iwf,placement,core +36.9 / xc +71.1,0 / 0,+38.7,not routed,not routed,,"
 place-9,iwf,placement,core +73.9 / xc +81.0,0 / 0,+35.1,not routed,not routed,,"resets relaxed with the scan pins: partition reset check 640 ps, u_chan3/core_rst_n -229 ps"
 place-10,iwf_chan,placement,core -5.8 / line -13.6,-20.0 / -13.6,+20.3,not routed,not routed,15563,"clean rebuild; 83732 cells, 93515 placed cells, reset bound 400 ps, SLVT 5.4%"
 place-10,iwf,placement,core +51.1 / xc +88.5,0 / 0,+33.5,not routed,not routed,9513,"clean rebuild; all path groups +29.2 ps; SLVT 9.6%; whole ci-flow 9 min at 8 threads"
+function-1,iwf_chan,bench and mutants,,,,,,,"9 bench runs pass; mutants 23 of 30 (bar 26), control 16 of 20; coverage 98.1% lines 97.0% branches"
+function-1,iwf,bench and mutants,,,,,,,"9 bench runs pass, throughput 1000 permille; mutants 25 of 30 (bar 26), control 18 of 20"
+function-2,iwf_chan,bench and mutants,,,,,,,"10 bench runs (mixed_map added) pass; mutants 27 of 30, control 19 of 20"
+function-2,iwf,bench and mutants,,,,,,,"10 bench runs pass; mutants 29 of 30, control 19 of 20; 34.3 s of bench run time"
