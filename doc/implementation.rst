@@ -51,7 +51,7 @@ The partition outline is sized from the measured area. Its core keeps 1.08 um
 meet no cell. Cells use 64% of the core after the flops have become scan
 flops, because the demap register file is wire-bound. After placement and its
 setup repair the cells fill about 67% of the rows. The clock tree and the hold
-buffers come on top of that, and routing has not been tried yet.
+buffers come on top of that.
 
 SRAM groups
 ~~~~~~~~~~~
@@ -192,9 +192,9 @@ Clocking
 ``core_clk`` enters at the north centre. Its top trunk feeds the partitions'
 ``core_clk`` pins, the macros and the top's own flops. ``xc_clk`` enters at the
 west edge and runs along the strip to the three stage columns. Each
-``lineN_clk`` passes one buffer in the band on its way to partition N. The
-flow does not build these trees yet, and placement is judged with ideal
-clocks.
+``lineN_clk`` passes one buffer in the band on its way to partition N.
+Placement is judged with ideal clocks. The trees are built after placement,
+level by level, as described under Flow.
 
 The insertion delay from the top pin to partition flops is at most 650 ps,
 about 300 ps in the top trunk and 300 ps in the partition. The macros' clock
@@ -428,6 +428,10 @@ The top-level ``Makefile`` runs the flow. The commands of the tools stand in
      - the same check on a partition with one line pin moved north, which must fail
    * - ``make ci-flow``
      - all of the above, and proof that the bad case fails for its pin
+   * - ``make route-chan``
+     - clock tree, repair, global and detailed routing, fill and GDS of the partition, ``iwf_chan.final.def`` and ``iwf_chan.final.gds``
+   * - ``make route``
+     - the same for the partition, its routed views, then the top, ``iwf.final.def`` and ``iwf.final.gds``
 
 A stage is redone when the content of what it reads changes, not its date.
 Each stage records the hashes of its inputs and settings in
@@ -465,6 +469,50 @@ After placement the flow times each level at the slow corner, in the
 functional mode, with the scan flops, clock gates, 5% derates and uncertainty
 in, and writes ``place_timing.rpt`` with the worst and total negative slack of
 each clock, and ``place_timing.rpt.paths`` with the worst paths.
+
+Clock tree and routing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The stages after placement keep to the same rule: each saves its database,
+and make starts again from the first stage whose inputs changed. Their
+settings stand in ``flow/route.mk`` and are given to the layout flow on its
+command line, so that the placed databases stay as they are.
+
+The tree is built with the clock wires estimated on M5, since the platform's
+estimate assumes about 51 ohm/um where the routed tree runs at about
+19 ohm/um on M4 to M6. The flow's own repair after the tree is skipped.
+The hook after the tree (``flow/scripts/cts_post.tcl``) reads the level's SDC
+again with ``clock_tree_built`` set, so that the port budgets count from the
+mean clock arrival of the built tree, then repairs setup and hold at SS and FF
+with a hold margin of 10 ps, and legalizes. Global routing repairs again on
+its own wires. After detailed routing a hook in ``tools/`` rebalances the
+routed trees, reads the SDC again on extracted wires and repairs setup and
+hold with the router's routed repair, which routes its changes at once.
+
+At the top the SRAM clock pins are taken off their nets before the tree
+(``flow/scripts/sram_clocks.tcl``) and hung afterwards on the leaf net of the
+nearest top register of the same clock, since the tree builder would
+otherwise give them a tree of their own that clocks them well ahead of the
+flops. The top reads the routed partition's views from the tree on, and its
+GDS merge takes the partition's GDS. The fakeregfile has no GDS, which
+``GDS_ALLOW_EMPTY`` allows.
+
+The partition's routed views are written like the placed ones, from
+``6_final.odb``, with the tree propagated and the wires extracted. The top
+keeps the placed partition's LEF, and the flow stops if the routed LEF has
+other pins.
+
+``flow/scripts/report_stage.tcl`` times a saved stage at one corner a session,
+in a mode that you choose, on placement, global-route or extracted wires. It
+writes the worst and total negative slack of setup and hold for each clock,
+the spread of the clock arrival at the registers, and the area of the hold
+buffers, with the worst paths beside it. ROUTER below stands for the
+router's command, which ``tools/README.rst`` names::
+
+   env PROJECT_DIR=$PWD IWF_LEVEL=iwf_chan IWF_CORNER=FF IWF_MODE=shift \
+     IWF_PARASITICS=extracted IWF_REPORT=build/route/shift.FF.rpt IWF_EXTRA_LIBS= \
+     IWF_ODB=build/flow/iwf_chan/results/asap7/iwf_chan/base/6_final.odb \
+     ROUTER -no_init -threads 8 -exit flow/scripts/report_stage.tcl
 
 Floorplan check
 ~~~~~~~~~~~~~~~

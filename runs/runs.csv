@@ -20,3 +20,10 @@ function-1,iwf_chan,bench and mutants,,,,,,,"9 bench runs pass; mutants 23 of 30
 function-1,iwf,bench and mutants,,,,,,,"9 bench runs pass, throughput 1000 permille; mutants 25 of 30 (bar 26), control 18 of 20"
 function-2,iwf_chan,bench and mutants,,,,,,,"10 bench runs (mixed_map added) pass; mutants 27 of 30, control 19 of 20"
 function-2,iwf,bench and mutants,,,,,,,"10 bench runs pass; mutants 29 of 30, control 19 of 20; 34.3 s of bench run time"
+cts-1,iwf_chan,clock tree,core -193.6 / line -163.1,-22948 / -8557,+11.2,not routed,not routed,16439,"resets at the mean clock arrival in the flow's mode lost the tree's insertion from their bound; flow-mode repair ended at -278 ps and slowed paths to RVT"
+cts-2,iwf_chan,clock tree,,,-175.4,not routed,not routed,,"reset input delay on the pin for both edges: removal failed from the pin; dropped"
+cts-3,iwf_chan,clock tree,core -9.4 / line -1.2,-21 / -2,+9.2,not routed,not routed,16482,"resets from the pin with a hold false path as in func; skew 16 ps; hold buffers 4.4%"
+grt-1,iwf_chan,global route,core -12.1 / line +8.2,-103 / 0,-3.0,6 edges with free tracks,not routed,16688,"41.6% of resources; hold buffers 5.4%"
+route-1,iwf_chan,GDS,core +2.9 / line +92.4,0 / 0,-139.9,,0,16688,"extracted; clock spread 73 ps at SS; shift hold from scan inputs into line flops unrepaired"
+route-2,iwf_chan,GDS,core -447.9 / line -357.4,-125562 / -25147,-2.3,,0,17048,"second routed repair in shift mode broke functional setup; hold buffers 7.4%; dropped"
+route-3,iwf_chan,GDS,core +1.8 / line +108.7,0 / 0,-36.5,16 edges with free tracks,0,16277,"routed tree rebalance and repair on re-read SDC; spread 32 ps; hold buffers 3.3%; sign-off slack 35 of 39 (shift removal -39.8 ps, shift hold -5.6 ps), electrical pass, clocks not finished"

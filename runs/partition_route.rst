@@ -1,0 +1,199 @@
+Partition clock tree and routing
+================================
+
+The partition was taken from its placement through the clock tree, repair,
+global and detailed routing, fill and GDS with ``make route-chan``. The whole
+run from the tree to the GDS takes about 4 minutes at 8 threads. The figures
+below come from ``flow/scripts/report_stage.tcl``, one corner a session, with
+the committed SDC read after the tree, as sign-off reads it.
+
+Resets after the tree (cts-1, cts-2)
+------------------------------------
+
+The first tree (cts-1) met its own targets (skew 13 ps in each domain), but
+setup repair after it ended at -278 ps in the flow's mode, with 6,526 ends
+failing. Before repair the worst ends were the clock gates of ``u_cross``, all
+from ``line_rst_n``::
+
+   -334.9 line_rst_n   u_cross.g_lane[3].g_slot[1].u_gate.u_icg/ENA
+   -330.8 line_rst_n   u_cross.g_lane[0].g_slot[2].u_gate.u_icg/ENA
+     0.0  238.2 ^ input external delay
+
+In the flow's mode the resets carried an input delay at the mean clock
+arrival. Once the tree is built that arrival is about 240 ps, while the
+reset bound of 400 ps is set with ``-ignore_clock_latency`` and counts from
+the pin. The bound therefore lost the whole insertion delay. Repair could not
+close a clock that missed by half its period, and it slowed other paths to
+threshold voltages of less leakage: the path into ``u_build.next_header[0]``
+went from +11.5 to -167 ps with ideal clocks, its XOR chain moved from SLVT
+to RVT.
+
+Setting the reset input delay on the pin for both edges (cts-2) moved the
+removal checks to the pin instead, which then failed by 175 ps, and hold
+repair put buffers on the reset paths. The fix (cts-3) counts the resets from
+the pin, as the functional mode does, and takes their hold with a false path,
+as the functional mode also does.
+
+.. list-table:: After the tree, placement wires, slow corner, functional mode
+   :header-rows: 1
+
+   * - Run
+     - core_clk WNS (ps)
+     - line_clk WNS (ps)
+     - Hold, FF (ps)
+     - Hold buffers (% of cell area)
+   * - cts-1
+     - -193.6
+     - -163.1
+     - 
+     - 3.9
+   * - cts-3
+     - -9.4
+     - -1.2
+     - +9.2
+     - 4.4
+
+Global route (grt-1)
+--------------------
+
+Global routing on M2 to M6 left 6 gcell edges above their adjusted capacity,
+all with free tracks, at 41.6% of the routing resources. The tightest area
+needed 113% of what detailed routing can fill, and 1.5% of the die was above
+100%. Timing at global route, with repair, was -12.1 ps for ``core_clk``
+(``u_build.prep3_header[55]`` to ``u_build.next_header[3]``) and +8.2 ps for
+``line_clk`` at SS, so detailed routing was started.
+
+Detailed route and repair (route-1 to route-3)
+----------------------------------------------
+
+Detailed routing ended with no violation in under 2 minutes (route-1). On
+extracted wires, setup held, but hold failed at every corner, and the clock
+spread at SS grew from 27 ps on global routes to 73 ps. In shift, hold from
+the scan inputs into line flops failed by 140 ps::
+
+   Startpoint: scan_in[11] (input port clocked by core_clk)
+   Endpoint: u_line.u_compact.u_demap_rf.bytes[619]$_DFFE_PP_
+        -139.9   slack (VIOLATED)
+
+The scan inputs are timed against the core clock, and the line tree clocks its
+flops about 100 ps later. In the flow's mode the crossing's false path from the
+core clock also covered the scan inputs, so the flow never repaired them.
+
+route-2 added a repair after detailed routing with a second pass in the shift
+mode. That pass cannot see the functional paths, which case analysis turns
+off, and its hold buffers on shared nets took ``core_clk`` to -447.9 ps at
+SS, with the hold buffers at 7.4% of the cell area. It was dropped.
+
+route-3 keeps one pass in the flow's mode. The hook rebalances the routed
+trees (its round was taken back, since it did not gain), reads the
+constraints again on extracted wires so that the port budgets count from the
+routed mean arrival, and repairs on extracted wires. The flow's mode now
+checks hold from the scan inputs into the line flops, because the crossing's
+false path starts at the core registers only.
+
+.. list-table:: Routed partition, extracted wires (ps)
+   :header-rows: 1
+
+   * - Run
+     - Mode
+     - Corner
+     - core_clk WNS
+     - line_clk WNS
+     - Hold
+     - Spread of core_clk
+     - Hold buffers
+   * - route-1
+     - func
+     - SS
+     - +2.9
+     - +92.4
+     - -22.4
+     - 72.7
+     - 5.4%
+   * - route-1
+     - shift
+     - SS
+     - 
+     - 
+     - -139.9
+     - 
+     - 
+   * - route-2
+     - func
+     - SS
+     - -447.9
+     - -357.4
+     - -2.3
+     - 72.7
+     - 7.4%
+   * - route-3
+     - func
+     - SS
+     - +1.8
+     - +108.7
+     - -17.0
+     - 31.8
+     - 3.3%
+   * - route-3
+     - func
+     - TT
+     - +45.8
+     - +409.8
+     - -16.1
+     - 
+     - 
+   * - route-3
+     - func
+     - FF
+     - +70.2
+     - +543.8
+     - -20.6
+     - 
+     - 
+   * - route-3
+     - shift
+     - SS
+     - 
+     - 
+     - -36.5
+     - 
+     - 
+   * - route-3
+     - shift
+     - FF
+     - 
+     - 
+     - -25.0
+     - 
+     - 
+
+route-3 has no router violation, 703,680 um of wire and 16 gcell edges above
+their adjusted capacity at global route, all with free tracks. The stages
+took 55 s (tree), 31 s (global route), 83 s (detailed route and its repair)
+and 21 s (GDS merge).
+
+Sign-off of route-3
+-------------------
+
+``signoff run signoff/iwf_chan.toml --only slack,electrical,clocks`` passed
+electrical (13 of 13) and failed slack on 4 of 39 items, all in shift::
+
+   fail removal/shift/SS: -0.039845 ns (at least 0), core_rst_n to u_core_reset_line.stage[0]$_DFF_PN0_/RESETN; 4 of 8 endpoints miss
+   fail removal/shift/TT: -0.034535 ns (at least 0), core_rst_n to u_core_reset_line.stage[0]$_DFF_PN0_/RESETN; 6 of 8 endpoints miss
+   fail removal/shift/FF: -0.027564 ns (at least 0), core_rst_n to u_core_reset_line.stage[0]$_DFF_PN0_/RESETN; 6 of 8 endpoints miss
+   fail hold/shift/FF: -0.005601 ns (at least 0), u_cross.read_gray[3]$_DFFE_PP_/QN to u_cross.u_read_sync.meta[3]$_DFF_P_/D; 7 of 45890 endpoints miss
+
+Setup, and hold in the functional mode, passed at every corner. The port-path
+hold misses that ``report_stage.tcl`` read at route-3 (down to -21 ps on
+``es_wdata`` at FF) are not seen by sign-off, so the report's choice of the
+reference register differs from sign-off's; sign-off's figures are the ones
+that count.
+
+Both fails come from the flow's mode, which took no hold check where shift
+has one. The core reset reaches the line domain's synchronizer 82 ps after
+the core clock's mean arrival, and shift needs 122 ps, because the line tree
+clocks the synchronizer later and removal takes 46 ps. The crossings'
+synchronizers hold in shift, where both clocks come from one source, but the
+flow's mode had false paths on them. The flow's mode now bounds the resets by
+a minimum delay of 130 ps from the pin and checks the crossings' hold as
+shift does (route-4).
