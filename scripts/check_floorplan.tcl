@@ -133,6 +133,54 @@ result utilization [expr {$utilization >= $low && $utilization <= $high}] \
   [format "%.1f%% of %.0f um2 of rows (%.0f um2 of cells), allowed %.0f%% to %.0f%%" \
     [expr {100 * $utilization}] $row_area $cell_area [expr {100 * $low}] [expr {100 * $high}]]
 
+# Centre column of the top: cells over the rows between macro groups 1 and 2, above the partitions
+if {$level eq "iwf"} {
+  set west_edge ""
+  set east_edge ""
+  set strip_floor ""
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[regexp {^u_(es|ps)_1_} $name]} {
+      set x [um [$box xMax]]
+      if {$west_edge eq "" || $x > $west_edge} { set west_edge $x }
+    } elseif {[regexp {^u_(es|ps)_2_} $name]} {
+      set x [um [$box xMin]]
+      if {$east_edge eq "" || $x < $east_edge} { set east_edge $x }
+    } elseif {[[$inst getMaster] getName] eq "iwf_chan"} {
+      set y [um [$box yMax]]
+      if {$strip_floor eq "" || $y > $strip_floor} { set strip_floor $y }
+    }
+  }
+  if {$west_edge eq "" || $east_edge eq "" || $strip_floor eq "" || $east_edge <= $west_edge} {
+    result centre_column 0 "macro groups 1 and 2 or the partitions not found"
+  } else {
+    set column_rows 0.0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set rx0 [expr {max([um [$box xMin]], $west_edge)}]
+      set rx1 [expr {min([um [$box xMax]], $east_edge)}]
+      if {[um [$box yMin]] >= $strip_floor && $rx1 > $rx0} {
+        set column_rows [expr {$column_rows + ($rx1 - $rx0) * [um [$box dy]]}]
+      }
+    }
+    set column_cells 0.0
+    foreach inst $cells {
+      set box [$inst getBBox]
+      set cx [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+      set cy [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+      if {$cx > $west_edge && $cx < $east_edge && $cy > $strip_floor} {
+        set master [$inst getMaster]
+        set column_cells [expr {$column_cells + [um [$master getWidth]] * [um [$master getHeight]]}]
+      }
+    }
+    set column_use [expr {$column_rows > 0 ? $column_cells / $column_rows : 1.0}]
+    result centre_column [expr {$column_use <= 0.70}] \
+      [format "%.1f%% of %.0f um2 of rows between x = %.1f and %.1f um (%.0f um2 of cells), allowed 70%%" \
+        [expr {100 * $column_use}] $column_rows $west_edge $east_edge $column_cells]
+  }
+}
+
 # Keep-outs: no cell within the halo of a macro or on a placement blockage
 set halo 0.0
 if {[dict exists $settings MACRO_PLACE_HALO]} {
