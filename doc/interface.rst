@@ -3,66 +3,66 @@ Chamaeleon-IWF interface
 
 This page lists what you see at the ports and registers of the block, and the
 outcome wherever two requests can meet on one address or resource. The
-function behind them is in :doc:`specification`.
+function behind them is in the specification (``doc/specification.rst``).
 
 Top ports (``iwf``)
 -------------------
 
-================================ ===== ======= ======= ===============================================
-port                             dir   width   clock   use
-================================ ===== ======= ======= ===============================================
-``core_clk``                     in    1               core clock, 1.475 GHz
-``core_rst_n``                   in    1       async   core reset, active low
-``ref_clk``                      in    1               network timing reference, 156.25 MHz
-``ref_rst_n``                    in    1       async   ref reset, active low
-``lineN_clk`` (N = 0 to 3)       in    1               line N clock, 850 MHz
-``lineN_rst_n``                  in    1       async   line N reset, active low
-``lineN_data``                   in    128     lineN   line N word, one every cycle
-``osu_data``                     out   512     core    container beat
-``osu_valid``                    out   1       core    beat valid
-``osu_sof``                      out   1       core    first beat of a container
-``xc_clk``                       in    1               switch clock, 1.25 GHz
-``xc_in_data``, ``xc_in_ctrl``   in    512, 32 xc      pass-through bus in
-``xc_out_data``, ``xc_out_ctrl`` out   512, 32 xc      pass-through bus out, three cycles later
-``ring_clk``                     in    1               register ring clock, 125 MHz
-``ring_rst_n``                   in    1       async   ring reset, active low
-``ring_in_data``                 in    8       ring    request byte
-``ring_in_frame``                in    1       ring    request byte valid
-``ring_out_data``                out   8       ring    answer byte
-``ring_out_frame``               out   1       ring    answer byte valid
-``scan_en``                      in    1               scan shift enable
-``scan_mode``                    in    1               scan mode
-``scan_in``, ``scan_out``        in/out 108            scan chains: bits 24N to 24N+23 of partition N, bits 96 to 107 of the top
-================================ ===== ======= ======= ===============================================
+==================================== ========== ======================================== ===== =========================================================================
+port                                 dir        width                                    clock use
+==================================== ========== ======================================== ===== =========================================================================
+``core_clk``                         in         1                                              core clock, 1.475 GHz
+``core_rst_n``                       in         1                                        async core reset, active low
+``ref_clk``                          in         1                                              network timing reference, 156.25 MHz
+``ref_rst_n``                        in         1                                        async ref reset, active low
+``lineN_clk`` (N = 0 to 3)           in         1                                              line N clock, 850 MHz
+``lineN_rst_n``                      in         1                                        async line N reset, active low
+``lineN_data``                       in         128                                      lineN line N word, one every cycle
+``osu_data``                         out        512                                      core  container beat
+``osu_valid``                        out        1                                        core  beat valid
+``osu_sof``                          out        1                                        core  first beat of a container
+``xc_clk``                           in         1                                              switch clock, 1.25 GHz
+``xc_in_data``, ``xc_in_ctrl``       in         512, 32 xc                                     pass-through bus in
+``xc_out_data``, ``xc_out_ctrl`` out 512, 32 xc pass-through bus out, three cycles later
+``ring_clk``                         in         1                                              register ring clock, 125 MHz
+``ring_rst_n``                       in         1                                        async ring reset, active low
+``ring_in_data``                     in         8                                        ring  request byte
+``ring_in_frame``                    in         1                                        ring  request byte valid
+``ring_out_data``                    out        8                                        ring  answer byte
+``ring_out_frame``                   out        1                                        ring  answer byte valid
+``scan_en``                          in         1                                              scan shift enable
+``scan_mode``                        in         1                                              scan mode
+``scan_in``, ``scan_out``            in, out    108                                            scan chains: bits 24N to 24N+23 of partition N, bits 96 to 107 of the top
+==================================== ========== ======================================== ===== =========================================================================
 
 Partition ports (``iwf_chan``)
 ------------------------------
 
-================================== ===== ===== ========= ==============================================
-port                               dir   width clock     use
-================================== ===== ===== ========= ==============================================
-``core_clk``, ``core_rst_n``       in    1     / async   core clock and raw core reset
-``line_clk``, ``line_rst_n``       in    1     / async   line clock and raw line reset
-``line_data``                      in    128   line      line word
-``es_ce``                          out   4     core      bank enable, bit b for bank b
-``es_we``                          out   4     core      bank write enable
-``es_addr``                        out   32    core      row address of bank b in bits [8b+7:8b]
-``es_wdata``                       out   128   core      write data, shared by the four banks
-``es_rsel``                        out   2     core      registered select of the bank whose read data returns in this cycle
-``es_rdata``                       in    128   core      read data through the top's 4-to-1 multiplexer
-``ps_ren``, ``ps_raddr``           out   1, 6  core      phase-state read, both macros, one service
-``ps_rdata0``, ``ps_rdata1``       in    64    core      phase-state read data of macro 0 and 1
-``ps_wen``, ``ps_waddr``           out   1, 6  core      phase-state write, both macros
-``ps_wdata0``, ``ps_wdata1``       out   64    core      phase-state write data
-``osu_data``                       out   128   core      container beat
-``osu_valid``, ``osu_first``       out   1     core      beat valid, first beat of a container
-``osu_ready``                      in    1     core      the merge takes a beat in this cycle if valid
-``ref_time``                       in    32    core      reference time
-``node_in_data``, ``node_in_frame``   in  8, 1 core      ring chain in
-``node_out_data``, ``node_out_frame`` out 8, 1 core      ring chain out
-``scan_en``, ``scan_mode``         in    1               scan controls
-``scan_in``, ``scan_out``          in/out 24             scan chains
-================================== ===== ===== ========= ==============================================
+===================================== ======= =========== ======= ===================================================================
+port                                  dir     width clock use
+===================================== ======= =========== ======= ===================================================================
+``core_clk``, ``core_rst_n``          in      1           / async core clock and raw core reset
+``line_clk``, ``line_rst_n``          in      1           / async line clock and raw line reset
+``line_data``                         in      128         line    line word
+``es_ce``                             out     4           core    bank enable, bit b for bank b
+``es_we``                             out     4           core    bank write enable
+``es_addr``                           out     32          core    row address of bank b in bits [8b+7:8b]
+``es_wdata``                          out     128         core    write data, shared by the four banks
+``es_rsel``                           out     2           core    registered select of the bank whose read data returns in this cycle
+``es_rdata``                          in      128         core    read data through the top's 4-to-1 multiplexer
+``ps_ren``, ``ps_raddr``              out     1, 6        core    phase-state read, both macros, one service
+``ps_rdata0``, ``ps_rdata1``          in      64          core    phase-state read data of macro 0 and 1
+``ps_wen``, ``ps_waddr``              out     1, 6        core    phase-state write, both macros
+``ps_wdata0``, ``ps_wdata1``          out     64          core    phase-state write data
+``osu_data``                          out     128         core    container beat
+``osu_valid``, ``osu_first``          out     1           core    beat valid, first beat of a container
+``osu_ready``                         in      1           core    the merge takes a beat in this cycle if valid
+``ref_time``                          in      32          core    reference time
+``node_in_data``, ``node_in_frame``   in      8, 1        core    ring chain in
+``node_out_data``, ``node_out_frame`` out     8, 1        core    ring chain out
+``scan_en``, ``scan_mode``            in      1                   scan controls
+``scan_in``, ``scan_out``             in, out 24                  scan chains
+===================================== ======= =========== ======= ===================================================================
 
 The macros read in the cycle after ``ce`` or ``ren`` and ``es_rsel`` selects
 the bank read in the previous cycle. Every elastic-store and phase-state
@@ -86,26 +86,26 @@ answered with an error. Bits not listed read 0 and ignore writes. Registers
 from 0x0000 to 0x03FF are in the line domain and reset by the core reset,
 registers from 0x0400 on are in the core domain.
 
-========================= ====== ============ ===============================================================
-address                   name   access       bits and reset value
-========================= ====== ============ ===============================================================
-0x0000 + r (r = 0 to 118) MAP_ROW       RW    shadow map row ``r``. Byte ``j`` (bits ``[31-8j -: 8]``) is the entry of sub-slot ``4r+j``: bit 7 used, bits [5:0] service. Reset: used, service ``(4r+j) mod SERVICES``.
-0x0080                    MAP_FILL      W     writes a range of shadow map rows: bit 31 used, [29:24] first service ``a``, [21:16] service count ``m`` (1 to 63), [14:8] first row ``r0``, [6:0] last row ``r1``. Sub-slot ``i`` of rows ``r0`` to ``r1`` gets service ``a + ((i - 4 r0) mod m)``. ``m = 0``, ``r1 < r0`` or ``r1 > 118`` is answered with an error and writes nothing. Reads 0.
-0x0081                    COMMIT        RW    bit 0: a write of 1 arms an activation at the next multiframe start, reads 1 while armed. Reset 0.
-0x0082                    LINE_STATUS   R     bit 0 in frame, [15:8] last MFAS received.
-0x0083                    CN_ERRORS     RW    [15:0] Cn chunks rejected, saturating. Any write clears it.
-0x0084                    LINE_DROPS    RW    [15:0] words dropped by the crossing, saturating. Any write clears it.
-0x0100 + s                SVC_CFG       RW    shadow settings of service ``s``: bit 31 enable, bit 30 cn_fixed, [15:0] cn_value. Reset: enable 1, cn_fixed 0, cn_value 0.
-0x0140 + s                SVC_SLOTS     R     [8:0] active sub-slot count, [24:16] shadow sub-slot count.
-0x0180 + s                SVC_CN        R     [15:0] Cn in use in the current multiframe.
-0x0400 + s                STORE_CFG     RW    region of service ``s``: bit 31 enable, [26:16] size in words (4 to 1,024), [9:0] base word. The two low bits of size and base are 0. Reset: enable 1, base ``s R``, size ``R``, with ``R = floor(1024 / SERVICES)`` rounded down to a multiple of 4 (64 at 16 services).
-0x0440 + s                STORE_FILL    R     [15:0] fill of service ``s`` in bytes.
-0x0480                    LOOP_SCALE    RW    [19:0] ``K``. Reset ``round(2^24 x SERVICES x 850 / (3824 x 1475))``, 40,453 at 16 services.
-0x0481                    LOOP_TARGET   RW    [15:0] ``G``, target fill in bytes. Reset 184.
-0x0482                    LOSS_COUNT    RW    [15:0] words dropped by the store, saturating. Any write clears it.
-0x0483                    DUE_DROPS     RW    [15:0] due events dropped, saturating. Any write clears it.
-0x0484                    CONTAINERS    R     [31:0] containers sent by the builder, modulo 2^32.
-========================= ====== ============ ===============================================================
+========================= =========== ====== ==================================================================================================================================================================================================================================================================================================================================================
+address                   name        access bits and reset value
+========================= =========== ====== ==================================================================================================================================================================================================================================================================================================================================================
+0x0000 + r (r = 0 to 118) MAP_ROW     RW     shadow map row ``r``. Byte ``j`` (bits ``[31-8j -: 8]``) is the entry of sub-slot ``4r+j``: bit 7 used, bits [5:0] service. Reset: used, service ``(4r+j) mod SERVICES``.
+0x0080                    MAP_FILL    W      writes a range of shadow map rows: bit 31 used, [29:24] first service ``a``, [21:16] service count ``m`` (1 to 63), [14:8] first row ``r0``, [6:0] last row ``r1``. Sub-slot ``i`` of rows ``r0`` to ``r1`` gets service ``a + ((i - 4 r0) mod m)``. ``m = 0``, ``r1 < r0`` or ``r1 > 118`` is answered with an error and writes nothing. Reads 0.
+0x0081                    COMMIT      RW     bit 0: a write of 1 arms an activation at the next multiframe start, reads 1 while armed. Reset 0.
+0x0082                    LINE_STATUS R      bit 0 in frame, [15:8] last MFAS received.
+0x0083                    CN_ERRORS   RW     [15:0] Cn chunks rejected, saturating. Any write clears it.
+0x0084                    LINE_DROPS  RW     [15:0] words dropped by the crossing, saturating. Any write clears it.
+0x0100 + s                SVC_CFG     RW     shadow settings of service ``s``: bit 31 enable, bit 30 cn_fixed, [15:0] cn_value. Reset: enable 1, cn_fixed 0, cn_value 0.
+0x0140 + s                SVC_SLOTS   R      [8:0] active sub-slot count, [24:16] shadow sub-slot count.
+0x0180 + s                SVC_CN      R      [15:0] Cn in use in the current multiframe.
+0x0400 + s                STORE_CFG   RW     region of service ``s``: bit 31 enable, [26:16] size in words (4 to 1,024), [9:0] base word. The two low bits of size and base are 0. Reset: enable 1, base ``s R``, size ``R``, with ``R = floor(1024 / SERVICES)`` rounded down to a multiple of 4 (64 at 16 services).
+0x0440 + s                STORE_FILL  R      [15:0] fill of service ``s`` in bytes.
+0x0480                    LOOP_SCALE  RW     [19:0] ``K``. Reset ``round(2^24 x SERVICES x 850 / (3824 x 1475))``, 40,453 at 16 services.
+0x0481                    LOOP_TARGET RW     [15:0] ``G``, target fill in bytes. Reset 184.
+0x0482                    LOSS_COUNT  RW     [15:0] words dropped by the store, saturating. Any write clears it.
+0x0483                    DUE_DROPS   RW     [15:0] due events dropped, saturating. Any write clears it.
+0x0484                    CONTAINERS  R      [31:0] containers sent by the builder, modulo 2^32.
+========================= =========== ====== ==================================================================================================================================================================================================================================================================================================================================================
 
 Top registers (node 4)
 ----------------------

@@ -12,8 +12,8 @@ channels onto a 512-bit output. The top also holds the 24 SRAM macros, the
 reference-time counter, the master of the register ring and the 544-bit
 pass-through bus of the switch.
 
-Ports and registers are listed in :doc:`interface`. Floorplan, clocking, power
-grid, scan and the derivation of the port budgets are in :doc:`implementation`.
+Ports and registers are listed in the interface (``doc/interface.rst``). Floorplan, clocking, power
+grid, scan and the derivation of the port budgets are in the implementation guide (``doc/implementation.rst``).
 
 Conventions
 -----------
@@ -153,7 +153,7 @@ hardware from the shadow map, so it always matches it.
 
 The line-side configuration is reset by ``core_rst_n`` synchronized into the
 line domain, and survives a line reset. Its reset values are in
-:doc:`interface`: every sub-slot is allocated in turn to the services
+the interface (``doc/interface.rst``): every sub-slot is allocated in turn to the services
 (``sub-slot mod SERVICES``), every service is enabled and takes Cn from the
 overhead, so a channel carries traffic without any configuration.
 
@@ -374,16 +374,16 @@ reset alone     what it does
 Crossings
 ---------
 
-===================================== ===========================================================
-crossing                              scheme
-===================================== ===========================================================
-line to core words                    ``chan_cross``, Gray pointers through two-stage synchronizers
-core to line configuration access     toggle handshake with held address and data
+======================================== ==============================================================
+crossing                                 scheme
+======================================== ==============================================================
+line to core words                       ``chan_cross``, Gray pointers through two-stage synchronizers
+core to line configuration access        toggle handshake with held address and data
 line to core status (Cn of each service) toggle handshake with held data, one service at a time in turn
-ref to core time                      Gray count through two-stage synchronizers
-ring to core and back                 request and acknowledge toggles with held data
-reset ports                           reset synchronizer in each domain and in each peer domain
-===================================== ===========================================================
+ref to core time                         Gray count through two-stage synchronizers
+ring to core and back                    request and acknowledge toggles with held data
+reset ports                              reset synchronizer in each domain and in each peer domain
+======================================== ==============================================================
 
 The toggles of a handshake are forced equal while either side is in reset.
 
