@@ -123,24 +123,29 @@ if {$mode eq "func"} {
   set_max_delay 5000 -from $test_inputs
   set_max_delay 5000 -to [get_ports scan_out*]
   set_max_delay $reset_bound -ignore_clock_latency -from $reset_ports
-  set_false_path -hold -from $reset_ports
+
+  # Hold the resets at least 130 ps from the pin
+  # The flow counts them from the pin, while shift counts them from the core clock's mean arrival,
+  # and the line tree clocks its reset synchronizers up to about 70 ps after that mean, with a
+  # removal time of up to 46 ps. Timed from the pin with the tree's latency, the removal checks
+  # would ask for the whole insertion delay.
+  set_min_delay 130 -ignore_clock_latency -from $reset_ports
 }
 
 # Clock crossings
 # The line and core clocks are asynchronous. Gray pointers and handshake toggles cross through
 # two-stage synchronizers, and the bound keeps the skew between bits under one core period.
-if {$mode ne "shift"} {
+# The flow's mode keeps the hold checks of the crossings as shift sees them, with both clocks
+# from one source, so that the synchronizers and the scan inputs into line flops hold in shift.
+if {$mode eq "flow"} {
+  set_max_delay 678 -ignore_clock_latency -from [get_clocks line_clk] -to [get_clocks core_clk]
+  set_min_delay 0 -from [get_clocks line_clk] -to [get_clocks core_clk]
+  set_max_delay 678 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks line_clk]
+  set_min_delay 0 -from [get_clocks core_clk] -to [get_clocks line_clk]
+} elseif {$mode eq "func"} {
   set_max_delay 678 -ignore_clock_latency -from [get_clocks line_clk] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks line_clk] -to [get_clocks core_clk]
   set_max_delay 678 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks line_clk]
-
-  # Keep the hold check of the scan inputs into line flops in the flow's mode
-  # They are timed against the core clock, and in shift the line tree clocks its flops about
-  # 100 ps later, so the flow must repair that hold although the clocks are asynchronous.
-  if {$mode eq "flow"} {
-    set_false_path -hold -from [all_registers -clock core_clk] -to [get_clocks line_clk]
-  } else {
-    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks line_clk]
-  }
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks line_clk]
 }
 
