@@ -197,3 +197,23 @@ synchronizers hold in shift, where both clocks come from one source, but the
 flow's mode had false paths on them. The flow's mode now bounds the resets by
 a minimum delay of 130 ps from the pin and checks the crossings' hold as
 shift does (route-4).
+
+route-4
+-------
+
+With the resets bounded by 130 ps from the pin and the crossings checked for
+hold in the flow's mode, the line domain's reset synchronizer meets removal in
+shift with +195 ps at SS and +92 ps at FF (it missed by 21 and 14 ps in the
+same single-corner sessions at route-3), and ``u_cross.u_read_sync.meta[3]``
+holds with +31 ps at FF. Setup in the functional mode is met at SS, with
++15.7 ps on ``core_clk`` and +42.5 ps on ``line_clk``. The clock spread at SS
+is 46.5 ps on ``core_clk`` and 30.0 ps on ``line_clk``, the hold buffers take
+3.6% of the cell area, and detailed routing ends with no violation. Global
+routing left 17 gcell edges above their adjusted capacity, all with free
+tracks.
+
+The flow's own session ends at -35 ps of setup and -34 ps of hold in the
+flow's mode, whose extra checks the single-corner functional and shift
+sessions do not have. Sign-off was not run again on route-4, because the top
+had to be built in the time left; the partition's figures above are from
+``report_stage.tcl`` and must still be confirmed there.

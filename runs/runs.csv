@@ -27,3 +27,4 @@ grt-1,iwf_chan,global route,core -12.1 / line +8.2,-103 / 0,-3.0,6 edges with fr
 route-1,iwf_chan,GDS,core +2.9 / line +92.4,0 / 0,-139.9,,0,16688,"extracted; clock spread 73 ps at SS; shift hold from scan inputs into line flops unrepaired"
 route-2,iwf_chan,GDS,core -447.9 / line -357.4,-125562 / -25147,-2.3,,0,17048,"second routed repair in shift mode broke functional setup; hold buffers 7.4%; dropped"
 route-3,iwf_chan,GDS,core +1.8 / line +108.7,0 / 0,-36.5,16 edges with free tracks,0,16277,"routed tree rebalance and repair on re-read SDC; spread 32 ps; hold buffers 3.3%; sign-off slack 35 of 39 (shift removal -39.8 ps, shift hold -5.6 ps), electrical pass, clocks not finished"
+route-4,iwf_chan,GDS,core +15.7 / line +42.5,0 / 0,-42.9,17 edges with free tracks,0,16375,"resets held 130 ps from the pin and crossing hold checked in the flow's mode; shift removal at the reset synchronizer +195 ps at SS; spread 47 ps; hold buffers 3.6%; sign-off not run again"
