@@ -232,4 +232,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Tie the supplies of the lockup latches and scan-out buffers made above
+global_connect
+
 puts "scan_stitch: $flop_count flops in $chain_count chains, $lockups lockup latches"
