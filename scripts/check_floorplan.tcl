@@ -216,6 +216,52 @@ foreach inst $cells {
 result keepouts [expr {[llength $intruders] == 0}] \
   "[llength $keepouts] keep-outs at a halo of $halo um, [llength $intruders] cells inside [lrange $intruders 0 4]"
 
+# Legal macros: inside the die, on the manufacturing grid, overlapping no other macro
+set grid_dbu [expr {[$tech getManufacturingGrid] > 0 ? [$tech getManufacturingGrid] : 1}]
+set illegal {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    lappend illegal "[$inst getName] outside the die"
+  }
+  if {[$box xMin] % $grid_dbu != 0 || [$box yMin] % $grid_dbu != 0} {
+    lappend illegal "[$inst getName] off the manufacturing grid"
+  }
+  if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+    lappend illegal "[$inst getName] [$inst getPlacementStatus]"
+  }
+}
+for {set first 0} {$first < [llength $macros]} {incr first} {
+  set a [[lindex $macros $first] getBBox]
+  for {set second [expr {$first + 1}]} {$second < [llength $macros]} {incr second} {
+    set b [[lindex $macros $second] getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      lappend illegal "[[lindex $macros $first] getName] overlaps [[lindex $macros $second] getName]"
+    }
+  }
+}
+result macro_legality [expr {[llength $illegal] == 0}] \
+  "[llength $macros] macros, [llength $illegal] illegal [lrange $illegal 0 4]"
+
+# Supplies: every supply pin of every cell and macro is on a supply net
+set loose {}
+set supply_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    incr supply_pins
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+result supplies [expr {$supply_pins > 0 && [llength $loose] == 0}] \
+  "$supply_pins supply pins, [llength $loose] not on a supply net [lrange $loose 0 4]"
+
 # Pin sides
 set tolerance 0.5
 set wrong {}
