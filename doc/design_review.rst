@@ -87,3 +87,30 @@ run that covers it. Test runs are the runs of the top-level testbench
      - high
      - Any line-domain access that starts, or is still waiting, while either side of the handshake is in reset is answered with an error.
      - run ``config_in_reset`` (writes during a line reset and one in flight when it begins)
+
+Changes after the review
+------------------------
+
+Work after the review changed the plan in four places. Each is derived in the
+implementation guide and was checked against the same kinds of case as the
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - change
+     - case that drove it
+     - covered by
+   * - ``SERVICES`` = 16
+     - The partition synthesized to 110,006 cells at 32 services, above the bound of about 100,000 for one level (DR-11).
+     - ``runs/first_synthesis.rst``; the bench discovers the service count over the ring and runs at 16.
+   * - Partition 178.2 x 135.0 um, die 752.8 x 247.9 um
+     - The measured cell area after the scan swap, 15,117 um2, is 1.4 times the plan's estimate; 64% utilization needs the larger outline.
+     - floorplan check (outline, utilization, plain channels of 10 um)
+   * - Bands of 12 um above and below the banks
+     - With 6 um bands and 2 um halos, about 2 um of rows were left, and buffers of long top nets were pushed through the partitions; the top missed setup by 1.3 ns (place-2).
+     - runs place-2 to place-10 in ``runs/top_placement.rst``
+   * - Pass-through stages between groups 0 and 1, in the centre column, and between groups 2 and 3
+     - With the wider partitions, the plan's stage positions left a middle segment of about 410 um of the 544-bit bus; the new positions give segments of about 200 um, and the centre column stays at 42% use (DR-5).
+     - floorplan check (centre column); xc setup at placement (+0.089 ns, place-10)
