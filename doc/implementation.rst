@@ -491,7 +491,8 @@ hold with the router's routed repair, which routes its changes at once.
 
 At the top the SRAM clock pins are taken off their nets before the tree
 (``flow/scripts/sram_clocks.tcl``) and hung afterwards on the leaf net of the
-nearest top register of the same clock, since the tree builder would
+nearest top register of the same clock, or on the nearest leaf of that tree
+where no such register is near, since the tree builder would
 otherwise give them a tree of their own that clocks them well ahead of the
 flops. The top reads the routed partition's views from the tree on, and its
 GDS merge takes the partition's GDS. The fakeregfile has no GDS, which

@@ -48,6 +48,30 @@ proc detach_sram_clocks {} {
   puts "sram_clocks: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
 }
 
+proc nearest_leaf {iterm root} {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest [[ord::get_db_block] findNet $root]
+  set best -1
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match "clknet_leaf_*_$root" [$net getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best < 0 || $distance < $best} {
+      set nearest $net
+      set best $distance
+    }
+  }
+  return $nearest
+}
+
 # Put each SRAM clock pin on the leaf net of its register
 proc attach_sram_clocks {} {
   set block [ord::get_db_block]
@@ -62,8 +86,9 @@ proc attach_sram_clocks {} {
         }
       }
     }
-    if {$net eq "" || $net eq "NULL"} {
-      set net [$block findNet $net_name]
+    # Fall back to the nearest leaf of the same tree where the register stayed on the root net
+    if {$net eq "" || $net eq "NULL" || [$net getName] eq $net_name} {
+      set net [nearest_leaf [$inst findITerm $pin_name] $net_name]
     }
     [$inst findITerm $pin_name] connect $net
     puts "sram_clocks: $inst_name/$pin_name on [$net getName]"
