@@ -217,3 +217,16 @@ flow's mode, whose extra checks the single-corner functional and shift
 sessions do not have. Sign-off was not run again on route-4, because the top
 had to be built in the time left; the partition's figures above are from
 ``report_stage.tcl`` and must still be confirmed there.
+
+route-5
+-------
+
+The scan stitch now connects the supplies of the lockup latches and scan-out
+buffers that it adds, and the partition was placed and routed again from the
+same settings. Placement timing was unchanged (-14.9 ps on ``core_clk`` and
+-17.3 ps on ``line_clk`` at SS, ideal clocks). The routed tree's skew is
+23.2 ps on ``core_clk`` and 34.2 ps on ``line_clk``, and 100.4 ps between the
+two trees, which the flow's mode now joins through the crossings' hold
+checks. The flow's session ends at -35.2 ps of setup and -34.1 ps of hold in
+its own mode, with no router violation. This is the partition that the top
+uses. It was not timed alone or signed off in the time left.

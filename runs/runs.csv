@@ -28,3 +28,6 @@ route-1,iwf_chan,GDS,core +2.9 / line +92.4,0 / 0,-139.9,,0,16688,"extracted; cl
 route-2,iwf_chan,GDS,core -447.9 / line -357.4,-125562 / -25147,-2.3,,0,17048,"second routed repair in shift mode broke functional setup; hold buffers 7.4%; dropped"
 route-3,iwf_chan,GDS,core +1.8 / line +108.7,0 / 0,-36.5,16 edges with free tracks,0,16277,"routed tree rebalance and repair on re-read SDC; spread 32 ps; hold buffers 3.3%; sign-off slack 35 of 39 (shift removal -39.8 ps, shift hold -5.6 ps), electrical pass, clocks not finished"
 route-4,iwf_chan,GDS,core +15.7 / line +42.5,0 / 0,-42.9,17 edges with free tracks,0,16375,"resets held 130 ps from the pin and crossing hold checked in the flow's mode; shift removal at the reset synchronizer +195 ps at SS; spread 47 ps; hold buffers 3.6%; sign-off not run again"
+route-5,iwf_chan,GDS,flow session -35.2,,flow session -34.1,51 edges with free tracks,0,,"route-4 placed again after the scan stitch's supply connection; skew 23 ps core / 34 ps line, 100 ps between the trees; not timed alone, sign-off not run"
+top-1,iwf,clock tree,-1139.4,-494372,,not routed,not routed,,"eight SRAM clock pins fell back to the root net of core_clk"
+top-2,iwf,global route,-120.9,-21688,-135.4,stopped,not routed,,"all SRAM clock pins on leaves; 15182 hold buffers; global route stopped: no access point on 5936 bank pins, banks 12 nm off the M4 track grid"
