@@ -337,8 +337,17 @@ and picks its mode from ``SIGNOFF_MODE`` (or ``IWF_MODE``).
    * - ``flow``
      - as ``func``
      - free, so that the scan paths get hold repair
-     - clocked against ``core_clk``, so that the partition's views carry their checks; scan pins bounded by 5,000 ps, resets by 678 ps
-     - as ``func``
+     - clocked against ``core_clk``, so that the partition's views carry their checks; scan pins bounded by 5,000 ps; resets counted from the pin, bounded as in ``func``, and in the partition held at least 130 ps from the pin
+     - as ``func`` at the top; in the partition the hold of the crossings is checked as in ``shift``
+
+The resets count from the pin in the flow's mode, because after the clock
+tree an input delay at the mean clock arrival would take the whole insertion
+delay from their bound. Shift counts them from the core clock's mean arrival,
+and in the partition the line tree clocks its reset synchronizers up to about
+70 ps after that arrival, with a removal time of up to 46 ps. The partition's
+flow mode therefore holds them at least 130 ps from the pin. It also checks
+the hold of the core-line crossings, and of the scan inputs into line flops,
+as shift does, so that the router repairs them.
 
 Every cell and net carries 5% early and late derates, and the SRAMs, whose
 views are typical only, carry 10%. At the top the crossings are ``ref`` to
