@@ -61,9 +61,13 @@ for {set channel 0} {$channel < 3} {incr channel} {
 # SRAM groups above their partitions
 # Each pair of elastic-store banks faces across its pin channel, MY on the left and R0 on the
 # right, and the phase-state column stands at the east end with its pins facing east.
-set bank_y [on_grid [expr {($strip_bottom + $die_top - $bank_height) / 2}] $row_height]
+# Put the SRAMs on a common multiple of the row height and the M4 pitch (2.16 um)
+# Their pins are 24 nm high on M4. Only on that grid does an M4 track run through them, and the
+# router found no access to any SRAM pin on the row grid alone.
+set sram_grid 2.16
+set bank_y [on_grid [expr {($strip_bottom + $die_top - $bank_height) / 2}] $sram_grid]
 set column_gap 4.0
-set column_y [on_grid [expr {($strip_bottom + $die_top) / 2 - $column_height - $column_gap / 2}] $row_height]
+set column_y [on_grid [expr {($strip_bottom + $die_top) / 2 - $column_height - $column_gap / 2}] $sram_grid]
 for {set channel 0} {$channel < 4} {incr channel} {
   set x0 [lindex $group_x $channel]
   for {set bank 0} {$bank < 4} {incr bank} {
@@ -77,7 +81,7 @@ for {set channel 0} {$channel < 4} {incr channel} {
   }
   set x [on_grid [expr {$x0 + 2 * ($pair_width + $pair_gap)}] $site_width]
   place_fixed u_ps_${channel}_0/u_ram $x $column_y MY
-  set y [on_grid [expr {$column_y + $column_height + $column_gap}] $row_height]
+  set y [on_grid [expr {$column_y + $column_height + $column_gap}] $sram_grid]
   place_fixed u_ps_${channel}_1/u_ram $x $y MY
 }
 
