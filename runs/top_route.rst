@@ -75,5 +75,36 @@ Global routing stopped at pin access::
 All 5,936 pins of the 16 elastic-store banks had no access point. Their pins
 are 24 nm squares on M4, and the banks stood at y = 151.74 um, on the row grid
 but 12 nm off the M4 track grid (pitch 48 nm, offset 12 nm), so that no track
-ran through a pin. The banks now stand on a multiple of 2.16 um, which is on
-both grids (top-3).
+ran through a pin. With the banks on a multiple of 2.16 um, which is on both
+grids (top-3), their pins had access, and global routing stopped at the
+phase-state SRAMs instead::
+
+   [ERROR DRT-0073] No access point for u_ps_3_1.u_ram/rdata_out[0] (fakeregfile_64x64). 1664 pins have none
+
+Their pins have the same offset in the LEF, so the phase-state column was put
+on the same grid (top-4). top-3 repaired the tree to -57.0 ps of setup and
+-58.7 ps of hold in the flow's session, with 14,440 hold buffers.
+
+Global route (top-4)
+--------------------
+
+With all SRAMs on the 2.16 um grid, global routing passed pin access. Its
+first routes left 14 gcell edges above their adjusted capacity, all on M6 and
+all with free tracks, at 18.0% of the routing resources (M6 at 44.2%). The
+tightest area needed 98% of what detailed routing can fill. After the tree,
+repair in the flow's session ended at -335.9 ps of setup and -212.2 ps of
+hold, with 15,008 hold buffers, so the top is far from timing closure: the
+SRAM clocking that the plan asks for (about 50 ps ahead of the partition
+flops) is not built yet, and the hold buffers at the SRAM inputs are far over
+the 7% budget.
+
+What is still open
+------------------
+
+* The SRAM clock pins sit on leaves of the register tree and are clocked
+  later than the partition flops that drive them. They need a branch of the
+  tree about 50 ps ahead of the partition flops, and the top's hold repair
+  must then be measured again against the 7% budget.
+* The top was not timed one corner a session, and sign-off was not run on it.
+* ``make check-floorplan`` was not run again after the SRAMs moved to the
+  2.16 um grid.
