@@ -32,4 +32,4 @@ route-5,iwf_chan,GDS,flow session -35.2,,flow session -34.1,51 edges with free t
 top-1,iwf,clock tree,-1139.4,-494372,,not routed,not routed,,"eight SRAM clock pins fell back to the root net of core_clk"
 top-2,iwf,global route,-120.9,-21688,-135.4,stopped,not routed,,"all SRAM clock pins on leaves; 15182 hold buffers; global route stopped: no access point on 5936 bank pins, banks 12 nm off the M4 track grid"
 top-3,iwf,global route,-57.0,,-58.7,stopped,not routed,,"banks on the 2.16 um grid reach pin access; 14440 hold buffers; stopped at no access point on 1664 phase-state SRAM pins"
-top-4,iwf,global route,-335.9,,-212.2,14 edges with free tracks,not routed,,"all SRAMs on the 2.16 um grid; pin access passed; 15008 hold buffers after the tree; SRAM clocks on leaves, later than the partition flops"
+top-4,iwf,global route,-307.8,-64503,-158.0,7 edges with free tracks,not routed,,"all SRAMs on the 2.16 um grid; pin access passed; 15008 + 3839 hold buffers; SRAM clocks on leaves, later than the partition flops; detailed route not started"

@@ -98,6 +98,13 @@ SRAM clocking that the plan asks for (about 50 ps ahead of the partition
 flops) is not built yet, and the hold buffers at the SRAM inputs are far over
 the 7% budget.
 
+Repair on global routes ended at -307.8 ps of setup (``u_chan3/es_rdata[2]``)
+and -158.0 ps of hold (``u_es_3_3.u_ram/wd_in[102]``), after 3,839 more hold
+buffers, and left 7 gcell edges above their adjusted capacity, all with free
+tracks. Detailed routing was not started, because timing is far from met,
+so the top has no routed DEF or GDS yet. The global-route stage took about a
+minute.
+
 What is still open
 ------------------
 
