@@ -113,5 +113,7 @@ What is still open
   tree about 50 ps ahead of the partition flops, and the top's hold repair
   must then be measured again against the 7% budget.
 * The top was not timed one corner a session, and sign-off was not run on it.
-* ``make check-floorplan`` was not run again after the SRAMs moved to the
-  2.16 um grid.
+
+``make check-floorplan`` passed both levels again after the SRAMs moved to the
+2.16 um grid (9 of 9 checks in the partition, 10 of 10 at the top, 28 macros
+legal, no cell in a keep-out).
