@@ -16,8 +16,9 @@ partitions along the south edge, each channel's SRAM group above its partition.
 
 **Status: not signed off.** Both levels are synthesized and placed at full
 size and pass the landing checks. The partition has been taken through its
-clock tree, routing and GDS; the top's tree and routing, and the whole
-sign-off run at either level, are open. See [Open items](#open-items).
+clock tree, routing and GDS with no router violation. The top's tree and
+global route are built but it is not routed, and no whole sign-off run has
+been made at either level. See [Open items](#open-items).
 
 **RTL freeze.** The RTL is frozen at the commit that carries this line. Bench,
 coverage and mutant bars are met at both levels, and both levels place within
@@ -46,10 +47,12 @@ holds every run and `runs/*.rst` the records.
 | Plain channels between partitions | at most 12 um | 10 um | floorplan check |
 | SLVT share | at most 32% of cells | 5.4% (partition), 9.6% (top) | place-10 |
 | Scan chains | at most about 1,000 flops | 924 to 964 (partition), 816 to 939 (top) | scan shift check |
-| Routed partition, SS setup and router DRC | met, no violation | core +0.002 ns, line +0.109 ns, 0 violations | route-3 |
-| Hold, removal and skew of the routed partition | met at SS, TT, FF in both modes | shift removal -0.040 ns, shift hold -0.006 ns at FF | route-3 |
-| Hold buffers | under 7% of cell area | 3.3% (partition) | route-3 |
-| Top routing, IR drop, DRC, LVS, power, equivalence | as in `signoff/*.limits.toml` | not run yet | |
+| Routed partition, SS setup and router DRC | met, no violation | core +0.016 ns, line +0.043 ns, 0 violations | route-4 |
+| Hold and removal of the routed partition | met at SS, TT, FF in both modes | sign-off on route-3: shift removal -0.040 ns, shift hold -0.006 ns at FF; route-4 not signed off | route-3, route-4 |
+| Hold buffers | under 7% of cell area | 3.6% (partition); about 18,800 buffers at the top, over budget | route-4, top-4 |
+| Top setup after tree and global route | met | -0.308 ns (`u_chan3/es_rdata[2]`) | top-4 |
+| Top routing, IR drop, DRC, LVS, power | as in `signoff/*.limits.toml` | not run | |
+| Equivalence of the partition's synthesized netlist to its RTL | proved | see `make check-equiv` | |
 
 ## Using the repository
 
@@ -81,12 +84,19 @@ inputs changes.
 
 ## Open items
 
-- The top's clock tree, routing and GDS, and a whole `signoff run` at each
-  level, have not been run. The routed partition misses removal and hold in
-  the shift mode (route-3); `signoff/pending` lists these figures.
+Every known miss stands in `signoff/pending` with its figure.
+
+- The top is not routed. Its SRAMs hang on leaves of the register tree and
+  are clocked after the partition flops that drive them, where the plan wants
+  them about 50 ps ahead; setup at global route is -0.308 ns and hold repair
+  needs far more than 7% of the area (top-4 in `runs/top_route.rst`).
+- No whole `signoff run` has been made at either level. The routed partition
+  missed removal and hold in the shift mode at route-3; route-4 moved both
+  in the flow's own timing but was not signed off again.
 - The project's scripts for flat timing across the hierarchy, skew and
   insertion across levels, hold-buffer area by corner, and the sum of the two
-  levels' static drops are not written yet. The scan shift simulation and the
-  four-state reset check are written and run in the landing checks.
-- The landing checks stop at placement; routing and the equivalence check of
-  the routed netlist are not in them yet.
+  levels' static drops are not written yet. The scan shift simulation, the
+  four-state reset check and the floorplan check are written and run in the
+  landing checks.
+- The landing checks stop at placement; routing and the equivalence check are
+  run by hand (`make route-chan`, `make check-equiv`).
