@@ -225,4 +225,4 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)
 
 # The project's own checks and the CI targets, kept in files of their own
--include checks.mk ci.mk
+-include checks.mk ci.mk tools/equiv.mk
