@@ -52,7 +52,7 @@ holds every run and `runs/*.rst` the records.
 | Hold buffers | under 7% of cell area | 3.6% (partition); about 18,800 buffers at the top, over budget | route-4, top-4 |
 | Top setup after tree and global route | met | -0.308 ns (`u_chan3/es_rdata[2]`) | top-4 |
 | Top routing, IR drop, DRC, LVS, power | as in `signoff/*.limits.toml` | not run | |
-| Equivalence of the partition's synthesized netlist to its RTL | proved | see `make check-equiv` | |
+| Equivalence of the partition's netlists to its RTL | proved | synthesized: proved in 29 s; placed and stitched: no answer in 794 s | `make check-equiv`, `make check-equiv-placed` |
 
 ## Using the repository
 
@@ -68,6 +68,8 @@ synthesis, place-and-route, simulation and equivalence tools named in
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan chains and layers of both placed levels |
 | `make check-reset-x` | four-state simulation: no control output unknown after reset |
 | `make check-scan-shift` | shift through every scan chain of both placed levels |
+| `make check-equiv` | equivalence of the partition's synthesized netlist to its RTL (`check-equiv-placed` for the placed netlist) |
+| `make route` | clock tree, routing and GDS of the partition, then the top (`make route-chan` for the partition alone) |
 | `make picture` | the picture above |
 
 `build/` holds every result and is never committed. Make it a link to a folder
