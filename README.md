@@ -30,8 +30,9 @@ floorplan check).
 
 ## Targets and results
 
-Figures come from the landing checks and the runs named; `runs/runs.csv`
-holds every run and `runs/*.rst` the records.
+Figures come from the runs named, and those of the landing checks from a
+clean checkout of commit `a13e0cf`; `runs/runs.csv` holds every run and
+`runs/*.rst` the records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
