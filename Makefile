@@ -193,7 +193,7 @@ TOP_ROUTE_SETTINGS += 'WC_MACRO_LIBS=$(SRAM_VIEW_LIBS) $(abspath $(CHAN_ROUTED_V
   PRE_FINAL_REPORT_TCL=$(abspath flow/scripts/final_pre.tcl)
 SRAM_VIEW_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 
-$(eval $(call signature,$(STAMPS)/iwf.cts,$(CTS_SCRIPTS) flow/scripts/sram_clocks.tcl flow/iwf/config.mk constraints/iwf.sdc tools/tools.mk,threads=$(FLOW_THREADS) $(TOP_ROUTE_SETTINGS)))
+$(eval $(call signature,$(STAMPS)/iwf.cts,$(CTS_SCRIPTS) flow/scripts/top_clocks.tcl flow/iwf/config.mk constraints/iwf.sdc tools/tools.mk,threads=$(FLOW_THREADS) $(TOP_ROUTE_SETTINGS)))
 $(eval $(call signature,$(STAMPS)/iwf.grt,$(GRT_SCRIPTS) flow/iwf/config.mk tools/tools.mk,threads=$(FLOW_THREADS) $(TOP_ROUTE_SETTINGS)))
 $(eval $(call signature,$(STAMPS)/iwf.route,flow/route.mk tools/route_repair.tcl flow/iwf/config.mk tools/tools.mk,threads=$(FLOW_THREADS) $(TOP_ROUTE_SETTINGS)))
 

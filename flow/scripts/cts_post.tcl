@@ -2,9 +2,11 @@
 
 source $::env(FLOW_DIR)/scripts/dont_use.tcl
 
-# Hang the SRAM clock pins on the register tree
-if {[info exists ::sram_clock_pins]} {
-  attach_sram_clocks
+# Build the SRAM branches and the partition clock buffers at the top
+set top_level [expr {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins]}]
+if {$top_level} {
+  build_sram_branches
+  buffer_partition_clocks
 }
 
 # Read the constraints again with the tree built
@@ -19,6 +21,9 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # Report the tree before repair
+if {$top_level} {
+  report_top_clocks
+}
 report_clock_skew -setup
 report_clock_skew -hold
 report_worst_slack -max

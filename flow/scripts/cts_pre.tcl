@@ -8,5 +8,5 @@ source $::env(FLOW_DIR)/scripts/dont_use.tcl
 set_wire_rc -clock -layer M5
 
 # Take the SRAM clock pins off the tree at the top
-source $::env(FLOW_DIR)/scripts/sram_clocks.tcl
+source $::env(FLOW_DIR)/scripts/top_clocks.tcl
 detach_sram_clocks
