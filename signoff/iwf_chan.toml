@@ -22,6 +22,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# the rate word of ps0 is written on every visit and never read back
+[[allow]]
+what = "unread_input"
+names = ["ps_rdata0[0]", "ps_rdata0[1]", "ps_rdata0[2]", "ps_rdata0[3]", "ps_rdata0[4]", "ps_rdata0[5]", "ps_rdata0[6]", "ps_rdata0[7]", "ps_rdata0[8]", "ps_rdata0[9]", "ps_rdata0[10]", "ps_rdata0[11]", "ps_rdata0[12]", "ps_rdata0[13]", "ps_rdata0[14]", "ps_rdata0[15]", "ps_rdata0[16]", "ps_rdata0[17]", "ps_rdata0[18]", "ps_rdata0[19]", "ps_rdata0[20]", "ps_rdata0[21]", "ps_rdata0[22]", "ps_rdata0[23]", "ps_rdata0[24]", "ps_rdata0[25]", "ps_rdata0[26]", "ps_rdata0[27]", "ps_rdata0[28]", "ps_rdata0[29]", "ps_rdata0[30]", "ps_rdata0[31]"]
+reason = "bits 31 to 0 of phase-state word ps0 hold the rate r, which each visit recomputes from the filtered fill and only writes"
+
 # port budgets of the partition, derived from the top's in doc/implementation.rst
 [[timing.port]]
 name = "*"
