@@ -12,9 +12,13 @@ set chan_width [ord::dbu_to_microns [$chan_master getWidth]]
 set chan_height [ord::dbu_to_microns [$chan_master getHeight]]
 set chan_gap 10.0
 set chan_y [on_grid 5.0 $row_height]
+
+# Put each partition on a 0.432 um step, which is a whole number of sites and of M5 tracks
+# (0.054 and 0.048 um), so that the partition's pins land on the top's tracks.
+set chan_step 0.432
 set chan_x {}
 for {set channel 0} {$channel < 4} {incr channel} {
-  lappend chan_x [on_grid [expr {5.0 + $channel * ($chan_width + $chan_gap)}] $site_width]
+  lappend chan_x [on_grid [expr {5.0 + $channel * ($chan_width + $chan_gap)}] $chan_step]
 }
 set strip_bottom [expr {$chan_y + $chan_height}]
 set die_top [ord::dbu_to_microns [[$geometry_block getDieArea] yMax]]
