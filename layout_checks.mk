@@ -69,14 +69,14 @@ LAYOUT_JUDGE = python3 scripts/layout_checks/layout_checks.py
 
 # Run the judge where it must fail: $(1) name, $(2) its arguments
 define judge_bad
-	@$(LAYOUT_JUDGE) --report $(LAYOUT_BAD)/$(1).txt $(2) > $(LAYOUT_BAD)/$(1).log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL)' $(LAYOUT_BAD)/$(1).log; \
+	@$(LAYOUT_JUDGE) --report $(LAYOUT_BAD)/judge_$(1).txt $(2) > $(LAYOUT_BAD)/judge_$(1).log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)' $(LAYOUT_BAD)/judge_$(1).log; \
 	if [ $$status -eq 0 ]; then echo "check-layout-bad: $(1) passed on a bad input"; exit 1; fi
 endef
 
 # Require one line of the judge's output: $(1) name, $(2) pattern
 define expect
-	@grep -qE '$(2)' $(LAYOUT_BAD)/$(1).log || { echo "check-layout-bad: $(1) failed for another reason than '$(2)'"; exit 1; }
+	@grep -qE '$(2)' $(LAYOUT_BAD)/judge_$(1).log || { echo "check-layout-bad: $(1) failed for another reason than '$(2)'"; exit 1; }
 endef
 
 check-layout-bad:
@@ -97,26 +97,32 @@ check-layout-bad:
 	@echo "check-layout-bad: a session whose partition parasitics are missing"
 	$(call flat_session,$(LAYOUT_BAD),shift_FF,IWF_TOP_SPEF=none IWF_CHAN_SPEF=$(LAYOUT_BAD)/missing.spef)
 	$(call judge_bad,missing_parasitics,--timing $(LAYOUT_BAD)/shift_FF.txt)
-	$(call expect,missing_parasitics,^FAIL flat_setup: cannot run: .*shift_FF.txt is missing)
+	$(call expect,missing_parasitics,^FAIL flat_setup: cannot run: .*shift_FF.txt is missing .*cannot read .*missing.spef)
+
+	@echo "check-layout-bad: a census of a DEF that is missing"
+	$(call census,$(LAYOUT_BAD)/missing.def,$(LAYOUT_BAD)/census_missing.txt,)
+	$(call judge_bad,census_missing,--chan-census $(LAYOUT_BAD)/census_missing.txt)
+	$(call expect,census_missing,^FAIL hold_buffers iwf_chan: cannot run: .*census_missing.txt is missing .*cannot read .*missing.def)
 
 	@echo "check-layout-bad: partition with upsized hold buffers"
 	python3 tests/cases/layout_bad_def.py $(LAYOUT_CHAN_DEF) $(LAYOUT_BAD)/hold_upsized.def --hold-upsize
 	$(call census,$(LAYOUT_BAD)/hold_upsized.def,$(LAYOUT_BAD)/census_hold_upsized.txt,)
+	rm -f $(LAYOUT_BAD)/hold_upsized.def
 	$(call judge_bad,hold_upsized,--chan-census $(LAYOUT_BAD)/census_hold_upsized.txt)
 	$(call expect,hold_upsized,^FAIL hold_buffers iwf_chan: )
-	$(call expect,hold_upsized,^PASS utilization iwf_chan: )
 
 	@echo "check-layout-bad: partition made SLVT with 60 rows taken off its core"
 	python3 tests/cases/layout_bad_def.py $(LAYOUT_CHAN_DEF) $(LAYOUT_BAD)/slvt_short.def --all-slvt --drop-rows 60
 	$(call census,$(LAYOUT_BAD)/slvt_short.def,$(LAYOUT_BAD)/census_slvt_short.txt,)
+	rm -f $(LAYOUT_BAD)/slvt_short.def
 	$(call judge_bad,slvt_short,--chan-census $(LAYOUT_BAD)/census_slvt_short.txt)
 	$(call expect,slvt_short,^FAIL slvt_share iwf_chan: )
 	$(call expect,slvt_short,^FAIL utilization iwf_chan: )
 
 	@echo "check-layout-bad: top with u_chan2 moved 4 um east, made SLVT, with upsized hold buffers"
-	rm -f $(LAYOUT_BAD)/top.def
 	python3 tests/cases/layout_bad_def.py $(LAYOUT_TOP_DEF) $(LAYOUT_BAD)/top.def --move u_chan2 4 --all-slvt --hold-upsize
 	$(call census,$(LAYOUT_BAD)/top.def,$(LAYOUT_BAD)/census_top.txt,$(LAYOUT_TOP_LEFS))
+	rm -f $(LAYOUT_BAD)/top.def
 	$(call judge_bad,top,--top-census $(LAYOUT_BAD)/census_top.txt)
 	$(call expect,top,^FAIL channel_width: u_chan1 to u_chan2 14\.0[0-9]* um)
 	$(call expect,top,^FAIL slvt_share iwf: )

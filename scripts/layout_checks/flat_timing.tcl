@@ -88,6 +88,23 @@ foreach {check delay} {setup max hold min} {
   foreach path [lrange $paths 0 19] {
     puts $out [format "path %s %.1f %s" $check [get_property $path slack] [get_full_name [get_property $path endpoint]]]
   }
+
+  # Count the failing ends of each level
+  set levels {}
+  foreach path $paths {
+    set level top
+    regexp {^(u_chan\d+)/} [get_full_name [get_property $path endpoint]] -> level
+    set slack [get_property $path slack]
+    if {[dict exists $levels $level]} {
+      lassign [dict get $levels $level] count worst
+      dict set levels $level [list [incr count] [expr {min($worst, $slack)}]]
+    } else {
+      dict set levels $level [list 1 $slack]
+    }
+  }
+  dict for {level figures} $levels {
+    puts $out [format "level_failing %s %s %d %.1f" $check $level {*}$figures]
+  }
 }
 foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
   foreach {check delay} {setup max hold min} {

@@ -49,6 +49,16 @@ class Unreadable(Exception):
     pass
 
 
+def why_missing(path):
+    """The last error of the session that should have written path, from its log."""
+    log = os.path.splitext(path)[0] + ".log"
+    if not os.path.exists(log):
+        return f"{path} is missing, and so is {log}"
+    with open(log, errors="replace") as handle:
+        errors = [line.strip() for line in handle if re.match(r"(Error|\[ERROR)", line)]
+    return f"{path} is missing ({errors[-1] if errors else 'its log ' + log + ' names no error'})"
+
+
 def number(text, where):
     try:
         return float(text)
@@ -70,6 +80,7 @@ class Session:
         self.failing = {}
         self.paths = {"setup": [], "hold": []}
         self.clock_worst = {}
+        self.level_failing = {}
         self.arrivals = {}
         self.sram_clocks = {}
         self.sram_inputs = {}
@@ -80,7 +91,7 @@ class Session:
 
     def read(self):
         if not os.path.exists(self.path):
-            raise Unreadable(f"{self.path} is missing, so its session did not finish")
+            raise Unreadable(why_missing(self.path))
         with open(self.path) as handle:
             lines = handle.read().splitlines()
         for number_of_line, line in enumerate(lines, 1):
@@ -105,6 +116,9 @@ class Session:
                 self.failing[fields[1]] = int(number(fields[2], where))
             elif key == "path" and len(fields) == 4:
                 self.paths[fields[1]].append((number(fields[2], where), fields[3]))
+            elif key == "level_failing" and len(fields) == 5:
+                self.level_failing[(fields[1], fields[2])] = (int(number(fields[3], where)),
+                                                              number(fields[4], where))
             elif key == "clock_worst" and len(fields) == 4:
                 self.clock_worst[(fields[1], fields[2])] = number(fields[3], where)
             elif key == "arrival" and len(fields) == 4:
@@ -333,7 +347,7 @@ def check_clocks(results, report, sessions):
 # Cell census of one level
 def read_census(path):
     if not os.path.exists(path):
-        raise Unreadable(f"{path} is missing, so the census did not run")
+        raise Unreadable(why_missing(path))
     census = {"blocks": [], "vt": {}, "layout_cells": None}
     with open(path) as handle:
         lines = handle.read().splitlines()
@@ -395,8 +409,12 @@ def check_census(results, report, levels, sessions):
         report.append(f"{level}: {count} hold buffers, {area:.1f} um2 of {census['cells'][1]:.1f} um2 "
                       f"of standard cells ({share:.2f}%)")
         for session in sessions:
-            report.append(f"  {session.name}: flat hold {session.worst['hold']:.1f} ps, "
-                          f"{session.failing['hold']} failing ends")
+            found = [(count, worst) for (check, where), (count, worst) in session.level_failing.items()
+                     if check == "hold" and (where == "top") == (level == "iwf")]
+            ends = sum(number_of_ends for number_of_ends, _ in found)
+            worst = f", worst {min(slack for _, slack in found):.1f} ps" if found else ""
+            report.append(f"  {session.name}: {ends} failing hold ends in this level{worst} "
+                          f"(flat hold {session.worst['hold']:.1f} ps over the design)")
         results.judge(name, share < HOLD_BUFFER_MAX_PCT,
                       f"{count} buffers, {area:.1f} of {census['cells'][1]:.1f} um2 ({share:.2f}%), "
                       f"limit under {HOLD_BUFFER_MAX_PCT:.0f}%")
