@@ -499,9 +499,11 @@ def ir_figure(path):
     check = data.get("checks", {}).get("ir")
     if not isinstance(check, dict):
         raise Unreadable(f"{path} has no ir check (not run: {'ir' in data.get('not_run', [])})")
-    value = check.get("figures", {}).get("ir_drop_pct", data.get("figures", {}).get("ir_drop_pct"))
-    if isinstance(value, dict):
-        value = max(value.values()) if value else None
+    # The run's figures hold plain numbers, and each check's figures hold them under "value"
+    value = data.get("figures", {}).get("ir_drop_pct")
+    if value is None:
+        value = check.get("figures", {}).get("ir_drop_pct", {})
+        value = value.get("value") if isinstance(value, dict) else value
     if not isinstance(value, (int, float)):
         raise Unreadable(f"{path} gives no ir_drop_pct figure (ir check {check.get('status')})")
     return float(value), check.get("status")
