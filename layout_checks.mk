@@ -59,7 +59,7 @@ check-layout:
 	$(call census,$(LAYOUT_CHAN_DEF),$(LAYOUT_CHECKS_BUILD)/census_iwf_chan.txt,)
 	$(call census,$(LAYOUT_TOP_DEF),$(LAYOUT_CHECKS_BUILD)/census_iwf.txt,$(LAYOUT_TOP_LEFS))
 	python3 scripts/layout_checks/layout_checks.py --report $(LAYOUT_CHECKS_BUILD)/report.txt \
-	  --timing $(foreach session,$(LAYOUT_SESSIONS),$(LAYOUT_CHECKS_BUILD)/flat/$(session).txt) \
+	  --every-corner --timing $(foreach session,$(LAYOUT_SESSIONS),$(LAYOUT_CHECKS_BUILD)/flat/$(session).txt) \
 	  --chan-census $(LAYOUT_CHECKS_BUILD)/census_iwf_chan.txt --top-census $(LAYOUT_CHECKS_BUILD)/census_iwf.txt \
 	  --ir-chan $(LAYOUT_IR_CHAN) --ir-top $(LAYOUT_IR_TOP)
 

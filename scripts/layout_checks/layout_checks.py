@@ -49,6 +49,20 @@ class Unreadable(Exception):
     pass
 
 
+class Incomplete:
+    """Fails every check judged through it, with the reason why some of its inputs were unreadable."""
+
+    def __init__(self, results, problems):
+        self.results = results
+        self.problems = problems
+
+    def judge(self, name, ok, detail):
+        if self.problems:
+            self.results.judge(name, False, "cannot run: " + "; ".join(self.problems) + "; from the rest: " + detail)
+        else:
+            self.results.judge(name, ok, detail)
+
+
 def why_missing(path):
     """The last error of the session that should have written path, from its log."""
     log = os.path.splitext(path)[0] + ".log"
@@ -168,7 +182,7 @@ def worst_item(pairs):
 
 
 # Timing checks over every session given
-def check_timing(results, report, paths):
+def check_timing(results, report, paths, complete):
     sessions = []
     problems = []
     for path in paths:
@@ -176,16 +190,18 @@ def check_timing(results, report, paths):
             sessions.append(Session(path))
         except Unreadable as error:
             problems.append(str(error))
+    if complete:
+        timed = {(session.mode, session.corner) for session in sessions}
+        absent = [f"{mode} {corner}" for mode in MODES for corner in CORNERS if (mode, corner) not in timed]
+        if absent:
+            problems.append("no session of " + ", ".join(absent))
     names = ["flat_parasitics", "flat_setup", "flat_hold", "macro_hold", "insertion", "skew_domain",
              "skew_hierarchy", "sram_clock_lead"]
-    if problems:
-        for name in names:
-            results.judge(name, False, "cannot run: " + "; ".join(problems))
-        return sessions
     if not sessions:
         for name in names:
-            results.judge(name, False, "cannot run: no flat timing session was given")
+            results.judge(name, False, "cannot run: " + ("; ".join(problems) or "no flat timing session was given"))
         return sessions
+    results = Incomplete(results, problems)
 
     report.append("Flat timing")
     report.append(f"{'mode':6} {'corner':6} {'setup_ps':>9} {'failing':>8} {'hold_ps':>9} {'failing':>8} "
@@ -535,6 +551,7 @@ def check_ir(results, report, chan_path, top_path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--timing", nargs="*", default=None, help="flat timing sessions")
+    parser.add_argument("--every-corner", action="store_true", help="require both modes at SS, TT and FF")
     parser.add_argument("--chan-census")
     parser.add_argument("--top-census")
     parser.add_argument("--ir-chan")
@@ -547,7 +564,7 @@ def main():
     sessions = []
     if arguments.timing is not None:
         print("layout_checks: flat timing", flush=True)
-        sessions = check_timing(results, report, arguments.timing)
+        sessions = check_timing(results, report, arguments.timing, arguments.every_corner)
         sessions = [session for session in sessions if session.worst]
     levels = [(level, path) for level, path in (("iwf_chan", arguments.chan_census),
                                                  ("iwf", arguments.top_census)) if path]
