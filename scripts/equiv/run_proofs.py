@@ -2,6 +2,7 @@
 """Equivalence proofs of one make target"""
 
 import argparse
+import json
 import os
 import re
 import shlex
@@ -14,12 +15,12 @@ EXPECTED_CODE = {"equal": 0, "different": 1}
 
 
 def job_inputs(job_path):
-    """Files named under input_paths in a job file."""
+    """Files named under input_paths and hints in a job file."""
     inputs = []
     in_list = False
     with open(job_path) as handle:
         for line in handle:
-            if line.startswith("input_paths:"):
+            if line.startswith(("input_paths:", "hints:")):
                 in_list = True
                 inputs += re.findall(r"'([^']+)'", line)
                 continue
@@ -40,7 +41,7 @@ def run_proof(command, work, name, job, expect, timeout):
     inputs = job_inputs(job_path)
     if not inputs:
         return False, f"no input_paths in {job_path}"
-    missing = [path for path in inputs if not os.path.isfile(os.path.join(work, path))]
+    missing = [path for path in inputs if not os.path.exists(os.path.join(work, path))]
     if missing:
         return False, "missing input " + ", ".join(missing)
 
@@ -64,6 +65,21 @@ def run_proof(command, work, name, job, expect, timeout):
                 verdict = line.strip()
     if verdict:
         print(f"  {verdict}")
+
+    # Show what the answer takes for granted
+    report_path = os.path.join(work, "report.json")
+    if os.path.isfile(report_path):
+        try:
+            with open(report_path) as handle:
+                report = json.load(handle)
+            if report.get("why"):
+                print(f"  why: {report['why']}")
+            for assumption in report.get("assumes", []):
+                print(f"  assumed: {assumption}")
+            if report.get("hints") and report["hints"] != "none":
+                print(f"  hints: {report['hints'][:300]}")
+        except (OSError, ValueError) as error:
+            print(f"  no readable report: {error}")
     wanted = EXPECTED_CODE[expect]
     if result.returncode == wanted:
         return True, f"{expect} as expected, exit {result.returncode}, {seconds:.0f} s"

@@ -1,0 +1,134 @@
+#!/usr/bin/env python3
+# Deliberate test bug: one AND gate of a netlist made an OR.
+# The gate is the first of its cell that drives the data pin of a register whose output reaches a
+# port through buffers and inverters alone, so the fault shows at that port one clock later, and
+# the equivalence check must end with a difference.
+
+import argparse
+import gzip
+import re
+import sys
+
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
+PORT = re.compile(r"^\s*(input|output)\s+(?:wire\s+)?(?:\[[^\]]*\]\s*)?([^;]*);", re.M)
+CELL = re.compile(r"\s*cell\s*\(\s*\"?([^\")]+)\"?\s*\)")
+LIB_PIN = re.compile(r"\s*pin\s*\(\s*\"?([^\")]+)\"?\s*\)")
+
+
+def read_libraries(paths):
+    """Output pins of each cell, and the cells that hold state."""
+    outputs = {}
+    sequential = set()
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = pin = None
+        with opener(path, "rt") as handle:
+            for line in handle:
+                if "cell" in line and CELL.match(line):
+                    cell = CELL.match(line).group(1)
+                    outputs.setdefault(cell, set())
+                    pin = None
+                elif "pin" in line and LIB_PIN.match(line):
+                    pin = LIB_PIN.match(line).group(1)
+                elif cell and pin and "direction" in line and "output" in line:
+                    outputs[cell].add(pin)
+                elif cell and re.match(r"\s*(ff|latch)\s*\(", line):
+                    sequential.add(cell)
+    return outputs, sequential
+
+
+def bus_name(net):
+    return re.sub(r"\s*\[\d+\]$", "", net.strip())
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("output")
+    parser.add_argument("--from-cell", required=True)
+    parser.add_argument("--to-cell", required=True)
+    parser.add_argument("--lib", action="append", required=True)
+    args = parser.parse_args()
+
+    outputs, sequential = read_libraries(args.lib)
+    if args.to_cell not in outputs:
+        sys.exit(f"equiv_and_made_or: no cell {args.to_cell} in the libraries")
+    with open(args.netlist) as handle:
+        text = handle.read()
+
+    # Read the ports and the instances
+    output_ports = set()
+    for kind, names in PORT.findall(text):
+        if kind == "output":
+            output_ports.update(name.strip() for name in names.split(","))
+    instances = []
+    drivers = {}
+    readers = {}
+    for match in INSTANCE.finditer(text):
+        cell, name, body = match.groups()
+        if cell in ("module", "input", "output", "wire", "assign"):
+            continue
+        if cell not in outputs:
+            sys.exit(f"equiv_and_made_or: cell {cell} of {name} is in no library")
+        pins = [(pin, net.strip()) for pin, net in PIN.findall(body)]
+        index = len(instances)
+        instances.append((cell, name, pins, match))
+        for pin, net in pins:
+            if not net:
+                continue
+            if pin in outputs[cell]:
+                drivers[net] = index
+            else:
+                readers.setdefault(net, []).append(index)
+    print(f"equiv_and_made_or: {len(instances)} instances, {len(output_ports)} output ports")
+
+    # Follow a net through buffers and inverters to an output port
+    def port_behind(net, depth=0):
+        if bus_name(net) in output_ports:
+            return bus_name(net)
+        if depth > 8:
+            return None
+        for index in readers.get(net, []):
+            cell, _, pins, _ = instances[index]
+            if not re.match(r"(BUF|INV)", cell):
+                continue
+            for pin, next_net in pins:
+                if pin in outputs[cell]:
+                    port = port_behind(next_net, depth + 1)
+                    if port:
+                        return port
+        return None
+
+    # Registers whose output reaches a port, by the net on their data pin
+    port_of_data_net = {}
+    for cell, name, pins, _ in instances:
+        if cell not in sequential:
+            continue
+        pin_nets = dict(pins)
+        for pin, net in pins:
+            if pin in outputs[cell] and net:
+                port = port_behind(net)
+                if port and pin_nets.get("D"):
+                    port_of_data_net[pin_nets["D"]] = (name, port)
+    print(f"equiv_and_made_or: {len(port_of_data_net)} registers drive an output port")
+
+    # Change the first gate of the cell that loads such a data pin
+    for cell, name, pins, match in instances:
+        if cell != args.from_cell:
+            continue
+        loaded = [port_of_data_net[net] for pin, net in pins if pin in outputs[cell] and net in port_of_data_net]
+        if not loaded:
+            continue
+        register, port = loaded[0]
+        start = match.start(1)
+        changed = text[:start] + args.to_cell + text[start + len(cell):]
+        with open(args.output, "w") as handle:
+            handle.write(changed)
+        print(f"equiv_and_made_or: {name} is now {args.to_cell}, before register {register} of port {port}")
+        return 0
+    sys.exit(f"equiv_and_made_or: no {args.from_cell} before a register of an output port in {args.netlist}")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
