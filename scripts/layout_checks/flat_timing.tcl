@@ -79,33 +79,22 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
 }
 puts $out "unannotated_drivers $unannotated"
 
-# Worst slack and its failing ends
+# Worst slack and every failing end, with its clocks
 puts "flat_timing: timing the design"
 foreach {check delay} {setup max hold min} {
   puts $out [format "worst %s %.1f" $check [worst_slack -$delay]]
   set paths [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
   puts $out "failing $check [llength $paths]"
-  foreach path [lrange $paths 0 19] {
-    puts $out [format "path %s %.1f %s" $check [get_property $path slack] [get_full_name [get_property $path endpoint]]]
-  }
-
-  # Count the failing ends of each level
-  set levels {}
   foreach path $paths {
-    set level top
-    regexp {^(u_chan\d+)/} [get_full_name [get_property $path endpoint]] -> level
-    set slack [get_property $path slack]
-    if {[dict exists $levels $level]} {
-      lassign [dict get $levels $level] count worst
-      dict set levels $level [list [incr count] [expr {min($worst, $slack)}]]
-    } else {
-      dict set levels $level [list 1 $slack]
-    }
-  }
-  dict for {level figures} $levels {
-    puts $out [format "level_failing %s %s %d %.1f" $check $level {*}$figures]
+    set launch [get_property $path startpoint_clock]
+    set capture [get_property $path endpoint_clock]
+    puts $out [format "fail %s %.1f %s %s %s" $check [get_property $path slack] \
+      [expr {$launch eq "" ? "none" : [get_name $launch]}] [expr {$capture eq "" ? "none" : [get_name $capture]}] \
+      [get_full_name [get_property $path endpoint]]]
   }
 }
+
+# Worst slack of each clock's path group
 foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
   foreach {check delay} {setup max hold min} {
     set worst [find_timing_paths -path_group $clock -path_delay $delay -group_path_count 1]

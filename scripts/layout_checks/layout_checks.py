@@ -19,6 +19,10 @@ UTILIZATION_PCT = (60.0, 68.0)
 CHANNEL_MAX_UM = 12.0
 IR_SUM_MAX_PCT = 3.0
 
+# Drivers left without wires once every level is annotated: ties and unloaded nets come to a few
+# hundred, while a netlist that its parasitics do not match leaves tens of thousands.
+UNANNOTATED_MAX = 1000
+
 MODES = ("func", "shift")
 CORNERS = ("SS", "TT", "FF")
 PARTITION = re.compile(r"^(u_chan\d+)/")
@@ -94,7 +98,6 @@ class Session:
         self.failing = {}
         self.paths = {"setup": [], "hold": []}
         self.clock_worst = {}
-        self.level_failing = {}
         self.arrivals = {}
         self.sram_clocks = {}
         self.sram_inputs = {}
@@ -128,11 +131,8 @@ class Session:
                 self.worst[fields[1]] = number(fields[2], where)
             elif key == "failing" and len(fields) == 3:
                 self.failing[fields[1]] = int(number(fields[2], where))
-            elif key == "path" and len(fields) == 4:
-                self.paths[fields[1]].append((number(fields[2], where), fields[3]))
-            elif key == "level_failing" and len(fields) == 5:
-                self.level_failing[(fields[1], fields[2])] = (int(number(fields[3], where)),
-                                                              number(fields[4], where))
+            elif key == "fail" and len(fields) == 6 and fields[1] in self.paths:
+                self.paths[fields[1]].append((number(fields[2], where), fields[3], fields[4], fields[5]))
             elif key == "clock_worst" and len(fields) == 4:
                 self.clock_worst[(fields[1], fields[2])] = number(fields[3], where)
             elif key == "arrival" and len(fields) == 4:
@@ -151,8 +151,13 @@ class Session:
                 raise Unreadable(f"{where}: unparsed line '{line[:80]}'")
         if self.seconds is None:
             raise Unreadable(f"{self.path} has no end line, so its session stopped early")
-        if self.mode is None or not self.arrivals or self.macros is None:
-            raise Unreadable(f"{self.path} lacks the session, arrival or macro lines")
+        if self.mode is None or not self.arrivals or self.macros is None or self.unannotated is None:
+            raise Unreadable(f"{self.path} lacks the session, arrival, macro or annotation lines")
+        for check in self.paths:
+            if check not in self.worst or len(self.paths[check]) != self.failing.get(check):
+                raise Unreadable(f"{self.path} lists {len(self.paths[check])} failing {check} ends, "
+                                 f"not the {self.failing.get(check)} that it counts")
+            self.paths[check].sort()
         self.unparasitic = [level for level in ["top"] + self.partitions
                             if self.parasitics.get(level, "none") == "none"]
         # SRAM clock pins are timing checks of macros, not registers of the tree
@@ -213,17 +218,26 @@ def check_timing(results, report, paths, complete):
                       f"{session.failing['setup']:8d} {session.worst['hold']:9.1f} "
                       f"{session.failing['hold']:8d} {macro_worst:13.1f} {insertion:12.1f} "
                       f"{session.seconds:7.0f}")
+    report.append("")
+    report.append("Failing ends by launching and capturing clock")
     for session in sessions:
-        for check in ("setup", "hold"):
-            for slack, endpoint in session.paths[check][:5]:
-                report.append(f"  {session.name} worst {check} {slack:.1f} ps at {endpoint}")
         if session.extra_sdc:
-            report.append(f"  {session.name} read the added constraints {session.extra_sdc}")
+            report.append(f"{session.name} read the added constraints {session.extra_sdc}")
+        for check in ("setup", "hold"):
+            pairs = {}
+            for slack, launch, capture, endpoint in session.paths[check]:
+                pairs.setdefault((launch, capture), []).append((slack, endpoint))
+            for (launch, capture), ends in sorted(pairs.items(), key=lambda item: item[1][0]):
+                report.append(f"{session.name} {check:5} {launch:>9} to {capture:9} {len(ends):6d} ends, "
+                              f"worst {ends[0][0]:.1f} ps at {ends[0][1]}")
     report.append("")
 
     # Every level read with its extracted wires
     failing = [f"{session.name}: no parasitics for {', '.join(session.unparasitic)}"
                for session in sessions if session.unparasitic or len(session.partitions) != 4]
+    failing += [f"{session.name}: {session.unannotated} drivers without parasitics, limit {UNANNOTATED_MAX}"
+                for session in sessions if not session.unannotated.isdigit()
+                or int(session.unannotated) > UNANNOTATED_MAX]
     results.judge("flat_parasitics", not failing, "; ".join(failing) if failing else
                   f"top and {len(sessions[0].partitions)} partitions annotated in {len(sessions)} sessions, "
                   f"{sessions[0].unannotated} drivers left without parasitics")
@@ -234,11 +248,11 @@ def check_timing(results, report, paths, complete):
         results.judge("flat_setup", False, "cannot run: no session at SS")
     else:
         failing = [f"{session.name} {session.worst['setup']:.1f} ps ({session.failing['setup']} ends, "
-                   f"worst at {session.paths['setup'][0][1]})" for session in slow if session.worst["setup"] < 0]
+                   f"worst at {session.paths['setup'][0][3]})" for session in slow if session.worst["setup"] < 0]
         results.judge("flat_setup", not failing, "; ".join(failing) if failing else
                       ", ".join(f"{session.name} {session.worst['setup']:.1f} ps" for session in slow))
     failing = [f"{session.name} {session.worst['hold']:.1f} ps ({session.failing['hold']} ends, "
-               f"worst at {session.paths['hold'][0][1]})" for session in sessions if session.worst["hold"] < 0]
+               f"worst at {session.paths['hold'][0][3]})" for session in sessions if session.worst["hold"] < 0]
     results.judge("flat_hold", not failing, "; ".join(failing) if failing else
                   ", ".join(f"{session.name} {session.worst['hold']:.1f} ps" for session in sessions))
 
@@ -424,12 +438,12 @@ def check_census(results, report, levels, sessions):
         share = 100.0 * area / census["cells"][1]
         report.append(f"{level}: {count} hold buffers, {area:.1f} um2 of {census['cells'][1]:.1f} um2 "
                       f"of standard cells ({share:.2f}%)")
+        where = "at the top" if level == "iwf" else "in the four partitions"
         for session in sessions:
-            found = [(count, worst) for (check, where), (count, worst) in session.level_failing.items()
-                     if check == "hold" and (where == "top") == (level == "iwf")]
-            ends = sum(number_of_ends for number_of_ends, _ in found)
-            worst = f", worst {min(slack for _, slack in found):.1f} ps" if found else ""
-            report.append(f"  {session.name}: {ends} failing hold ends in this level{worst} "
+            found = [slack for slack, _, _, endpoint in session.paths["hold"]
+                     if bool(PARTITION.match(endpoint)) == (level != "iwf")]
+            worst = f", worst {min(found):.1f} ps" if found else ""
+            report.append(f"  {session.name}: {len(found)} failing hold ends {where}{worst} "
                           f"(flat hold {session.worst['hold']:.1f} ps over the design)")
         results.judge(name, share < HOLD_BUFFER_MAX_PCT,
                       f"{count} buffers, {area:.1f} of {census['cells'][1]:.1f} um2 ({share:.2f}%), "
