@@ -30,6 +30,7 @@ proc box {rect} {
 
 set out [open $report w]
 puts $out "design [$block getName] $def_file"
+puts $out "input [clock format [file mtime $def_file] -format %Y-%m-%dT%H:%M:%S -gmt 1] [file size $def_file] $def_file"
 puts $out "die [box [$block getDieArea]]"
 
 # Sum the rows, which are cut around the macros and left out of the plain channels

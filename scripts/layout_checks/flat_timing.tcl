@@ -43,6 +43,9 @@ link_design -hier iwf
 
 set out [open $report w]
 puts $out "session $mode $corner"
+foreach file $inputs {
+  puts $out "input [clock format [file mtime $file] -format %Y-%m-%dT%H:%M:%S -gmt 1] [file size $file] $file"
+}
 set partitions [lsort [lmap cell [get_cells *] {
   if {[get_property $cell ref_name] ne "iwf_chan"} continue
   get_full_name $cell

@@ -91,6 +91,7 @@ class Session:
         self.mode = None
         self.corner = None
         self.partitions = []
+        self.inputs = []
         self.parasitics = {}
         self.extra_sdc = None
         self.unannotated = None
@@ -119,6 +120,8 @@ class Session:
             key = fields[0]
             if key == "session" and len(fields) == 3:
                 self.mode, self.corner = fields[1], fields[2]
+            elif key == "input" and len(fields) == 4:
+                self.inputs.append(" ".join(fields[1:]))
             elif key == "partitions":
                 self.partitions = fields[1:]
             elif key == "parasitics" and len(fields) == 3:
@@ -195,6 +198,9 @@ def check_timing(results, report, paths, complete):
             sessions.append(Session(path))
         except Unreadable as error:
             problems.append(str(error))
+    inputs = {tuple(sorted(session.inputs)) for session in sessions if not session.extra_sdc}
+    if len(inputs) > 1:
+        problems.append("the sessions read different inputs, which changed during the run")
     if complete:
         timed = {(session.mode, session.corner) for session in sessions}
         absent = [f"{mode} {corner}" for mode in MODES for corner in CORNERS if (mode, corner) not in timed]
@@ -209,6 +215,8 @@ def check_timing(results, report, paths, complete):
     results = Incomplete(results, problems)
 
     report.append("Flat timing")
+    for line in sorted({line for session in sessions for line in session.inputs}):
+        report.append(f"input {line}")
     report.append(f"{'mode':6} {'corner':6} {'setup_ps':>9} {'failing':>8} {'hold_ps':>9} {'failing':>8} "
                   f"{'macro_hold_ps':>13} {'insertion_ps':>12} {'seconds':>7}")
     for session in sessions:
@@ -378,7 +386,7 @@ def check_clocks(results, report, sessions):
 def read_census(path):
     if not os.path.exists(path):
         raise Unreadable(why_missing(path))
-    census = {"blocks": [], "vt": {}, "layout_cells": None}
+    census = {"blocks": [], "vt": {}, "layout_cells": None, "input": ""}
     with open(path) as handle:
         lines = handle.read().splitlines()
     for number_of_line, line in enumerate(lines, 1):
@@ -389,6 +397,8 @@ def read_census(path):
         key = fields[0]
         if key == "design" and len(fields) == 3:
             census["design"], census["def"] = fields[1], fields[2]
+        elif key == "input" and len(fields) == 4:
+            census["input"] = " ".join(fields[1:])
         elif key == "die" and len(fields) == 5:
             census["die"] = [number(value, where) for value in fields[1:]]
         elif key == "row_area" and len(fields) == 2:
@@ -423,6 +433,11 @@ def check_census(results, report, levels, sessions):
             censuses[level] = read_census(path)
         except Unreadable as error:
             censuses[level] = str(error)
+
+    for level, _ in levels:
+        if not isinstance(censuses[level], str):
+            report.append(f"{level} census input {censuses[level]['input']}")
+    report.append("")
 
     # Hold buffers of each level, with the hold slack of each mode and corner
     report.append("Hold buffers by level and corner")
