@@ -128,17 +128,19 @@ if {$mode eq "func"} {
 
 # Clock crossings
 # The Gray count of the reference time and the ring handshake cross through two-stage
-# synchronizers, and the bound keeps the skew between bits under one core period.
+# synchronizers, and the bound keeps the skew between bits under one core period. The reference
+# and ring flops share one scan chain with the core flops, so the chain crosses from core to ref
+# and on to ring through lockup latches.
+# The flow's mode keeps the hold checks of the crossings as shift sees them, with every clock
+# from one source, so that the synchronizers, the chain and the reset of the reference time's
+# core side hold in shift.
 if {$mode ne "shift"} {
-  foreach {launch capture} {ref_clk core_clk ring_clk core_clk core_clk ring_clk} {
+  foreach {launch capture} {ref_clk core_clk ring_clk core_clk core_clk ring_clk core_clk ref_clk ref_clk ring_clk} {
     set_max_delay 678 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
-    set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
-  }
-
-  # The reference and ring flops share one scan chain with the core flops, so the chain crosses
-  # from core to ref and on to ring through lockup latches. These paths shift only.
-  foreach {launch capture} {core_clk ref_clk ref_clk ring_clk} {
-    set_max_delay 678 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
-    set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+    if {$mode eq "flow"} {
+      set_min_delay 0 -from [get_clocks $launch] -to [get_clocks $capture]
+    } else {
+      set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+    }
   }
 }
