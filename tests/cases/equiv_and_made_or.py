@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-# Deliberate test bug: one AND gate of a netlist made an OR.
-# The gate is the first of its cell that drives the data pin of a register whose output reaches a
-# port through buffers and inverters alone, so the fault shows at that port one clock later, and
-# the equivalence check must end with a difference.
+# Deliberate test bug: one AND gate of a netlist made an OR
 
 import argparse
 import gzip
@@ -38,6 +35,17 @@ def read_libraries(paths):
     return outputs, sequential
 
 
+def read_boxes(path, outputs):
+    """Output ports of the black boxes of a reference."""
+    with open(path) as handle:
+        text = handle.read()
+    for name, body in re.findall(r"module\s+(\w+)\s*\(.*?\);(.*?)endmodule", text, re.S):
+        ports = outputs.setdefault(name, set())
+        for kind, names in PORT.findall(body):
+            if kind == "output":
+                ports.update(port.strip() for port in names.split(","))
+
+
 def bus_name(net):
     return re.sub(r"\s*\[\d+\]$", "", net.strip())
 
@@ -49,9 +57,12 @@ def main():
     parser.add_argument("--from-cell", required=True)
     parser.add_argument("--to-cell", required=True)
     parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--boxes", help="black boxes of the reference")
     args = parser.parse_args()
 
     outputs, sequential = read_libraries(args.lib)
+    if args.boxes:
+        read_boxes(args.boxes, outputs)
     if args.to_cell not in outputs:
         sys.exit(f"equiv_and_made_or: no cell {args.to_cell} in the libraries")
     with open(args.netlist) as handle:
@@ -114,6 +125,7 @@ def main():
     print(f"equiv_and_made_or: {len(port_of_data_net)} registers drive an output port")
 
     # Change the first gate of the cell that loads such a data pin
+    # The fault then shows at the port one clock later, where the proof must find it.
     for cell, name, pins, match in instances:
         if cell != args.from_cell:
             continue
