@@ -1,6 +1,6 @@
 # Equivalence of the netlists with their RTL
 
-.PHONY: check-equiv check-equiv-final check-equiv-bad
+.PHONY: check-equiv check-equiv-final check-equiv-bad check-equiv-top check-equiv-top-bad
 
 FLOW_BUILD ?= build/flow
 CHAN_RTL ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/chan/*.sv))
@@ -88,27 +88,51 @@ check-equiv:
 	$(call equiv_job,$(EQUIV_BUILD)/synth,iwf_chan,$(CHAN_CLOCKS),$(SLOW_CELL_LIBS),)
 	$(EQUIV_RUN) --work $(EQUIV_BUILD)/synth synth:job.yaml:equal
 
-# Partition: routed netlist, without the scan outputs, guided by the stages of its synthesis
-# $(1) work folder
-define equiv_chan_final
-	$(call equiv_stages,$(1),iwf_chan,$(CHAN_RTL),constraints/iwf_chan.sdc,$(CHAN_PARAMS),,$(EQUIV_CHAN_SYNTH))
-	$(call equiv_reference,$(1),iwf_chan,$(CHAN_RTL),$(SLOW_CELL_LIBS),--remove-port scan_out)
-	python3 scripts/equiv/remove_port.py $(EQUIV_CHAN_FINAL) $(1)/final.v \
-	  --module iwf_chan --port scan_out || echo "equiv: scan_out not removed"
-	$(call equiv_job,$(1),iwf_chan,$(CHAN_CLOCKS),$(SLOW_CELL_LIBS),"hints: ['in/st']")
+# Routed netlist, without the scan outputs, guided by the stages of its synthesis
+# $(1) work folder, $(2) top, $(3) RTL, $(4) SDC, $(5) parameters, $(6) black boxes,
+# $(7) synthesized netlist, $(8) routed netlist, $(9) clocks, $(10) libraries
+define equiv_routed
+	$(call equiv_stages,$(1),$(2),$(3),$(4),$(5),$(6),$(7))
+	$(call equiv_reference,$(1),$(2),$(3),$(10),$(foreach box,$(6),--blackbox $(box)) --remove-port scan_out)
+	python3 scripts/equiv/remove_port.py $(8) $(1)/routed.v \
+	  --module $(2) --port scan_out || echo "equiv: scan_out not removed"
+	$(call equiv_job,$(1),$(2),$(9),$(10),"hints: ['in/st']")
 endef
 
+# Copy of a routed netlist with one AND gate before an output register made an OR: $(1) work folder,
+# $(2) libraries
+define equiv_bad_copy
+	python3 tests/cases/equiv_and_made_or.py $(1)/routed.v $(1)/in/net.v \
+	  --from-cell AND2x2_ASAP7_75t_R --to-cell OR2x2_ASAP7_75t_R \
+	  $(foreach lib,$(2),--lib $(lib)) --boxes $(1)/in/ref.v.boxes || echo "equiv: no gate changed"
+endef
+
+equiv_chan_routed = $(call equiv_routed,$(1),iwf_chan,$(CHAN_RTL),constraints/iwf_chan.sdc,$(CHAN_PARAMS),,$(EQUIV_CHAN_SYNTH),$(EQUIV_CHAN_FINAL),$(CHAN_CLOCKS),$(SLOW_CELL_LIBS))
+equiv_top_routed = $(call equiv_routed,$(1),iwf,$(TOP_RTL),constraints/iwf.sdc,,iwf_chan,$(EQUIV_TOP_SYNTH),$(EQUIV_TOP_FINAL),$(TOP_CLOCKS),$(SLOW_CELL_LIBS) $(MACRO_LIBS))
+
+# Partition: routed netlist
 check-equiv-final:
 	rm -rf $(EQUIV_BUILD)/final
-	$(call equiv_chan_final,$(EQUIV_BUILD)/final)
-	mv $(EQUIV_BUILD)/final/final.v $(EQUIV_BUILD)/final/in/net.v || echo "equiv: no routed netlist"
+	$(call equiv_chan_routed,$(EQUIV_BUILD)/final)
+	mv $(EQUIV_BUILD)/final/routed.v $(EQUIV_BUILD)/final/in/net.v || echo "equiv: no routed netlist"
 	$(EQUIV_RUN) --work $(EQUIV_BUILD)/final final:job.yaml:equal
 
-# Routed netlist with one AND gate before an output register made an OR, which must be found
+# Partition: the same job on a routed copy with one gate changed, which must end with a difference
 check-equiv-bad:
 	rm -rf $(EQUIV_BUILD)/bad
-	$(call equiv_chan_final,$(EQUIV_BUILD)/bad)
-	python3 tests/cases/equiv_and_made_or.py $(EQUIV_BUILD)/bad/final.v $(EQUIV_BUILD)/bad/in/net.v \
-	  --from-cell AND2x2_ASAP7_75t_R --to-cell OR2x2_ASAP7_75t_R \
-	  $(foreach lib,$(SLOW_CELL_LIBS),--lib $(lib)) || echo "equiv: no gate changed"
+	$(call equiv_chan_routed,$(EQUIV_BUILD)/bad)
+	$(call equiv_bad_copy,$(EQUIV_BUILD)/bad,$(SLOW_CELL_LIBS))
 	$(EQUIV_RUN) --work $(EQUIV_BUILD)/bad bad:job.yaml:different
+
+# Top: routed netlist, with the partitions as black boxes and the SRAMs compared at their pins
+check-equiv-top:
+	rm -rf $(EQUIV_BUILD)/top
+	$(call equiv_top_routed,$(EQUIV_BUILD)/top)
+	mv $(EQUIV_BUILD)/top/routed.v $(EQUIV_BUILD)/top/in/net.v || echo "equiv: no routed netlist"
+	$(EQUIV_RUN) --work $(EQUIV_BUILD)/top top:job.yaml:equal
+
+check-equiv-top-bad:
+	rm -rf $(EQUIV_BUILD)/top_bad
+	$(call equiv_top_routed,$(EQUIV_BUILD)/top_bad)
+	$(call equiv_bad_copy,$(EQUIV_BUILD)/top_bad,$(SLOW_CELL_LIBS) $(MACRO_LIBS))
+	$(EQUIV_RUN) --work $(EQUIV_BUILD)/top_bad top_bad:job.yaml:different
