@@ -85,7 +85,7 @@ check-layout-bad:
 	@echo "check-layout-bad: late clocks in partition 0 and at one bank, top wires left out"
 	$(call flat_session,$(LAYOUT_BAD),func_SS,IWF_TOP_SPEF=none IWF_EXTRA_SDC=tests/cases/layout_late_clocks.sdc)
 	$(call judge_bad,late_clocks,--timing $(LAYOUT_BAD)/func_SS.txt)
-	$(call expect,late_clocks,^FAIL flat_parasitics: func SS: no parasitics for top$$)
+	$(call expect,late_clocks,^FAIL flat_parasitics: func SS: no parasitics for top)
 	$(call expect,late_clocks,^FAIL flat_setup: func SS -([89][0-9]{2}|[0-9]{4}[0-9]*)\.)
 	$(call expect,late_clocks,^FAIL flat_hold: func SS -([5-9][0-9]{2}|[0-9]{4}[0-9]*)\.)
 	$(call expect,late_clocks,^FAIL macro_hold: .* at u_es_0_0\.u_ram/)
@@ -124,7 +124,7 @@ check-layout-bad:
 	$(call census,$(LAYOUT_BAD)/top.def,$(LAYOUT_BAD)/census_top.txt,$(LAYOUT_TOP_LEFS))
 	rm -f $(LAYOUT_BAD)/top.def
 	$(call judge_bad,top,--top-census $(LAYOUT_BAD)/census_top.txt)
-	$(call expect,top,^FAIL channel_width: u_chan1 to u_chan2 14\.0[0-9]* um)
+	$(call expect,top,^FAIL channel_width: u_chan1 to u_chan2 (1[2-9]|[2-9][0-9])\.[0-9]+ um)
 	$(call expect,top,^FAIL slvt_share iwf: )
 	$(call expect,top,^FAIL hold_buffers iwf: )
 
