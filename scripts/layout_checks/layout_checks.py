@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import math
 import os
 import re
 import statistics
@@ -28,9 +29,6 @@ CORNERS = ("SS", "TT", "FF")
 PARTITION = re.compile(r"^(u_chan\d+)/")
 MACRO_CHANNEL = re.compile(r"^u_(?:es|ps)_(\d+)_\d+")
 TIE_CELL = re.compile(r"^TIE(HI|LO)")
-
-# Cells that the layout flow adds for the clock tree and hold, by instance name
-TREE_OR_HOLD = re.compile(r"^(hold|clkbuf_)")
 
 
 class Results:
@@ -198,6 +196,9 @@ def check_timing(results, report, paths, complete):
             sessions.append(Session(path))
         except Unreadable as error:
             problems.append(str(error))
+    order = {(mode, corner): index for index, (mode, corner) in
+             enumerate((mode, corner) for mode in MODES for corner in CORNERS)}
+    sessions.sort(key=lambda session: order.get((session.mode, session.corner), len(order)))
     inputs = {tuple(sorted(session.inputs)) for session in sessions if not session.extra_sdc}
     if len(inputs) > 1:
         problems.append("the sessions read different inputs, which changed during the run")
@@ -215,6 +216,8 @@ def check_timing(results, report, paths, complete):
     results = Incomplete(results, problems)
 
     report.append("Flat timing")
+    report.append("The SRAMs are timed on their typical views with a 10% derate at every corner, so the macro")
+    report.append("figures are estimates.")
     for line in sorted({line for session in sessions for line in session.inputs}):
         report.append(f"input {line}")
     report.append(f"{'mode':6} {'corner':6} {'setup_ps':>9} {'failing':>8} {'hold_ps':>9} {'failing':>8} "
@@ -306,14 +309,15 @@ def check_clocks(results, report, sessions):
     hierarchy_failing = []
     hierarchy_worst = None
     report.append("Clock arrival at the registers (late, ps)")
+    report.append("The spread is the latest less the earliest arrival, and bounds the skew between any two registers.")
     report.append(f"{'mode':6} {'corner':6} {'clock':10} {'level':8} {'registers':>9} {'min':>8} {'max':>8} {'spread':>7}")
     for session in sessions:
         insertion, pin = insertion_of(session)
-        if insertion != insertion or not session.arrivals.get("core_clk"):
+        if math.isnan(insertion):
             insertion_failing.append(f"{session.name}: no partition register on core_clk")
         elif insertion > INSERTION_MAX_PS:
             insertion_failing.append(f"{session.name} {insertion:.1f} ps at {pin}")
-        if insertion == insertion and (insertion_worst is None or insertion > insertion_worst[0]):
+        if not math.isnan(insertion) and (insertion_worst is None or insertion > insertion_worst[0]):
             insertion_worst = (insertion, session.name)
         for clock in sorted(session.arrivals):
             groups = session.groups(clock)
