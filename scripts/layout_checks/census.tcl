@@ -5,6 +5,8 @@ set report $::env(IWF_REPORT)
 set extra_lefs [expr {[info exists ::env(IWF_EXTRA_LEFS)] ? $::env(IWF_EXTRA_LEFS) : ""}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 file delete $report
+
+# Check the inputs
 foreach file [concat $def_file $extra_lefs] {
   if {![file readable $file]} {
     error "census: cannot read $file"
