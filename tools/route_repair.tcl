@@ -16,6 +16,7 @@ read_sdc $::env(IWF_SDC)
 set_propagated_clock [all_clocks]
 
 # Repair hold, then setup, on extracted wires
-repair_routed_timing -hold_margin 10 -setup_margin 0 -extract_args $extract
+repair_routed_timing -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -extract_args $extract
 report_worst_slack -max
 report_worst_slack -min
