@@ -10,13 +10,13 @@ repair_clock_tree -max_skew 40 -extract_args $extract
 # Read the constraints again on extracted wires
 # The port budgets count from a register at the mean clock arrival, which was picked on the
 # estimated tree and lies 30 ps off the mean once routed.
-extract_parasitics {*}$extract
+extract_parasitics {*}$extract -for_timing
 set ::clock_tree_built 1
 read_sdc $::env(IWF_SDC)
 set_propagated_clock [all_clocks]
 
 # Repair hold, then setup, on extracted wires
-repair_routed_timing -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
+repair_routed_timing -hold_margin $::env(IWF_HOLD_MARGIN) -setup_margin $::env(IWF_SETUP_MARGIN) \
   -extract_args $extract
 report_worst_slack -max
 report_worst_slack -min
