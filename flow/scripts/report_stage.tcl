@@ -36,7 +36,7 @@ set_wire_rc -clock -layer M5
 switch $parasitics {
   placement { estimate_parasitics -placement }
   global { estimate_parasitics -global_routing }
-  extracted { extract_parasitics -ext_model_file $platform/rcx_patterns.rules }
+  extracted { extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing }
   default { error "report_stage: unknown parasitics $parasitics" }
 }
 

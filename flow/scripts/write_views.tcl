@@ -49,7 +49,7 @@ set_case_analysis 0 [get_ports scan_mode]
 source $platform/setRC.tcl
 if {$routed} {
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 } else {
   estimate_parasitics -placement
 }
