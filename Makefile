@@ -6,7 +6,7 @@ include tools/tools.mk
 SHELL = /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all synth place early-defs views check-floorplan check-floorplan-bad ci-flow clean-flow FORCE \
-  cts-chan grt-chan route-chan cts-top grt-top route
+  cts-chan grt-chan route-chan views-routed cts-top grt-top route
 
 FLOW_BUILD = build/flow
 FLOW_THREADS = 8
@@ -147,12 +147,17 @@ ci-flow: check-floorplan
 # Clock tree, routing and GDS of both levels
 include flow/route.mk
 
-CHAN_ROUTE_SETTINGS = $(call cts_settings,iwf_chan) $(repair_settings) $(route_settings)
-TOP_ROUTE_SETTINGS = $(call cts_settings,iwf) $(repair_settings) $(route_settings)
+CHAN_ROUTE_SETTINGS = $(call cts_settings,iwf_chan) $(call repair_settings,10,10) $(route_settings)
+CHAN_PORT_REPAIR_VARS = IWF_LEVEL=iwf_chan IWF_ODB=$(CHAN_RESULTS)/5_2_route.odb IWF_EXTRA_LIBS= IWF_TOP_LAYER=M6 \
+  IWF_HOLD_MARGIN=10 IWF_DRC_REPORT=$(CHAN)/reports/asap7/iwf_chan/base/5_route_drc.rpt
+TOP_ROUTE_SETTINGS = $(call cts_settings,iwf) $(call repair_settings,15,10) $(route_settings)
+TOP_PORT_REPAIR_VARS = IWF_LEVEL=iwf IWF_ODB=$(TOP_RESULTS)/5_2_route.odb IWF_TOP_LAYER=M7 IWF_HOLD_MARGIN=10 \
+  'IWF_EXTRA_LIBS=$(MACRO_LIBS) $(CHAN_ROUTED_VIEWS)/iwf_chan_@CORNER@.lib' \
+  IWF_DRC_REPORT=$(TOP)/reports/asap7/iwf/base/5_route_drc.rpt
 
 $(eval $(call signature,$(STAMPS)/iwf_chan.cts,$(CTS_SCRIPTS) flow/iwf_chan/config.mk constraints/iwf_chan.sdc tools/tools.mk,threads=$(FLOW_THREADS) $(CHAN_ROUTE_SETTINGS)))
 $(eval $(call signature,$(STAMPS)/iwf_chan.grt,$(GRT_SCRIPTS) flow/iwf_chan/config.mk tools/tools.mk,threads=$(FLOW_THREADS) $(CHAN_ROUTE_SETTINGS)))
-$(eval $(call signature,$(STAMPS)/iwf_chan.route,flow/route.mk tools/route_repair.tcl flow/iwf_chan/config.mk tools/tools.mk,threads=$(FLOW_THREADS) $(CHAN_ROUTE_SETTINGS)))
+$(eval $(call signature,$(STAMPS)/iwf_chan.route,flow/route.mk tools/route_repair.tcl flow/scripts/port_repair.tcl flow/iwf_chan/config.mk tools/tools.mk,threads=$(FLOW_THREADS) $(CHAN_ROUTE_SETTINGS)))
 
 $(CHAN_RESULTS)/4_cts.odb: $(CHAN_RESULTS)/3_place.odb $(STAMPS)/iwf_chan.cts
 	$(call run_layout,iwf_chan,$(CHAN_ROUTE_SETTINGS) do-cts)
@@ -160,8 +165,12 @@ $(CHAN_RESULTS)/4_cts.odb: $(CHAN_RESULTS)/3_place.odb $(STAMPS)/iwf_chan.cts
 $(CHAN_RESULTS)/5_1_grt.odb: $(CHAN_RESULTS)/4_cts.odb $(STAMPS)/iwf_chan.grt
 	$(call run_layout,iwf_chan,$(CHAN_ROUTE_SETTINGS) do-5_1_grt)
 
+# Detailed routing, then the repair at the ports in a session of its own, then fill
 $(CHAN_RESULTS)/5_route.odb: $(CHAN_RESULTS)/5_1_grt.odb $(STAMPS)/iwf_chan.route
-	$(call run_layout,iwf_chan,$(CHAN_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call run_layout,iwf_chan,$(CHAN_ROUTE_SETTINGS) do-5_2_route)
+	$(call run_router,flow/scripts/port_repair.tcl,$(CHAN)/port_repair.log,$(CHAN_PORT_REPAIR_VARS))
+	grep '^port_repair' $(CHAN)/port_repair.log
+	$(call run_layout,iwf_chan,$(CHAN_ROUTE_SETTINGS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 $(CHAN_RESULTS)/6_final.gds: $(CHAN_RESULTS)/5_route.odb
 	$(call run_layout,iwf_chan,$(CHAN_ROUTE_SETTINGS) do-finish do-gds)
@@ -195,7 +204,7 @@ SRAM_VIEW_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLO
 
 $(eval $(call signature,$(STAMPS)/iwf.cts,$(CTS_SCRIPTS) flow/scripts/top_clocks.tcl flow/iwf/config.mk constraints/iwf.sdc tools/tools.mk,threads=$(FLOW_THREADS) $(TOP_ROUTE_SETTINGS)))
 $(eval $(call signature,$(STAMPS)/iwf.grt,$(GRT_SCRIPTS) flow/iwf/config.mk tools/tools.mk,threads=$(FLOW_THREADS) $(TOP_ROUTE_SETTINGS)))
-$(eval $(call signature,$(STAMPS)/iwf.route,flow/route.mk tools/route_repair.tcl flow/iwf/config.mk tools/tools.mk,threads=$(FLOW_THREADS) $(TOP_ROUTE_SETTINGS)))
+$(eval $(call signature,$(STAMPS)/iwf.route,flow/route.mk tools/route_repair.tcl flow/scripts/port_repair.tcl flow/iwf/config.mk tools/tools.mk,threads=$(FLOW_THREADS) $(TOP_ROUTE_SETTINGS)))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(CHAN_ROUTED_VIEWS)/iwf_chan.lef $(STAMPS)/iwf.cts
 	$(call run_layout,iwf,$(TOP_ROUTE_SETTINGS) do-cts)
@@ -204,7 +213,10 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/iwf.grt
 	$(call run_layout,iwf,$(TOP_ROUTE_SETTINGS) do-5_1_grt)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMPS)/iwf.route
-	$(call run_layout,iwf,$(TOP_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call run_layout,iwf,$(TOP_ROUTE_SETTINGS) do-5_2_route)
+	$(call run_router,flow/scripts/port_repair.tcl,$(TOP)/port_repair.log,$(TOP_PORT_REPAIR_VARS))
+	grep '^port_repair' $(TOP)/port_repair.log
+	$(call run_layout,iwf,$(TOP_ROUTE_SETTINGS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
 	$(call run_layout,iwf,$(TOP_ROUTE_SETTINGS) do-finish do-gds)
@@ -217,6 +229,7 @@ cts-top: $(TOP_RESULTS)/4_cts.odb
 grt-top: $(TOP_RESULTS)/5_1_grt.odb
 route: route-chan $(TOP)/iwf.final.def
 
+views-routed: $(CHAN_ROUTED_VIEWS)/iwf_chan.lef
 cts-chan: $(CHAN_RESULTS)/4_cts.odb
 grt-chan: $(CHAN_RESULTS)/5_1_grt.odb
 route-chan: $(CHAN)/iwf_chan.final.def
@@ -224,5 +237,31 @@ route-chan: $(CHAN)/iwf_chan.final.def
 clean-flow:
 	rm -rf $(FLOW_BUILD)
 
+# Router DRC of a routed level: the flow's report must exist and list no violation
+check_router_drc = python3 scripts/check_router_drc.py $(1)
+
+.PHONY: check-router-drc
+check-router-drc: route
+	$(call check_router_drc,$(CHAN)/reports/asap7/iwf_chan/base/5_route_drc.rpt)
+	$(call check_router_drc,$(TOP)/reports/asap7/iwf/base/5_route_drc.rpt)
+
+# Whole sign-off of both levels, each in a run of its own, and the project's own checks
+# The partition is signed off first, since the top reads its report. Every run is made even
+# after a failure, and the target fails at the end if any did.
+SIGNOFF_BUILD = build/signoff
+SIGNOFF_THREADS = 4
+SIGNOFF_OWN_CHECKS = check-router-drc check-layout check-layout-bad check-scan-shift check-scan-shift-bad \
+  check-reset-x check-reset-x-bad check-equiv-final check-equiv-bad check-equiv-top check-equiv-top-bad
+
+.PHONY: signoff
+signoff: route
+	@failed=0; \
+	signoff run signoff/iwf_chan.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_BUILD)/iwf_chan || failed=$$((failed + 1)); \
+	signoff run signoff/iwf.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_BUILD)/iwf || failed=$$((failed + 1)); \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "signoff: $$failed failed"; [ $$failed -eq 0 ]
+
 # The project's own checks and the CI targets, kept in files of their own
--include checks.mk ci.mk tools/equiv.mk
+-include checks.mk ci.mk layout_checks.mk tools/equiv.mk

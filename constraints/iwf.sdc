@@ -123,7 +123,13 @@ if {$mode eq "func"} {
   set_max_delay 5000 -from $test_inputs
   set_max_delay 5000 -to [get_ports scan_out*]
   set_max_delay $reset_bound -ignore_clock_latency -from $reset_ports
-  set_false_path -hold -from $reset_ports
+
+  # Hold the resets at least 20 ps from the pin
+  # The bound turns their hold and removal checks into a minimum delay of 0 from the pin against
+  # the capturing clock's whole insertion delay. In shift the tester drives them at the core
+  # clock's mean arrival, where the top's reset synchronizers are clocked, so a small margin
+  # besides the removal time and the uncertainty covers shift.
+  set_min_delay 20 -ignore_clock_latency -from $reset_ports
 }
 
 # Clock crossings
@@ -131,15 +137,13 @@ if {$mode eq "func"} {
 # synchronizers, and the bound keeps the skew between bits under one core period. The reference
 # and ring flops share one scan chain with the core flops, so the chain crosses from core to ref
 # and on to ring through lockup latches.
-# The flow's mode keeps the hold checks of the crossings as shift sees them, with every clock
-# from one source, so that the synchronizers, the chain and the reset of the reference time's
-# core side hold in shift.
+# The flow's mode keeps the hold checks of the crossings, which the clocks' common edge at time
+# zero makes the same as in shift, where every clock comes from one source. The synchronizers,
+# the chain, the scan outputs and the reset of the reference time's core side then hold in shift.
 if {$mode ne "shift"} {
   foreach {launch capture} {ref_clk core_clk ring_clk core_clk core_clk ring_clk core_clk ref_clk ref_clk ring_clk} {
     set_max_delay 678 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
-    if {$mode eq "flow"} {
-      set_min_delay 0 -from [get_clocks $launch] -to [get_clocks $capture]
-    } else {
+    if {$mode eq "func"} {
       set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
     }
   }

@@ -124,28 +124,28 @@ if {$mode eq "func"} {
   set_max_delay 5000 -to [get_ports scan_out*]
   set_max_delay $reset_bound -ignore_clock_latency -from $reset_ports
 
-  # Hold the resets at least 130 ps from the pin
-  # The flow counts them from the pin, while shift counts them from the core clock's mean arrival,
-  # and the line tree clocks its reset synchronizers up to about 70 ps after that mean, with a
-  # removal time of up to 46 ps. Timed from the pin with the tree's latency, the removal checks
-  # would ask for the whole insertion delay.
-  set_min_delay 130 -ignore_clock_latency -from $reset_ports
+  # Hold the resets at least 60 ps from the pin
+  # The bound turns their hold and removal checks into a minimum delay of 0 from the pin against
+  # the capturing clock's whole insertion delay. In shift the tester drives them at the core
+  # clock's mean arrival, and the line tree clocks the line domain's reset synchronizers about
+  # 50 ps after that mean at FF, with 26 ps of removal time on top, which 60 ps from the pin
+  # covers together with the removal time and the uncertainty that this check adds.
+  set_min_delay 60 -ignore_clock_latency -from $reset_ports
 }
 
 # Clock crossings
 # The line and core clocks are asynchronous. Gray pointers and handshake toggles cross through
 # two-stage synchronizers, and the bound keeps the skew between bits under one core period.
-# The flow's mode keeps the hold checks of the crossings as shift sees them, with both clocks
-# from one source, so that the synchronizers and the scan inputs into line flops hold in shift.
-if {$mode eq "flow"} {
+# The flow's mode keeps the crossings' hold checks, which the clocks' common edge at time zero
+# makes the same as in shift, where both clocks come from one source. The synchronizers and the
+# scan inputs into line flops then hold in shift. A minimum delay in their place would also
+# time the resets from the pin against the whole insertion delay of the line tree.
+if {$mode ne "shift"} {
   set_max_delay 678 -ignore_clock_latency -from [get_clocks line_clk] -to [get_clocks core_clk]
-  set_min_delay 0 -from [get_clocks line_clk] -to [get_clocks core_clk]
   set_max_delay 678 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks line_clk]
-  set_min_delay 0 -from [get_clocks core_clk] -to [get_clocks line_clk]
-} elseif {$mode eq "func"} {
-  set_max_delay 678 -ignore_clock_latency -from [get_clocks line_clk] -to [get_clocks core_clk]
+}
+if {$mode eq "func"} {
   set_false_path -hold -from [get_clocks line_clk] -to [get_clocks core_clk]
-  set_max_delay 678 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks line_clk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks line_clk]
 }
 

@@ -11,11 +11,17 @@ cts_settings = \
   IWF_SDC=$(abspath constraints/$(1).sdc) \
   'CTS_ARGS=$(CTS_TREE_ARGS)'
 
-# Repair margins after the tree, in ps
-# A hold margin of 10 ps covers the difference between a partition timed alone and flat.
+# Repair margins after the tree, in ps: $(1) setup, $(2) hold
+# A hold margin of 10 ps covers the difference between a partition timed alone and flat. The
+# partition repairs setup with 10 ps to spare and the top with 15, since sign-off's extraction
+# read paths from the partitions into the merge up to 13 ps slower than the router's own. The routed repair reads
+# the margins under names of its own, because the layout flow erases its own margins before
+# routing.
 repair_settings = \
-  HOLD_SLACK_MARGIN=10 \
-  SETUP_SLACK_MARGIN=0
+  SETUP_SLACK_MARGIN=$(1) \
+  HOLD_SLACK_MARGIN=$(2) \
+  IWF_SETUP_MARGIN=$(1) \
+  IWF_HOLD_MARGIN=10
 
 # Global route, and repair after detailed routing
 route_settings = \
