@@ -259,11 +259,13 @@ def check_timing(results, report, paths, complete):
         results.judge("flat_setup", False, "cannot run: no session at SS")
     else:
         failing = [f"{session.name} {session.worst['setup']:.1f} ps ({session.failing['setup']} ends, "
-                   f"worst at {session.paths['setup'][0][3]})" for session in slow if session.worst["setup"] < 0]
+                   f"worst at {session.paths['setup'][0][3]}, {session.paths['setup'][0][1]} to "
+                   f"{session.paths['setup'][0][2]})" for session in slow if session.worst["setup"] < 0]
         results.judge("flat_setup", not failing, "; ".join(failing) if failing else
                       ", ".join(f"{session.name} {session.worst['setup']:.1f} ps" for session in slow))
     failing = [f"{session.name} {session.worst['hold']:.1f} ps ({session.failing['hold']} ends, "
-               f"worst at {session.paths['hold'][0][3]})" for session in sessions if session.worst["hold"] < 0]
+               f"worst at {session.paths['hold'][0][3]}, {session.paths['hold'][0][1]} to "
+               f"{session.paths['hold'][0][2]})" for session in sessions if session.worst["hold"] < 0]
     results.judge("flat_hold", not failing, "; ".join(failing) if failing else
                   ", ".join(f"{session.name} {session.worst['hold']:.1f} ps" for session in sessions))
 
