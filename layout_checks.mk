@@ -50,12 +50,12 @@ endef
 
 check-layout:
 	@mkdir -p $(LAYOUT_CHECKS_BUILD)/flat
-	$(call flat_session,$(LAYOUT_CHECKS_BUILD)/flat,func_SS,IWF_TOP_SPEF=$(LAYOUT_TOP_SPEF))
-	$(call flat_session,$(LAYOUT_CHECKS_BUILD)/flat,func_TT,IWF_TOP_SPEF=$(LAYOUT_TOP_SPEF))
-	$(call flat_session,$(LAYOUT_CHECKS_BUILD)/flat,func_FF,IWF_TOP_SPEF=$(LAYOUT_TOP_SPEF))
-	$(call flat_session,$(LAYOUT_CHECKS_BUILD)/flat,shift_SS,IWF_TOP_SPEF=$(LAYOUT_TOP_SPEF))
-	$(call flat_session,$(LAYOUT_CHECKS_BUILD)/flat,shift_TT,IWF_TOP_SPEF=$(LAYOUT_TOP_SPEF))
-	$(call flat_session,$(LAYOUT_CHECKS_BUILD)/flat,shift_FF,IWF_TOP_SPEF=$(LAYOUT_TOP_SPEF))
+	$(call flat_session,$(LAYOUT_CHECKS_BUILD)/flat,func_SS,IWF_TOP_SPEF=$(LAYOUT_TOP_SPEF) IWF_EXTRA_SDC=constraints/iwf_flat.sdc)
+	$(call flat_session,$(LAYOUT_CHECKS_BUILD)/flat,func_TT,IWF_TOP_SPEF=$(LAYOUT_TOP_SPEF) IWF_EXTRA_SDC=constraints/iwf_flat.sdc)
+	$(call flat_session,$(LAYOUT_CHECKS_BUILD)/flat,func_FF,IWF_TOP_SPEF=$(LAYOUT_TOP_SPEF) IWF_EXTRA_SDC=constraints/iwf_flat.sdc)
+	$(call flat_session,$(LAYOUT_CHECKS_BUILD)/flat,shift_SS,IWF_TOP_SPEF=$(LAYOUT_TOP_SPEF) IWF_EXTRA_SDC=constraints/iwf_flat.sdc)
+	$(call flat_session,$(LAYOUT_CHECKS_BUILD)/flat,shift_TT,IWF_TOP_SPEF=$(LAYOUT_TOP_SPEF) IWF_EXTRA_SDC=constraints/iwf_flat.sdc)
+	$(call flat_session,$(LAYOUT_CHECKS_BUILD)/flat,shift_FF,IWF_TOP_SPEF=$(LAYOUT_TOP_SPEF) IWF_EXTRA_SDC=constraints/iwf_flat.sdc)
 	$(call census,$(LAYOUT_CHAN_DEF),$(LAYOUT_CHECKS_BUILD)/census_iwf_chan.txt,)
 	$(call census,$(LAYOUT_TOP_DEF),$(LAYOUT_CHECKS_BUILD)/census_iwf.txt,$(LAYOUT_TOP_LEFS))
 	python3 scripts/layout_checks/layout_checks.py --report $(LAYOUT_CHECKS_BUILD)/report.txt \
