@@ -37,11 +37,13 @@ all: place early-defs check-floorplan
 
 # Record what a stage reads, by content, so that a stage reruns only when that changes
 # $(1) signature file, $(2) input files, $(3) settings
+# The new record gets a name of its own for each shell, since two make runs can check the same
+# stage at once.
 define signature
 $(1): FORCE
 	@mkdir -p $$(dir $$@)
-	@{ printf '%s\n' '$(3)'; sha256sum $(2) | sed 's|  $(CURDIR)/|  |'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "changed: $$(notdir $$@)"; fi
+	@new=$$@.$$$$$$$$.new; { printf '%s\n' '$(3)'; sha256sum $(2) | sed 's|  $(CURDIR)/|  |'; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "changed: $$(notdir $$@)"; fi
 endef
 
 # Synthesis

@@ -47,7 +47,7 @@ ci-equiv: route
 	$(MAKE) --no-print-directory check-equiv-final check-equiv-bad check-equiv-top check-equiv-top-bad
 
 # The project's own checks, each also seen to fail on its bad input
-ci-own: check-reset-x check-reset-x-bad check-scan-shift check-scan-shift-bad check-layout-bad
+ci-own: route check-reset-x check-reset-x-bad check-scan-shift check-scan-shift-bad check-layout-bad
 
 # Small picture of the routed top for the README (doc/images/iwf_routed.png)
 .PHONY: picture
