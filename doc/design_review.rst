@@ -61,7 +61,7 @@ run that covers it. Test runs are the runs of the top-level testbench
      - The macros need 63 ps of hold; the clock offset leaves 13 to 22 ps after OCV, so 1,296 macro inputs miss hold by about 11 ps at FF.
      - medium
      - A minimum output delay on ``es_*`` and ``ps_*`` for each corner (see the implementation guide (``doc/implementation.rst``)), fixed inside the partitions.
-     - flat timing of the routed design at SS, TT and FF in both modes, and the hold-buffer record
+     - flat timing of the routed design at SS, TT and FF in both modes (``make check-layout`` on route-10 and top-9): every timed SRAM input holds, worst +83.1 ps at FF (512 tied write-mask pins are untimed); hold buffers 3.73% of the partition's and 6.97% of the top's cell area
    * - DR-10
      - A partition draws 3.3 W/mm2, not the 2.3 W/mm2 average, so a 1%/2% split of the drop leaves the top over its share.
      - medium

@@ -499,11 +499,53 @@ routed trees, reads the SDC again on extracted wires and repairs setup and
 hold with the router's routed repair, which routes its changes at once.
 
 At the top the SRAM clock pins are taken off their nets before the tree
-(``flow/scripts/sram_clocks.tcl``) and hung afterwards on the leaf net of the
-nearest top register of the same clock, or on the nearest leaf of that tree
-where no such register is near, since the tree builder would
-otherwise give them a tree of their own that clocks them well ahead of the
-flops. The top reads the routed partition's views from the tree on, and its
+(``flow/scripts/top_clocks.tcl``), since the tree builder would put them on
+one macro tree with the partitions. After the tree each channel's macros get a
+branch of two stages, fed from the net of that partition's ``core_clk`` pin:
+a root buffer in the middle of the group drives one buffer beside each macro's
+clock pins. The partition pin itself passes two buffers of its own, so the
+macros lead the partition flops by about the partition's insertion less the
+branch's longer wires. Each line clock passes one top buffer between its port
+and its partition. The arrivals that the tree builder's hook prints at SS, on
+placement wires, for the top of run top-9 are:
+
+.. list-table:: Clock arrival at SS after the tree (top-9, placement wires)
+   :header-rows: 1
+
+   * - Channel
+     - ``core_clk`` pin (ps)
+     - partition flops, pin plus 141 ps (ps)
+     - elastic-store banks (ps)
+     - phase-state macros (ps)
+   * - 0
+     - 337.8
+     - 478.8
+     - 395.5 to 402.0
+     - 415.7 to 417.9
+   * - 1
+     - 326.8
+     - 467.8
+     - 383.3 to 389.9
+     - 403.6 to 405.7
+   * - 2
+     - 334.2
+     - 475.2
+     - 409.0 to 415.6
+     - 429.3 to 431.5
+   * - 3
+     - 354.8
+     - 495.8
+     - 417.2 to 423.8
+     - 437.4 to 439.6
+
+The banks lead the partition flops by 60 to 85 ps and the phase-state macros
+by 44 to 64 ps, more than the plan's 50 ps, which costs the write paths into
+the macros setup margin and gives their hold as much more. The 141 ps is the
+``max_clock_tree_path`` of the routed partition's slow view at a sharp clock
+edge. The flat timing check (below) gives the figures on
+extracted wires.
+
+The top reads the routed partition's views from the tree on, and its
 GDS merge takes the partition's GDS. The fakeregfile has no GDS, which
 ``GDS_ALLOW_EMPTY`` allows.
 
@@ -523,6 +565,42 @@ router's command, which ``tools/README.rst`` names::
      IWF_PARASITICS=extracted IWF_REPORT=build/route/shift.FF.rpt IWF_EXTRA_LIBS= \
      IWF_ODB=build/flow/iwf_chan/results/asap7/iwf_chan/base/6_final.odb \
      ROUTER -no_init -threads 8 -exit flow/scripts/report_stage.tcl
+
+Repair at the ports after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's own repair leaves paths that begin or end at a port alone, because
+the port's buffer stands next to the pin. A scripted stage
+(``flow/scripts/port_repair.tcl``) runs after detailed routing at both levels,
+in a session of its own with SS and FF loaded, the flow's mode and extracted
+wires. It gives the register behind an output that misses setup its SLVT
+flavour, which shares the footprint and keeps the wires, and inserts delay
+buffers between a port's buffer and the logic where the port misses hold by
+less than 10 ps of margin. Each round routes the new buffers and extracts
+again, up to three rounds. On route-10 it swapped the register behind
+``es_rsel[0]``, which missed setup by 1.9 ps, and found no hold miss.
+
+Layout checks
+~~~~~~~~~~~~~
+
+``make check-layout`` judges both routed levels for what sign-off does not
+measure, and writes every figure to ``build/layout_checks/report.txt``:
+
+* flat timing of the top with its four partitions (each level's final netlist
+  and parasitics, a partition's under its instance name), one session for
+  each mode and corner, with ``constraints/iwf_flat.sdc`` giving the
+  partitions' own crossings the exceptions of their functional mode;
+* hold on every SRAM input at SS, TT and FF (DR-9), the insertion delay of
+  ``core_clk`` to partition flops (650 ps), the skew within each domain
+  (60 ps) and between top and partition flops (120 ps), and the lead of each
+  SRAM clock pin over the partition flops (25 to 75 ps);
+* the hold buffers of each level (under 7% of the standard-cell area), the
+  SLVT share (32% of cells), the partition's utilization without the tree
+  and hold buffers (60% to 68%), and the plain channels (12 um);
+* the sum of the two levels' static drops from sign-off's reports (3%).
+
+``make check-layout-bad`` runs the same scripts on spoiled inputs and passes
+only when each check fails for the reason that its input was spoiled.
 
 Floorplan check
 ~~~~~~~~~~~~~~~

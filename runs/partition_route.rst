@@ -230,3 +230,84 @@ two trees, which the flow's mode now joins through the crossings' hold
 checks. The flow's session ends at -35.2 ps of setup and -34.1 ps of hold in
 its own mode, with no router violation. This is the partition that the top
 uses. It was not timed alone or signed off in the time left.
+
+Sign-off of route-5
+-------------------
+
+The whole ``signoff run`` on route-5 (``build/signoff/iwf_chan.full-1``, -j 4,
+about 95 minutes) passed lock, placement, size, design, LVS, grid, RTL and
+equivalence, bench, coverage, power, IR, routing, parasitics, corners,
+clocks, sdc and constrained. It failed these:
+
+.. list-table:: Failures of the sign-off run on route-5
+   :header-rows: 1
+
+   * - Check
+     - Finding
+     - Action
+   * - structure
+     - 32 unread inputs, ``ps_rdata0[31:0]``
+     - listed under ``[[allow]]``: the rate word of ps0 is only written
+   * - crossings
+     - 7,799 crossings with no ``[[crossing]]`` entry
+     - entries for the resets, synchronizers and qualified data
+   * - slack
+     - setup in the functional mode at SS -21.0 ps, 218 endpoints, all from
+       ``core_rst_n`` within its 400 ps bound
+     - see below
+   * - electrical
+     - ``line_rst_n`` meets logic with no buffer
+     - see below
+   * - exceptions
+     - four crossing exceptions matched no path
+     - the SDC was edited while the run read it, so its sessions read
+       different files; not a finding of the design
+
+The reset paths pass the synchronizers' scan bypass. Synthesis maps the
+bypass with the logic behind it into an AO222 that holds a consensus term
+(``stage[1] & core_rst_n``), so case analysis on ``scan_mode`` cannot take
+the raw reset's arc out, and the flow's mode held the resets 130 ps from the
+pin with hold buffers on those same paths.
+
+Timing reports without wires
+----------------------------
+
+``report_stage.tcl``, ``write_views.tcl`` and the routed repair's first read
+of the constraints extracted the routed wires without ``-for_timing``, and
+the router's timer then sees no wires. The figures that ``report_stage.tcl``
+gave on extracted wires up to route-5 (route-4 above among them) and the
+routed partition views that the top used up to top-8 were computed that way,
+so they are not results. All three now extract with ``-for_timing``.
+
+route-6 to route-10
+-------------------
+
+.. list-table:: Partition runs after route-5
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Outcome
+   * - route-6
+     - flow's reset minimum delay split: 130 ps to the synchronizers'
+       asynchronous pins, 100 ps elsewhere
+     - timed without wires, so its figures are not kept
+   * - route-7
+     - hold margin of 30 ps before routing
+     - 28,078 hold buffers, 12.5% of the cell area; dropped
+   * - route-8
+     - hold repair at the ports in a session of its own after routing
+       (``flow/scripts/port_hold.tcl``), timing with wires
+     - at SS the reset bound missed by 114 ps and recovery at the core reset
+       synchronizer by 31 ps: the minimum delays at FF need a chain of hold
+       buffers that is 2.5 times as slow at SS
+   * - route-9
+     - flow's resets timed for hold and removal from the mean clock arrival,
+       as in shift, in place of the minimum delays
+     - ``core_rst_n`` missed hold by 190 ps in the flow's mode, because the
+       crossings' minimum delay of 0 also caught the reset ports' paths into
+       line flops, without the reference pin's latency
+   * - route-10
+     - crossings keep their ordinary hold checks in the flow's mode, with no
+       minimum delay
+     - see below

@@ -33,3 +33,11 @@ top-1,iwf,clock tree,-1139.4,-494372,,not routed,not routed,,"eight SRAM clock p
 top-2,iwf,global route,-120.9,-21688,-135.4,stopped,not routed,,"all SRAM clock pins on leaves; 15182 hold buffers; global route stopped: no access point on 5936 bank pins, banks 12 nm off the M4 track grid"
 top-3,iwf,global route,-57.0,,-58.7,stopped,not routed,,"banks on the 2.16 um grid reach pin access; 14440 hold buffers; stopped at no access point on 1664 phase-state SRAM pins"
 top-4,iwf,global route,-307.8,-64503,-158.0,7 edges with free tracks,not routed,,"all SRAMs on the 2.16 um grid; pin access passed; 15008 + 3839 hold buffers; SRAM clocks on leaves, later than the partition flops; detailed route not started"
+top-5,iwf,global route,+15.5,0,+12.1,free tracks,not routed,,"SRAM clock branches from each partition's clock net, two buffers at each partition clock pin, one at each line clock; 6106 hold buffers; detailed route stopped at pin access of the partitions"
+top-6,iwf,GDS,flow session +6.9,,flow session +14.9,,47,,"partitions on a 0.432 um step; 47 spacing violations between VDD and VSS straps on M8 and M9"
+top-7,iwf,GDS,+12.9,0,+9.4,,0,,"M8 and M9 straps 1 um apart; sign-off slack met in func at every corner, shift missed removal -118 ps, hold -217 ps at crossings, output hold -21 ps"
+top-8,iwf,GDS,-12.7,-59,-25.8,,0,,"crossings' hold kept in the flow's mode; sign-off: func SS setup -12.7 ps at 7 merge inputs from u_chan3, shift removal -22 ps at the core reset synchronizer, scan_out[105] hold -26 ps; partition views then lacked wires"
+route-6,iwf_chan,GDS,,,,,0,,"flow's reset minimum delay split 130/100 ps; timed without wires, figures not kept"
+route-7,iwf_chan,GDS,,,,,0,,"hold margin 30 ps before routing: 28078 hold buffers, 12.5% of cell area; dropped"
+route-8,iwf_chan,GDS,-114.3,,+11.3,,0,,"port repair stage after routing, timing with wires; reset bound missed by 114 ps at SS behind minimum-delay hold buffers"
+route-9,iwf_chan,GDS,,,,,0,,"resets timed from the mean clock arrival in the flow's mode; core_rst_n hold -190 ps in the flow's mode from the crossings' minimum delay"

@@ -105,15 +105,115 @@ tracks. Detailed routing was not started, because timing is far from met,
 so the top has no routed DEF or GDS yet. The global-route stage took about a
 minute.
 
-What is still open
-------------------
+SRAM branches (top-5)
+---------------------
 
-* The SRAM clock pins sit on leaves of the register tree and are clocked
-  later than the partition flops that drive them. They need a branch of the
-  tree about 50 ps ahead of the partition flops, and the top's hold repair
-  must then be measured again against the 7% budget.
-* The top was not timed one corner a session, and sign-off was not run on it.
+The SRAM clock pins are now taken off before the tree and put on a branch of
+their own afterwards (``flow/scripts/top_clocks.tcl``). For each channel the
+branch starts at the net of the partition's ``core_clk`` pin, with a root
+buffer in the middle of the macro group and one buffer beside each macro. The
+partition pin passes two buffers of its own, and each line clock one. Trials
+on the tree database of top-4 led to the two stages: a single buffer for a
+whole group drove 224 fF with a slew of 330 ps at SS, and one buffer for each
+macro fed straight from the partition's net saw 200 ps of slew at its input.
 
-``make check-floorplan`` passed both levels again after the SRAMs moved to the
-2.16 um grid (9 of 9 checks in the partition, 10 of 10 at the top, 28 macros
-legal, no cell in a keep-out).
+The tree builder's hook printed the SRAM pins at 383 to 467 ps and the
+partition pins at 326 to 371 ps at SS on placement wires, so the macros lead
+the partition flops (pin plus up to 115 ps inside) by 19 to 58 ps. With
+them, repair after the tree needed 4,105 hold buffers where top-4 needed
+15,008, and at global route the flow timed every clock met, one corner a
+session with ``report_stage.tcl``:
+
+.. list-table:: Global route, top-4 against top-5
+   :header-rows: 1
+
+   * - Run
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Hold buffers
+   * - top-4
+     - -307.8
+     - -158.0
+     - 18,847
+   * - top-5
+     - +15.5
+     - +12.1
+     - 6,106
+
+Detailed routing then stopped at pin access of the partitions::
+
+   [ERROR DRT-0073] No access point for u_chan3/node_out_data[0] (iwf_chan). 3724 pins have none
+
+The partitions stood on the site grid (0.054 um) only, and their M5 pins fell
+between the top's M5 tracks (pitch 0.048 um). They are now placed on a step of
+0.432 um, which is a whole number of both.
+
+Detailed routing (top-6 and top-7)
+----------------------------------
+
+top-6 routed in about 100 s and reported 47 violations, all ``Metal
+Spacing`` between VDD and VSS straps on M8 and M9. The 1.6 um straps stood
+0.4 um apart, and the technology asks for 1 um beside wires of 1 um and wider
+that run side by side for 1.8 um or more. With 1 um between them (top-7) the
+router reported no violation, and the whole top took 8.5 minutes from the
+floorplan to the merged GDS at 8 threads.
+
+Sign-off's slack and electrical checks on top-7 (``--only
+slack,electrical,clocks``) passed the functional mode at every corner
+(setup +12.9 ps at SS, hold +9.4 ps at FF) and every electrical item. The
+shift mode failed:
+
+.. list-table:: Shift-mode misses on top-7
+   :header-rows: 1
+
+   * - Check
+     - Worst (ps, SS / TT / FF)
+     - Endpoints
+     - Where
+   * - removal
+     - -118 / -102 / -89
+     - 6 of 12
+     - ``u_ref_reset.stage[1]`` to ``u_ref_reset_core.stage[0]/RESETN``
+   * - hold
+     - -217 / -162 / -132
+     - 112
+     - ``u_ref_time.count_gray`` into its synchronizer
+   * - output hold
+     - -7 / -16 / -21
+     - 1
+     - ``u_ring_master.request_data[21]`` to ``scan_out[105]``
+
+All three cross from the reference or ring clock into the core clock, which
+the shift mode times as one clock. The flow's mode had cut their hold checks
+with the functional mode's false paths, so nothing repaired them.
+
+Crossings held in the flow's mode (top-8)
+-----------------------------------------
+
+The flow's mode kept the crossings' hold checks (top-8), and sign-off's slack
+check then missed by far less:
+
+.. list-table:: Sign-off misses, top-7 against top-8
+   :header-rows: 1
+
+   * - Check
+     - top-7 (ps)
+     - top-8 (ps)
+   * - setup, func, SS
+     - met
+     - -12.7, 7 merge inputs from ``u_chan3/osu_data``
+   * - removal, shift
+     - -118 at the reference reset's core synchronizer
+     - -22 at ``u_core_reset.stage[0]``, from ``core_rst_n``
+   * - hold, shift
+     - -217 into the reference count's synchronizer
+     - met
+   * - output hold, shift
+     - -21 at ``scan_out[105]``
+     - -26 at ``scan_out[105]``
+
+The structure and crossings checks passed once the lockup latches and the
+crossings were listed. The partition views of top-8 and earlier were written
+without wires (see ``runs/partition_route.rst``), so their boundary timing is
+not a result.
+

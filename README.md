@@ -9,20 +9,20 @@ four times). The top (`iwf`) holds the 16 elastic-store and 8 phase-state SRAMs,
 the merge onto the output, the reference-time counter, the register-ring master
 and the three-stage pass-through bus of the switch.
 
-![Placed top, run place-10](doc/images/iwf_placed.png)
+![Routed top, run top-9](doc/images/iwf_routed.png)
 
-The picture is the placed top of run place-10 (`make picture`): the four
-partitions along the south edge, each channel's SRAM group above its partition.
+The picture is the routed top of run top-9 (`make picture`): the four
+partitions along the south edge as abstracts, each channel's SRAM group above
+its partition, and the top's routing in the strip.
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size and pass the landing checks. The partition has been taken through its
-clock tree, routing and GDS with no router violation. The top's tree and
-global route are built but it is not routed, and no whole sign-off run has
-been made at either level. See [Open items](#open-items).
+**Status: not signed off.** Both levels are routed to GDS with no router
+violation, and sign-off's slack check passes every mode and corner at both
+levels (partition route-10, top top-9). The whole sign-off runs and the
+project's layout checks leave the items under [Open items](#open-items).
 
-**RTL freeze.** The RTL is frozen at the commit that carries this line. Bench,
-coverage and mutant bars are met at both levels, and both levels place within
-their targets. A later RTL change needs a reason from a report, a review or a
+**RTL freeze.** The RTL is frozen at the commit that carried this line first
+(`28de388`), and has not changed since. Bench, coverage and mutant bars are met
+at both levels. A later RTL change needs a reason from a report, a review or a
 failing test. With the partition at 64% utilization of its measured cell area
 (15,117 um2 after the scan swap, run place-1), the outline is 752.8 x 247.9 um
 for the die and 178.2 x 135.0 um for each partition (runs place-10 and the
@@ -30,9 +30,9 @@ floorplan check).
 
 ## Targets and results
 
-Figures come from the runs named, and those of the landing checks from a
-clean checkout of commit `a13e0cf`; `runs/runs.csv` holds every run and
-`runs/*.rst` the records.
+Figures come from the runs named; `runs/runs.csv` holds every run and
+`runs/*.rst` the records. The layout checks ran on route-10 and top-9
+(`make check-layout`, `build/layout_checks/report.txt`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -40,20 +40,21 @@ clean checkout of commit `a13e0cf`; `runs/runs.csv` holds every run and
 | Bench runs on the RTL, both levels | all pass | 10 of 10 | function-2 |
 | RTL lines and branches covered | 90% each | 98.1% and 97.0% (partition), 98.4% and 97.4% (top) | function-1 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 27 and 19 (partition), 29 and 19 (top) | function-2 |
-| Partition size | about 70,000 placed instances, under 100,000 synthesized cells | 83,732 synthesized, 93,515 placed at `SERVICES` = 16 | syn-3, place-10 |
-| Setup at placement, SS, partition | core -0.034 ns, line -0.059 ns or better | core -0.006 ns, line -0.014 ns | place-10 |
-| Setup at placement, SS, top | core -0.034 ns, xc -0.040 ns or better | core +0.051 ns, xc +0.089 ns | place-10 |
-| Partition utilization | 64% of the measured area | 66.7% of rows after placement | place-10 |
-| Centre column of the top | room for the merge (DR-5) | 42.4% of its rows | floorplan check |
-| Plain channels between partitions | at most 12 um | 10 um | floorplan check |
-| SLVT share | at most 32% of cells | 5.4% (partition), 9.6% (top) | place-10 |
+| Partition size | about 70,000 placed instances, under 100,000 synthesized cells | 83,732 synthesized, 100,514 routed cells at `SERVICES` = 16 | syn-3, route-10 |
+| Setup and hold, sign-off, partition | met in func and shift at SS, TT, FF | all met | route-10 |
+| Setup and hold, sign-off, top | met in func and shift at SS, TT, FF | all met; setup +15.1 ps at SS, hold +4.1 ps at FF | top-9 |
+| Router DRC | no violation | 0 at both levels | route-10, top-9 |
+| Flat timing of the top with its partitions | met | reset bound -61.4 ps at SS (1,525 ends), `osu_data` hold -3.7 ps at FF, shift hold inside the partitions -158.7 ps | layout checks |
+| Hold on every SRAM input (DR-9) | met at SS, TT, FF | worst +83.1 ps at FF | layout checks |
+| `core_clk` insertion to partition flops | at most 650 ps | 476.7 ps at SS | layout checks |
+| Skew within a domain, across the hierarchy | 60 ps, 120 ps | 22.0 ps, 83.7 ps | layout checks |
+| SRAM clock pins ahead of partition flops | about 50 ps | 44 to 90 ps | layout checks |
+| Hold buffers | under 7% of cell area | 3.73% (partition), 6.97% (top) | layout checks |
+| SLVT share | at most 32% of cells | 6.48% (partition), 21.20% (top) | layout checks |
+| Partition utilization | 64% of the measured area | 66.4% of rows without tree and hold buffers | layout checks |
+| Plain channels between partitions | at most 12 um | 9.72 to 10.15 um | layout checks |
 | Scan chains | at most about 1,000 flops | 924 to 964 (partition), 816 to 939 (top) | scan shift check |
-| Routed partition, SS setup and router DRC | met, no violation | core +0.016 ns, line +0.043 ns, 0 violations | route-4 |
-| Hold and removal of the routed partition | met at SS, TT, FF in both modes | sign-off on route-3: shift removal -0.040 ns, shift hold -0.006 ns at FF; route-4 not signed off | route-3, route-4 |
-| Hold buffers | under 7% of cell area | 3.6% (partition); about 18,800 buffers at the top, over budget | route-4, top-4 |
-| Top setup after tree and global route | met | -0.308 ns (`u_chan3/es_rdata[2]`) | top-4 |
-| Top routing, IR drop, DRC, LVS, power | as in `signoff/*.limits.toml` | not run | |
-| Equivalence of the partition's netlists to its RTL | proved | synthesized: proved in 29 s; placed and stitched: no answer in 794 s | `make check-equiv`, `make check-equiv-placed` |
+| Equivalence of the routed netlists to the RTL | proved | partition in 47 s, top in 14 s; each bad copy caught | `make check-equiv-final`, `make check-equiv-top` |
 
 ## Using the repository
 
@@ -64,13 +65,16 @@ synthesis, place-and-route, simulation and equivalence tools named in
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the landing checks (the test command): bench, coverage and mutants on the RTL at both levels, synthesis and placement of both levels, the early sign-off run on each placed level, the floorplan and scan check, the reset and scan shift checks, each check also seen to fail on a bad input |
+| `bash .ci/run` | the landing checks (the test command): bench, coverage and mutants on the RTL at both levels; synthesis, placement, clock tree, routing and GDS of both levels; the floorplan and scan check; the router DRC check; sign-off's slack and constraint checks on both routed levels, which fail on any miss that `signoff/pending` does not list; the reset and scan shift checks; the equivalence of both routed netlists to their RTL; each project check also seen to fail on a bad input |
 | `make place` | synthesis and placement of the partition, its views, then the top |
+| `make route` | clock tree, routing, the repair at the ports and GDS of the partition, its routed views, then the same for the top (`make route-chan` for the partition alone) |
+| `make signoff` | everything above from a clean checkout, the whole `signoff run` of the partition and then the top (in `build/signoff/`), and every project check |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan chains and layers of both placed levels |
+| `make check-layout` | flat timing of the top with its partitions in both modes at SS, TT, FF, SRAM hold, insertion, skew, SRAM clock lead, hold buffers, SLVT share, utilization, channels and the sum of the static drops (`check-layout-bad` for its bad inputs) |
 | `make check-reset-x` | four-state simulation: no control output unknown after reset |
 | `make check-scan-shift` | shift through every scan chain of both placed levels |
-| `make check-equiv` | equivalence of the partition's synthesized netlist to its RTL (`check-equiv-placed` for the placed netlist) |
-| `make route` | clock tree, routing and GDS of the partition, then the top (`make route-chan` for the partition alone) |
+| `make check-equiv-final`, `make check-equiv-top` | equivalence of each level's routed netlist to its RTL (`check-equiv-bad`, `check-equiv-top-bad` for a changed gate) |
+| `make check-router-drc` | no violation in either level's router DRC report |
 | `make picture` | the picture above |
 
 `build/` holds every result and is never committed. Make it a link to a folder
@@ -87,19 +91,19 @@ inputs changes.
 
 ## Open items
 
-Every known miss stands in `signoff/pending` with its figure.
+Every known miss stands in `signoff/pending` with its figure, and the records
+in `runs/` give the causes.
 
-- The top is not routed. Its SRAMs hang on leaves of the register tree and
-  are clocked after the partition flops that drive them, where the plan wants
-  them about 50 ps ahead; setup at global route is -0.308 ns and hold repair
-  needs far more than 7% of the area (top-4 in `runs/top_route.rst`).
-- No whole `signoff run` has been made at either level. The routed partition
-  missed removal and hold in the shift mode at route-3; route-4 moved both
-  in the flow's own timing but was not signed off again.
-- The project's scripts for flat timing across the hierarchy, skew and
-  insertion across levels, hold-buffer area by corner, and the sum of the two
-  levels' static drops are not written yet. The scan shift simulation, the
-  four-state reset check and the floorplan check are written and run in the
-  landing checks.
-- The landing checks stop at placement; routing and the equivalence check are
-  run by hand (`make route-chan`, `make check-equiv`).
+- Flat timing of the top with its partitions (`make check-layout`) misses
+  where each level alone passes. The top spends 374 ps of the 678 ps reset
+  bound at SS reaching a partition's `core_rst_n`, 212 ps of it in seven hold
+  buffers of the top's repair, so 1,525 reset endpoints inside
+  the partitions miss the bound by up to 61.4 ps at SS. 37 `osu_data` outputs
+  miss hold by up to 3.7 ps at FF. In shift the top delivers each line clock
+  about 300 ps before `core_clk`, so the partitions' line-to-core crossings
+  miss hold at the scan flops' data pins, which shift does not capture.
+- The SRAM clock pins lead the partition flops by up to 90 ps at SS, against
+  the plan's 50 ps. The branches were sized against partition views written
+  without wires, whose insertion read 115 ps; the routed views give 141 ps.
+- The sum of the two levels' static drops (DR-10) waits for both whole
+  sign-off runs on route-10 and top-9.
