@@ -99,11 +99,14 @@ define equiv_routed
 	$(call equiv_job,$(1),$(2),$(9),$(10),"hints: ['in/st']")
 endef
 
-# Copy of a routed netlist with one AND gate before an output register made an OR: $(1) work folder,
+# Copy of a routed netlist with one AND gate before an output register made an OR, an OR an AND,
+# or failing both an inverter a buffer, of the same threshold flavour: $(1) work folder,
 # $(2) libraries
 define equiv_bad_copy
 	python3 tests/cases/equiv_and_made_or.py $(1)/routed.v $(1)/in/net.v \
-	  --from-cell AND2x2_ASAP7_75t_R --to-cell OR2x2_ASAP7_75t_R \
+	  --from-cell AND2x2 --to-cell OR2x2 --from-cell AND2x4 --to-cell OR2x4 \
+	  --from-cell OR2x2 --to-cell AND2x2 --from-cell AND3x1 --to-cell OR3x1 --from-cell OR3x1 --to-cell AND3x1 \
+	  --from-cell INVx1 --to-cell BUFx2 \
 	  $(foreach lib,$(2),--lib $(lib)) --boxes $(1)/in/ref.v.boxes || echo "equiv: no gate changed"
 endef
 
