@@ -54,8 +54,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("output")
-    parser.add_argument("--from-cell", required=True)
-    parser.add_argument("--to-cell", required=True)
+    parser.add_argument("--from-cell", required=True, action="append")
+    parser.add_argument("--to-cell", required=True, action="append")
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--boxes", help="black boxes of the reference")
     args = parser.parse_args()
@@ -63,8 +63,15 @@ def main():
     outputs, sequential = read_libraries(args.lib)
     if args.boxes:
         read_boxes(args.boxes, outputs)
-    if args.to_cell not in outputs:
-        sys.exit(f"equiv_and_made_or: no cell {args.to_cell} in the libraries")
+    # A name without a threshold flavour stands for every flavour, changed into the same one.
+    # The pairs are tried in the order given.
+    if len(args.from_cell) != len(args.to_cell):
+        sys.exit("equiv_and_made_or: give as many --to-cell as --from-cell")
+    def target(cell, from_cell, to_cell):
+        if "_ASAP7_" in from_cell:
+            return to_cell if cell == from_cell else None
+        match = re.fullmatch(re.escape(from_cell) + r"_ASAP7_75t_(\w+)", cell)
+        return f"{to_cell}_ASAP7_75t_{match.group(1)}" if match else None
     with open(args.netlist) as handle:
         text = handle.read()
 
@@ -126,20 +133,24 @@ def main():
 
     # Change the first gate of the cell that loads such a data pin
     # The fault then shows at the port one clock later, where the proof must find it.
-    for cell, name, pins, match in instances:
-        if cell != args.from_cell:
-            continue
-        loaded = [port_of_data_net[net] for pin, net in pins if pin in outputs[cell] and net in port_of_data_net]
-        if not loaded:
-            continue
-        register, port = loaded[0]
-        start = match.start(1)
-        changed = text[:start] + args.to_cell + text[start + len(cell):]
-        with open(args.output, "w") as handle:
-            handle.write(changed)
-        print(f"equiv_and_made_or: {name} is now {args.to_cell}, before register {register} of port {port}")
-        return 0
-    sys.exit(f"equiv_and_made_or: no {args.from_cell} before a register of an output port in {args.netlist}")
+    for from_cell, to_cell_name in zip(args.from_cell, args.to_cell):
+        for cell, name, pins, match in instances:
+            to_cell = target(cell, from_cell, to_cell_name)
+            if to_cell is None:
+                continue
+            if to_cell not in outputs:
+                sys.exit(f"equiv_and_made_or: no cell {to_cell} in the libraries")
+            loaded = [port_of_data_net[net] for pin, net in pins if pin in outputs[cell] and net in port_of_data_net]
+            if not loaded:
+                continue
+            register, port = loaded[0]
+            start = match.start(1)
+            changed = text[:start] + to_cell + text[start + len(cell):]
+            with open(args.output, "w") as handle:
+                handle.write(changed)
+            print(f"equiv_and_made_or: {name} is now {to_cell}, before register {register} of port {port}")
+            return 0
+    sys.exit(f"equiv_and_made_or: no {', '.join(args.from_cell)} before a register of an output port in {args.netlist}")
 
 
 if __name__ == "__main__":
