@@ -66,7 +66,7 @@ run that covers it. Test runs are the runs of the top-level testbench
      - A partition draws 3.3 W/mm2, not the 2.3 W/mm2 average, so a 1%/2% split of the drop leaves the top over its share.
      - medium
      - 0.5% inside a partition and 2.5% at the top, with the top's feed points modelled as bumps at most 45 um apart.
-     - sign-off's static drop at each level, and the sum of the two levels' drops
+     - sign-off's static drop at each level, and the sum of the two levels' drops (``make check-layout``): the partition's run on route-10 reads 0.48% on VDD, within its 0.5%; the top's drop and the sum are still open
    * - DR-11
      - The locked cell ceiling of 140,000 lets a partition reach 210,000 synthesized cells, beyond the 110,000 that one level can sign off on this machine.
      - medium

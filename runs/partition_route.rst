@@ -308,6 +308,76 @@ route-6 to route-10
        crossings' minimum delay of 0 also caught the reset ports' paths into
        line flops, without the reference pin's latency
    * - route-10
-     - crossings keep their ordinary hold checks in the flow's mode, with no
-       minimum delay
+     - resets held 60 ps from the pin in the flow's mode, derived from the
+       shift mode's mean clock arrival; crossings with their ordinary hold
+       checks and no minimum delay; setup repaired with 10 ps to spare
      - see below
+
+route-10
+--------
+
+The port repair stage gave the register behind ``es_rsel[0]``, which missed
+setup by 1.9 ps, its SLVT flavour and found no port below 10 ps of hold.
+The router reported no violation. Sign-off's slack check, run twice on this
+layout, passed every real item in both modes at SS, TT and FF:
+
+.. list-table:: Sign-off slack of route-10, worst of each session (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - SS
+     - +15.2
+     - +30.1
+   * - func
+     - TT
+     - +53.9
+     - +18.5
+   * - func
+     - FF
+     - +75.2
+     - +11.7
+   * - shift
+     - SS
+     - +3774.7
+     - +30.1
+   * - shift
+     - TT
+     - +4098.7
+     - +18.5
+   * - shift
+     - FF
+     - +4243.1
+     - +11.7
+
+The first of the two runs failed the slack check only on the two pending rows
+of route-3, under which nothing failed any more, and was stopped and run again
+with the rows removed. The layout checks on route-10 read 8,462 hold buffers
+in 3.73% of the cell area, 6.48% SLVT cells, and 66.4% of the rows without
+the tree and hold buffers.
+
+Whole sign-off of route-10
+--------------------------
+
+The whole ``signoff run`` of route-10 (``build/signoff/iwf_chan``, -j 5,
+beside the landing checks and the top's run) passed every check that had
+ended when this record was written, 24 of them after 2 hours 8 minutes:
+lock, design, placement, size, structure, grid, crossings, LVS, equivalence,
+bench, coverage, RTL, electrical, parasitics, slack (39 of 39 items),
+corners, routing, power, exceptions, constrained, clocks, sdc, IR and DRC,
+and gate-level simulation. Antenna (the kit has no antenna rules), macros,
+frozen and rebuilt had nothing to judge. The static drop is 0.48% on VDD and
+0.45% on VSS, against the partition's 0.5%:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 2740 s
+   PASS  ir           2 of 2 items passed, 6976 s
+   PASS  drc          3 of 3 items passed, 7631 s
+           note: the deck ran on 51 of the die's 252 windows; --seed draws others
+   PASS  gatesim      20 of 20 items passed, 7651 s
+
+The mutant check was still running, so the run had no verdict yet.

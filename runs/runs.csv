@@ -41,3 +41,5 @@ route-6,iwf_chan,GDS,,,,,0,,"flow's reset minimum delay split 130/100 ps; timed 
 route-7,iwf_chan,GDS,,,,,0,,"hold margin 30 ps before routing: 28078 hold buffers, 12.5% of cell area; dropped"
 route-8,iwf_chan,GDS,-114.3,,+11.3,,0,,"port repair stage after routing, timing with wires; reset bound missed by 114 ps at SS behind minimum-delay hold buffers"
 route-9,iwf_chan,GDS,,,,,0,,"resets timed from the mean clock arrival in the flow's mode; core_rst_n hold -190 ps in the flow's mode from the crossings' minimum delay"
+route-10,iwf_chan,GDS,+15.2,0,+11.7,,0,16332,"resets held 60 ps from the pin in the flow's mode, crossings with ordinary hold checks, setup margin 10 ps, port repair stage; sign-off slack met in both modes at SS, TT, FF; hold buffers 3.73%, SLVT 6.48%"
+top-9,iwf,GDS,+15.1,0,+4.1,,0,10489,"on route-10's views with wires; reset minimum delay 20 ps in the flow's mode, setup margin 15 ps; sign-off slack met in both modes at SS, TT, FF; hold buffers 6.97%, SLVT 21.20%; flat timing misses listed in signoff/pending"

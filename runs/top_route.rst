@@ -217,3 +217,25 @@ crossings were listed. The partition views of top-8 and earlier were written
 without wires (see ``runs/partition_route.rst``), so their boundary timing is
 not a result.
 
+Routed top on routed partition views (top-9)
+---------------------------------------------
+
+top-9 is built on route-10, whose views are written with the routed wires in
+the timer. Its partition pins sit at 327 to 355 ps at SS after the tree, and
+the routed view puts the partition flops 141 ps behind the pin. The flow's
+mode holds the resets 20 ps from the pin, and setup is repaired with 15 ps to
+spare. The port repair stage found no port to repair, and the router reported
+no violation.
+
+Sign-off's slack check (``build/signoff/iwf.timing-9``) passed every item in
+both modes at SS, TT and FF: setup +15.1 ps at SS and hold +4.1 ps at FF in the
+functional mode. Its only failure was the pending row of top-8, under which
+nothing failed any more, and the row is removed.
+
+Flat timing with the partitions (``make check-layout``) shows what the
+levels' own runs cannot: the top spends 374 ps of the reset's 678 ps bound at
+SS in reaching a partition's ``core_rst_n``, 212 ps of it in seven hold
+buffers, so 1,525 reset endpoints inside the partitions miss the bound by up
+to 61.4 ps. The elastic-store banks lead the partition flops by up to 89.6 ps
+at SS, where the branches were sized on views without wires. Both stand in
+``signoff/pending``.

@@ -16,9 +16,14 @@ partitions along the south edge as abstracts, each channel's SRAM group above
 its partition, and the top's routing in the strip.
 
 **Status: not signed off.** Both levels are routed to GDS with no router
-violation, and sign-off's slack check passes every mode and corner at both
-levels (partition route-10, top top-9). The whole sign-off runs and the
-project's layout checks leave the items under [Open items](#open-items).
+violation. The partition's whole sign-off run (route-10) passed every check
+that had ended, 24 of them, slack in both modes at SS, TT and FF, DRC, LVS,
+IR and gate-level simulation among them, while its mutant check was still
+running. The top's slack check (top-9) passes every mode and corner. Its
+whole run ran out of memory beside the landing checks after passing design,
+structure, placement, grid, crossings and equivalence, and had been started
+again but not ended at this commit. The project's layout checks leave the
+items under [Open items](#open-items).
 
 **RTL freeze.** The RTL is frozen at the commit that carried this line first
 (`28de388`), and has not changed since. Bench, coverage and mutant bars are met
@@ -105,5 +110,8 @@ in `runs/` give the causes.
 - The SRAM clock pins lead the partition flops by up to 90 ps at SS, against
   the plan's 50 ps. The branches were sized against partition views written
   without wires, whose insertion read 115 ps; the routed views give 141 ps.
-- The sum of the two levels' static drops (DR-10) waits for both whole
-  sign-off runs on route-10 and top-9.
+- The sum of the two levels' static drops (DR-10) has the partition's part
+  (0.48% on VDD, against 0.5%) but not the top's, whose whole run had not
+  ended.
+- The landing checks take about 100 minutes on this machine when sign-off runs
+  beside them (104 minutes in the last clean run), against the aim of 30.
