@@ -380,4 +380,15 @@ frozen and rebuilt had nothing to judge. The static drop is 0.48% on VDD and
            note: the deck ran on 51 of the die's 252 windows; --seed draws others
    PASS  gatesim      20 of 20 items passed, 7651 s
 
-The mutant check was still running, so the run had no verdict yet.
+The mutant check then passed as well (2 of 2 items, after 2 hours 14 minutes),
+and the run ended with 26 checks passed and one failed:
+
+.. code-block:: text
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for iwf_chan: run once with --record, and commit it
+   SIGNOFF FAIL iwf_chan (not signed off): 26 passed; failed: record; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The record check compares a run's main figures with the row that an earlier
+run wrote with ``--record``, and no run had written one. The next whole run is
+made with ``--record``, and the row stands in ``signoff/pending`` until then.

@@ -16,14 +16,15 @@ partitions along the south edge as abstracts, each channel's SRAM group above
 its partition, and the top's routing in the strip.
 
 **Status: not signed off.** Both levels are routed to GDS with no router
-violation. The partition's whole sign-off run (route-10) passed every check
-that had ended, 24 of them, slack in both modes at SS, TT and FF, DRC, LVS,
-IR and gate-level simulation among them, while its mutant check was still
-running. The top's slack check (top-9) passes every mode and corner. Its
-whole run ran out of memory beside the landing checks after passing design,
-structure, placement, grid, crossings and equivalence, and had been started
-again but not ended at this commit. The project's layout checks leave the
-items under [Open items](#open-items).
+violation. The partition's whole sign-off run (route-10) passed 26 checks,
+slack in both modes at SS, TT and FF, DRC, LVS, IR, gate-level simulation
+and mutants among them, and failed only the record check, since no earlier
+run had written the row of figures that it compares with. The top's slack
+check (top-9) passes every mode and corner. Its whole run ran out of memory
+beside the landing checks after passing design, structure, placement, grid,
+crossings and equivalence, and had been started again but not ended at this
+commit. The project's layout checks leave the items under
+[Open items](#open-items).
 
 **RTL freeze.** The RTL is frozen at the commit that carried this line first
 (`28de388`), and has not changed since. Bench, coverage and mutant bars are met
@@ -110,6 +111,8 @@ in `runs/` give the causes.
 - The SRAM clock pins lead the partition flops by up to 90 ps at SS, against
   the plan's 50 ps. The branches were sized against partition views written
   without wires, whose insertion read 115 ps; the routed views give 141 ps.
+- Sign-off's record check needs a first whole run of each level made with
+  `--record`, whose row of figures the later runs are compared with.
 - The sum of the two levels' static drops (DR-10) has the partition's part
   (0.48% on VDD, against 0.5%) but not the top's, whose whole run had not
   ended.
