@@ -43,3 +43,5 @@ route-8,iwf_chan,GDS,-114.3,,+11.3,,0,,"port repair stage after routing, timing 
 route-9,iwf_chan,GDS,,,,,0,,"resets timed from the mean clock arrival in the flow's mode; core_rst_n hold -190 ps in the flow's mode from the crossings' minimum delay"
 route-10,iwf_chan,GDS,+15.2,0,+11.7,,0,16332,"resets held 60 ps from the pin in the flow's mode, crossings with ordinary hold checks, setup margin 10 ps, port repair stage; sign-off slack met in both modes at SS, TT, FF; hold buffers 3.73%, SLVT 6.48%"
 top-9,iwf,GDS,+15.1,0,+4.1,,0,10489,"on route-10's views with wires; reset minimum delay 20 ps in the flow's mode, setup margin 15 ps; sign-off slack met in both modes at SS, TT, FF; hold buffers 6.97%, SLVT 21.20%; flat timing misses listed in signoff/pending"
+signoff-1,iwf_chan,whole sign-off,+15.2,0,+11.7,,0,,"route-10: 26 checks passed, record failed (no row in runs/signoff.csv yet); static drop 0.48% VDD, 0.45% VSS; 2 h 14 min at -j 5"
+signoff-2,iwf,whole sign-off,+15.1,0,+4.1,,0,,"top-9: first run killed for lack of memory; second run had passed 12 checks including slack 45 of 45 and failed electrical (28 slew pins at SS, worst 431 ps at u_chan3/es_wdata[101]) when the work landed"

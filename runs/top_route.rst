@@ -239,3 +239,25 @@ buffers, so 1,525 reset endpoints inside the partitions miss the bound by up
 to 61.4 ps. The elastic-store banks lead the partition flops by up to 89.6 ps
 at SS, where the branches were sized on views without wires. Both stand in
 ``signoff/pending``.
+Whole sign-off of top-9
+-----------------------
+
+The first whole ``signoff run`` of top-9 (-j 3, beside the landing checks and
+the partition's run) was killed by the kernel for lack of memory after 43
+minutes, its Python process at 15 GB. Run again alone (-j 6,
+``build/signoff/iwf``), it had passed lock, size, structure, placement,
+design, grid, crossings, equivalence, parasitics, slack (45 of 45 items),
+corners and bench when this record was written, and failed electrical:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 882 s
+           fail slew/func/SS: 28 pins over; worst load_slew47353/A 0.4313 ns (at most 0.32), u_chan3/es_wdata[101] 0.4313 ns (at most 0.32)
+   PASS  slack        45 of 45 items passed, 896 s
+
+The pins are the partition's write-data outputs to the banks and the load
+buffers that the top's repair put behind them. The routed partition view
+gives those outputs the drive of the partition's port buffers, which the
+top's nets to the four banks load beyond the limit. The earlier runs of the
+top read partition views without wires and did not show it. The remaining
+checks had not ended.

@@ -19,11 +19,12 @@ its partition, and the top's routing in the strip.
 violation. The partition's whole sign-off run (route-10) passed 26 checks,
 slack in both modes at SS, TT and FF, DRC, LVS, IR, gate-level simulation
 and mutants among them, and failed only the record check, since no earlier
-run had written the row of figures that it compares with. The top's slack
-check (top-9) passes every mode and corner. Its whole run ran out of memory
-beside the landing checks after passing design, structure, placement, grid,
-crossings and equivalence, and had been started again but not ended at this
-commit. The project's layout checks leave the items under
+run had written the row of figures that it compares with. The top's whole
+run (top-9), made again after running out of memory beside the landing
+checks, had passed design, structure, placement, grid,
+crossings, equivalence, parasitics, slack (every mode and corner), corners
+and bench, and failed electrical on 28 slew pins, when this commit was made.
+The project's layout checks leave the items under
 [Open items](#open-items).
 
 **RTL freeze.** The RTL is frozen at the commit that carried this line first
@@ -111,6 +112,10 @@ in `runs/` give the causes.
 - The SRAM clock pins lead the partition flops by up to 90 ps at SS, against
   the plan's 50 ps. The branches were sized against partition views written
   without wires, whose insertion read 115 ps; the routed views give 141 ps.
+- The top's whole sign-off run finds 28 pins over the 320 ps slew limit at SS,
+  worst 431 ps where `u_chan3/es_wdata[101]` leaves the partition: the routed
+  partition view drives the top's write-data nets to the banks too weakly.
+  The rest of that run had not ended.
 - Sign-off's record check needs a first whole run of each level made with
   `--record`, whose row of figures the later runs are compared with.
 - The sum of the two levels' static drops (DR-10) has the partition's part
