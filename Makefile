@@ -150,10 +150,10 @@ ci-flow: check-floorplan
 include flow/route.mk
 
 CHAN_ROUTE_SETTINGS = $(call cts_settings,iwf_chan) $(call repair_settings,10,10) $(route_settings)
-CHAN_PORT_REPAIR_VARS = IWF_LEVEL=iwf_chan IWF_ODB=$(CHAN_RESULTS)/5_2_route.odb IWF_EXTRA_LIBS= IWF_TOP_LAYER=M6 \
+CHAN_PORT_REPAIR_VARS = IWF_LEVEL=iwf_chan IWF_ODB=$(CHAN_RESULTS)/5_2_route.odb IWF_EXTRA_LIBS= IWF_TOP_LAYER=M6 IWF_PORT_REACH=50 \
   IWF_HOLD_MARGIN=10 IWF_DRC_REPORT=$(CHAN)/reports/asap7/iwf_chan/base/5_route_drc.rpt
 TOP_ROUTE_SETTINGS = $(call cts_settings,iwf) $(call repair_settings,15,10) $(route_settings)
-TOP_PORT_REPAIR_VARS = IWF_LEVEL=iwf IWF_ODB=$(TOP_RESULTS)/5_2_route.odb IWF_TOP_LAYER=M7 IWF_HOLD_MARGIN=10 \
+TOP_PORT_REPAIR_VARS = IWF_LEVEL=iwf IWF_ODB=$(TOP_RESULTS)/5_2_route.odb IWF_TOP_LAYER=M7 IWF_HOLD_MARGIN=10 IWF_PORT_REACH=50 \
   'IWF_EXTRA_LIBS=$(MACRO_LIBS) $(CHAN_ROUTED_VIEWS)/iwf_chan_@CORNER@.lib' \
   IWF_DRC_REPORT=$(TOP)/reports/asap7/iwf/base/5_route_drc.rpt
 

@@ -35,6 +35,73 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$::env(IWF_TOP_LAYER) -clock M2-$::env(IWF_TOP_LAYER)
 set_global_routing_layer_adjustment M2-$::env(IWF_TOP_LAYER) 0.25
 
+# Put a buffer beside each output pin whose driver stands far from it
+# The level's timing view lumps the wire between an output's driver and its pin into the port's
+# drive, so a driver that the placer left beside its logic, up to 300 um from the pin, gives the
+# next level a port whose transition is over the limit at any load. A buffer of the port's own
+# next to the pin drives the next level. The long wire behind it gets a repeater every 100 um on
+# the straight line between driver and pin, which is a shortest route: one BUFx4f drove 202 um
+# with a transition of 365 ps at SS, against the limit of 320 ps (run route-11).
+set reach $::env(IWF_PORT_REACH)
+set segment 100.0
+set drive_cell BUFx4f_ASAP7_75t_R
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set inset 1.5
+proc inside_core {value low high} {
+  return [expr {min(max($value, $low + $::inset), $high - $::inset - 1.0)}]
+}
+set far {}
+foreach term [$block getBTerms] {
+  if {[$term getIoType] ne "OUTPUT" || [$term getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set box [$term getBBox]
+  set px [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set py [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  foreach iterm [[$term getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set cell [[$iterm getInst] getBBox]
+    set cx [ord::dbu_to_microns [expr {([$cell xMin] + [$cell xMax]) / 2}]]
+    set cy [ord::dbu_to_microns [expr {([$cell yMin] + [$cell yMax]) / 2}]]
+    set distance [expr {abs($cx - $px) + abs($cy - $py)}]
+    if {$distance > $reach} {
+      lappend far [list [$term getName] $distance $cx $cy $px $py]
+    }
+  }
+}
+puts "port_repair: [llength $far] outputs with a driver over $reach um from the pin"
+set x_low [ord::dbu_to_microns [$core xMin]]
+set x_high [ord::dbu_to_microns [$core xMax]]
+set y_low [ord::dbu_to_microns [$core yMin]]
+set y_high [ord::dbu_to_microns [$core yMax]]
+if {[llength $far]} {
+  global_route -start_incremental
+  foreach entry $far {
+    lassign $entry name distance cx cy px py
+    # From the pin back toward the driver: each new buffer takes over the loads of the net that
+    # the driver still drives
+    set stages [expr {int(ceil($distance / $segment))}]
+    set net [get_nets -of_objects [get_ports $name]]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set share [expr {double($stage) / $stages}]
+      set x [inside_core [expr {$px + ($cx - $px) * $share}] $x_low $x_high]
+      set y [inside_core [expr {$py + ($cy - $py) * $share}] $y_low $y_high]
+      set buffer [insert_buffer -buffer_cell $drive_cell -net $net -location [list $x $y] \
+        -buffer_name port_drive -net_name port_drive]
+      set net [get_nets -of_objects [get_pins [get_full_name $buffer]/A]]
+    }
+    puts [format "port_repair: %s driven from %.0f um, %d buffers from %.1f %.1f" $name $distance \
+      $stages [inside_core $px $x_low $x_high] [inside_core $py $y_low $y_high]]
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(IWF_DRC_REPORT) -bottom_routing_layer M2 \
+    -top_routing_layer $::env(IWF_TOP_LAYER) -verbose 1
+}
+
 # Give the register behind an output that misses setup its fastest threshold voltage
 # The output's own buffer and the register's inverter are all that stand between them, so the
 # register's clock-to-output is the only delay left to win. The flavours share one footprint, so
@@ -136,6 +203,6 @@ while {1} {
 # Leave the level unchanged where nothing was missing
 set remaining [llength [port_hold_misses $margin]]
 puts "port_repair: $inserted buffers inserted, $remaining ports still below $margin ps of hold"
-if {$inserted || $swapped} {
+if {$inserted || $swapped || [llength $far]} {
   write_db $::env(IWF_ODB)
 }
