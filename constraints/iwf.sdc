@@ -130,6 +130,14 @@ if {$mode eq "func"} {
   # clock's mean arrival, where the top's reset synchronizers are clocked, so a small margin
   # besides the removal time and the uncertainty covers shift.
   set_min_delay 20 -ignore_clock_latency -from $reset_ports
+
+  # Leave the partitions' reset pins to shift
+  # A partition's view checks hold at its reset pins against its clock pin, so the minimum
+  # delay there counts the whole insertion delay of core_clk at the pin after all: the flow put
+  # seven hold buffers, 200 ps, on each reset into a partition (run top-9), which then missed
+  # the reset bound flat by 61 ps. The shift mode, timed from the tester's edge at the mean
+  # arrival, checks hold at these pins, and each partition holds its resets 60 ps behind them.
+  set_false_path -hold -from $reset_ports -to [get_pins -quiet {u_chan*/core_rst_n u_chan*/line_rst_n}]
 }
 
 # Clock crossings
