@@ -79,11 +79,11 @@ foreach inst [$block getInsts] {
     set vt unknown
   }
   dict incr vt_count $vt
-  if {[string match hold* [$inst getName]]} {
+  if {[regexp {^(port_)?hold} [$inst getName]]} {
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
   }
-  if {[regexp {^(hold|clkbuf_)} [$inst getName]]} {
+  if {[regexp {^(port_hold|hold|clkbuf_)} [$inst getName]]} {
     incr added_count
     set added_area [expr {$added_area + $area}]
   }
