@@ -5,9 +5,10 @@
 CI_BUILD = build/ci
 CI_THREADS = 8
 CI_ROUTED_THREADS = 4
+CI_EARLY_THREADS = 2
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
-ci: ci-function ci-flow ci-route ci-own ci-equiv
+ci: ci-function ci-flow ci-early ci-route ci-own ci-equiv
 
 # Bench on the RTL, at both levels
 ci-function:
@@ -17,8 +18,9 @@ ci-function:
 
 # Constraints and taps of each placed level
 ci-early: early-defs
-	signoff run signoff/iwf_chan.toml --early $(FLOW_BUILD)/iwf_chan/iwf_chan.placed.def -j $(CI_THREADS) --out $(CI_BUILD)/iwf_chan.early
-	signoff run signoff/iwf.toml --early $(FLOW_BUILD)/iwf/iwf.placed.def -j $(CI_THREADS) --out $(CI_BUILD)/iwf.early
+	mkdir -p $(CI_BUILD)
+	signoff run signoff/iwf_chan.toml --early $(FLOW_BUILD)/iwf_chan/iwf_chan.placed.def -j $(CI_EARLY_THREADS) --out $(CI_BUILD)/iwf_chan.early
+	signoff run signoff/iwf.toml --early $(FLOW_BUILD)/iwf/iwf.placed.def -j $(CI_EARLY_THREADS) --out $(CI_BUILD)/iwf.early
 
 # Both levels routed, with no router violation and no slack miss that the pending list leaves out
 # Sign-off's slack check times every mode and corner on the extracted layout, and its constraint
