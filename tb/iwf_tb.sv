@@ -26,9 +26,9 @@ module iwf_tb;
   logic xc_clk = 1'b0;
   logic ring_clk = 1'b0;
   logic line_clk [CHANNELS];
-  logic core_rst_n = 1'b0;
-  logic ref_rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic ref_rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
   logic line_rst_n [CHANNELS];
 
   // Ports
@@ -93,11 +93,23 @@ module iwf_tb;
   for (genvar n = 0; n < CHANNELS; n++) begin : line_clock
     initial begin
       line_clk[n] = 1'b0;
-      line_rst_n[n] = 1'b0;
+      line_rst_n[n] = 1'b1;
       line_data[n] = '0;
-      #(0.050 + 0.283 * n);
+      #0.010;
+      line_rst_n[n] = 1'b0;
+      #(0.040 + 0.283 * n);
       forever #(LINE_PERIOD / 2.0) line_clk[n] = ~line_clk[n];
     end
+  end
+
+  // Assert the resets with a falling edge before the first clock edge
+  // An asynchronous clear acts on the edge in simulation, so resets held low from time zero
+  // would leave registers that start at random values there until their first clock edge.
+  initial begin
+    #0.010;
+    core_rst_n = 1'b0;
+    ref_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
   end
 
   initial begin
