@@ -1,0 +1,15 @@
+name,figure,value
+iwf_chan,bench_throughput_permille,1000
+iwf_chan,cell_area_um2,16350.6
+iwf_chan,core_area_um2,23385.2
+iwf_chan,die_area_um2,24057
+iwf_chan,excepted_endpoints,4256
+iwf_chan,exceptions,14
+iwf_chan,hold_slack_ns,0.011717
+iwf_chan,max_delays_ns,6.078
+iwf_chan,period_ns,0.678
+iwf_chan,power_mw,27.5165
+iwf_chan,setup_slack_ns,0.015088
+iwf_chan,synth_cells,83732
+iwf_chan,timed_endpoints,92749
+iwf_chan,wire_length_um,701962
