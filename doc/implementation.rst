@@ -337,17 +337,30 @@ and picks its mode from ``SIGNOFF_MODE`` (or ``IWF_MODE``).
    * - ``flow``
      - as ``func``
      - free, so that the scan paths get hold repair
-     - clocked against ``core_clk``, so that the partition's views carry their checks; scan pins bounded by 5,000 ps; resets counted from the pin, bounded as in ``func``, and in the partition held at least 130 ps from the pin
+     - clocked against ``core_clk``, so that the partition's views carry their checks; scan pins bounded by 5,000 ps; resets counted from the pin, bounded as in ``func``, and held at least 60 ps (partition) or 20 ps (top) from the pin
      - as ``func`` at the top; in the partition the hold of the crossings is checked as in ``shift``
 
 The resets count from the pin in the flow's mode, because after the clock
 tree an input delay at the mean clock arrival would take the whole insertion
-delay from their bound. Shift counts them from the core clock's mean arrival,
-and in the partition the line tree clocks its reset synchronizers up to about
-70 ps after that arrival, with a removal time of up to 46 ps. The partition's
-flow mode therefore holds them at least 130 ps from the pin. It also checks
-the hold of the core-line crossings, and of the scan inputs into line flops,
-as shift does, so that the router repairs them.
+delay from their bound. The bound turns their hold into a minimum delay of 0
+against the capturing clock's whole insertion delay, so a minimum delay from
+the pin that ignores the clock latency takes its place. Shift counts the
+resets from the core clock's mean arrival. In the partition the line tree
+clocks the line domain's reset synchronizers about 50 ps after that mean at
+FF, with 26 ps of removal time, which the partition's 60 ps covers. The
+partition's flow mode also checks the hold of the core-line crossings, and of
+the scan inputs into line flops, as shift does, so that the router repairs
+them.
+
+At the top the flow's mode leaves hold at the partitions' reset pins to
+shift (``set_false_path -hold`` to ``u_chan*/core_rst_n`` and
+``u_chan*/line_rst_n``). A partition's view checks hold there against its
+clock pin, so the minimum delay counted the whole insertion delay of
+``core_clk`` at the pin after all, and the flow put seven hold buffers (about
+200 ps) on every reset into a partition. Flat, those resets then missed the
+678 ps bound by up to 61.4 ps at SS (top-9). Shift times the same pins from
+the tester's edge at the mean arrival, and each partition holds its resets
+60 ps behind its pins.
 
 Every cell and net carries 5% early and late derates, and the SRAMs, whose
 views are typical only, carry 10%. At the top the crossings are ``ref`` to
@@ -501,15 +514,16 @@ hold with the router's routed repair, which routes its changes at once.
 At the top the SRAM clock pins are taken off their nets before the tree
 (``flow/scripts/top_clocks.tcl``), since the tree builder would put them on
 one macro tree with the partitions. After the tree each channel's macros get a
-branch of two stages, fed from the net of that partition's ``core_clk`` pin:
-a root buffer in the middle of the group drives one buffer beside each macro's
-clock pins. The partition pin itself passes two buffers of its own, so the
-macros lead the partition flops by about the partition's insertion less the
-branch's longer wires. Each line clock passes one top buffer between its port
-and its partition. The arrivals that the tree builder's hook prints at SS, on
-placement wires, for the top of run top-9 are:
+branch of three stages, fed from the net of that partition's ``core_clk`` pin:
+a delay buffer and a root buffer in the middle of the group, and one buffer
+beside each macro's clock pins. The partition pin itself passes two buffers of
+its own, so the macros lead the partition flops by the partition's insertion
+less the branch's extra stage and longer wires. Each line clock passes one top
+buffer between its port and its partition. The arrivals that the tree
+builder's hook prints at SS, on placement wires, for the top of run top-12
+are:
 
-.. list-table:: Clock arrival at SS after the tree (top-9, placement wires)
+.. list-table:: Clock arrival at SS after the tree (top-12, placement wires)
    :header-rows: 1
 
    * - Channel
@@ -518,32 +532,33 @@ placement wires, for the top of run top-9 are:
      - elastic-store banks (ps)
      - phase-state macros (ps)
    * - 0
-     - 337.8
-     - 478.8
-     - 395.5 to 402.0
-     - 415.7 to 417.9
+     - 338.0
+     - 479.0
+     - 417.5 to 424.1
+     - 437.8 to 440.0
    * - 1
-     - 326.8
-     - 467.8
-     - 383.3 to 389.9
-     - 403.6 to 405.7
+     - 326.9
+     - 467.9
+     - 405.7 to 412.2
+     - 425.9 to 428.1
    * - 2
-     - 334.2
-     - 475.2
-     - 409.0 to 415.6
-     - 429.3 to 431.5
+     - 334.4
+     - 475.4
+     - 429.7 to 436.3
+     - 450.0 to 452.1
    * - 3
-     - 354.8
-     - 495.8
-     - 417.2 to 423.8
-     - 437.4 to 439.6
+     - 355.0
+     - 496.0
+     - 438.7 to 445.3
+     - 458.9 to 461.1
 
-The banks lead the partition flops by 60 to 85 ps and the phase-state macros
-by 44 to 64 ps, more than the plan's 50 ps, which costs the write paths into
-the macros setup margin and gives their hold as much more. The 141 ps is the
-``max_clock_tree_path`` of the routed partition's slow view at a sharp clock
-edge. The flat timing check (below) gives the figures on
-extracted wires.
+The 141 ps is the ``max_clock_tree_path`` of the routed partition's slow view
+at a sharp clock edge. With two stages the branches led by 53 to 90 ps on
+extracted wires (top-9), beyond the window of 25 to 75 ps around the plan's
+50 ps, and the delay stage moves them about 22 ps later. Flat timing on
+extracted wires gives leads of 32.5 to 68.9 ps at SS (top-12). The lead costs
+the write paths into the macros setup margin and gives their hold as much
+more.
 
 The top reads the routed partition's views from the tree on, and its
 GDS merge takes the partition's GDS. The fakeregfile has no GDS, which
@@ -573,12 +588,24 @@ The flow's own repair leaves paths that begin or end at a port alone, because
 the port's buffer stands next to the pin. A scripted stage
 (``flow/scripts/port_repair.tcl``) runs after detailed routing at both levels,
 in a session of its own with SS and FF loaded, the flow's mode and extracted
-wires. It gives the register behind an output that misses setup its SLVT
-flavour, which shares the footprint and keeps the wires, and inserts delay
-buffers between a port's buffer and the logic where the port misses hold by
-less than 10 ps of margin. Each round routes the new buffers and extracts
-again, up to three rounds. On route-10 it swapped the register behind
-``es_rsel[0]``, which missed setup by 1.9 ps, and found no hold miss.
+wires. It works in three steps, each of which routes its changes at once.
+
+First, every output whose driver stands more than 50 um from its pin gets a
+buffer of its own beside the pin (BUFx4f), and the wire behind it a repeater
+every 100 um on the straight line to the driver. The placer leaves an output's
+buffer beside its logic, up to 300 um from the pin, and a level's timing view
+counts that whole wire into the port's drive: at the top the partition's
+``es_wdata`` outputs then read transitions of up to 431 ps at SS against the
+320 ps limit (top-9), although the partition alone had met the limit at its
+own load of 5 fF. On route-12 the step buffered 85 partition outputs, the
+write data, addresses and scan outputs among them.
+
+Second, the register behind an output that misses setup gets its SLVT
+flavour, which shares the footprint and keeps the wires. Third, delay buffers
+go between a port's buffer and the logic where the port misses hold by less
+than 10 ps of margin, in up to three rounds. On route-12 the stage swapped the
+register behind ``es_rsel[0]``, which missed setup by 1.9 ps, and found no
+hold miss.
 
 Layout checks
 ~~~~~~~~~~~~~
@@ -589,12 +616,16 @@ measure, and writes every figure to ``build/layout_checks/report.txt``:
 * flat timing of the top with its four partitions (each level's final netlist
   and parasitics, a partition's under its instance name), one session for
   each mode and corner, with ``constraints/iwf_flat.sdc`` giving the
-  partitions' own crossings the exceptions of their functional mode;
+  partitions' own crossings the exceptions of their functional mode, and in
+  shift no hold check at a data pin that another clock's register drives,
+  since shift captures only the scan inputs (flat, the line clocks reach the
+  partitions about 200 ps before ``core_clk``);
 * hold on every SRAM input at SS, TT and FF (DR-9), the insertion delay of
   ``core_clk`` to partition flops (650 ps), the skew within each domain
   (60 ps) and between top and partition flops (120 ps), and the lead of each
   SRAM clock pin over the partition flops (25 to 75 ps);
-* the hold buffers of each level (under 7% of the standard-cell area), the
+* the hold buffers of each level (under 7% of the standard-cell area, the
+  port stage's ``port_hold`` buffers included), the
   SLVT share (32% of cells), the partition's utilization without the tree
   and hold buffers (60% to 68%), and the plain channels (12 um);
 * the sum of the two levels' static drops from sign-off's reports (3%).

@@ -392,3 +392,67 @@ and the run ended with 26 checks passed and one failed:
 The record check compares a run's main figures with the row that an earlier
 run wrote with ``--record``, and no run had written one. The next whole run is
 made with ``--record``, and the row stands in ``signoff/pending`` until then.
+
+Output drive at the pins (route-11, route-12)
+---------------------------------------------
+
+The top's whole run on top-9 found the partition's write-data outputs over
+the 320 ps slew limit (431 ps at ``u_chan3/es_wdata[101]``). The partition's
+port buffers stood beside their logic, up to 307 um from their pins, and
+``write_timing_model`` counts that wire into the port's drive: the view's
+output transition of ``es_wdata[101]`` at the smallest load was 343 ps. The
+partition's own run had met the limit at its load of 5 fF, since sign-off
+times the wire there with the port's real load.
+
+route-11 put a BUFx4f of the port's own beside every output pin whose
+driver stood more than 50 um away, in the port stage after detailed routing.
+85 outputs qualified: write data, addresses, bank enables and scan outputs.
+The view's transition fell to 23 ps, but the long wire now ended at the new
+buffer's input, and the whole run on route-11 failed electrical there:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 1190 s
+           fail slew/func/SS: 2 pins over; worst port_drive22177/A 0.3652 ns (at most 0.32), port_drive22221/A 0.3284 ns (at most 0.32)
+
+That run was stopped. route-12 adds a repeater every 100 um on the straight
+line between driver and pin. The stage swapped one register to SLVT, as on
+route-10, and the router reported no violation. Building the partition from
+the routed database took about 6 minutes, views included.
+
+Whole sign-off of route-12
+--------------------------
+
+The whole ``signoff run`` of route-12 with ``--record`` (-j 7, beside the
+top's run, 1 hour 38 minutes) passed 26 checks, among them slack (39 of 39
+items, setup +15.1 ps at SS and hold +11.7 ps at FF), electrical (13 of 13),
+DRC, LVS, IR, gate-level simulation and mutants. It wrote the partition's
+figures to ``runs/signoff.csv`` and failed only on the pending row of the
+record check, which no longer had anything to cover:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1502 s
+   PASS  slack        39 of 39 items passed, 1512 s
+   PASS  ir           2 of 2 items passed, 5880 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row iwf_chan:record: remove the row
+   SIGNOFF FAIL iwf_chan (not signed off): 26 passed; failed: record; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The static drop is 0.482% on VDD and 0.451% on VSS, against the partition's
+0.5%, and the power on the workload at TT is 27.5 mW. The row was removed and
+the run made again without ``--record``, so that the record check compares
+its figures with the row.
+
+The second whole run of route-12 (-j 8, 1 hour 23 minutes, with the bench's
+resets now asserted by an edge at 10 ps) gave the partition's first sign-off:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_throughput_permille=1000 synth_cells=83732 die_area_um2=24057 core_area_um2=23385 cell_area_um2=16351 wire_length_um=7.0196e+05 power_mw=27.516 period_ns=0.678 setup_slack_ns=0.015088 hold_slack_ns=0.011717 timed_endpoints=92749 exceptions=14 excepted_endpoints=4256 max_delays_ns=6.078
+   SIGNOFF PASS iwf_chan: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Antenna has nothing to judge, since the kit has no antenna rules, and the
+partition holds no macro and no hardened block. The DRC deck ran on a sample
+of the die's windows, as sign-off draws them.

@@ -45,3 +45,12 @@ route-10,iwf_chan,GDS,+15.2,0,+11.7,,0,16332,"resets held 60 ps from the pin in 
 top-9,iwf,GDS,+15.1,0,+4.1,,0,10489,"on route-10's views with wires; reset minimum delay 20 ps in the flow's mode, setup margin 15 ps; sign-off slack met in both modes at SS, TT, FF; hold buffers 6.97%, SLVT 21.20%; flat timing misses listed in signoff/pending"
 signoff-1,iwf_chan,whole sign-off,+15.2,0,+11.7,,0,,"route-10: 26 checks passed, record failed (no row in runs/signoff.csv yet); static drop 0.48% VDD, 0.45% VSS; 2 h 14 min at -j 5"
 signoff-2,iwf,whole sign-off,+15.1,0,+4.1,,0,,"top-9: first run killed for lack of memory; second run had passed 12 checks including slack 45 of 45 and failed electrical (28 slew pins at SS, worst 431 ps at u_chan3/es_wdata[101]) when the work landed"
+route-11,iwf_chan,GDS,,,,,0,,"port stage buffers the 85 outputs whose driver stands over 50 um from the pin; whole run stopped after electrical failed on 2 pins at the new buffers' inputs (365 ps at SS)"
+route-12,iwf_chan,GDS,+15.1,0,+11.7,,0,16351,"port stage adds a repeater every 100 um behind the pin buffers; view transition of es_wdata[101] 23 ps at the smallest load (343 ps on route-10)"
+top-10,iwf,CTS,,,,,,,"one BUFx12f ahead of each SRAM branch root on route-11's views; built for the tree's arrivals only"
+top-11,iwf,GDS,,,,,,,"top-10 with the flow mode leaving hold at the partitions' reset pins to shift; not judged, superseded by top-12"
+top-12,iwf,GDS,,,,,0,10555,"on route-12's views; flat timing met in both modes at SS, TT, FF (setup +12.7 ps at SS, hold +1.8 ps at FF); SRAM lead 32.5 to 68.9 ps; hold buffers 6.55%, SLVT 25.46%"
+signoff-3,iwf_chan,whole sign-off,,,,,,,"route-11: stopped after electrical failed on the port drive buffers' inputs"
+signoff-4,iwf_chan,whole sign-off,+15.1,0,+11.7,,0,,"route-12 with --record: 26 checks passed, failed only on the stale pending row of record; static drop 0.482% VDD, 0.451% VSS; 1 h 38 min at -j 7"
+signoff-5,iwf,whole sign-off,+25.6,0,+7.6,,0,,"top-12 with --record: 24 checks passed; gatesim stopped on its first random start (bench reset held low from time zero), power, IR and levels found no partition report (its run was being remade), electrical and record failed only on stale pending rows; 2 h 36 min at -j 6"
+signoff-6,iwf_chan,whole sign-off,+15.1,0,+11.7,,0,,"route-12 again with the bench's reset edge: SIGNOFF PASS, 27 checks passed, record within 2% of signoff-4; 1 h 23 min at -j 8"

@@ -261,3 +261,95 @@ gives those outputs the drive of the partition's port buffers, which the
 top's nets to the four banks load beyond the limit. The earlier runs of the
 top read partition views without wires and did not show it. The remaining
 checks had not ended.
+
+Write-data drive, SRAM branch delay and the resets (top-10 to top-12)
+----------------------------------------------------------------------
+
+Three changes followed the flat timing of top-9 and its whole run:
+
+* the SRAM branches get one BUFx12f ahead of their roots, which moves the
+  macro clocks about 22 ps later (424.1 ps at ``u_es_0_0.u_ram/clk`` after the
+  tree, against 402.0 ps in top-9);
+* the flow's mode no longer holds the resets at the partitions' reset pins,
+  where the view's hold check counted the clock insertion at the pin and
+  the repair put seven hold buffers (212 ps) on each reset into a partition;
+* the partition's outputs are driven from beside their pins (route-12).
+
+top-10 had the first change on route-11's views, and top-11 the first two;
+both were built only to read the tree's arrivals and were not judged. top-12
+has all three on route-12's views. It was built in 8 minutes at 8 threads;
+the port stage buffered 19 of the top's own outputs and found no hold miss.
+
+Flat timing and the layout checks on top-12 with route-12
+(``make check-layout``) passed every check that they could run:
+
+.. list-table:: Flat timing, top-9 and top-12 (ps)
+   :header-rows: 1
+
+   * - Mode and corner
+     - setup, top-9
+     - setup, top-12
+     - hold, top-9
+     - hold, top-12
+   * - func SS
+     - -61.4
+     - +12.7
+     - +19.9
+     - +29.3
+   * - func FF
+     - +181.7
+     - +184.6
+     - -3.7
+     - +1.8
+   * - shift SS
+     - +364.5
+     - +368.7
+     - -158.7
+     - +29.3
+   * - shift FF
+     - +610.5
+     - +615.2
+     - -109.5
+     - +1.8
+
+The shift figures of top-12 are read with the flat constraints' new shift
+exception, which leaves out the data pins that another clock's registers
+drive, since shift captures only the scan inputs. The SRAM clock pins lead
+the partition flops by 32.5 to 68.9 ps at SS, inside the window of 25 to
+75 ps. The hold buffers, now counted with the port stage's, take 6.55% of the
+top's cell area, and SLVT cells are 25.46% of its cells. Only the sum of the
+static drops could not run, because neither level's whole run had ended.
+
+Whole sign-off of top-12
+------------------------
+
+The first whole ``signoff run`` of top-12 with ``--record`` (-j 6, beside the
+partition's runs, 2 hours 36 minutes) passed 24 checks: lock, size, design,
+structure, placement, equivalence, grid, crossings, bench, coverage,
+parasitics, slack (45 of 45 items, setup +25.6 ps at SS and hold +7.6 ps at
+FF), corners, routing, RTL, macros, LVS, exceptions, clocks, constrained,
+sdc, mutants, DRC and goals. DRC took most of the time: the deck ran on 380
+of the die's 1,900 windows, about two hours at six cores. The electrical
+check met every item, and failed only because the pending row for the slew
+of top-9 had nothing left to cover. Four checks failed for other reasons:
+
+.. code-block:: text
+
+   ERROR power        0 of 1 items passed, 2058 s
+           error run: macro.report: there is no file build/signoff/iwf_chan/report.json
+   FAIL  gatesim      0 of 20 items passed, 2288 s
+           fail synth/test=workload: fails from seed1: %Error: chan_compact.sv:608: Assertion failed in iwf_tb.dut.u_u_chan0.u_line.u_compact.g_check[2]: 'assert' failed.
+   ERROR levels       0 of 1 items passed, 0 s
+           error run: macro.report: there is no file build/signoff/iwf_chan/report.json
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row iwf:record: remove the row
+
+Power, IR and levels read the partition's own whole run, which was being made
+again at the time and had emptied its folder. The gate-level simulation
+stopped at 1 ns on its first random start, in every run: the partition,
+simulated as its RTL at the top, kept random values in its reset
+synchronizers, because the bench held its resets low from time zero and an
+asynchronous clear in simulation needs an edge. The bench now starts its
+resets high and drops them at 10 ps, before the first clock edge, and
+sign-off's gatesim alone on top-12 then passed 20 of 20 items. The figures of
+this run stand in ``runs/signoff.csv``.
