@@ -54,3 +54,4 @@ signoff-3,iwf_chan,whole sign-off,,,,,,,"route-11: stopped after electrical fail
 signoff-4,iwf_chan,whole sign-off,+15.1,0,+11.7,,0,,"route-12 with --record: 26 checks passed, failed only on the stale pending row of record; static drop 0.482% VDD, 0.451% VSS; 1 h 38 min at -j 7"
 signoff-5,iwf,whole sign-off,+25.6,0,+7.6,,0,,"top-12 with --record: 24 checks passed; gatesim stopped on its first random start (bench reset held low from time zero), power, IR and levels found no partition report (its run was being remade), electrical and record failed only on stale pending rows; 2 h 36 min at -j 6"
 signoff-6,iwf_chan,whole sign-off,+15.1,0,+11.7,,0,,"route-12 again with the bench's reset edge: SIGNOFF PASS, 27 checks passed, record within 2% of signoff-4; 1 h 23 min at -j 8"
+signoff-7,iwf,whole sign-off,+25.6,0,+7.6,,,,"top-12 again at -j 14 with the partition's report present: slack 45 of 45, electrical, gatesim 20 of 20 and power passed; IR failed at 6.56% VDD and 6.84% VSS at the phase-state register files against 2.5%; machine shut down during DRC, so DRC, levels and record have no verdict"

@@ -353,3 +353,35 @@ asynchronous clear in simulation needs an edge. The bench now starts its
 resets high and drops them at 10 ps, before the first clock edge, and
 sign-off's gatesim alone on top-12 then passed 20 of 20 items. The figures of
 this run stand in ``runs/signoff.csv``.
+
+The second whole run of top-12 (-j 14, alone on the machine, started once the
+partition's report stood again) passed lock, slack (45 of 45), electrical,
+gatesim (20 of 20), power (10 of 10), RTL, routing, exceptions, clocks,
+constrained, sdc, mutants, bench, coverage and equivalence among others, and
+failed IR:
+
+.. code-block:: text
+
+   FAIL  ir   VDD 6.5554% at u_ps_3_1.u_ram, VSS 6.844% at u_ps_3_0.u_ram, against 2.5%
+
+The machine was shut down while the DRC deck was at about 78 of its 380
+windows, so DRC, levels and record have no verdict from this run. The build
+folder went with it; the runs from here on start from a clean build.
+
+Static drop of top-12
+---------------------
+
+The worst drop sits at the eight phase-state register files (``u_ps_*``,
+8.36 x 28 um, supply pins on M4), 43 to 46 mV at about 1.5 mW each. Their
+supply climbed through the SRAM grid's M5 straps and M6 straps at 10.8 um to
+the die's M7 straps, also at 10.8 um, which cross an 8.4 um wide macro once
+at best: one via stack carried each macro's current. The top's own cells
+drop up to 2.8% in 262 cells of the channel between ``u_es_1_0`` and
+``u_es_1_1``, whose rails took their supply from M5 straps 10.8 um apart.
+
+The grid now gives the register files a macro grid of their own: M5 at
+2.16 um, M6 and M7 at 2.7 um, and the M7 straps land on the die's M8 mesh.
+The die's M5 straps stand at 5.4 um. A trial build with this grid routed with
+no router DRC violation and met the flow's slack (+16.1 ps setup, +15.6 ps
+hold); its drop was being measured when the machine was shut down. The next
+top run (top-13) is built with it.
