@@ -250,16 +250,22 @@ check-router-drc: route
 # Whole sign-off of both levels, each in a run of its own, and the project's own checks
 # The partition is signed off first, since the top reads its report. Every run is made even
 # after a failure, and the target fails at the end if any did.
+# The first whole run of a level's new layout writes its figures into runs/signoff.csv
+# (SIGNOFF_CHAN_ARGS or SIGNOFF_TOP_ARGS = --record), which later runs are held to.
 SIGNOFF_BUILD = build/signoff
 SIGNOFF_THREADS = 4
+SIGNOFF_CHAN_THREADS = $(SIGNOFF_THREADS)
+SIGNOFF_TOP_THREADS = $(SIGNOFF_THREADS)
+SIGNOFF_CHAN_ARGS =
+SIGNOFF_TOP_ARGS =
 SIGNOFF_OWN_CHECKS = check-router-drc check-layout check-layout-bad check-scan-shift check-scan-shift-bad \
   check-reset-x check-reset-x-bad check-equiv-final check-equiv-bad check-equiv-top check-equiv-top-bad
 
 .PHONY: signoff
 signoff: route
 	@failed=0; \
-	signoff run signoff/iwf_chan.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_BUILD)/iwf_chan || failed=$$((failed + 1)); \
-	signoff run signoff/iwf.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_BUILD)/iwf || failed=$$((failed + 1)); \
+	signoff run signoff/iwf_chan.toml -j $(SIGNOFF_CHAN_THREADS) $(SIGNOFF_CHAN_ARGS) --out $(SIGNOFF_BUILD)/iwf_chan || failed=$$((failed + 1)); \
+	signoff run signoff/iwf.toml -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_TOP_ARGS) --out $(SIGNOFF_BUILD)/iwf || failed=$$((failed + 1)); \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; failed=$$((failed + 1)); }; \
 	done; \

@@ -375,16 +375,20 @@ Power grid
 
 Cells use the M1 and M2 rails in both levels. A partition adds M5 straps
 (0.12 um at 5.4 um pitch) and M6 straps (0.288 um at 5.4 um pitch), and
-exposes its supplies as M6 pins. The top adds M5 and M6 straps at 10.8 um pitch
-for its own cells, M7 straps (0.544 um at 10.8 um pitch) over the whole die,
+exposes its supplies as M6 pins. The top adds M5 straps at 5.4 um pitch and
+M6 straps at 10.8 um pitch for its own cells, M7 straps (0.544 um at 10.8 um pitch) over the whole die,
 and meshes of 1.6 um straps at 21.6 um pitch on M8 and M9. Each M7 strap that
 crosses a partition lands on its M6 pins, which feeds the partition at every
 crossing.
 
-Over the SRAMs the top adds M5 straps at 2.16 um pitch, which cross the macros'
-horizontal M4 supply pins, and M6 straps at 10.8 um pitch. M5 and M7 both run
-vertically, so without these M6 straps the macro supply would have no path to
-M7. Vias between M6 and M7 keep 0.34 um between cuts and vias between M8 and M9
+Over the elastic-store SRAMs the top adds M5 straps at 2.16 um pitch, which
+cross the macros' horizontal M4 supply pins, and M6 straps at 10.8 um pitch.
+M5 and M7 both run vertically, so without these M6 straps the macro supply
+would have no path to M7. The phase-state register files are 8.4 um wide, so
+the die's M7 straps cross each of them once at best; on top-12 their current
+climbed through that one via stack and dropped 6.8%. They get a grid of their
+own: M5 straps at 2.16 um, M6 straps at 2.7 um, and M7 straps (0.544 um at
+2.7 um pitch) that join the M8 mesh above them. Vias between M6 and M7 keep 0.34 um between cuts and vias between M8 and M9
 0.114 um, because pdngen's default arrays break the kit's spacing rules there.
 
 Signals route on M1 to M6 inside partitions and up to M7 at the top. M8 and M9
