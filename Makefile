@@ -152,6 +152,8 @@ include flow/route.mk
 CHAN_ROUTE_SETTINGS = $(call cts_settings,iwf_chan) $(call repair_settings,10,10) $(route_settings)
 CHAN_PORT_REPAIR_VARS = IWF_LEVEL=iwf_chan IWF_ODB=$(CHAN_RESULTS)/5_2_route.odb IWF_EXTRA_LIBS= IWF_TOP_LAYER=M6 IWF_PORT_REACH=50 \
   IWF_HOLD_MARGIN=10 IWF_DRC_REPORT=$(CHAN)/reports/asap7/iwf_chan/base/5_route_drc.rpt
+# The second M8 and M9 mesh after routing stands this far from the floorplan's straps (um)
+TOP_MESH_STEP = 10.8
 TOP_ROUTE_SETTINGS = $(call cts_settings,iwf) $(call repair_settings,15,10) $(route_settings)
 TOP_PORT_REPAIR_VARS = IWF_LEVEL=iwf IWF_ODB=$(TOP_RESULTS)/5_2_route.odb IWF_TOP_LAYER=M7 IWF_HOLD_MARGIN=10 IWF_PORT_REACH=50 \
   'IWF_EXTRA_LIBS=$(MACRO_LIBS) $(CHAN_ROUTED_VIEWS)/iwf_chan_@CORNER@.lib' \
@@ -206,7 +208,7 @@ SRAM_VIEW_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLO
 
 $(eval $(call signature,$(STAMPS)/iwf.cts,$(CTS_SCRIPTS) flow/scripts/top_clocks.tcl flow/iwf/config.mk constraints/iwf.sdc tools/tools.mk,threads=$(FLOW_THREADS) $(TOP_ROUTE_SETTINGS)))
 $(eval $(call signature,$(STAMPS)/iwf.grt,$(GRT_SCRIPTS) flow/iwf/config.mk tools/tools.mk,threads=$(FLOW_THREADS) $(TOP_ROUTE_SETTINGS)))
-$(eval $(call signature,$(STAMPS)/iwf.route,flow/route.mk tools/route_repair.tcl flow/scripts/port_repair.tcl flow/iwf/config.mk tools/tools.mk,threads=$(FLOW_THREADS) $(TOP_ROUTE_SETTINGS)))
+$(eval $(call signature,$(STAMPS)/iwf.route,flow/route.mk tools/route_repair.tcl flow/scripts/port_repair.tcl flow/scripts/top_mesh.tcl flow/iwf/config.mk tools/tools.mk,threads=$(FLOW_THREADS) $(TOP_ROUTE_SETTINGS) mesh=$(TOP_MESH_STEP)))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(CHAN_ROUTED_VIEWS)/iwf_chan.lef $(STAMPS)/iwf.cts
 	$(call run_layout,iwf,$(TOP_ROUTE_SETTINGS) do-cts)
@@ -218,6 +220,8 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMPS)/iwf.route
 	$(call run_layout,iwf,$(TOP_ROUTE_SETTINGS) do-5_2_route)
 	$(call run_router,flow/scripts/port_repair.tcl,$(TOP)/port_repair.log,$(TOP_PORT_REPAIR_VARS))
 	grep '^port_repair' $(TOP)/port_repair.log
+	$(call run_router,flow/scripts/top_mesh.tcl,$(TOP)/top_mesh.log,IWF_ODB=$(TOP_RESULTS)/5_2_route.odb IWF_MESH_STEP=$(TOP_MESH_STEP))
+	grep '^top_mesh' $(TOP)/top_mesh.log
 	$(call run_layout,iwf,$(TOP_ROUTE_SETTINGS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
