@@ -377,7 +377,8 @@ Cells use the M1 and M2 rails in both levels. A partition adds M5 straps
 (0.12 um at 5.4 um pitch) and M6 straps (0.288 um at 5.4 um pitch), and
 exposes its supplies as M6 pins. The top adds M5 straps at 5.4 um pitch and
 M6 straps at 10.8 um pitch for its own cells, M7 straps (0.544 um at 10.8 um pitch) over the whole die,
-and meshes of 1.6 um straps at 21.6 um pitch on M8 and M9. Each M7 strap that
+and meshes of 1.6 um straps at 21.6 um pitch on M8 and M9, which a stage after
+routing brings to 10.8 um (below). Each M7 strap that
 crosses a partition lands on its M6 pins, which feeds the partition at every
 crossing.
 
@@ -388,7 +389,19 @@ would have no path to M7. The phase-state register files are 8.4 um wide, so
 the die's M7 straps cross each of them once at best; on top-12 their current
 climbed through that one via stack and dropped 6.8%. They get a grid of their
 own: M5 straps at 2.16 um, M6 straps at 2.7 um, and M7 straps (0.544 um at
-2.7 um pitch) that join the M8 mesh above them. Vias between M6 and M7 keep 0.34 um between cuts and vias between M8 and M9
+2.7 um pitch) that join the M8 mesh above them. With these, top-13 still
+dropped 3.4% at the register files (9.6 mW each in 8.4 x 28 um, by sign-off's
+power figures): their current ran up to 10 um along M7 and M8 to the nearest
+M8 and M9 crossing. M8 and M9 carry no signal, so after detailed routing the
+stage ``flow/scripts/top_mesh.tcl`` adds a second mesh between the
+floorplan's straps (``TOP_MESH_STEP`` = 10.8 um): a copy of each M8 and M9
+strap moved by half the pitch, with vias where it crosses a strap of its net
+on M7, M8 or M9, and each new M9 strap a supply pin. Placed in the
+floorplan's grid instead, the same pitch changed the placement, because the
+placement repair weighs the rails' drop, and that placement missed timing
+(top-14); after routing it changes neither placement nor wiring. The stage
+fails if a net gains no strap or a new strap meets no strap of the other
+layer. Vias between M6 and M7 keep 0.34 um between cuts and vias between M8 and M9
 0.114 um, because pdngen's default arrays break the kit's spacing rules there.
 
 Signals route on M1 to M6 inside partitions and up to M7 at the top. M8 and M9

@@ -456,3 +456,15 @@ resets now asserted by an edge at 10 ps) gave the partition's first sign-off:
 Antenna has nothing to judge, since the kit has no antenna rules, and the
 partition holds no macro and no hardened block. The DRC deck ran on a sample
 of the die's windows, as sign-off draws them.
+
+Rebuilt from an empty build folder
+----------------------------------
+
+With the build folder lost, route-12 was built again from the committed files
+(synthesis to GDS in about ten minutes at eight threads) and signed off by
+``make signoff`` (-j 8, 1 hour 16 minutes). The layout is the same: every
+figure equals that of signoff-4, and the record check passed 16 of 16.
+
+.. code-block:: text
+
+   SIGNOFF PASS iwf_chan: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults

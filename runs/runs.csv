@@ -55,3 +55,9 @@ signoff-4,iwf_chan,whole sign-off,+15.1,0,+11.7,,0,,"route-12 with --record: 26 
 signoff-5,iwf,whole sign-off,+25.6,0,+7.6,,0,,"top-12 with --record: 24 checks passed; gatesim stopped on its first random start (bench reset held low from time zero), power, IR and levels found no partition report (its run was being remade), electrical and record failed only on stale pending rows; 2 h 36 min at -j 6"
 signoff-6,iwf_chan,whole sign-off,+15.1,0,+11.7,,0,,"route-12 again with the bench's reset edge: SIGNOFF PASS, 27 checks passed, record within 2% of signoff-4; 1 h 23 min at -j 8"
 signoff-7,iwf,whole sign-off,+25.6,0,+7.6,,,,"top-12 again at -j 14 with the partition's report present: slack 45 of 45, electrical, gatesim 20 of 20 and power passed; IR failed at 6.56% VDD and 6.84% VSS at the phase-state register files against 2.5%; machine shut down during DRC, so DRC, levels and record have no verdict"
+signoff-8,iwf_chan,whole sign-off,+15.1,0,+11.7,,0,16351,"route-12 built again from an empty build folder, run by make signoff at -j 8: SIGNOFF PASS, 27 checks passed, figures equal to signoff-4 (record 16 of 16); 1 h 16 min"
+top-13,iwf,GDS,+16.1,0,+15.6,,0,,"phase-state register files on a grid of their own (M6 and M7 at 2.7 um), die M5 at 5.4 um; built from an empty build folder"
+signoff-9,iwf,power and IR,,,,,,,"top-13 with --only power,ir: IR open at 3.38% VDD and 3.44% VSS at the register files against 2.5%; 9.6 mW each by sign-off's power figures"
+top-14,iwf,GDS,-11.8,-144,-18.7,,0,,"M8 and M9 at 10.8 um in the floorplan's grid: the placement repair moved other cells, hold repair after the tree stopped at -92.6 ps; dropped without sign-off"
+top-15,iwf,GDS,+16.1,0,+15.6,,0,10485,"top-13's layout with a second M8 and M9 mesh after routing (10.8 um): sign-off IR 2.09% on VDD and VSS"
+signoff-10,iwf,whole sign-off,+23.6,0,+14.7,,0,10485,"top-15 with --record at -j 14: SIGNOFF PASS, 29 checks passed, IR 2.09%; 1 h 31 min; the project's layout checks then failed flat setup (reset bound -18.8 ps at SS), flat hold (-2.0 ps at FF) and the top's hold buffers (7.10%)"

@@ -381,7 +381,125 @@ drop up to 2.8% in 262 cells of the channel between ``u_es_1_0`` and
 
 The grid now gives the register files a macro grid of their own: M5 at
 2.16 um, M6 and M7 at 2.7 um, and the M7 straps land on the die's M8 mesh.
-The die's M5 straps stand at 5.4 um. A trial build with this grid routed with
-no router DRC violation and met the flow's slack (+16.1 ps setup, +15.6 ps
-hold); its drop was being measured when the machine was shut down. The next
-top run (top-13) is built with it.
+The die's M5 straps stand at 5.4 um.
+
+Static drop of top-13 to top-15
+-------------------------------
+
+top-13 is top-12 with that grid, built again from an empty build folder: no
+router DRC violation, flow slack +16.1 ps setup and +15.6 ps hold. Sign-off's
+power and IR checks alone (``--only power,ir``) halved the drop but left it
+over the limit:
+
+.. code-block:: text
+
+   OPEN  ir   0 of 2 items passed, 1207 s
+        fail drop/VDD: 3.3813 % (at most 2.5), 23.7 mV at u_ps_3_0.u_ram (707.908, 175.92)
+        fail drop/VSS: 3.4351 % (at most 2.5), 24 mV at u_ps_1_0.u_ram (296.158, 175.92)
+
+By sign-off's power figures each register file draws 9.6 mW (13.7 mA in
+8.4 x 28 um), far above the 1.5 mW that the configuration gives under
+``power.macro_mw``. To find where the 23.7 mV arise, the grid analysis
+of OpenROAD was run on top-13's database with sign-off's layer resistances,
+cell powers and feeds, first as it stood (3.38%, equal to sign-off's), then
+with the resistance of one layer and its vias up taken away at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer and vias up, without resistance
+     - Worst drop
+   * - none
+     - 3.38%
+   * - M4
+     - 2.58%
+   * - M5
+     - 2.94%
+   * - M6
+     - 3.10%
+   * - M7
+     - 2.26%
+   * - M8
+     - 2.19%
+
+M7 and M8 take most of it: the mesh of M8 and M9 at 21.6 um leaves the
+register file's current up to 10 um of M7 and M8 to the nearest crossing.
+With the grid rebuilt in the same analysis, M8 and M9 at 10.8 um gave 2.09%
+on both nets, with the worst point moved to the top's own cells in the
+channel between ``u_es_1_2`` and ``u_es_1_3`` and ``u_ps_3_0`` at 1.1%; M5 at 1.08 um over the register files as well changed the worst point
+nothing. These are estimates from the analysis, not sign-off figures.
+
+top-14 put M8 and M9 at 10.8 um into the floorplan's grid. The placement
+repair, which weighs the rails' drop, then moved other cells, and the layout
+went another way from the tree on: hold repair after the tree stopped at
+-92.6 ps, and the routed top ended at -11.8 ps setup and -18.7 ps hold in
+the flow. It was dropped without sign-off. Since M8 and M9 carry no signal,
+top-15 keeps the floorplan's grid and adds the second mesh after detailed
+routing (``flow/scripts/top_mesh.tcl``): on each net 11 M8 straps to the 12
+and 34 M9 straps to the 35, with 798 and 816 vias to M7 and 1,167 between M8
+and M9. Placement, routing and the flow's slack (+16.1 ps, +15.6 ps) are those
+of top-13. Sign-off's IR check on top-15 passes:
+
+.. code-block:: text
+
+   PASS  ir   2 of 2 items passed, 2514 s
+        note: static, with ideal supplies: VDD over its 69 pin shapes on M9; VSS over its 69 pin shapes on M9
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - VDD
+     - VSS
+     - Worst point
+   * - top-12
+     - 6.56%
+     - 6.84%
+     - phase-state register files
+   * - top-13
+     - 3.38%
+     - 3.44%
+     - phase-state register files
+   * - top-15
+     - 2.09%
+     - 2.09%
+     - top cells between ``u_es_1_2`` and ``u_es_1_3``
+
+
+Whole sign-off of top-15
+------------------------
+
+The whole run of top-15 with ``--record`` (-j 14, alone on the machine,
+1 hour 31 minutes, most of it DRC on 380 of the die's 1,900 windows) gives the
+top's first sign-off:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed
+   PASS  ir           2 of 2 items passed, 2514 s
+   PASS  drc          3 of 3 items passed, 4996 s
+   figures: bench_throughput_permille=1000 synth_cells=36919 die_area_um2=1.8659e+05 core_area_um2=1.8444e+05 cell_area_um2=10485 wire_length_um=1.2867e+06 power_mw=387.16 period_ns=0.678 setup_slack_ns=0.023561 hold_slack_ns=0.014664 timed_endpoints=55484 exceptions=12 excepted_endpoints=1322 max_delays_ns=5.678
+   SIGNOFF PASS iwf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The record check only wrote the run's figures into ``runs/signoff.csv``, as
+``--record`` does; later runs of top-15 are held to them.
+
+The project's layout checks on route-12 and top-15 pass 12 of 15 items.
+
+.. code-block:: text
+
+   mode   corner  setup_ps  failing   hold_ps  failing macro_hold_ps insertion_ps
+   func   SS         -18.8       53      27.9        0         201.9        484.0
+   func   FF         181.2        0      -2.0       11          73.7        303.1
+   shift  FF         570.0        0      -2.0       11          73.7        303.1
+   FAIL hold_buffers iwf: 8355 buffers, 744.6 of 10484.8 um2 (7.10%), limit under 7%
+   PASS ir_sum: partition 0.482% + top 2.092% = 2.574%, limit 3%
+
+Every setup miss is launched by no clock: the raw ``core_rst_n``, which 53
+registers in ``u_chan3`` and ``u_chan0`` take synchronously, arrives up to
+18.8 ps after the reset bound. Paths between clocks meet setup (``core_clk``
++12.7 ps). The hold misses are 11 ``osu_data`` outputs at FF. On top-12 the
+same checks met flat timing (+12.7 ps, +1.8 ps) and its hold buffers took
+6.55%: the register files' grid of top-13 changed the top's placement, from
+which top-15 keeps placement and routing. The three misses stand in
+``signoff/pending``; the paths have not yet been traced.
