@@ -502,4 +502,27 @@ registers in ``u_chan3`` and ``u_chan0`` take synchronously, arrives up to
 same checks met flat timing (+12.7 ps, +1.8 ps) and its hold buffers took
 6.55%: the register files' grid of top-13 changed the top's placement, from
 which top-15 keeps placement and routing. The three misses stand in
-``signoff/pending``; the paths have not yet been traced.
+``signoff/pending``.
+
+The worst reset path (flat, func, SS) spends 120 ps in three hold buffers
+of the top's repair on ``core_rst_n`` itself, ahead of its first branch, and
+175 ps in nine buffers along the strip before it enters ``u_chan3``:
+
+.. code-block:: text
+
+     6.6 v core_rst_n (in)
+    76.0 v hold60687/Y (BUFx4_ASAP7_75t_R)
+   116.8 v hold60688/Y (BUFx4_ASAP7_75t_R)
+   153.2 v hold60689/Y (BUFx2_ASAP7_75t_R)
+   323.5 v rebuffer12782/Y (BUFx6f_ASAP7_75t_SL)
+   353.0 v u_chan3/rebuffer7933/Y (BUFx6f_ASAP7_75t_SL)
+   677.3 v u_chan3/u_store.write_pointer[9]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+   658.5   data required time (678 ps bound less setup)
+   -18.8   slack (VIOLATED)
+
+Those buffers serve the 20 ps minimum delay from the reset ports to the
+top's own reset synchronizers in the flow's mode, but they sit on the trunk
+that the partitions share. Splitting the port into a branch for the top's
+own registers and one for the partitions, with hold repair on the first
+alone, is the next change. The output hold misses at FF have not yet been
+traced.

@@ -107,8 +107,9 @@ in `runs/` give the causes.
   18.8 ps at 53 register inputs in the two outer partitions (`u_chan3`,
   `u_chan0`), which take the raw `core_rst_n` synchronously. Each level's own
   sign-off slack is met, and so is every path between clocks in flat timing.
-  top-12, with the older grid, met it. The register files' grid changed the
-  top's placement, and these paths have not yet been traced.
+  top-12, with the older grid, met it. On top-15 three hold buffers of the
+  top's repair (120 ps) sit on the trunk of `core_rst_n` ahead of its first
+  branch, where they serve the top's own reset synchronizers.
 - Flat timing misses hold at 11 `osu_data` outputs by up to 2.0 ps at FF,
   while sign-off's top-level run, which times the partitions by their views,
   finds no hold miss (worst +14.7 ps).
