@@ -119,6 +119,8 @@ in `runs/` give the causes.
   run came from `make signoff` on a build made from an empty folder; the
   top's grid then changed, and top-15's whole run and the project's checks
   were run on their own.
-- The landing checks took about 80 minutes in the last clean run on this
-  machine (4,827 s), against the aim of 30. The time of each part was not
-  measured; bench, coverage and mutants at both levels run beside the flow.
+- The landing checks took 80.5 minutes in a clean clone on this machine,
+  against the aim of 30. Sign-off's slack and constraint checks on the routed
+  partition take 57 minutes of it (the constraint checks most), beside the
+  top's routing and checks; bench, coverage and mutants at both levels take
+  24 minutes beside the flow.
