@@ -38,8 +38,10 @@ define run_layout
 endef
 
 # A script in the router, with the flow's platform: $(1) script, $(2) log, then variables
+# A target may bound each session with ROUTER_TIME_LIMIT, in seconds.
+ROUTER_TIME_LIMIT =
 define run_router
-	env PROJECT_DIR=$(CURDIR) $(3) $(LAYPNR) -no_init -threads $(FLOW_THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+	env PROJECT_DIR=$(CURDIR) $(3) $(if $(ROUTER_TIME_LIMIT),timeout $(ROUTER_TIME_LIMIT)) $(LAYPNR) -no_init -threads $(FLOW_THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
 
 # A script in OpenROAD itself, which can draw: $(1) script, $(2) log, then variables
