@@ -28,7 +28,7 @@ LAYOUT_SESSIONS = $(foreach mode,$(LAYOUT_MODES),$(foreach corner,$(LAYOUT_CORNE
 
 # A session that stops or overruns leaves no complete report, which the judge fails.
 check-layout check-layout-bad: FLOW_THREADS = $(LAYOUT_CHECKS_THREADS)
-check-layout check-layout-bad: LAYPNR := timeout $(LAYOUT_CHECKS_TIMEOUT) $(LAYPNR)
+check-layout check-layout-bad: ROUTER_TIME_LIMIT = $(LAYOUT_CHECKS_TIMEOUT)
 
 # Flat timing of one mode and corner: $(1) folder, $(2) mode_corner, $(3) more variables
 define flat_session
