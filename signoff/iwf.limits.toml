@@ -100,3 +100,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_throughput_permille"
 min = 1000
+
+# outline fixed at RTL freeze: 752.814 x 247.86 um
+[[goal]]
+figure = "die_area_um2"
+max = 186600

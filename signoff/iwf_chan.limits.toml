@@ -31,3 +31,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.150]
+
+# outline fixed at RTL freeze: 178.2 x 135.0 um
+[[goal]]
+figure = "die_area_um2"
+max = 24060
