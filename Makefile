@@ -29,7 +29,7 @@ CHAN_FLOORPLAN_SCRIPTS = flow/common.mk flow/scripts/dont_use.tcl flow/scripts/c
   flow/scripts/pin_util.tcl flow/scripts/chan_pdn.tcl flow/scripts/scan_swap.tcl
 TOP_FLOORPLAN_SCRIPTS = flow/common.mk flow/scripts/dont_use.tcl flow/scripts/top_pins.tcl \
   flow/scripts/pin_util.tcl flow/scripts/top_geometry.tcl flow/scripts/top_macros.tcl \
-  flow/scripts/top_pdn.tcl flow/scripts/top_rc.tcl flow/scripts/scan_swap.tcl
+  flow/scripts/top_pdn.tcl flow/scripts/top_rc.tcl flow/scripts/scan_swap.tcl flow/scripts/top_resets.tcl
 PLACE_SCRIPTS = flow/common.mk flow/scripts/dont_use.tcl flow/scripts/scan_stitch.tcl \
   flow/scripts/place_repair.tcl flow/scripts/report_place.tcl
 
@@ -76,7 +76,7 @@ $(CHAN_RESULTS)/3_place.odb: $(CHAN_RESULTS)/2_floorplan.odb $(STAMPS)/iwf_chan.
 
 # Partition views for the top: LEF and one timing view a corner, each in a session of its own
 CHAN_VIEW_VARS = IWF_LEVEL=iwf_chan IWF_ODB=$(CHAN_RESULTS)/3_place.odb IWF_VIEWS=$(CHAN)/views
-$(eval $(call signature,$(STAMPS)/iwf_chan.views,flow/scripts/write_views.tcl constraints/iwf_chan.sdc,threads=$(FLOW_THREADS)))
+$(eval $(call signature,$(STAMPS)/iwf_chan.views,flow/scripts/write_views.tcl constraints/iwf_chan.sdc constraints/iwf.sdc,threads=$(FLOW_THREADS)))
 
 $(CHAN)/views/iwf_chan.lef: $(CHAN_RESULTS)/3_place.odb $(STAMPS)/iwf_chan.views
 	mkdir -p $(CHAN)/views
@@ -276,4 +276,4 @@ signoff: route
 	echo "signoff: $$failed failed"; [ $$failed -eq 0 ]
 
 # The project's own checks and the CI targets, kept in files of their own
--include checks.mk ci.mk layout_checks.mk tools/equiv.mk
+-include checks.mk ci.mk layout_checks.mk tools/equiv.mk handoff_pins.mk hold_record.mk handoff.mk

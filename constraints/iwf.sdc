@@ -12,6 +12,19 @@ if {$mode ni {flow func shift}} {
   error "iwf.sdc: unknown mode $mode"
 }
 
+# Pick the corner
+# Sign-off and the timing reports name one. The flow loads the slow and the fast corner at once,
+# so it takes the slow corner's figures for setup and the fast corner's for hold.
+set setup_role slow
+set hold_role fast
+if {[info exists ::SIGNOFF_ROLE]} {
+  set setup_role $::SIGNOFF_ROLE
+  set hold_role $::SIGNOFF_ROLE
+} elseif {[info exists ::env(IWF_ROLE)]} {
+  set setup_role $::env(IWF_ROLE)
+  set hold_role $::env(IWF_ROLE)
+}
+
 # Clocks
 set line_clocks {line0_clk line1_clk line2_clk line3_clk}
 if {$mode eq "shift"} {
@@ -58,28 +71,75 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 
 source /opt/signoff/sdc.tcl
 
+# Reference of the port budgets
+# A budget counts from the mean clock arrival at the registers behind its ports. Timed flat, the
+# partitions' registers would join that mean for clocks whose ports serve only the top's own
+# registers, and move the reference into a partition. The flat check therefore names the
+# partitions in flat_partitions, and their registers are left out wherever the top has
+# registers of the clock, as in the top's own analysis with the partitions as views.
+proc port_side {clock} {
+  if {![info exists ::flat_partitions]} {
+    return [at_mean_arrival $clock]
+  }
+  set own {}
+  dict for {corner pins} [::clock_arrival::sinks $clock] {
+    dict for {pin time} $pins {
+      if {[lindex [split [get_full_name $pin] /] 0] ni $::flat_partitions} {
+        dict set own $corner $pin $time
+      }
+    }
+  }
+  if {![dict size $own]} {
+    return [at_mean_arrival $clock]
+  }
+  set gaps {}
+  dict for {corner pins} $own {
+    set mean [::clock_arrival::mean $pins]
+    dict for {pin time} $pins {
+      dict lappend gaps $pin [expr {abs($time - $mean)}]
+    }
+  }
+  set ranked [lmap {pin gap} $gaps { list [tcl::mathfunc::max {*}$gap] [get_full_name $pin] $pin }]
+  list -clock $clock -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+}
+
 # Line inputs
+# The line registers sit inside the partitions, behind each partition's own line clock tree.
+# Where none of them is loaded, the budget counts from the partition's clock pin plus the mean
+# insertion delay of that tree, in ps for each corner. The partition's routed views measure the
+# insertion delay again and stop when it has moved from these figures. Before the top's tree is
+# built, the top reads the placed partition's views, whose clocks are ideal.
+set line_insertion {slow 211 typical 162 fast 136}
 foreach clock $line_clocks {
   regexp {line(\d)_clk} $clock -> channel
-  set outside [at_mean_arrival $clock]
-  set_input_delay {*}$outside -max 470 [get_ports line${channel}_data*]
-  set_input_delay {*}$outside -min 0 [get_ports line${channel}_data*]
+  set outside [port_side $clock]
+  set later_max 0
+  set later_min 0
+  if {"-reference_pin" ni $outside} {
+    set outside [list -clock $clock -reference_pin [get_pins u_chan$channel/line_clk]]
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set later_max [dict get $line_insertion $setup_role]
+      set later_min [dict get $line_insertion $hold_role]
+    }
+  }
+  set_input_delay {*}$outside -max [expr {470 + $later_max}] [get_ports line${channel}_data*]
+  set_input_delay {*}$outside -min $later_min [get_ports line${channel}_data*]
 }
 
 # OSU output
-set core_side [at_mean_arrival core_clk]
+set core_side [port_side core_clk]
 set_output_delay {*}$core_side -max 340 [get_ports osu_*]
 set_output_delay {*}$core_side -min 0 [get_ports osu_*]
 
 # Pass-through bus
-set xc_side [at_mean_arrival xc_clk]
+set xc_side [port_side xc_clk]
 set_input_delay {*}$xc_side -max 360 [get_ports xc_in_*]
 set_input_delay {*}$xc_side -min 0 [get_ports xc_in_*]
 set_output_delay {*}$xc_side -max 360 [get_ports xc_out_*]
 set_output_delay {*}$xc_side -min 0 [get_ports xc_out_*]
 
 # Register ring
-set ring_side [at_mean_arrival ring_clk]
+set ring_side [port_side ring_clk]
 set_input_delay {*}$ring_side -max 4000 [get_ports ring_in_*]
 set_input_delay {*}$ring_side -min 0 [get_ports ring_in_*]
 set_output_delay {*}$ring_side -max 4000 [get_ports ring_out_*]
@@ -93,13 +153,33 @@ set_output_delay {*}$ring_side -min 0 [get_ports ring_out_*]
 # 400 ps behind their own reset pins, which leaves the top about 270 ps to reach them.
 set reset_bound 678
 set reset_ports [get_ports {core_rst_n ref_rst_n ring_rst_n line*_rst_n}]
+
+# Shorten the bound at the partitions' reset pins
+# A partition's timing view folds the insertion delay of its own tree into the checks at its reset
+# pins, where -ignore_clock_latency cannot take it out. Timed by the views, the bound at those
+# pins is therefore shortened by that insertion delay (core_insertion, and line_insertion above,
+# in ps for the corner), so that it equals the bound on the partition's registers in flat timing.
+set core_insertion {slow 128 typical 99 fast 83}
+proc bound_resets {ports bound core_cut line_cut} {
+  set_max_delay $bound -ignore_clock_latency -from $ports
+  if {[info exists ::flat_partitions] || ![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return
+  }
+  set_max_delay [expr {$bound - $core_cut}] -ignore_clock_latency -from $ports -to [get_pins u_chan*/core_rst_n] \
+    -comment "reset bound less the partition's own core clock insertion"
+  set_max_delay [expr {$bound - $line_cut}] -ignore_clock_latency -from $ports -to [get_pins u_chan*/line_rst_n] \
+    -comment "reset bound less the partition's own line clock insertion"
+}
+set core_cut [dict get $core_insertion $setup_role]
+set line_cut [dict get $line_insertion $setup_role]
 set test_inputs [get_ports {scan_en scan_mode scan_in*}]
 if {$mode eq "func"} {
   set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_in*]
   set_false_path -hold -from [get_ports scan_in*]
   set_max_delay 5000 -ignore_clock_latency -to [get_ports scan_out*]
   set_false_path -hold -to [get_ports scan_out*]
-  set_max_delay $reset_bound -ignore_clock_latency -from $reset_ports
+  # Bound the asynchronous resets from the pin
+  bound_resets $reset_ports $reset_bound $core_cut $line_cut
   set_false_path -hold -from $reset_ports
 } elseif {$mode eq "shift"} {
   set_input_delay {*}$core_side -max 100 [concat $test_inputs $reset_ports]
@@ -122,7 +202,8 @@ if {$mode eq "func"} {
   # behind it and case analysis cannot take those paths out of the partition's views.
   set_max_delay 5000 -from $test_inputs
   set_max_delay 5000 -to [get_ports scan_out*]
-  set_max_delay $reset_bound -ignore_clock_latency -from $reset_ports
+  # Bound the resets from the pin as in the functional mode
+  bound_resets $reset_ports $reset_bound $core_cut $line_cut
 
   # Hold the resets at least 20 ps from the pin
   # The bound turns their hold and removal checks into a minimum delay of 0 from the pin against

@@ -27,6 +27,9 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
+# Scan swap and the partitions' reset branches after the floorplan
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/top_resets.tcl
+
 # Power grid
 export PDN_TCL = $(FLOW_DIR)/scripts/top_pdn.tcl
 

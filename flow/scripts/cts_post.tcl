@@ -30,7 +30,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair setup, then hold at both loaded corners, and legalize
+# The database between the two repairs is kept for the hold-buffer record, which asks it how
+# much each corner alone would need.
 repair_timing_helper -setup
+write_db $::env(RESULTS_DIR)/4_cts_before_hold.odb
 repair_timing_helper -hold
 detailed_placement
 check_placement

@@ -55,5 +55,26 @@ if {$routed} {
 }
 report_worst_slack -max
 report_worst_slack -min
+
+# Check the insertion delays that the top's constraints count on
+# The top times its line inputs and the partitions' reset pins with these figures, so a routed
+# partition whose trees have moved by more than 2 ps needs them measured again.
+if {$routed} {
+  set text [read [open $::env(PROJECT_DIR)/constraints/iwf.sdc]]
+  foreach {clock name} {line_clk line_insertion core_clk core_insertion} {
+    set at [string first "set $name " $text]
+    if {$at < 0} {
+      error "write_views: constraints/iwf.sdc gives no $name"
+    }
+    set figures [lindex [split [string range $text $at end] \n] 0 2]
+    set insertion [mean_clock_arrival $clock]
+    set expected [dict get $figures $role]
+    puts [format "write_views: %s insertion %.1f ps at %s, the top's constraints take %s ps" $clock $insertion $corner $expected]
+    if {abs($insertion - $expected) > 2} {
+      error "write_views: $clock insertion at $corner is [format %.1f $insertion] ps, not $expected ps as constraints/iwf.sdc says"
+    }
+  }
+}
+
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 puts "write_views: $views/${level}_$corner.lib"

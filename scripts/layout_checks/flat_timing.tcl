@@ -66,13 +66,26 @@ foreach partition $partitions {
 puts "flat_timing: [llength $partitions] partitions annotated after [expr {[clock seconds] - $started}] s"
 
 # Constraints of the mode and corner, with the trees built
+# The partitions are named, so that the port budgets of the top's own clocks count from the
+# top's registers alone, as in the top's own timing.
 set ::env(IWF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
 set ::clock_tree_built 1
+set ::flat_partitions $partitions
 read_sdc $::env(PROJECT_DIR)/constraints/iwf.sdc
 set_propagated_clock [all_clocks]
 if {$extra_sdc ne ""} {
   read_sdc $extra_sdc
   puts $out "extra_sdc $extra_sdc"
+}
+
+# Name the reference of each clock's port budgets
+foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+  set side [port_side $clock]
+  set reference clock_pin
+  if {[dict exists $side -reference_pin]} {
+    set reference [get_full_name [dict get $side -reference_pin]]
+  }
+  puts $out "port_reference $clock $reference"
 }
 
 # Count the loaded nets that no parasitics reach

@@ -103,6 +103,7 @@ class Session:
         self.sram_untimed = {}
         self.macros = None
         self.seconds = None
+        self.references = {}
         self.read()
 
     def read(self):
@@ -124,6 +125,8 @@ class Session:
                 self.partitions = fields[1:]
             elif key == "parasitics" and len(fields) == 3:
                 self.parasitics[fields[1]] = fields[2]
+            elif key == "port_reference" and len(fields) == 3:
+                self.references[fields[1]] = fields[2]
             elif key == "extra_sdc" and len(fields) == 2:
                 self.extra_sdc = fields[1]
             elif key == "unannotated_drivers" and len(fields) == 2:
