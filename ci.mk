@@ -1,6 +1,7 @@
 # Checks that every landing runs
 
-.PHONY: ci ci-function ci-early ci-own ci-route ci-route-chan ci-route-top ci-equiv check-router-drc-bad
+.PHONY: ci ci-function ci-early ci-own ci-route ci-route-chan ci-route-top ci-equiv ci-equiv-chan ci-equiv-top \
+  check-router-drc-bad
 
 CI_BUILD = build/ci
 CI_THREADS = 8
@@ -23,10 +24,13 @@ ci-early: early-defs
 	signoff run signoff/iwf.toml --early $(FLOW_BUILD)/iwf/iwf.placed.def -j $(CI_EARLY_THREADS) --out $(CI_BUILD)/iwf.early
 
 # Both levels routed, with no router violation and no slack miss that the pending list leaves out
-# Sign-off's slack check times every mode and corner on the extracted layout, and its constraint
-# checks read the same SDC; a miss that signoff/pending lists leaves the verdict open, any other
-# fails it. The partition's run can go beside the top's layout, so it has a target of its own.
-ROUTED_CHECKS = slack,sdc,constrained,exceptions
+# Sign-off's slack check times every mode and corner on the extracted layout; a miss that
+# signoff/pending lists leaves the verdict open, any other fails it. The constraint checks
+# (unconstrained ends, constraints that match nothing, exceptions without a reason) read the same
+# SDC in the early run on each placed level, so they are not repeated here: on a routed level
+# their single-threaded audit alone takes 37 minutes. The partition's run can go beside the top's
+# layout, so it has a target of its own.
+ROUTED_CHECKS = slack
 
 ci-route: ci-route-chan ci-route-top
 
@@ -45,13 +49,38 @@ check-router-drc-bad:
 	@echo "check-router-drc-bad: the check fails as it must, on one short"
 
 # The last netlists of both levels against their RTL, and a changed gate in each that must be found
-ci-equiv: route
-	$(MAKE) --no-print-directory check-equiv-final check-equiv-bad check-equiv-top check-equiv-top-bad
+# The partition's pair can run as soon as the partition is routed.
+ci-equiv: ci-equiv-chan ci-equiv-top
+
+ci-equiv-chan: route-chan
+	$(MAKE) --no-print-directory check-equiv-final check-equiv-bad
+
+ci-equiv-top: route
+	$(MAKE) --no-print-directory check-equiv-top check-equiv-top-bad
 
 # The project's own checks, each also seen to fail on its bad input
-ci-own: route check-reset-x check-reset-x-bad check-scan-shift check-scan-shift-bad check-layout-bad
+ci-own: route check-reset-x check-reset-x-bad check-scan-shift check-scan-shift-bad check-layout-bad \
+  check-pins check-pins-bad
 
 # Small picture of the routed top for the README (doc/images/iwf_routed.png)
 .PHONY: picture
 picture: route
 	$(call run_openroad,scripts/draw_layout.tcl,$(TOP)/draw_layout.log,IWF_DEF=$(TOP)/iwf.final.def IWF_EXTRA_LEFS='$(TOP_LEFS)' IWF_IMAGE=doc/images/iwf_routed.png)
+
+# Floorplan picture of the routed top for the README (doc/images/iwf_floorplan.png) and a picture
+# of the routed partition for the run records (runs/images/iwf_chan_routed.png)
+# Both draw the routed DEFs as they stand and never start the flow: run make route first.
+PICTURE_BUILD = build/handoff_pins
+
+.PHONY: picture-floorplan picture-chan
+picture-floorplan picture-chan: FLOW_THREADS = 4
+
+picture-floorplan:
+	@mkdir -p $(PICTURE_BUILD)
+	$(call run_openroad,scripts/draw_floorplan.tcl,$(PICTURE_BUILD)/draw_floorplan.log,IWF_DEF=$(TOP)/iwf.final.def IWF_EXTRA_LEFS='$(TOP_LEFS)' IWF_IMAGE=doc/images/iwf_floorplan.png)
+	grep '^draw_floorplan' $(PICTURE_BUILD)/draw_floorplan.log
+
+picture-chan:
+	@mkdir -p $(PICTURE_BUILD) runs/images
+	$(call run_openroad,scripts/draw_partition.tcl,$(PICTURE_BUILD)/draw_partition.log,IWF_DEF=$(CHAN)/iwf_chan.final.def IWF_IMAGE=runs/images/iwf_chan_routed.png)
+	grep '^draw_partition' $(PICTURE_BUILD)/draw_partition.log
