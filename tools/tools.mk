@@ -25,13 +25,14 @@ endef
 
 # The layout flow: OpenROAD-flow-scripts on the router, so that make reads no synthesis step
 # $(1) level; the rest are make targets of the flow
+# A level may name its own list of cells that repair may not use in LAYOUT_DONT_USE_<level>.
 ORFS_CELL_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 define run_layout
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
 	  WORK_HOME=$(abspath $(FLOW_BUILD)/$(1)) FLOW_VARIANT=base \
 	  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
-	  DONT_USE_CELLS='$(ORFS_CELL_DONT_USE)' \
+	  DONT_USE_CELLS='$(or $(LAYOUT_DONT_USE_$(1)),$(ORFS_CELL_DONT_USE))' \
 	  -o $(abspath $(FLOW_BUILD)/$(1))/results/asap7/$(1)/base/1_2_yosys.v \
 	  -o $(abspath $(FLOW_BUILD)/$(1))/results/asap7/$(1)/base/1_2_yosys.sdc \
 	  $(2)
