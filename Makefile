@@ -88,8 +88,14 @@ $(CHAN)/views/iwf_chan.lef: $(CHAN_RESULTS)/3_place.odb $(STAMPS)/iwf_chan.views
 views: $(CHAN)/views/iwf_chan.lef
 
 # Top floorplan and placement
-$(eval $(call signature,$(STAMPS)/iwf.floorplan,$(TOP_FLOORPLAN_SCRIPTS) flow/iwf/config.mk constraints/iwf.sdc tools/tools.mk,threads=$(FLOW_THREADS)))
-$(eval $(call signature,$(STAMPS)/iwf.place,$(PLACE_SCRIPTS) flow/iwf/config.mk,threads=$(FLOW_THREADS)))
+# Repair at the top may use the kit's delay cells (HB1xp67 to HB4xp67), which give hold repair up
+# to twice the delay per area of a buffer. Most of the top's hold buffers delay the partitions'
+# line inputs by the partition's whole line tree, about 200 ps each. The other weak cells
+# stay barred, as in the partition.
+LAYOUT_DONT_USE_iwf = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+  INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* AOI31xp67_ASAP7* OAI31xp67_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+$(eval $(call signature,$(STAMPS)/iwf.floorplan,$(TOP_FLOORPLAN_SCRIPTS) flow/iwf/config.mk constraints/iwf.sdc tools/tools.mk,threads=$(FLOW_THREADS) dont_use=$(LAYOUT_DONT_USE_iwf)))
+$(eval $(call signature,$(STAMPS)/iwf.place,$(PLACE_SCRIPTS) flow/iwf/config.mk,threads=$(FLOW_THREADS) dont_use=$(LAYOUT_DONT_USE_iwf)))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP)/synth/iwf.v $(CHAN)/views/iwf_chan.lef $(STAMPS)/iwf.floorplan
 	rm -rf $(TOP)/results $(TOP)/logs $(TOP)/reports $(TOP)/objects

@@ -14,15 +14,12 @@ if {$mode ni {flow func shift}} {
 
 # Pick the corner
 # Sign-off and the timing reports name one. The flow loads the slow and the fast corner at once,
-# so it takes the slow corner's figures for setup and the fast corner's for hold.
-set setup_role slow
-set hold_role fast
+# so it takes the slow corner's figures, which give the shortest bounds below.
+set role slow
 if {[info exists ::SIGNOFF_ROLE]} {
-  set setup_role $::SIGNOFF_ROLE
-  set hold_role $::SIGNOFF_ROLE
+  set role $::SIGNOFF_ROLE
 } elseif {[info exists ::env(IWF_ROLE)]} {
-  set setup_role $::env(IWF_ROLE)
-  set hold_role $::env(IWF_ROLE)
+  set role $::env(IWF_ROLE)
 }
 
 # Clocks
@@ -72,11 +69,12 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 source /opt/signoff/sdc.tcl
 
 # Reference of the port budgets
-# A budget counts from the mean clock arrival at the registers behind its ports. Timed flat, the
-# partitions' registers would join that mean for clocks whose ports serve only the top's own
-# registers, and move the reference into a partition. The flat check therefore names the
-# partitions in flat_partitions, and their registers are left out wherever the top has
-# registers of the clock, as in the top's own analysis with the partitions as views.
+# A budget counts from the mean clock arrival at the registers of its clock. The top's own
+# analysis reads the partitions as timing views, so it finds only the top's registers, and a
+# line clock, which has none at the top, counts from its edge at the port. Timed flat, the
+# partitions' registers would join the mean and move the reference into a partition. The flat
+# check therefore names the partitions in flat_partitions, and port_side leaves their registers
+# out, so that both analyses take the same reference.
 proc port_side {clock} {
   if {![info exists ::flat_partitions]} {
     return [at_mean_arrival $clock]
@@ -90,7 +88,7 @@ proc port_side {clock} {
     }
   }
   if {![dict size $own]} {
-    return [at_mean_arrival $clock]
+    return [list -clock $clock]
   }
   set gaps {}
   dict for {corner pins} $own {
@@ -104,26 +102,11 @@ proc port_side {clock} {
 }
 
 # Line inputs
-# The line registers sit inside the partitions, behind each partition's own line clock tree.
-# Where none of them is loaded, the budget counts from the partition's clock pin plus the mean
-# insertion delay of that tree, in ps for each corner. The partition's routed views measure the
-# insertion delay again and stop when it has moved from these figures. Before the top's tree is
-# built, the top reads the placed partition's views, whose clocks are ideal.
-set line_insertion {slow 211 typical 162 fast 136}
 foreach clock $line_clocks {
   regexp {line(\d)_clk} $clock -> channel
   set outside [port_side $clock]
-  set later_max 0
-  set later_min 0
-  if {"-reference_pin" ni $outside} {
-    set outside [list -clock $clock -reference_pin [get_pins u_chan$channel/line_clk]]
-    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-      set later_max [dict get $line_insertion $setup_role]
-      set later_min [dict get $line_insertion $hold_role]
-    }
-  }
-  set_input_delay {*}$outside -max [expr {470 + $later_max}] [get_ports line${channel}_data*]
-  set_input_delay {*}$outside -min $later_min [get_ports line${channel}_data*]
+  set_input_delay {*}$outside -max 470 [get_ports line${channel}_data*]
+  set_input_delay {*}$outside -min 0 [get_ports line${channel}_data*]
 }
 
 # OSU output
@@ -157,9 +140,12 @@ set reset_ports [get_ports {core_rst_n ref_rst_n ring_rst_n line*_rst_n}]
 # Shorten the bound at the partitions' reset pins
 # A partition's timing view folds the insertion delay of its own tree into the checks at its reset
 # pins, where -ignore_clock_latency cannot take it out. Timed by the views, the bound at those
-# pins is therefore shortened by that insertion delay (core_insertion, and line_insertion above,
-# in ps for the corner), so that it equals the bound on the partition's registers in flat timing.
+# pins is therefore shortened by the mean insertion delay of the partition's core and line trees
+# (in ps for each corner, measured on the routed partition), so that it equals the bound on the
+# partition's registers in flat timing. The partition's routed views measure both again and stop
+# when either has moved by more than 2 ps.
 set core_insertion {slow 128 typical 99 fast 83}
+set line_insertion {slow 211 typical 162 fast 136}
 proc bound_resets {ports bound core_cut line_cut} {
   set_max_delay $bound -ignore_clock_latency -from $ports
   if {[info exists ::flat_partitions] || ![info exists ::clock_tree_built] || !$::clock_tree_built} {
@@ -170,8 +156,8 @@ proc bound_resets {ports bound core_cut line_cut} {
   set_max_delay [expr {$bound - $line_cut}] -ignore_clock_latency -from $ports -to [get_pins u_chan*/line_rst_n] \
     -comment "reset bound less the partition's own line clock insertion"
 }
-set core_cut [dict get $core_insertion $setup_role]
-set line_cut [dict get $line_insertion $setup_role]
+set core_cut [dict get $core_insertion $role]
+set line_cut [dict get $line_insertion $role]
 set test_inputs [get_ports {scan_en scan_mode scan_in*}]
 if {$mode eq "func"} {
   set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_in*]

@@ -19,6 +19,9 @@ if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
 }
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+if {$top_level} {
+  delay_crossing_clocks
+}
 
 # Report the tree before repair
 if {$top_level} {

@@ -110,6 +110,47 @@ proc buffer_partition_clocks {} {
   }
 }
 
+# Delay the reference and ring trees to the core clock's arrival
+# Their trees are about 120 ps deep at SS against about 410 ps for the top's core_clk
+# registers. In shift every clock comes from one source, so each path from a ref or ring
+# register into a core register needed about 290 ps of hold buffers. Clock buffers at the root
+# delay the whole tree instead, one at a time, until its registers at every loaded corner are
+# clocked less than 40 ps before the top's core_clk registers.
+proc delay_crossing_clocks {} {
+  set block [ord::get_db_block]
+  set core_means {}
+  dict for {corner pins} [::clock_arrival::sinks core_clk] {
+    set own {}
+    dict for {pin time} $pins {
+      if {![string match u_chan* [get_full_name $pin]]} {
+        lappend own $time
+      }
+    }
+    dict set core_means $corner [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
+  }
+  foreach clock {ref_clk ring_clk} {
+    set stages 0
+    while 1 {
+      set gap 1e9
+      dict for {corner pins} [::clock_arrival::sinks $clock] {
+        set gap [expr {min($gap, [dict get $core_means $corner] - [::clock_arrival::mean $pins])}]
+      }
+      if {$gap < 40 || $stages == 30} {
+        break
+      }
+      set port_net [[$block findBTerm $clock] getNet]
+      set loads [lmap iterm [$port_net getITerms] { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+      lassign [pin_centre [lindex [$port_net getITerms] 0]] x y
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $loads] \
+        -location [list $x [expr {$y + 1.0}]] \
+        -buffer_name ${clock}_delay -net_name ${clock}_delay_net
+      estimate_parasitics -placement
+      incr stages
+    }
+    puts [format "top_clocks: %s delayed by %d buffers, %.1f ps before the core_clk registers at the nearest corner" $clock $stages $gap]
+  }
+}
+
 # Print the arrivals that the branches are built for
 proc report_top_clocks {} {
   foreach pin [get_pins -quiet {u_chan*/core_clk u_es_*/clk u_ps_*/rclk u_ps_*/wclk u_chan*/line_clk}] {
