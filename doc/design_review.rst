@@ -91,7 +91,7 @@ run that covers it. Test runs are the runs of the top-level testbench
 Changes after the review
 ------------------------
 
-Work after the review changed the plan in four places. Each is derived in the
+Work after the review changed the plan in six places. Each is derived in the
 implementation guide and was checked against the same kinds of case as the
 review.
 
@@ -114,3 +114,9 @@ review.
    * - Pass-through stages between groups 0 and 1, in the centre column, and between groups 2 and 3
      - With the wider partitions, the plan's stage positions left a middle segment of about 410 um of the 544-bit bus; the new positions give segments of about 200 um, and the centre column stays at 42% use (DR-5).
      - floorplan check (centre column); xc setup at placement (+0.089 ns, place-10)
+   * - ``ref_clk`` and ``ring_clk`` trees delayed to the core clock's arrival at the top
+     - In shift all clocks come from one edge, and every path from a ref or ring register (about 120 ps deep at SS) into a top core register (about 410 ps) needed about 290 ps of hold buffers; the ring master's long chains then moved with the routed wires (top-19).
+     - flat timing in shift at SS, TT and FF and the top's hold buffers (``make check-layout``, run top-20)
+   * - The partitions' reset branch and their reset bound
+     - Hold repair for the top's reset synchronizers put 120 ps on the trunk of ``core_rst_n`` that the partitions share (top-15), and the partition views fold 128 ps of the partition's core tree into the bound at their reset pins (top-16).
+     - flat timing of the reset bound at SS (``make check-layout``, run top-17 and later)

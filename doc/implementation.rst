@@ -196,6 +196,15 @@ west edge and runs along the strip to the three stage columns. Each
 Placement is judged with ideal clocks. The trees are built after placement,
 level by level, as described under Flow.
 
+``ref_clk`` and ``ring_clk`` clock only the top's reference-time counter and
+ring master, whose trees are about 120 ps deep at SS against about 410 ps for
+the top's ``core_clk`` registers. Every path between them and ``core_clk`` is
+held in shift, where all clocks come from one edge, so after the tree nine
+clock buffers at each root delay both trees until their registers are clocked
+less than 40 ps before the top's core registers at every loaded corner
+(``delay_crossing_clocks``). Both clocks are slow enough that the later edge
+costs their own paths nothing.
+
 The insertion delay from the top pin to partition flops is at most 650 ps,
 about 300 ps in the top trunk and 300 ps in the partition. The macros' clock
 pins are placed about 50 ps ahead of the partition flops at the slow corner,
@@ -361,6 +370,50 @@ clock pin, so the minimum delay counted the whole insertion delay of
 678 ps bound by up to 61.4 ps at SS (top-9). Shift times the same pins from
 the tester's edge at the mean arrival, and each partition holds its resets
 60 ps behind its pins.
+
+Hold repair at the top may use the kit's delay cells ``HB1xp67`` to
+``HB4xp67`` (``LAYOUT_DONT_USE_iwf`` in the ``Makefile``), which give up to
+twice the delay per area of a buffer; the partition's list bars them with the
+other weak cells.
+
+The top holds no register of a line clock, so its line budgets count from the
+line clock's edge at the top's port, which is also how sign-off reads them.
+Each ``line_data`` bit then reaches a partition register about 30 ps after
+the port while the line clock reaches it 265 ps after (SS), behind the
+partition's own line tree, and the top's hold repair delays every bit by the
+difference. These buffers are the largest class of the top's hold buffers
+(runs/top_route.rst).
+
+The reset bound at the partitions' reset pins is shortened by the mean
+insertion delay of the partition's own trees, which its view folds into the
+check there, where ``-ignore_clock_latency`` cannot take it out. Without it,
+flat timing missed the reset bound by 24.1 ps (top-16).
+
+.. list-table:: Partition insertion delays in the top's constraints (route-12)
+   :header-rows: 1
+
+   * - Corner
+     - ``line_clk`` (ps)
+     - ``core_clk`` (ps)
+   * - SS
+     - 211
+     - 128
+   * - TT
+     - 162
+     - 99
+   * - FF
+     - 136
+     - 83
+
+The partition's routed views measure both again and stop the flow when either
+has moved by more than 2 ps. Before the top's tree is built the top reads the
+placed partition's views, whose clocks are ideal, and the bound is not
+shortened. Flat timing loads the partitions' registers and keeps the plain
+bound, and it takes the references of the port budgets from the top's
+registers alone, as the top's own analysis does. ``core_rst_n`` reaches the
+partitions through a fixed buffer of its own (``core_rst_n_partitions``),
+placed after the floorplan, so that hold repair for the top's reset
+synchronizers stays off the partitions' branch.
 
 Every cell and net carries 5% early and late derates, and the SRAMs, whose
 views are typical only, carry 10%. At the top the crossings are ``ref`` to

@@ -1,34 +1,259 @@
 Integration notes
 =================
 
-This page is for you if you place ``iwf`` in a chip. It covers what the block
-needs from its surroundings and how to bring it up. The function is in
-the specification (``doc/specification.rst``), and every port and register in the interface (``doc/interface.rst``).
+``iwf`` is a hard block of 752.8 x 247.9 um for ASAP7. It holds four copies of
+the hardened channel partition ``iwf_chan`` in a row along its south edge and
+a strip of SRAMs and logic along its north edge. This page tells you what the
+block needs from the chip around it and how to read the views that the
+repository builds. The function is described in the specification
+(Chamaeleon-IWF specification), and every port and register in the interface
+description (Chamaeleon-IWF interface). Figures on this page come from the
+routed layouts route-12 (partition) and top-20 (top) unless a run is named.
 
-Clocks and resets
------------------
+Clocks
+------
 
-The block has eight clock ports, all asynchronous to each other in the
-functional mode. Each has its own active-low reset port, which may be asserted
-and released at any time, without regard to the other clocks. Hold each reset
-for at least two cycles of its own clock while that clock runs. No order of
+The block has eight clock ports, asynchronous to each other in the functional
+mode. Every tree begins at the block's own clock port, and the chip drives
+each port from a buffer of about the strength of ``BUFx4_ASAP7_75t_R``.
+
+.. list-table:: Clocks and their trees
+   :header-rows: 1
+
+   * - Port
+     - Frequency
+     - Source
+     - Tree inside the block
+   * - ``core_clk``
+     - 1.475 GHz
+     - chip PLL
+     - enters at the north centre; one top trunk feeds the top's registers, the 24 SRAM clock pins and the four partitions' ``core_clk`` pins, and each partition has its own tree behind its pin
+   * - ``line0_clk`` to ``line3_clk``
+     - 850 MHz
+     - each line's framer
+     - enters on the south edge under partition N, passes one buffer in the band and feeds only partition N's own line tree
+   * - ``xc_clk``
+     - 1.25 GHz
+     - the switch
+     - enters on the west edge and feeds only the three pass-through stages
+   * - ``ref_clk``
+     - 156.25 MHz
+     - network timing reference
+     - the reference-time counter at the top
+   * - ``ring_clk``
+     - 125 MHz
+     - chip register ring
+     - the ring master at the top
+
+.. list-table:: Mean clock arrival at the registers, from the clock port, in ps (flat timing of top-20 with route-12, func mode)
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - top
+     - 423.9
+     - 310.4
+     - 244.9
+   * - ``core_clk``
+     - partitions
+     - 482.6
+     - 354.4
+     - 282.4
+   * - ``lineN_clk``
+     - partition N
+     - 265.2
+     - 200.5
+     - 165.6
+   * - ``xc_clk``
+     - pass-through stages
+     - 510.8
+     - 380.1
+     - 303.5
+   * - ``ref_clk``
+     - top
+     - 429.0
+     - 298.3
+     - 224.1
+   * - ``ring_clk``
+     - top
+     - 433.2
+     - 300.5
+     - 225.0
+
+The ``ref_clk`` and ``ring_clk`` trees each begin with nine clock buffers,
+which clock their registers with the top's ``core_clk`` registers, because
+in shift every clock comes from one edge. The latest ``core_clk`` arrival at a
+partition register is 493.5 ps at SS, against the 650 ps that the
+specification allows. Skew is at most 21.8 ps within a domain and 73.7 ps
+across the hierarchy (limits 60 and 120 ps). The SRAM clock pins are clocked
+34.5 to 67.5 ps ahead of the partition registers at SS, so that read data
+return early and the write data keep the macro's hold. Both the lead and
+every SRAM timing figure rest on the typical-only SRAM views (see Estimates).
+
+Timing at the ports
+-------------------
+
+Every port budget counts from the mean clock arrival at the block's registers
+of its clock, in the table above. Your launching or capturing register in the
+chip must therefore be clocked at that arrival, or your budget must absorb the
+difference. The top holds no register of a line clock, so the budgets of
+``lineN_data`` count from the line clock's edge at the block's port, and the
+block itself holds the data for the 265 ps (SS) by which the line clock
+reaches partition N's registers after the port. Every minimum input and output
+delay is 0.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Clock
+     - Counted from
+   * - ``lineN_data``
+     - input 470 ps
+     - ``lineN_clk``
+     - the clock's edge at the port
+   * - ``osu_data``, ``osu_valid``, ``osu_sof``
+     - output 340 ps
+     - ``core_clk``
+     - the top's registers
+   * - ``xc_in_*``
+     - input 360 ps
+     - ``xc_clk``
+     - the pass-through stages
+   * - ``xc_out_*``
+     - output 360 ps
+     - ``xc_clk``
+     - the pass-through stages
+   * - ``ring_in_*``, ``ring_out_*``
+     - input and output 4 ns
+     - ``ring_clk``
+     - the ring master
+
+The constraints assume a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on
+each output. The pass-through bus has exactly three ``xc_clk`` register
+stages and no reset, which the switch's timing counts on.
+
+In ``constraints/iwf.sdc`` each budget takes a reference register of the top
+(``-reference_pin``), which the constraints pick at the mean arrival in each
+session, and the line budgets take none.
+
+Resets
+------
+
+Each clock domain has its own active-low reset port, which you may assert and
+release at any time, without regard to the other clocks. Hold each reset for
+at least two cycles of its own clock while that clock runs. No order of
 release is needed, because every reset is synchronized in its own domain and
-in each peer domain of the crossings it touches.
+in each peer domain of the crossings that it touches. What a reset of one
+domain alone does is given in the specification's section on resets.
 
-================================ ============ ==============================================
-clock                            frequency    source
-================================ ============ ==============================================
-``core_clk``                     1.475 GHz    chip PLL
-``line0_clk`` to ``line3_clk``   850 MHz      each line's framer, one clock per line
-``xc_clk``                       1.25 GHz     the switch, for the pass-through stages only
-``ref_clk``                      156.25 MHz   network timing reference
-``ring_clk``                     125 MHz      the chip's register ring
-================================ ============ ==============================================
+.. list-table:: Resets
+   :header-rows: 1
 
-In scan shift (``scan_mode`` and ``scan_en`` at 1) the tester drives every
-clock port at 200 MHz from one source. ``scan_mode`` also hands every reset
+   * - Port
+     - Domain
+     - Synchronized in
+   * - ``core_rst_n``
+     - ``core_clk``
+     - the top (core and ring side) and each partition
+   * - ``lineN_rst_n``
+     - ``lineN_clk``
+     - partition N
+   * - ``ref_rst_n``
+     - ``ref_clk``
+     - the top
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - the top
+
+The resets are asynchronous in the functional mode. Each is bounded to one
+core period (678 ps) from its port to every register that it reaches,
+including the synchronizer bypass that ``scan_mode`` selects. Count the
+chip's own delay to the reset ports outside that bound. ``core_rst_n`` reaches the
+partitions through a buffer of its own, apart from the top's synchronizers.
+
+Scan
+----
+
+``scan_mode`` and ``scan_en`` at 1 select shift. The tester then drives every
+clock port at 200 MHz from one source, and ``scan_mode`` hands every reset
 synchronizer's output to its reset port, so the tester controls the resets
-directly.
+directly. Every register is on a chain except the reset synchronizers'
+asynchronous-reset stages.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Ports
+     - Chains
+     - Registers
+     - Length
+   * - ``scan_in[24N+23:24N]``, ``scan_out[24N+23:24N]``
+     - 24 in partition N
+     - the partition's
+     - 924 to 964 flops
+   * - ``scan_in[107:96]``, ``scan_out[107:96]``
+     - 12 at the top
+     - the top's
+     - 816 to 939 flops
+
+A chain that crosses from one clock domain into another does so through a
+lockup latch (``DLLx1``) clocked by the domain that it leaves. The chains
+invert from flop to flop, because the scan flops (``SDFH``) have only an
+inverting output. The shift mode is timed at 200 MHz for every clock, with
+hold met at SS, TT and FF.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are vertical M9 straps across the whole
+height of the block, 1.6 um wide at a pitch of 21.6 um. The block's M9 and M8
+meshes carry no signal. Feed the M9 straps from bumps or the chip's grid at
+most 45 um apart along each strap.
+
+The specification allows a static drop of 3% on each rail inside the block,
+shared between the levels. Sign-off measures 0.482% on ``VDD`` and 0.451% on
+``VSS`` inside a partition (route-12) and 2.09% on both at the top (top-15,
+against the top's 2.5%), so the two levels take 2.574% of the 3% together.
+These drops are counted from the block's M9 pins with an ideal supply there,
+so the drop in the chip's own grid up to those pins is yours to budget. The
+analysis counts 4 mW for each 256x128 SRAM and 1.5 mW for each 64x64 register
+file.
+
+Pins
+----
+
+Signals use M1 to M7, M4 on the east and west edges and M5 on the north and
+south edges. The pin order of each level, with every bit's edge, order,
+position and layer, is in ``handoff/iwf.pins`` and ``handoff/iwf_chan.pins``,
+generated from the routed layouts.
+
+.. list-table:: Pin sides of the top
+   :header-rows: 1
+
+   * - Edge
+     - Place
+     - Pins
+   * - south
+     - under partition N
+     - ``lineN_clk``, ``lineN_rst_n``, ``lineN_data``, ``scan_in[24N+23:24N]``, ``scan_out[24N+23:24N]``
+   * - north
+     - centre column
+     - ``osu_data``, ``osu_valid``, ``osu_sof``
+   * - north
+     - west of the centre column
+     - ``core_clk``, ``core_rst_n``, ``ref_clk``, ``ref_rst_n``, the ring ports, ``scan_en``, ``scan_mode``, ``scan_in[107:96]``, ``scan_out[107:96]``
+   * - west
+     - across the strip
+     - ``xc_clk``, ``xc_in_data``, ``xc_in_ctrl``
+   * - east
+     - across the strip
+     - ``xc_out_data``, ``xc_out_ctrl``
 
 Bring-up
 --------
@@ -53,49 +278,56 @@ empties the region at once.
 ``LOOP_SCALE`` is set for the nominal ratio of the core and line clocks and
 for 16 services. Change it only if the core clock is not 1.475 GHz.
 
-Register ring
--------------
-
 Every ring access is a 7-byte request and a 5-byte answer. Send the next
-request only after the answer's last byte; a request that arrives earlier is
-ignored. A line-domain access during a line or core reset is answered with an
-error and must be repeated. A ring reset abandons the access in flight, and
-its answer never comes.
+request only after the answer's last byte, because a request that arrives
+earlier is ignored. A line-domain access during a line or core reset is
+answered with an error and must be repeated. A ring reset abandons the access
+in flight, and its answer never comes.
 
-Floorplan and views
--------------------
+Views
+-----
 
-The block is a rectangle of 752.8 x 247.9 um. The line and partition scan
-pins are on the south edge, the OSU output, the ring, the clocks, the resets
-and the top's scan pins on the north edge, ``xc_in_*`` and ``xc_clk`` on the
-west edge and ``xc_out_*`` on the east edge. Signals use M1 to M7. M8 and M9
-carry the supply meshes, which you feed from bumps at most 45 um apart; the
-static drop budget of the block is 2.5% at the top and 0.5% inside each
-partition.
+``make handoff`` writes the views of both routed levels into
+``build/handoff/iwf`` and ``build/handoff/iwf_chan``, with ``MANIFEST.txt``,
+which names every file's size, hash, run and commit. Nothing in it is
+committed, and it is rebuilt only when a routed database changes.
 
-``make place`` writes the partition's LEF and one Liberty view for each corner
-from the placed partition. The views of the routed top (GDS, LEF, Liberty,
-netlist, SPEF) are not built yet; the implementation guide (``doc/implementation.rst``) lists what the flow
-builds today.
+.. list-table:: Views of each level
+   :header-rows: 1
 
-Timing at the ports
--------------------
+   * - File
+     - Content
+   * - ``NAME.gds``
+     - layout; the top's holds its four partitions, and its SRAM cells are empty, because the kit's SRAM views have no layout
+   * - ``NAME.lef``
+     - abstract, to read with the kit's technology LEF
+   * - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
+     - timing models, each written in a session with one corner, in the flow's mode with ``scan_mode`` at 0
+   * - ``NAME.v``, ``NAME.pg.v``
+     - final netlist without and with supply pins (the second for LVS)
+   * - ``NAME.spef``
+     - extracted wires; the kit has one extraction rule file, so there is one SPEF
+   * - ``NAME.func.sdc``, ``NAME.shift.sdc``
+     - the constraints of each mode as the timer read them at SS, with every reference register resolved
 
-Port budgets count from the mean clock arrival at the block's registers.
+The pin orders (``handoff/*.pins``) and black-box modules
+(``handoff/*_blackbox.v``) are committed, and ``make check-pins`` compares
+them with the routed netlist and layout. ``make check-handoff`` reads every
+view back and compares each port group's slack through the Liberty model with
+the routed level at SS, TT and FF. The models leave out the credit that the
+routed level gives for the clock path that launch and capture share, so at
+the top they are pessimistic by up to 52 ps at ``xc_out_*`` and 27 ps at
+``osu_*`` (SS). Once that credit is counted, model and layout agree within
+5 ps on every judged group. The models cannot carry the reset bounds, which
+count from the pin with the clock latency left out, so time the resets from
+the constraints.
 
-================================ ==================== ==========================
-ports                            budget               clock
-================================ ==================== ==========================
-``lineN_data``                   input 470 ps         ``lineN_clk``
-``osu_data``, ``osu_valid``       output 340 ps        ``core_clk``
-``osu_sof``                      output 340 ps        ``core_clk``
-``xc_in_*``                      input 360 ps         ``xc_clk``
-``xc_out_*``                     output 360 ps        ``xc_clk``
-``ring_in_*``                    input 4 ns           ``ring_clk``
-``ring_out_*``                   output 4 ns          ``ring_clk``
-================================ ==================== ==========================
+Estimates
+---------
 
-Every minimum input and output delay is 0. The constraints assume a
-``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output. The
-pass-through bus has exactly three ``xc_clk`` register stages and no reset;
-the switch's timing counts on that.
+The SRAMs are represented by the platform's abstract macros
+(``fakeram_256x128``, ``fakeregfile_64x64``), whose Liberty is typical only.
+Every figure that involves an SRAM path is therefore an estimate: hold and
+setup at the SRAM pins, the SRAM clock lead, the power and the static drop.
+The constraints derate the SRAM cells by 10% early and late, against 5% for
+the standard cells.

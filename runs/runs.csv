@@ -1,63 +1,68 @@
-run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2),notes
-syn-1,iwf_chan,synthesis,,,,,,17160,"SERVICES=32: 110006 cells, 27589 registers; over the 100000-cell bound"
-syn-2,iwf_chan,synthesis,,,,,,15039,"SERVICES=24: 95282 cells, 25189 registers"
-syn-3,iwf_chan,synthesis,,,,,,13377,"SERVICES=16: 85459 cells, 22789 registers; chosen"
-syn-4,iwf,synthesis,,,,,,29373,"36807 cells, 11028 registers, partitions as black boxes, area with SRAMs"
-place-1,iwf_chan,placement,core +0.1 / line +6.8,0 / 0,+20.2,not routed,not routed,15117,"first placement at SERVICES=16 on a 178.2 x 135.0 um outline, 65% of rows"
-place-2,iwf,placement,core -1342.2 / xc -1100.2,-344467 / -61886,+30.3,not routed,not routed,9628,"6 um bands, stage fences over the whole strip height, mean wire estimate"
-place-3,iwf,placement,core -4421.9 / xc -1904.3,-18478171 / -293219,+31.3,not routed,not routed,,"centre fence held the merge's registers without their logic; reverted"
-place-4,iwf,placement,core -810.3 / xc -408.4,-117993 / -6915,+32.7,not routed,not routed,9166,"top wires estimated on M4 to M7"
-place-5,iwf,placement,core -40.4 / xc -561.2,-412 / -5271,+35.6,not routed,not routed,,"12 um bands, compact stage boxes"
-place-6,iwf,placement,core +58.5 / xc -57.2,0 / -57,+25.4,not routed,not routed,9486,"stage 2 in the centre column, setup repair after detailed placement"
-place-7,iwf_chan,placement,core +3.0 / line +9.4,0 / 0,+20.2,not routed,not routed,15285,"81457 cells; repair with barred cells set, es_rsel budget, test pins relaxed in the flow"
-place-7,iwf,placement,core +70.9 / xc +73.9,0 / 0,+37.6,not routed,not routed,9492,"as place-6 with barred cells set in the repair hooks; resets to partitions -198 ps in func mode"
-place-8,iwf_chan,placement,core +35.0 / line +15.7,0 / 0,+20.2,not routed,not routed,,"test pins bounded by 5000 ps in the flow's mode; flow mode showed -55 ps from scan_mode as a crossing"
-place-8,iwf,placement,core +36.9 / xc +71.1,0 / 0,+38.7,not routed,not routed,,"all path groups met in the functional mode"
-place-9,iwf,placement,core +73.9 / xc +81.0,0 / 0,+35.1,not routed,not routed,,"resets relaxed with the scan pins: partition reset check 640 ps, u_chan3/core_rst_n -229 ps"
-place-10,iwf_chan,placement,core -5.8 / line -13.6,-20.0 / -13.6,+20.3,not routed,not routed,15563,"clean rebuild; 83732 cells, 93515 placed cells, reset bound 400 ps, SLVT 5.4%"
-place-10,iwf,placement,core +51.1 / xc +88.5,0 / 0,+33.5,not routed,not routed,9513,"clean rebuild; all path groups +29.2 ps; SLVT 9.6%; whole ci-flow 9 min at 8 threads"
-function-1,iwf_chan,bench and mutants,,,,,,,"9 bench runs pass; mutants 23 of 30 (bar 26), control 16 of 20; coverage 98.1% lines 97.0% branches"
-function-1,iwf,bench and mutants,,,,,,,"9 bench runs pass, throughput 1000 permille; mutants 25 of 30 (bar 26), control 18 of 20"
-function-2,iwf_chan,bench and mutants,,,,,,,"10 bench runs (mixed_map added) pass; mutants 27 of 30, control 19 of 20"
-function-2,iwf,bench and mutants,,,,,,,"10 bench runs pass; mutants 29 of 30, control 19 of 20; 34.3 s of bench run time"
-cts-1,iwf_chan,clock tree,core -193.6 / line -163.1,-22948 / -8557,+11.2,not routed,not routed,16439,"resets at the mean clock arrival in the flow's mode lost the tree's insertion from their bound; flow-mode repair ended at -278 ps and slowed paths to RVT"
-cts-2,iwf_chan,clock tree,,,-175.4,not routed,not routed,,"reset input delay on the pin for both edges: removal failed from the pin; dropped"
-cts-3,iwf_chan,clock tree,core -9.4 / line -1.2,-21 / -2,+9.2,not routed,not routed,16482,"resets from the pin with a hold false path as in func; skew 16 ps; hold buffers 4.4%"
-grt-1,iwf_chan,global route,core -12.1 / line +8.2,-103 / 0,-3.0,6 edges with free tracks,not routed,16688,"41.6% of resources; hold buffers 5.4%"
-route-1,iwf_chan,GDS,core +2.9 / line +92.4,0 / 0,-139.9,,0,16688,"extracted; clock spread 73 ps at SS; shift hold from scan inputs into line flops unrepaired"
-route-2,iwf_chan,GDS,core -447.9 / line -357.4,-125562 / -25147,-2.3,,0,17048,"second routed repair in shift mode broke functional setup; hold buffers 7.4%; dropped"
-route-3,iwf_chan,GDS,core +1.8 / line +108.7,0 / 0,-36.5,16 edges with free tracks,0,16277,"routed tree rebalance and repair on re-read SDC; spread 32 ps; hold buffers 3.3%; sign-off slack 35 of 39 (shift removal -39.8 ps, shift hold -5.6 ps), electrical pass, clocks not finished"
-route-4,iwf_chan,GDS,core +15.7 / line +42.5,0 / 0,-42.9,17 edges with free tracks,0,16375,"resets held 130 ps from the pin and crossing hold checked in the flow's mode; shift removal at the reset synchronizer +195 ps at SS; spread 47 ps; hold buffers 3.6%; sign-off not run again"
-route-5,iwf_chan,GDS,flow session -35.2,,flow session -34.1,51 edges with free tracks,0,,"route-4 placed again after the scan stitch's supply connection; skew 23 ps core / 34 ps line, 100 ps between the trees; not timed alone, sign-off not run"
-top-1,iwf,clock tree,-1139.4,-494372,,not routed,not routed,,"eight SRAM clock pins fell back to the root net of core_clk"
-top-2,iwf,global route,-120.9,-21688,-135.4,stopped,not routed,,"all SRAM clock pins on leaves; 15182 hold buffers; global route stopped: no access point on 5936 bank pins, banks 12 nm off the M4 track grid"
-top-3,iwf,global route,-57.0,,-58.7,stopped,not routed,,"banks on the 2.16 um grid reach pin access; 14440 hold buffers; stopped at no access point on 1664 phase-state SRAM pins"
-top-4,iwf,global route,-307.8,-64503,-158.0,7 edges with free tracks,not routed,,"all SRAMs on the 2.16 um grid; pin access passed; 15008 + 3839 hold buffers; SRAM clocks on leaves, later than the partition flops; detailed route not started"
-top-5,iwf,global route,+15.5,0,+12.1,free tracks,not routed,,"SRAM clock branches from each partition's clock net, two buffers at each partition clock pin, one at each line clock; 6106 hold buffers; detailed route stopped at pin access of the partitions"
-top-6,iwf,GDS,flow session +6.9,,flow session +14.9,,47,,"partitions on a 0.432 um step; 47 spacing violations between VDD and VSS straps on M8 and M9"
-top-7,iwf,GDS,+12.9,0,+9.4,,0,,"M8 and M9 straps 1 um apart; sign-off slack met in func at every corner, shift missed removal -118 ps, hold -217 ps at crossings, output hold -21 ps"
-top-8,iwf,GDS,-12.7,-59,-25.8,,0,,"crossings' hold kept in the flow's mode; sign-off: func SS setup -12.7 ps at 7 merge inputs from u_chan3, shift removal -22 ps at the core reset synchronizer, scan_out[105] hold -26 ps; partition views then lacked wires"
-route-6,iwf_chan,GDS,,,,,0,,"flow's reset minimum delay split 130/100 ps; timed without wires, figures not kept"
-route-7,iwf_chan,GDS,,,,,0,,"hold margin 30 ps before routing: 28078 hold buffers, 12.5% of cell area; dropped"
-route-8,iwf_chan,GDS,-114.3,,+11.3,,0,,"port repair stage after routing, timing with wires; reset bound missed by 114 ps at SS behind minimum-delay hold buffers"
-route-9,iwf_chan,GDS,,,,,0,,"resets timed from the mean clock arrival in the flow's mode; core_rst_n hold -190 ps in the flow's mode from the crossings' minimum delay"
-route-10,iwf_chan,GDS,+15.2,0,+11.7,,0,16332,"resets held 60 ps from the pin in the flow's mode, crossings with ordinary hold checks, setup margin 10 ps, port repair stage; sign-off slack met in both modes at SS, TT, FF; hold buffers 3.73%, SLVT 6.48%"
-top-9,iwf,GDS,+15.1,0,+4.1,,0,10489,"on route-10's views with wires; reset minimum delay 20 ps in the flow's mode, setup margin 15 ps; sign-off slack met in both modes at SS, TT, FF; hold buffers 6.97%, SLVT 21.20%; flat timing misses listed in signoff/pending"
-signoff-1,iwf_chan,whole sign-off,+15.2,0,+11.7,,0,,"route-10: 26 checks passed, record failed (no row in runs/signoff.csv yet); static drop 0.48% VDD, 0.45% VSS; 2 h 14 min at -j 5"
-signoff-2,iwf,whole sign-off,+15.1,0,+4.1,,0,,"top-9: first run killed for lack of memory; second run had passed 12 checks including slack 45 of 45 and failed electrical (28 slew pins at SS, worst 431 ps at u_chan3/es_wdata[101]) when the work landed"
-route-11,iwf_chan,GDS,,,,,0,,"port stage buffers the 85 outputs whose driver stands over 50 um from the pin; whole run stopped after electrical failed on 2 pins at the new buffers' inputs (365 ps at SS)"
-route-12,iwf_chan,GDS,+15.1,0,+11.7,,0,16351,"port stage adds a repeater every 100 um behind the pin buffers; view transition of es_wdata[101] 23 ps at the smallest load (343 ps on route-10)"
-top-10,iwf,CTS,,,,,,,"one BUFx12f ahead of each SRAM branch root on route-11's views; built for the tree's arrivals only"
-top-11,iwf,GDS,,,,,,,"top-10 with the flow mode leaving hold at the partitions' reset pins to shift; not judged, superseded by top-12"
-top-12,iwf,GDS,,,,,0,10555,"on route-12's views; flat timing met in both modes at SS, TT, FF (setup +12.7 ps at SS, hold +1.8 ps at FF); SRAM lead 32.5 to 68.9 ps; hold buffers 6.55%, SLVT 25.46%"
-signoff-3,iwf_chan,whole sign-off,,,,,,,"route-11: stopped after electrical failed on the port drive buffers' inputs"
-signoff-4,iwf_chan,whole sign-off,+15.1,0,+11.7,,0,,"route-12 with --record: 26 checks passed, failed only on the stale pending row of record; static drop 0.482% VDD, 0.451% VSS; 1 h 38 min at -j 7"
-signoff-5,iwf,whole sign-off,+25.6,0,+7.6,,0,,"top-12 with --record: 24 checks passed; gatesim stopped on its first random start (bench reset held low from time zero), power, IR and levels found no partition report (its run was being remade), electrical and record failed only on stale pending rows; 2 h 36 min at -j 6"
-signoff-6,iwf_chan,whole sign-off,+15.1,0,+11.7,,0,,"route-12 again with the bench's reset edge: SIGNOFF PASS, 27 checks passed, record within 2% of signoff-4; 1 h 23 min at -j 8"
-signoff-7,iwf,whole sign-off,+25.6,0,+7.6,,,,"top-12 again at -j 14 with the partition's report present: slack 45 of 45, electrical, gatesim 20 of 20 and power passed; IR failed at 6.56% VDD and 6.84% VSS at the phase-state register files against 2.5%; machine shut down during DRC, so DRC, levels and record have no verdict"
-signoff-8,iwf_chan,whole sign-off,+15.1,0,+11.7,,0,16351,"route-12 built again from an empty build folder, run by make signoff at -j 8: SIGNOFF PASS, 27 checks passed, figures equal to signoff-4 (record 16 of 16); 1 h 16 min"
-top-13,iwf,GDS,+16.1,0,+15.6,,0,,"phase-state register files on a grid of their own (M6 and M7 at 2.7 um), die M5 at 5.4 um; built from an empty build folder"
-signoff-9,iwf,power and IR,,,,,,,"top-13 with --only power,ir: IR open at 3.38% VDD and 3.44% VSS at the register files against 2.5%; 9.6 mW each by sign-off's power figures"
-top-14,iwf,GDS,-11.8,-144,-18.7,,0,,"M8 and M9 at 10.8 um in the floorplan's grid: the placement repair moved other cells, hold repair after the tree stopped at -92.6 ps; dropped without sign-off"
-top-15,iwf,GDS,+16.1,0,+15.6,,0,10485,"top-13's layout with a second M8 and M9 mesh after routing (10.8 um): sign-off IR 2.09% on VDD and VSS"
-signoff-10,iwf,whole sign-off,+23.6,0,+14.7,,0,10485,"top-15 with --record at -j 14: SIGNOFF PASS, 29 checks passed, IR 2.09%; 1 h 31 min; the project's layout checks then failed flat setup (reset bound -18.8 ps at SS), flat hold (-2.0 ps at FF) and the top's hold buffers (7.10%)"
+run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2),notes,built from,recorded in
+syn-1,iwf_chan,synthesis,,,,,,17160,"SERVICES=32: 110006 cells, 27589 registers; over the 100000-cell bound",,9831457
+syn-2,iwf_chan,synthesis,,,,,,15039,"SERVICES=24: 95282 cells, 25189 registers",,9831457
+syn-3,iwf_chan,synthesis,,,,,,13377,"SERVICES=16: 85459 cells, 22789 registers; chosen",,9831457
+syn-4,iwf,synthesis,,,,,,29373,"36807 cells, 11028 registers, partitions as black boxes, area with SRAMs",,9831457
+place-1,iwf_chan,placement,core +0.1 / line +6.8,0 / 0,+20.2,not routed,not routed,15117,"first placement at SERVICES=16 on a 178.2 x 135.0 um outline, 65% of rows",,9831457
+place-2,iwf,placement,core -1342.2 / xc -1100.2,-344467 / -61886,+30.3,not routed,not routed,9628,"6 um bands, stage fences over the whole strip height, mean wire estimate",,9831457
+place-3,iwf,placement,core -4421.9 / xc -1904.3,-18478171 / -293219,+31.3,not routed,not routed,,centre fence held the merge's registers without their logic; reverted,,9831457
+place-4,iwf,placement,core -810.3 / xc -408.4,-117993 / -6915,+32.7,not routed,not routed,9166,top wires estimated on M4 to M7,,9831457
+place-5,iwf,placement,core -40.4 / xc -561.2,-412 / -5271,+35.6,not routed,not routed,,"12 um bands, compact stage boxes",,9831457
+place-6,iwf,placement,core +58.5 / xc -57.2,0 / -57,+25.4,not routed,not routed,9486,"stage 2 in the centre column, setup repair after detailed placement",,9831457
+place-7,iwf_chan,placement,core +3.0 / line +9.4,0 / 0,+20.2,not routed,not routed,15285,"81457 cells; repair with barred cells set, es_rsel budget, test pins relaxed in the flow",,9831457
+place-7,iwf,placement,core +70.9 / xc +73.9,0 / 0,+37.6,not routed,not routed,9492,as place-6 with barred cells set in the repair hooks; resets to partitions -198 ps in func mode,,9831457
+place-8,iwf_chan,placement,core +35.0 / line +15.7,0 / 0,+20.2,not routed,not routed,,test pins bounded by 5000 ps in the flow's mode; flow mode showed -55 ps from scan_mode as a crossing,,9831457
+place-8,iwf,placement,core +36.9 / xc +71.1,0 / 0,+38.7,not routed,not routed,,all path groups met in the functional mode,,9831457
+place-9,iwf,placement,core +73.9 / xc +81.0,0 / 0,+35.1,not routed,not routed,,"resets relaxed with the scan pins: partition reset check 640 ps, u_chan3/core_rst_n -229 ps",,9831457
+place-10,iwf_chan,placement,core -5.8 / line -13.6,-20.0 / -13.6,+20.3,not routed,not routed,15563,"clean rebuild; 83732 cells, 93515 placed cells, reset bound 400 ps, SLVT 5.4%",,9831457
+place-10,iwf,placement,core +51.1 / xc +88.5,0 / 0,+33.5,not routed,not routed,9513,clean rebuild; all path groups +29.2 ps; SLVT 9.6%; whole ci-flow 9 min at 8 threads,,9831457
+function-1,iwf_chan,bench and mutants,,,,,,,"9 bench runs pass; mutants 23 of 30 (bar 26), control 16 of 20; coverage 98.1% lines 97.0% branches",,c8e0cb7
+function-1,iwf,bench and mutants,,,,,,,"9 bench runs pass, throughput 1000 permille; mutants 25 of 30 (bar 26), control 18 of 20",,c8e0cb7
+function-2,iwf_chan,bench and mutants,,,,,,,"10 bench runs (mixed_map added) pass; mutants 27 of 30, control 19 of 20",,c8e0cb7
+function-2,iwf,bench and mutants,,,,,,,"10 bench runs pass; mutants 29 of 30, control 19 of 20; 34.3 s of bench run time",,c8e0cb7
+cts-1,iwf_chan,clock tree,core -193.6 / line -163.1,-22948 / -8557,+11.2,not routed,not routed,16439,resets at the mean clock arrival in the flow's mode lost the tree's insertion from their bound; flow-mode repair ended at -278 ps and slowed paths to RVT,,fbf1aa4
+cts-2,iwf_chan,clock tree,,,-175.4,not routed,not routed,,reset input delay on the pin for both edges: removal failed from the pin; dropped,,fbf1aa4
+cts-3,iwf_chan,clock tree,core -9.4 / line -1.2,-21 / -2,+9.2,not routed,not routed,16482,resets from the pin with a hold false path as in func; skew 16 ps; hold buffers 4.4%,,fbf1aa4
+grt-1,iwf_chan,global route,core -12.1 / line +8.2,-103 / 0,-3.0,6 edges with free tracks,not routed,16688,41.6% of resources; hold buffers 5.4%,,fbf1aa4
+route-1,iwf_chan,GDS,core +2.9 / line +92.4,0 / 0,-139.9,,0,16688,extracted; clock spread 73 ps at SS; shift hold from scan inputs into line flops unrepaired,,fbf1aa4
+route-2,iwf_chan,GDS,core -447.9 / line -357.4,-125562 / -25147,-2.3,,0,17048,second routed repair in shift mode broke functional setup; hold buffers 7.4%; dropped,,fbf1aa4
+route-3,iwf_chan,GDS,core +1.8 / line +108.7,0 / 0,-36.5,16 edges with free tracks,0,16277,"routed tree rebalance and repair on re-read SDC; spread 32 ps; hold buffers 3.3%; sign-off slack 35 of 39 (shift removal -39.8 ps, shift hold -5.6 ps), electrical pass, clocks not finished",,fbf1aa4
+route-4,iwf_chan,GDS,core +15.7 / line +42.5,0 / 0,-42.9,17 edges with free tracks,0,16375,resets held 130 ps from the pin and crossing hold checked in the flow's mode; shift removal at the reset synchronizer +195 ps at SS; spread 47 ps; hold buffers 3.6%; sign-off not run again,,0b6a0a7
+route-5,iwf_chan,GDS,flow session -35.2,,flow session -34.1,51 edges with free tracks,0,,"route-4 placed again after the scan stitch's supply connection; skew 23 ps core / 34 ps line, 100 ps between the trees; not timed alone, sign-off not run",,e36f5b2
+top-1,iwf,clock tree,-1139.4,-494372,,not routed,not routed,,eight SRAM clock pins fell back to the root net of core_clk,,e36f5b2
+top-2,iwf,global route,-120.9,-21688,-135.4,stopped,not routed,,"all SRAM clock pins on leaves; 15182 hold buffers; global route stopped: no access point on 5936 bank pins, banks 12 nm off the M4 track grid",,e36f5b2
+top-3,iwf,global route,-57.0,,-58.7,stopped,not routed,,banks on the 2.16 um grid reach pin access; 14440 hold buffers; stopped at no access point on 1664 phase-state SRAM pins,,40b018c
+top-4,iwf,global route,-307.8,-64503,-158.0,7 edges with free tracks,not routed,,"all SRAMs on the 2.16 um grid; pin access passed; 15008 + 3839 hold buffers; SRAM clocks on leaves, later than the partition flops; detailed route not started",,40b018c
+top-5,iwf,global route,+15.5,0,+12.1,free tracks,not routed,,"SRAM clock branches from each partition's clock net, two buffers at each partition clock pin, one at each line clock; 6106 hold buffers; detailed route stopped at pin access of the partitions",,af958e5
+top-6,iwf,GDS,flow session +6.9,,flow session +14.9,,47,,partitions on a 0.432 um step; 47 spacing violations between VDD and VSS straps on M8 and M9,,af958e5
+top-7,iwf,GDS,+12.9,0,+9.4,,0,,"M8 and M9 straps 1 um apart; sign-off slack met in func at every corner, shift missed removal -118 ps, hold -217 ps at crossings, output hold -21 ps",,af958e5
+top-8,iwf,GDS,-12.7,-59,-25.8,,0,,"crossings' hold kept in the flow's mode; sign-off: func SS setup -12.7 ps at 7 merge inputs from u_chan3, shift removal -22 ps at the core reset synchronizer, scan_out[105] hold -26 ps; partition views then lacked wires",,af958e5
+route-6,iwf_chan,GDS,,,,,0,,"flow's reset minimum delay split 130/100 ps; timed without wires, figures not kept",,af958e5
+route-7,iwf_chan,GDS,,,,,0,,"hold margin 30 ps before routing: 28078 hold buffers, 12.5% of cell area; dropped",,af958e5
+route-8,iwf_chan,GDS,-114.3,,+11.3,,0,,"port repair stage after routing, timing with wires; reset bound missed by 114 ps at SS behind minimum-delay hold buffers",,af958e5
+route-9,iwf_chan,GDS,,,,,0,,resets timed from the mean clock arrival in the flow's mode; core_rst_n hold -190 ps in the flow's mode from the crossings' minimum delay,,af958e5
+route-10,iwf_chan,GDS,+15.2,0,+11.7,,0,16332,"resets held 60 ps from the pin in the flow's mode, crossings with ordinary hold checks, setup margin 10 ps, port repair stage; sign-off slack met in both modes at SS, TT, FF; hold buffers 3.73%, SLVT 6.48%",,f86ac32
+top-9,iwf,GDS,+15.1,0,+4.1,,0,10489,"on route-10's views with wires; reset minimum delay 20 ps in the flow's mode, setup margin 15 ps; sign-off slack met in both modes at SS, TT, FF; hold buffers 6.97%, SLVT 21.20%; flat timing misses listed in signoff/pending",,f86ac32
+signoff-1,iwf_chan,whole sign-off,+15.2,0,+11.7,,0,,"route-10: 26 checks passed, record failed (no row in runs/signoff.csv yet); static drop 0.48% VDD, 0.45% VSS; 2 h 14 min at -j 5",,6bfb96e
+signoff-2,iwf,whole sign-off,+15.1,0,+4.1,,0,,"top-9: first run killed for lack of memory; second run had passed 12 checks including slack 45 of 45 and failed electrical (28 slew pins at SS, worst 431 ps at u_chan3/es_wdata[101]) when the work landed",,6bfb96e
+route-11,iwf_chan,GDS,,,,,0,,port stage buffers the 85 outputs whose driver stands over 50 um from the pin; whole run stopped after electrical failed on 2 pins at the new buffers' inputs (365 ps at SS),,745ebd6
+route-12,iwf_chan,GDS,+15.1,0,+11.7,,0,16351,port stage adds a repeater every 100 um behind the pin buffers; view transition of es_wdata[101] 23 ps at the smallest load (343 ps on route-10),c870f7b (rebuilt: the same DEF),745ebd6
+top-10,iwf,CTS,,,,,,,one BUFx12f ahead of each SRAM branch root on route-11's views; built for the tree's arrivals only,,745ebd6
+top-11,iwf,GDS,,,,,,,"top-10 with the flow mode leaving hold at the partitions' reset pins to shift; not judged, superseded by top-12",,745ebd6
+top-12,iwf,GDS,,,,,0,10555,"on route-12's views; flat timing met in both modes at SS, TT, FF (setup +12.7 ps at SS, hold +1.8 ps at FF); SRAM lead 32.5 to 68.9 ps; hold buffers 6.55%, SLVT 25.46%",,745ebd6
+signoff-3,iwf_chan,whole sign-off,,,,,,,route-11: stopped after electrical failed on the port drive buffers' inputs,,745ebd6
+signoff-4,iwf_chan,whole sign-off,+15.1,0,+11.7,,0,,"route-12 with --record: 26 checks passed, failed only on the stale pending row of record; static drop 0.482% VDD, 0.451% VSS; 1 h 38 min at -j 7",,745ebd6
+signoff-5,iwf,whole sign-off,+25.6,0,+7.6,,0,,"top-12 with --record: 24 checks passed; gatesim stopped on its first random start (bench reset held low from time zero), power, IR and levels found no partition report (its run was being remade), electrical and record failed only on stale pending rows; 2 h 36 min at -j 6",,745ebd6
+signoff-6,iwf_chan,whole sign-off,+15.1,0,+11.7,,0,,"route-12 again with the bench's reset edge: SIGNOFF PASS, 27 checks passed, record within 2% of signoff-4; 1 h 23 min at -j 8",,745ebd6
+signoff-7,iwf,whole sign-off,+25.6,0,+7.6,,,,"top-12 again at -j 14 with the partition's report present: slack 45 of 45, electrical, gatesim 20 of 20 and power passed; IR failed at 6.56% VDD and 6.84% VSS at the phase-state register files against 2.5%; machine shut down during DRC, so DRC, levels and record have no verdict",,6cfceb6
+signoff-8,iwf_chan,whole sign-off,+15.1,0,+11.7,,0,16351,"route-12 built again from an empty build folder, run by make signoff at -j 8: SIGNOFF PASS, 27 checks passed, figures equal to signoff-4 (record 16 of 16); 1 h 16 min",,ff4540d
+top-13,iwf,GDS,+16.1,0,+15.6,,0,,"phase-state register files on a grid of their own (M6 and M7 at 2.7 um), die M5 at 5.4 um; built from an empty build folder",,ff4540d
+signoff-9,iwf,power and IR,,,,,,,"top-13 with --only power,ir: IR open at 3.38% VDD and 3.44% VSS at the register files against 2.5%; 9.6 mW each by sign-off's power figures",,ff4540d
+top-14,iwf,GDS,-11.8,-144,-18.7,,0,,"M8 and M9 at 10.8 um in the floorplan's grid: the placement repair moved other cells, hold repair after the tree stopped at -92.6 ps; dropped without sign-off",,ff4540d
+top-15,iwf,GDS,+16.1,0,+15.6,,0,10485,top-13's layout with a second M8 and M9 mesh after routing (10.8 um): sign-off IR 2.09% on VDD and VSS,,ff4540d
+signoff-10,iwf,whole sign-off,+23.6,0,+14.7,,0,10485,"top-15 with --record at -j 14: SIGNOFF PASS, 29 checks passed, IR 2.09%; 1 h 31 min; the project's layout checks then failed flat setup (reset bound -18.8 ps at SS), flat hold (-2.0 ps at FF) and the top's hold buffers (7.10%)",,ff4540d
+top-16,iwf,GDS,+17.0,0,+10.1,,0,10096,"line budgets from the partition's clock pin plus its line tree's insertion delay, core_rst_n split for the partitions: hold buffers 4.78% (7.10% on top-15); flat reset bound -24.1 ps at SS, since the views fold the partition's core insertion into the reset check",c870f7b without the shortened reset bound,
+top-17,iwf,GDS,+17.2,0,+13.2,,0,10212,"top-16 with the reset bound at the partitions' pins shortened by their insertion delays: flat timing met in both modes at SS, TT, FF (reset bound +10.6 ps), hold buffers 4.28%, 15 of 15 layout checks; sign-off's early run then failed the line budgets as written ([0.211, 0.681] ns)",c870f7b,
+top-18,iwf,GDS,+15.2,0,+12.0,,0,10454,"line budgets from the port's edge again, as sign-off reads them: early constraint check passed, flat timing met, hold buffers 7.51% (785.0 um2, 333 on line_data)",c870f7b with the line budgets of bdda140,
+top-19,iwf,GDS,-0.4,-0.5,+1.1,,0,10238,"hold repair at the top may use HB1xp67 to HB4xp67: hold buffers 4.57%, but 52.8 ps of hold left after detailed routing on ring crossings; flat -0.9 ps setup, -0.4 ps hold; sign-off slack failed (hold -7.9 ps)",bdda140 without the delayed ref and ring trees,
+top-20,iwf,GDS,+16.6,0,+11.3,,0,10138,"ref and ring trees delayed by nine clock buffers each to the core clock's arrival: flat timing met (setup +5.1 ps, hold +11.3 ps), hold buffers 3.81% (386.3 um2), SLVT 25.81%",bdda140,

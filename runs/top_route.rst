@@ -526,3 +526,345 @@ that the partitions share. Splitting the port into a branch for the top's
 own registers and one for the partitions, with hold repair on the first
 alone, is the next change. The output hold misses at FF have not yet been
 traced.
+
+
+Port budgets and flat hold (top-15, flat timing only)
+-----------------------------------------------------
+
+The 11 ``osu_data`` hold misses at FF (-2.0 ps flat, +14.7 ps in the top's
+own sign-off) come from the reference of the output budget, not from the
+paths. A budget counts from the register nearest the mean clock arrival of its
+clock. The top's own analysis, with the partitions as views, finds only the
+top's registers and takes ``u_merge.slot[2][10][15]``. The flat session loads
+the partitions' registers as well and took ``u_chan0/u_status.cn_copy[44]``,
+which ``core_clk`` reaches 63 ps later than the launching merge register:
+
+.. code-block:: text
+
+   204.1 ^ u_merge.osu_data[352]$_DFF_P_/CLK        launch, both analyses
+   266.1 v osu_data[352] (out)                       data arrival
+   267.1 ^ u_chan0/u_status.cn_copy[44]$_DFFE_PP_/CLK reference in the flat session
+   268.1   data required time (uncertainty 8, pessimism -7, output delay 0)
+    -2.0   slack (VIOLATED)
+
+The partitions' views are not at fault here. Flat timing now names the
+partitions (``flat_partitions``), and the constraints' ``port_side`` leaves
+their registers out wherever the top has registers of the clock. With the same
+layout the flat session then takes ``u_merge.slot[2][13][81]`` and finds no
+hold miss in either mode (worst +11.9 ps at FF). The line clocks have no
+register at the top, so flat timing keeps the partitions' line registers as
+their reference.
+
+
+Line budgets from the partitions' registers (top-16)
+----------------------------------------------------
+
+Before this change the top's hold buffers were broken down by the first pin
+that each serves, with the worst hold path into that pin in the flow's mode at
+FF (top-15, 744.6 um2 in 8,355 buffers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ends served
+     - top-15 (um2)
+     - buffers
+   * - partition inputs ``line_data``
+     - 325.6
+     - 3,401
+   * - gates and input buffers in logic cones
+     - 242.5
+     - 2,694
+   * - scan inputs (SI)
+     - 76.5
+     - 1,110
+   * - ``u_ref_time`` D from ``ref_clk``
+     - 39.6
+     - 409
+   * - ``scan_out`` ports
+     - 20.5
+     - 257
+   * - other classes
+     - 39.9
+     - 484
+
+Almost half served the line inputs. The top holds no register of a line
+clock, so ``at_mean_arrival`` found none and the line budgets counted from the
+ideal edge at the port, while the partition's view checks hold at
+``line_data`` against its clock pin, behind the whole line tree inside the
+partition. Hold repair therefore delayed every ``line_data`` bit by that
+insertion delay (about 8 buffers a bit). The plan counts each budget from the
+registers behind its ports, which for the line inputs are the partition's.
+
+In top-16 the line budgets counted from the partition's ``line_clk`` pin plus
+the mean insertion delay of the partition's line tree (211, 162 and 136 ps at
+SS, TT and FF, measured on route-12). Sign-off did not accept this form (see
+top-18 below).
+
+top-16 also gives ``core_rst_n`` a branch of its own to the partitions
+(``flow/scripts/top_resets.tcl``): a fixed buffer after the floorplan drives
+the four partition pins, and the top's synchronizers and logic stay on the
+port's net. Hold repair put no buffer on the partitions' branch. The flat
+reset bound still failed, by more (-24.1 ps at 144 registers of ``u_chan3``):
+
+.. code-block:: text
+
+     6.3 v core_rst_n (in)
+   115.7 v core_rst_n_partitions/Y (BUFx4_ASAP7_75t_R)
+   358.2 v u_chan3/rebuffer7933/Y (BUFx6f_ASAP7_75t_SL)
+   682.6 v u_chan3/u_store.write_pointer[9]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+   658.5   data required time (678 ps bound less setup)
+   -24.1   slack (VIOLATED)
+
+The top spends 358 ps of the bound, against about 270 ps that the partitions'
+400 ps leave it. The flow did not see it because the partition's view folds
+its own core tree's insertion delay (128 ps at SS) into the check at its reset
+pin, where ``-ignore_clock_latency`` cannot take it out, so the view allows
+the top about 128 ps more than flat timing does.
+
+
+Reset bound at the partitions' pins (top-17)
+--------------------------------------------
+
+Timed by the views, the bound from the reset ports to the partitions'
+``core_rst_n`` and ``line_rst_n`` pins is now shortened by the partition's
+own core and line insertion delays (128 and 211 ps at SS), which equals the
+bound on the partitions' registers in flat timing. Flat timing, which loads
+the registers, keeps the plain bound. The partition's routed views check both
+insertion delays against the constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-15
+     - top-16
+     - top-17
+   * - flow setup / hold after routing (ps)
+     - +16.1 / +15.6
+     - +17.0 / +10.1
+     - +17.2 / +13.2
+   * - router DRC
+     - 0
+     - 0
+     - 0
+   * - flat setup, func SS (ps)
+     - -18.8 (53 ends)
+     - -24.1 (144 ends)
+     - +10.6
+   * - flat hold, worst of both modes (ps)
+     - -2.0 at FF (11 ends)
+     - +10.2 at FF
+     - +11.9 at FF
+   * - hold buffers at the top
+     - 8,355, 744.6 um2, 7.10%
+     - 6,072, 483.0 um2, 4.78%
+     - 5,545, 437.1 um2, 4.28%
+   * - top cell area (um2)
+     - 10,484.8
+     - 10,096.5
+     - 10,211.8
+   * - SLVT share at the top
+     - 18.79%
+     - not measured
+     - 26.23%
+   * - project layout checks
+     - 12 of 15
+     - 14 of 15 (flat setup)
+     - 15 of 15
+
+The flat hold figure of top-15 is the one before the reference change; with
+the top's own registers as reference the same layout gives +11.9 ps. The
+line inputs now take 56 um2 of hold buffers at the top (top-16), mostly the
+10 ps margin of the repair. The SLVT share of the top rose from 18.79% to 26.23%, against the 32%
+limit. Which repair step swapped the additional cells has not been traced.
+
+
+Line budgets as sign-off reads them (top-18)
+--------------------------------------------
+
+Sign-off's early run on top-17 failed its constraint check on every line
+input:
+
+.. code-block:: text
+
+   FAIL  sdc          25 of 27 items passed, 623 s
+         fail input_delay/func: line0_data[0], line0_data[100], line0_data[101] and 509 more: [0.211, 0.681] ns as written at SS (min at most 0, max at least 0.47)
+
+Sign-off reads each budget as written against its reference, and the top's
+own analysis, with the partitions as views, has no register of a line clock
+to count from. The line budgets of top-18 therefore count from the line
+clock's edge at the port again (0 and 470 ps, no reference pin), and flat
+timing takes the same reference for them. The reset bound at the partitions'
+pins, the reference of the top's own clocks and the split of ``core_rst_n``
+stay. The early run then passed all 27 constraint items, and flat timing met
+both modes at every corner (setup +12.7 ps, hold +10.6 ps), but the hold
+buffers came back: 8,742 buffers, 785.0 of 10,453.8 um2 (7.51%), 333 um2 of
+them on ``line_data``.
+
+
+The kit's delay cells for hold repair (top-19)
+----------------------------------------------
+
+The top's hold buffers were almost all ``BUFx4_ASAP7_75t_R`` (5,264) and
+``BUFx2_ASAP7_75t_R`` (2,785), because the flow's list of cells that repair
+may not use bars every ``*xp*`` cell, and with them the kit's delay cells
+``HB1xp67`` to ``HB4xp67``. Per area they give much more delay (FF, first
+table entry of the RVT library):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Area (um2)
+     - Delay (ps)
+     - ps per um2
+   * - ``BUFx2_ASAP7_75t_R``
+     - 0.0729
+     - 12.8
+     - 176
+   * - ``BUFx4_ASAP7_75t_R``
+     - 0.1021
+     - 17.9
+     - 176
+   * - ``HB2xp67_ASAP7_75t_R``
+     - 0.0729
+     - 18.2
+     - 249
+   * - ``HB4xp67_ASAP7_75t_R``
+     - 0.1021
+     - 33.8
+     - 331
+
+The top now bars the weak logic cells by name and leaves the delay cells to
+repair (``LAYOUT_DONT_USE_iwf``); the partition keeps its list. top-19 took
+468.1 um2 of hold buffers (4.57%), ``line_data`` 110.7 um2 of it, but its
+detailed routing left 52.8 ps of hold to repair on the ring master's
+crossing paths, whose long delay chains moved most with the routed wires. The
+repair after routing then cost setup, and flat timing missed by 0.9 ps
+(setup, ``u_ring_master.answer_data``) and 0.4 ps (hold at FF in shift).
+Sign-off's slack check failed too (hold -7.9 ps).
+
+
+Reference and ring trees at the core clock's arrival (top-20)
+--------------------------------------------------------------
+
+In the flow's mode and in shift every clock comes from one edge, so each path
+from a ``ref_clk`` or ``ring_clk`` register into a ``core_clk`` register is
+held against the whole difference of the trees: about 120 ps for ref and ring
+against 410 ps for the top's core registers at SS. After the tree,
+``delay_crossing_clocks`` (``flow/scripts/top_clocks.tcl``) puts
+``BUFx4_ASAP7_75t_R`` clock buffers at the root of each of the two trees, one
+at a time, until their registers are clocked less than 40 ps before the top's
+core registers at every loaded corner. It took nine for each:
+
+.. code-block:: text
+
+   top_clocks: ref_clk delayed by 9 buffers, 15.7 ps before the core_clk registers at the nearest corner
+   top_clocks: ring_clk delayed by 9 buffers, 19.5 ps before the core_clk registers at the nearest corner
+
+Both clocks are slow (6.4 and 8 ns), so the later edge costs their own paths
+nothing, and the functional mode treats them as asynchronous to core.
+
+.. list-table:: Hold buffers of the top by the ends that they serve, flow mode at FF (um2)
+   :header-rows: 1
+
+   * - Ends served
+     - top-15
+     - top-18
+     - top-19
+     - top-20
+   * - partition inputs ``line_data``
+     - 325.6
+     - 333.3
+     - 110.7
+     - 110.7
+   * - gates and input buffers in logic cones
+     - 242.5
+     - 243.1
+     - 243.2
+     - 156.3
+   * - scan inputs (SI)
+     - 76.5
+     - 94.8
+     - 66.6
+     - 70.5
+   * - ``u_ref_time`` D from ``ref_clk``
+     - 39.6
+     - 41.4
+     - 14.0
+     - 12.0
+   * - ``u_ring_master`` D, every launch
+     - 8.3
+     - 11.7
+     - 3.0
+     - 11.2
+   * - ``u_xc_pipe`` D
+     - 3.4
+     - 20.1
+     - 8.7
+     - 2.8
+   * - ``scan_out`` ports
+     - 20.5
+     - 20.0
+     - 1.9
+     - 0.0
+   * - all (census of the routed DEF)
+     - 744.6
+     - 785.0
+     - 468.1
+     - 386.3
+
+.. list-table:: The top from top-17 to top-20
+   :header-rows: 1
+
+   * - Figure
+     - top-17
+     - top-18
+     - top-19
+     - top-20
+   * - flow setup / hold after routing (ps)
+     - +17.2 / +13.2
+     - +15.2 / +12.0
+     - -0.4 / +1.1
+     - +16.6 / +11.3
+   * - router DRC
+     - 0
+     - 0
+     - 0
+     - 0
+   * - sign-off constraint check (early run)
+     - failed (line budgets)
+     - passed
+     - passed (same SDC)
+     - passed (same SDC)
+   * - sign-off slack, routed
+     - passed
+     - not run
+     - failed (hold -7.9 ps)
+     - see the whole run
+   * - flat setup, func SS (ps)
+     - +10.6
+     - +12.7
+     - -0.9
+     - +5.1
+   * - flat hold, worst (ps)
+     - +11.9
+     - +10.6
+     - -0.4
+     - +11.3
+   * - hold buffers at the top
+     - 4.28%
+     - 7.51%
+     - 4.57%
+     - 3.81%
+   * - SLVT share at the top
+     - 26.23%
+     - 19.11%
+     - 25.60%
+     - 25.81%
+
+top-20 passes 14 of the 15 layout checks; the static drop sum could not run
+while the partition's sign-off run was writing its report. The partition is
+unchanged: every rebuild in this series gave route-12's DEF again (the same
+sha256).
