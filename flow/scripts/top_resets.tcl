@@ -28,7 +28,7 @@ foreach port [$block getBTerms] {
 
   set name [$port getName]_partitions
   set buffer [odb::dbInst_create $block $branch_master $name]
-  set branch [odb::dbNet_create $block $name]
+  set branch [odb::dbNet_create $block ${name}_net]
   foreach pin $partition_pins {
     $pin disconnect
     $pin connect $branch
