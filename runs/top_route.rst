@@ -868,3 +868,25 @@ top-20 passes 14 of the 15 layout checks; the static drop sum could not run
 while the partition's sign-off run was writing its report. The partition is
 unchanged: every rebuild in this series gave route-12's DEF again (the same
 sha256).
+
+
+Net name of the reset branch (top-21)
+-------------------------------------
+
+The first whole sign-off run of top-20 stopped in its netlist checks:
+
+.. code-block:: text
+
+   ERROR crossings    0 of 1 items passed, 45 s
+         error run: yosys exited with 1: .../layout/final.v:192326: ERROR: Cannot add cell `\core_rst_n_partitions' because a signal with the same name was already created
+
+The buffer of the partitions' reset branch and its output net had the same
+name, which the written netlist cannot hold. The net is now
+``core_rst_n_partitions_net``. top-21 is top-20 with that name; its flow and
+layout-check figures are the same to the last digit (flow setup +16.6 ps,
+hold +11.3 ps, flat setup +5.1 ps, flat hold +11.3 ps, hold buffers 386.3 um2,
+3.81%). Rebuilding the partition for it gave route-12's DEF again; its GDS
+differed from the signed-off one only in the time stamps of the library and
+structure records (1 BGNLIB and 279 BGNSTR records), so the signed-off file
+(sha256 ``fbc80d7f``) was put back, to which the partition's sign-off report
+of that build refers.
