@@ -509,7 +509,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$length > 1000} {
     lappend problems "chain $chain holds $length flops"
   }
-  if {$last ne "" && [regexp {(^|\.)meta(\[|\$|$)} [$last getName]]} {
+  if {$last ne "" && [regexp {(^|\.)meta(\\?\[|\$|$)} [$last getName]]} {
     lappend problems "chain $chain ends on synchronizer stage [$last getName]"
   }
   lappend lengths $length

@@ -131,8 +131,9 @@ foreach group $groups share $shares {
     }
 
     # End no chain on the first stage of a synchronizer
+    # The database keeps a backslash before each bracket of a register's name.
     for {set last [expr {[llength $members] - 1}]} {$last > 0} {incr last -1} {
-      if {![regexp {(^|\.)meta(\[|\$|$)} [[lindex $members $last 0] getName]]} {
+      if {![regexp {(^|\.)meta(\\?\[|\$|$)} [[lindex $members $last 0] getName]]} {
         break
       }
     }
