@@ -316,8 +316,9 @@ them with the routed netlist and layout. ``make check-handoff`` reads every
 view back and compares each port group's slack through the Liberty model with
 the routed level at SS, TT and FF. The models leave out the credit that the
 routed level gives for the clock path that launch and capture share, so at
-the top they are pessimistic by up to 52 ps at ``xc_out_*`` and 27 ps at
-``osu_*`` (SS). Once that credit is counted, model and layout agree within
+the top they are pessimistic by up to 32 ps at ``xc_out_*`` and 28 ps at
+``osu_*`` (SS, run top-21); the top's model then shows setup at ``osu_*``
+15 ps short where the layout has +5.1 ps. Once that credit is counted, model and layout agree within
 5 ps on every judged group. The models cannot carry the reset bounds, which
 count from the pin with the clock latency left out, so time the resets from
 the constraints.

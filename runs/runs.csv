@@ -66,5 +66,7 @@ top-17,iwf,GDS,+17.2,0,+13.2,,0,10212,"top-16 with the reset bound at the partit
 top-18,iwf,GDS,+15.2,0,+12.0,,0,10454,"line budgets from the port's edge again, as sign-off reads them: early constraint check passed, flat timing met, hold buffers 7.51% (785.0 um2, 333 on line_data)",c870f7b with the line budgets of bdda140,
 top-19,iwf,GDS,-0.4,-0.5,+1.1,,0,10238,"hold repair at the top may use HB1xp67 to HB4xp67: hold buffers 4.57%, but 52.8 ps of hold left after detailed routing on ring crossings; flat -0.9 ps setup, -0.4 ps hold; sign-off slack failed (hold -7.9 ps)",bdda140 without the delayed ref and ring trees,
 top-20,iwf,GDS,+16.6,0,+11.3,,0,10138,"ref and ring trees delayed by nine clock buffers each to the core clock's arrival: flat timing met (setup +5.1 ps, hold +11.3 ps), hold buffers 3.81% (386.3 um2), SLVT 25.81%",bdda140,
-top-21,iwf,GDS,+16.6,0,+11.3,,0,10138,"top-20 with the reset branch's net renamed (core_rst_n_partitions_net), which the written netlist needs; every flow and layout-check figure as top-20",bdda140 with the net name of the following commit,
-signoff-11,iwf_chan,whole sign-off,+15.1,0,+11.7,,0,16351,"route-12 rebuilt from bdda140, -j 6 beside other runs: SIGNOFF PASS, 28 checks passed (the die-area goal among them); 1 h 45 min",bdda140,
+top-21,iwf,GDS,+16.6,0,+11.3,,0,10138,"top-20 with the reset branch's net renamed (core_rst_n_partitions_net), which the written netlist needs; every flow and layout-check figure as top-20",09c4b23,
+signoff-11,iwf_chan,whole sign-off,+15.1,0,+11.7,,0,16351,"route-12 rebuilt from bdda140, -j 6 beside other runs: SIGNOFF PASS, 28 checks passed (the die-area goal among them); 1 h 45 min",09c4b23 (same DEF as bdda140; the signed GDS kept),
+signoff-12,iwf,whole sign-off,+17.8,0,+10.8,,0,10138,top-21 with --record at -j 14 beside other runs: SIGNOFF FAIL on crossings alone (chain 0 ended on u_ref_time.u_sync.meta[9]); static drop 1.78% on VDD,09c4b23,
+top-22,iwf,GDS,+16.2,0,+12.7,,0,10073,"scan stitch keeps the synchronizer's first stage off every chain's end: sign-off slack (+20.1, +12.5 ps) and crossings pass on their own; flat setup +12.6 ps, hold +11.9 ps; hold buffers 4.18%; built in a clean clone",8275198,

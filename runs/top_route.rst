@@ -890,3 +890,67 @@ differed from the signed-off one only in the time stamps of the library and
 structure records (1 BGNLIB and 279 BGNSTR records), so the signed-off file
 (sha256 ``fbc80d7f``) was put back, to which the partition's sign-off report
 of that build refers.
+
+
+Whole sign-off of top-21 and the scan stitch (top-22)
+-----------------------------------------------------
+
+The whole run of top-21 (signoff-12, with ``--record``, -j 14 beside other
+runs) passed every check but crossings:
+
+.. code-block:: text
+
+   FAIL  crossings    11 of 12 items passed, 328 s
+         fail synchroniser/u_ref_time.count_gray: u_ref_time.count_gray[9] to u_ref_time.u_sync.meta[9]: stage 1 of 2 (u_ref_time.u_sync.meta[9]) must feed one flip-flop of its own clock and nothing else, and feeds scan_out[96], u_ref_time.u_sync.q[9]
+
+Chain 0 of the top ended on the synchronizer's first stage, already in the
+placed database. The stitch keeps such a stage off the end of a chain, and
+the floorplan check looks for it, but both matched ``meta[`` while the
+database writes the name as ``meta\[``, so neither saw it (top-15 passed by
+chance). Both now take the escaped form. The fixed floorplan check fails on
+top-21's placed layout, as it must:
+
+.. code-block:: text
+
+   FAIL scan: 12 chains of 816 938 939 flops, 11016 scan flops, 2 lockup latches, 1 problems {chain 0 ends on synchronizer stage u_ref_time.u_sync.meta\[9\]$_DFF_P_}
+
+top-22 is built from that commit in a clean clone (the partition again gives
+route-12's DEF). Its floorplan and scan check passes, and sign-off's slack
+and crossing checks, run on their own, pass:
+
+.. code-block:: text
+
+   PASS  crossings    12 of 12 items passed, 202 s
+   figures: period_ns=0.678 setup_slack_ns=0.020123 hold_slack_ns=0.012468
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-21
+     - top-22
+   * - flow setup / hold after routing (ps)
+     - +16.6 / +11.3
+     - +16.2 / +12.7
+   * - sign-off slack, setup / hold (ps)
+     - +17.8 / +10.8 (top-20)
+     - +20.1 / +12.5
+   * - flat setup, func SS / hold, worst (ps)
+     - +5.1 / +11.3
+     - +12.6 / +11.9
+   * - hold buffers at the top
+     - 5,094, 386.3 um2, 3.81%
+     - 5,673, 421.4 um2, 4.18%
+   * - SLVT share at the top
+     - 25.81%
+     - 22.55%
+   * - ``core_clk`` insertion, skew within a domain and across levels (ps)
+     - 493.5, 21.8, 73.7
+     - 501.2, 21.6, 64.3
+   * - SRAM clock lead at SS (ps)
+     - 34.5 to 67.5
+     - 33.8 to 65.5
+
+top-22 has no whole sign-off run yet; its static drop, DRC, LVS and the
+netlist checks were last judged on top-21, whose routing differs only where
+the stitch moved one flop of chain 0 and the placement that followed.
