@@ -89,7 +89,7 @@ synthesis, place-and-route, simulation and equivalence tools named in
 | `make signoff` | everything above from a clean checkout, the whole `signoff run` of the partition and then the top (in `build/signoff/`), and every project check; `SIGNOFF_CHAN_THREADS` and `SIGNOFF_TOP_THREADS` set each run's cores (4 unless given), and `SIGNOFF_TOP_ARGS=--record` writes a new top layout's figures into `runs/signoff.csv` |
 | `make handoff` | the hand-off views of both routed levels in `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, the SDC of each mode) with a manifest; `make check-handoff` reads them back and compares each level's Liberty with its routed timing |
 | `make check-pins` | the committed pin orders and black-box modules (`handoff/`) against the routed netlists and layouts (`handoff-pins` writes them again) |
-| `make hold-record` | the hold-buffer record of both levels by class of end and by corner (`runs/hold_record.rst`) |
+| `make hold-record` | the hold-buffer record of both levels by class of end and by corner (`runs/hold_record.rst`), from the routed databases, the tree stage's database before hold repair and the last whole sign-off runs |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan chains and layers of both placed levels |
 | `make check-layout` | flat timing of the top with its partitions in both modes at SS, TT, FF, SRAM hold, insertion, skew, SRAM clock lead, hold buffers, SLVT share, utilization, channels and the sum of the static drops (`check-layout-bad` for its bad inputs) |
 | `make check-reset-x` | four-state simulation: no control output unknown after reset |
@@ -118,7 +118,7 @@ get sign-off's slack check.
 - [doc/implementation.rst](doc/implementation.rst): floorplan, pins, clocking, power grid, scan, the derivation of sizes and partition port budgets, and the flow.
 - [doc/integration.rst](doc/integration.rst): what a chip team needs to place `iwf`, and the hand-off views.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the test or run that covers each.
-- [runs/](runs/): the table of runs, a record of each run that decided something, and the hold-buffer record.
+- [runs/](runs/): the table of runs and a record of each run that decided something.
 
 ## Open items
 
@@ -145,3 +145,6 @@ in `runs/` give the causes.
 - In the flow's own mode the partition's reset pins show hold misses of 34.6
   to 44.0 ps (SS to FF) in the hand-off comparison; sign-off's func and shift
   modes, which are the modes that matter, meet them. Not traced.
+- `runs/hold_record.rst` is not committed yet: its generator reads the hold
+  slack from the last whole sign-off run of each level, and top-22 has none.
+  The top's hold buffers by class of end are in `runs/top_route.rst`.
