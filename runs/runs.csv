@@ -68,5 +68,5 @@ top-19,iwf,GDS,-0.4,-0.5,+1.1,,0,10238,"hold repair at the top may use HB1xp67 t
 top-20,iwf,GDS,+16.6,0,+11.3,,0,10138,"ref and ring trees delayed by nine clock buffers each to the core clock's arrival: flat timing met (setup +5.1 ps, hold +11.3 ps), hold buffers 3.81% (386.3 um2), SLVT 25.81%",bdda140,
 top-21,iwf,GDS,+16.6,0,+11.3,,0,10138,"top-20 with the reset branch's net renamed (core_rst_n_partitions_net), which the written netlist needs; every flow and layout-check figure as top-20",09c4b23,
 signoff-11,iwf_chan,whole sign-off,+15.1,0,+11.7,,0,16351,"route-12 rebuilt from bdda140, -j 6 beside other runs: SIGNOFF PASS, 28 checks passed (the die-area goal among them); 1 h 45 min",09c4b23 (same DEF as bdda140; the signed GDS kept),
-signoff-12,iwf,whole sign-off,+17.8,0,+10.8,,0,10138,top-21 with --record at -j 14 beside other runs: SIGNOFF FAIL on crossings alone (chain 0 ended on u_ref_time.u_sync.meta[9]); static drop 1.78% on VDD,09c4b23,
+signoff-12,iwf,whole sign-off,+17.2,0,+10.8,,0,10138,"top-21 with --record at -j 14 beside other runs: SIGNOFF FAIL, 28 checks passed, failed crossings alone (chain 0 ended on u_ref_time.u_sync.meta[9]); static drop 1.78% VDD, 1.83% VSS; DRC and LVS passed; 1 h 25 min",09c4b23,
 top-22,iwf,GDS,+16.2,0,+12.7,,0,10073,"scan stitch keeps the synchronizer's first stage off every chain's end: sign-off slack (+20.1, +12.5 ps) and crossings pass on their own; flat setup +12.6 ps, hold +11.9 ps; hold buffers 4.18%; built in a clean clone",8275198,

@@ -1,18 +1,18 @@
 name,figure,value
 iwf,bench_throughput_permille,1000
-iwf,cell_area_um2,10484.8
+iwf,cell_area_um2,10137.8
 iwf,core_area_um2,184436
 iwf,die_area_um2,186592
-iwf,excepted_endpoints,1322
-iwf,exceptions,12
-iwf,hold_slack_ns,0.014664
-iwf,max_delays_ns,5.678
+iwf,excepted_endpoints,1330
+iwf,exceptions,14
+iwf,hold_slack_ns,0.010812
+iwf,max_delays_ns,6.695
 iwf,period_ns,0.678
-iwf,power_mw,387.156
-iwf,setup_slack_ns,0.023561
+iwf,power_mw,385.349
+iwf,setup_slack_ns,0.017204
 iwf,synth_cells,36919
 iwf,timed_endpoints,55484
-iwf,wire_length_um,1.28673e+06
+iwf,wire_length_um,1.28316e+06
 iwf_chan,bench_throughput_permille,1000
 iwf_chan,cell_area_um2,16350.6
 iwf_chan,core_area_um2,23385.2

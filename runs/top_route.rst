@@ -896,9 +896,14 @@ Whole sign-off of top-21 and the scan stitch (top-22)
 -----------------------------------------------------
 
 The whole run of top-21 (signoff-12, with ``--record``, -j 14 beside other
-runs) passed every check but crossings:
+runs, 1 hour 25 minutes) passed every check but crossings:
 
 .. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 566 s
+   PASS  ir           2 of 2 items passed, 2220 s      (1.78% VDD, 1.83% VSS)
+   PASS  drc          3 of 3 items passed, 5059 s
+   SIGNOFF FAIL iwf (not signed off): 28 passed; failed: crossings; not applicable: frozen, antenna, rebuilt, faults, record
 
    FAIL  crossings    11 of 12 items passed, 328 s
          fail synchroniser/u_ref_time.count_gray: u_ref_time.count_gray[9] to u_ref_time.u_sync.meta[9]: stage 1 of 2 (u_ref_time.u_sync.meta[9]) must feed one flip-flop of its own clock and nothing else, and feeds scan_out[96], u_ref_time.u_sync.q[9]

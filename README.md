@@ -69,7 +69,7 @@ every run with the commit that it built and the commit that recorded it,
 | Hold buffers | under 7% of standard-cell area | 3.73% (partition), 4.18% (top, 421.4 of 10,072.9 um2) | top-22 layout checks |
 | SLVT share | at most 32% of cells | 6.47% (partition), 22.55% (top) | top-22 layout checks |
 | Partition utilization | 64% of the measured area | 66.5% of rows without tree and hold buffers | route-12 layout checks |
-| Static drop, sign-off (DR-10) | 0.5% partition, 2.5% top, 3% in sum | 0.482% VDD, 0.451% VSS (partition); 1.78% VDD, 1.83% VSS (top-21, from the run's log); sum 2.31% | signoff-11, signoff-12 |
+| Static drop, sign-off (DR-10) | 0.5% partition, 2.5% top, 3% in sum | 0.482% VDD, 0.451% VSS (partition); 1.78% VDD, 1.83% VSS (top-21); sum 2.31% | signoff-11, signoff-12 |
 | Plain channels between partitions | at most 12 um | 9.72 to 10.15 um | layout checks |
 | Scan chains | at most about 1,000 flops | 924 to 964 (partition), 816 to 939 (top) | scan shift check |
 | Equivalence of the routed netlists to the RTL | proved | partition in 84 s on route-12, top on top-21 and top-22; each bad copy caught | `make check-equiv-final`, `make check-equiv-top` |
