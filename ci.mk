@@ -1,11 +1,13 @@
 # Checks that every landing runs
 
-.PHONY: ci ci-function ci-early ci-own ci-route ci-route-chan ci-route-top ci-equiv ci-equiv-chan ci-equiv-top \
+.PHONY: ci ci-function ci-early ci-early-chan ci-early-top ci-own ci-route ci-route-chan ci-route-top ci-equiv ci-equiv-chan ci-equiv-top \
   check-router-drc-bad
 
 CI_BUILD = build/ci
 CI_THREADS = 8
-CI_ROUTED_THREADS = 4
+# Sign-off's slack check times two modes at three corners, six sessions, so six threads let it
+# time them all at once. The top's run is on the landing checks' longest path.
+CI_ROUTED_THREADS = 6
 CI_EARLY_THREADS = 2
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
@@ -18,9 +20,16 @@ ci-function:
 	signoff run signoff/iwf.toml --only $(FUNCTION_CHECKS) -j $(CI_THREADS) --out $(CI_BUILD)/iwf.function
 
 # Constraints and taps of each placed level
+# The two levels' runs are independent and go side by side.
 ci-early: early-defs
+	$(MAKE) --no-print-directory -j 2 ci-early-chan ci-early-top
+
+ci-early-chan: early-defs
 	mkdir -p $(CI_BUILD)
 	signoff run signoff/iwf_chan.toml --early $(FLOW_BUILD)/iwf_chan/iwf_chan.placed.def -j $(CI_EARLY_THREADS) --out $(CI_BUILD)/iwf_chan.early
+
+ci-early-top: early-defs
+	mkdir -p $(CI_BUILD)
 	signoff run signoff/iwf.toml --early $(FLOW_BUILD)/iwf/iwf.placed.def -j $(CI_EARLY_THREADS) --out $(CI_BUILD)/iwf.early
 
 # Both levels routed, with no router violation and no slack miss that the pending list leaves out
