@@ -36,6 +36,11 @@ HOLD_RECORD_SETUP_MARGIN_iwf = $(call hold_record_setting,SETUP_SLACK_MARGIN,$(T
 HOLD_RECORD_HOLD_MARGIN_iwf_chan = $(call hold_record_setting,HOLD_SLACK_MARGIN,$(CHAN_ROUTE_SETTINGS))
 HOLD_RECORD_HOLD_MARGIN_iwf = $(call hold_record_setting,HOLD_SLACK_MARGIN,$(TOP_ROUTE_SETTINGS))
 
+# Names of the runs that the figures are recorded under, and the commit that built them
+HOLD_RECORD_RUN_iwf_chan ?= $(HANDOFF_CHAN_RUN),signoff-13
+HOLD_RECORD_RUN_iwf ?= $(HANDOFF_TOP_RUN),signoff-14
+HOLD_RECORD_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git --no-optional-locks status --porcelain --untracked-files=no),+changes)
+
 hold-record hold-record-%: FLOW_THREADS = $(HOLD_RECORD_THREADS)
 hold-record hold-record-%: ROUTER_TIME_LIMIT = $(HOLD_RECORD_TIMEOUT)
 
@@ -78,4 +83,5 @@ hold-record: $(foreach level,$(HOLD_RECORD_LEVELS),hold-record-walk-$(level)) \
 	  --repair-levels $(HOLD_RECORD_REPAIR_LEVELS) --document $(HOLD_RECORD_DOCUMENT) \
 	  --signoff $(foreach level,$(HOLD_RECORD_LEVELS),$(level)=$(SIGNOFF_BUILD)/$(level)/report.json) \
 	  --def $(foreach level,$(HOLD_RECORD_LEVELS),$(level)=$(HOLD_RECORD_DEF_$(level))) \
-	  --tree-stage $(foreach level,$(HOLD_RECORD_LEVELS),$(level)=$(HOLD_RECORD_TREE_$(level)))
+	  --tree-stage $(foreach level,$(HOLD_RECORD_LEVELS),$(level)=$(HOLD_RECORD_TREE_$(level))) \
+	  --runs $(foreach level,$(HOLD_RECORD_LEVELS),$(level)=$(HOLD_RECORD_RUN_$(level))) --commit $(HOLD_RECORD_COMMIT)
