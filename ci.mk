@@ -20,9 +20,17 @@ ci-function:
 	signoff run signoff/iwf.toml --only $(FUNCTION_CHECKS) -j $(CI_THREADS) --out $(CI_BUILD)/iwf.function
 
 # Constraints and taps of each placed level
-# The two levels' runs are independent and go side by side.
+# The two levels' runs are independent and go side by side. The Makefile runs its recipes one at
+# a time (.NOTPARALLEL), so the recipe starts the partition's run in the background itself, and
+# fails if either run fails.
 ci-early: early-defs
-	$(MAKE) --no-print-directory -j 2 ci-early-chan ci-early-top
+	@mkdir -p $(CI_BUILD)
+	@$(MAKE) --no-print-directory ci-early-chan > $(CI_BUILD)/iwf_chan.early.log 2>&1 & chan=$$!; \
+	$(MAKE) --no-print-directory ci-early-top > $(CI_BUILD)/iwf.early.log 2>&1; top=$$?; \
+	wait $$chan; chan_status=$$?; \
+	cat $(CI_BUILD)/iwf_chan.early.log $(CI_BUILD)/iwf.early.log; \
+	echo "ci-early: partition $$chan_status, top $$top"; \
+	[ $$chan_status -eq 0 ] && [ $$top -eq 0 ]
 
 ci-early-chan: early-defs
 	mkdir -p $(CI_BUILD)
