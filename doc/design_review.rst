@@ -61,12 +61,12 @@ run that covers it. Test runs are the runs of the top-level testbench
      - The macros need 63 ps of hold; the clock offset leaves 13 to 22 ps after OCV, so 1,296 macro inputs miss hold by about 11 ps at FF.
      - medium
      - A minimum output delay on ``es_*`` and ``ps_*`` for each corner (see the implementation guide (``doc/implementation.rst``)), fixed inside the partitions.
-     - flat timing of the routed design at SS, TT and FF in both modes (``make check-layout`` on route-12 and top-15): every timed SRAM input holds, worst +73.7 ps at FF (512 tied write-mask pins are untimed); hold buffers 3.73% of the partition's and 7.10% of the top's cell area, over the 7% target (listed in ``signoff/pending``)
+     - flat timing of the routed design at SS, TT and FF in both modes (``make check-layout`` on route-12 and top-22 in release-1): every timed SRAM input holds, worst +72.4 ps at FF (512 tied write-mask pins are untimed); hold buffers 3.73% of the partition's and 4.18% of the top's cell area, under the 7% target (7.10% on top-15 before the fixes in ``runs/top_route.rst``)
    * - DR-10
      - A partition draws 3.3 W/mm2, not the 2.3 W/mm2 average, so a 1%/2% split of the drop leaves the top over its share.
      - medium
      - 0.5% inside a partition and 2.5% at the top, with the top's feed points modelled as bumps at most 45 um apart.
-     - sign-off's static drop at each level, and the sum of the two levels' drops (``make check-layout``): the partition's whole run on route-12 reads 0.482% on VDD and 0.451% on VSS, within its 0.5%; the top's whole run on top-15 reads 2.09% on both nets, within its 2.5% (6.84% on top-12 and 3.44% on top-13 before the register files' grid and the second M8 and M9 mesh); ``make check-layout`` sums them to 2.574%, within 3%
+     - sign-off's static drop at each level, and the sum of the two levels' drops (``make check-layout``): the partition's whole run on route-12 (signoff-13) reads 0.482% on VDD and 0.451% on VSS, within its 0.5%; the top's whole run on top-22 (signoff-14, release-1) reads 1.717% on VDD and 1.617% on VSS, within its 2.5% (6.84% on top-12 and 3.44% on top-13 before the register files' grid and the second M8 and M9 mesh, 2.09% on top-15); ``make check-layout`` sums them to 2.199%, within 3%
    * - DR-11
      - The locked cell ceiling of 140,000 lets a partition reach 210,000 synthesized cells, beyond the 110,000 that one level can sign off on this machine.
      - medium

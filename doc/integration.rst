@@ -8,7 +8,8 @@ block needs from the chip around it and how to read the views that the
 repository builds. The function is described in the specification
 (Chamaeleon-IWF specification), and every port and register in the interface
 description (Chamaeleon-IWF interface). Figures on this page come from the
-routed layouts route-12 (partition) and top-20 (top) unless a run is named.
+released layouts route-12 (partition) and top-22 (top) of release 1.0 (commit
+``ed3732b``, run release-1) unless a run is named.
 
 Clocks
 ------
@@ -45,7 +46,7 @@ each port from a buffer of about the strength of ``BUFx4_ASAP7_75t_R``.
      - chip register ring
      - the ring master at the top
 
-.. list-table:: Mean clock arrival at the registers, from the clock port, in ps (flat timing of top-20 with route-12, func mode)
+.. list-table:: Clock arrival at the registers, earliest to latest, from the clock port, in ps (flat timing of top-22 with route-12, func mode; shift gives the same)
    :header-rows: 1
 
    * - Clock
@@ -55,55 +56,57 @@ each port from a buffer of about the strength of ``BUFx4_ASAP7_75t_R``.
      - FF
    * - ``core_clk``
      - top
-     - 423.9
-     - 310.4
-     - 244.9
+     - 437.0 to 451.5
+     - 314.2 to 326.7
+     - 243.6 to 259.2
    * - ``core_clk``
      - partitions
-     - 482.6
-     - 354.4
-     - 282.4
+     - 484.9 to 501.2
+     - 355.4 to 374.6
+     - 280.5 to 306.2
    * - ``lineN_clk``
      - partition N
-     - 265.2
-     - 200.5
-     - 165.6
+     - 255.7 to 277.3
+     - 191.1 to 208.2
+     - 154.3 to 173.0
    * - ``xc_clk``
      - pass-through stages
-     - 510.8
-     - 380.1
-     - 303.5
+     - 449.1 to 461.9
+     - 334.6 to 344.4
+     - 264.6 to 276.4
    * - ``ref_clk``
      - top
-     - 429.0
-     - 298.3
-     - 224.1
+     - 452.4 to 454.6
+     - 315.8 to 318.3
+     - 238.2 to 240.9
    * - ``ring_clk``
      - top
-     - 433.2
-     - 300.5
-     - 225.0
+     - 417.8 to 420.9
+     - 288.4 to 291.5
+     - 215.0 to 218.1
 
 The ``ref_clk`` and ``ring_clk`` trees each begin with nine clock buffers,
 which clock their registers with the top's ``core_clk`` registers, because
 in shift every clock comes from one edge. The latest ``core_clk`` arrival at a
-partition register is 493.5 ps at SS, against the 650 ps that the
-specification allows. Skew is at most 21.8 ps within a domain and 73.7 ps
+partition register is 501.2 ps at SS, against the 650 ps that the
+specification allows. Skew is at most 21.6 ps within a domain and 64.3 ps
 across the hierarchy (limits 60 and 120 ps). The SRAM clock pins are clocked
-34.5 to 67.5 ps ahead of the partition registers at SS, so that read data
+33.8 to 65.5 ps ahead of the partition registers at SS, so that read data
 return early and the write data keep the macro's hold. Both the lead and
 every SRAM timing figure rest on the typical-only SRAM views (see Estimates).
 
 Timing at the ports
 -------------------
 
-Every port budget counts from the mean clock arrival at the block's registers
-of its clock, in the table above. Your launching or capturing register in the
-chip must therefore be clocked at that arrival, or your budget must absorb the
-difference. The top holds no register of a line clock, so the budgets of
-``lineN_data`` count from the line clock's edge at the block's port, and the
-block itself holds the data for the 265 ps (SS) by which the line clock
-reaches partition N's registers after the port. Every minimum input and output
+Every port budget counts from the clock arrival at a reference register of
+the top, the one nearest the mean arrival of its clock's registers, which lies
+in the range of the table above (``core_clk`` at SS: 437.0 to 451.5 ps).
+Your launching or capturing register in the chip must therefore be clocked at
+that arrival, or your budget must absorb the difference. The top holds no
+register of a line clock, so the budgets of ``lineN_data`` count from the
+line clock's edge at the block's port, and the block itself holds the data
+for the 256 to 277 ps (SS) by which the line clock reaches partition N's
+registers after the port. Every minimum input and output
 delay is 0.
 
 .. list-table:: Port budgets
@@ -218,8 +221,9 @@ most 45 um apart along each strap.
 
 The specification allows a static drop of 3% on each rail inside the block,
 shared between the levels. Sign-off measures 0.482% on ``VDD`` and 0.451% on
-``VSS`` inside a partition (route-12) and 2.09% on both at the top (top-15,
-against the top's 2.5%), so the two levels take 2.574% of the 3% together.
+``VSS`` inside a partition (signoff-13) and 1.717% on ``VDD`` and 1.617% on
+``VSS`` at the top (signoff-14, against the top's 2.5%), so the two levels
+take 2.199% of the 3% together.
 These drops are counted from the block's M9 pins with an ideal supply there,
 so the drop in the chip's own grid up to those pins is yours to budget. The
 analysis counts 4 mW for each 256x128 SRAM and 1.5 mW for each 64x64 register
@@ -316,10 +320,12 @@ them with the routed netlist and layout. ``make check-handoff`` reads every
 view back and compares each port group's slack through the Liberty model with
 the routed level at SS, TT and FF. The models leave out the credit that the
 routed level gives for the clock path that launch and capture share, so at
-the top they are pessimistic by up to 32 ps at ``xc_out_*`` and 28 ps at
-``osu_*`` (SS, run top-21); the top's model then shows setup at ``osu_*``
-15 ps short where the layout has +5.1 ps. Once that credit is counted, model and layout agree within
-5 ps on every judged group. The models cannot carry the reset bounds, which
+the top they are pessimistic by up to 38 ps at ``xc_out_*`` and 13 ps at
+``osu_*`` (SS, release-1); the top's model then shows setup at ``osu_*``
+0.5 ps short where the layout has +12.6 ps in the same comparison. Once that
+credit is counted, model and layout agree within 5 ps on every judged group.
+The models are written without the derates, so your timer's derate applies
+to each whole arc, the block's clock tree included. The models cannot carry the reset bounds, which
 count from the pin with the clock latency left out, so time the resets from
 the constraints.
 
@@ -332,3 +338,20 @@ Every figure that involves an SRAM path is therefore an estimate: hold and
 setup at the SRAM pins, the SRAM clock lead, the power and the static drop.
 The constraints derate the SRAM cells by 10% early and late, against 5% for
 the standard cells.
+
+Open items at release
+---------------------
+
+Release 1.0 (commit ``ed3732b``) is signed off at both levels with nothing
+pending; the release record (Release 1.0) lists what its runs
+did not check. What a chip team should know:
+
+- Through the top's SS model, ``osu_*`` shows setup 0.5 ps short, because the
+  model cannot give the credit for the clock path shared inside the block;
+  the routed top meets it (see Views).
+- The reset bounds are not in the models: time the resets from the delivered
+  constraints.
+- Sign-off's DRC covers a drawn fifth of the die's 10 um windows, and the kit
+  has no LVS deck or antenna rules; run your chip's own decks on the merged
+  GDS.
+- Every SRAM figure is an estimate (see Estimates).

@@ -61,12 +61,15 @@ signoff-9,iwf,power and IR,,,,,,,"top-13 with --only power,ir: IR open at 3.38% 
 top-14,iwf,GDS,-11.8,-144,-18.7,,0,,"M8 and M9 at 10.8 um in the floorplan's grid: the placement repair moved other cells, hold repair after the tree stopped at -92.6 ps; dropped without sign-off",,ff4540d
 top-15,iwf,GDS,+16.1,0,+15.6,,0,10485,top-13's layout with a second M8 and M9 mesh after routing (10.8 um): sign-off IR 2.09% on VDD and VSS,,ff4540d
 signoff-10,iwf,whole sign-off,+23.6,0,+14.7,,0,10485,"top-15 with --record at -j 14: SIGNOFF PASS, 29 checks passed, IR 2.09%; 1 h 31 min; the project's layout checks then failed flat setup (reset bound -18.8 ps at SS), flat hold (-2.0 ps at FF) and the top's hold buffers (7.10%)",,ff4540d
-top-16,iwf,GDS,+17.0,0,+10.1,,0,10096,"line budgets from the partition's clock pin plus its line tree's insertion delay, core_rst_n split for the partitions: hold buffers 4.78% (7.10% on top-15); flat reset bound -24.1 ps at SS, since the views fold the partition's core insertion into the reset check",c870f7b without the shortened reset bound,
-top-17,iwf,GDS,+17.2,0,+13.2,,0,10212,"top-16 with the reset bound at the partitions' pins shortened by their insertion delays: flat timing met in both modes at SS, TT, FF (reset bound +10.6 ps), hold buffers 4.28%, 15 of 15 layout checks; sign-off's early run then failed the line budgets as written ([0.211, 0.681] ns)",c870f7b,
-top-18,iwf,GDS,+15.2,0,+12.0,,0,10454,"line budgets from the port's edge again, as sign-off reads them: early constraint check passed, flat timing met, hold buffers 7.51% (785.0 um2, 333 on line_data)",c870f7b with the line budgets of bdda140,
-top-19,iwf,GDS,-0.4,-0.5,+1.1,,0,10238,"hold repair at the top may use HB1xp67 to HB4xp67: hold buffers 4.57%, but 52.8 ps of hold left after detailed routing on ring crossings; flat -0.9 ps setup, -0.4 ps hold; sign-off slack failed (hold -7.9 ps)",bdda140 without the delayed ref and ring trees,
-top-20,iwf,GDS,+16.6,0,+11.3,,0,10138,"ref and ring trees delayed by nine clock buffers each to the core clock's arrival: flat timing met (setup +5.1 ps, hold +11.3 ps), hold buffers 3.81% (386.3 um2), SLVT 25.81%",bdda140,
-top-21,iwf,GDS,+16.6,0,+11.3,,0,10138,"top-20 with the reset branch's net renamed (core_rst_n_partitions_net), which the written netlist needs; every flow and layout-check figure as top-20",09c4b23,
-signoff-11,iwf_chan,whole sign-off,+15.1,0,+11.7,,0,16351,"route-12 rebuilt from bdda140, -j 6 beside other runs: SIGNOFF PASS, 28 checks passed (the die-area goal among them); 1 h 45 min",09c4b23 (same DEF as bdda140; the signed GDS kept),
-signoff-12,iwf,whole sign-off,+17.2,0,+10.8,,0,10138,"top-21 with --record at -j 14 beside other runs: SIGNOFF FAIL, 28 checks passed, failed crossings alone (chain 0 ended on u_ref_time.u_sync.meta[9]); static drop 1.78% VDD, 1.83% VSS; DRC and LVS passed; 1 h 25 min",09c4b23,
-top-22,iwf,GDS,+16.2,0,+12.7,,0,10073,"scan stitch keeps the synchronizer's first stage off every chain's end: sign-off slack (+20.1, +12.5 ps) and crossings pass on their own; flat setup +12.6 ps, hold +11.9 ps; hold buffers 4.18%; built in a clean clone",8275198,
+top-16,iwf,GDS,+17.0,0,+10.1,,0,10096,"line budgets from the partition's clock pin plus its line tree's insertion delay, core_rst_n split for the partitions: hold buffers 4.78% (7.10% on top-15); flat reset bound -24.1 ps at SS, since the views fold the partition's core insertion into the reset check",c870f7b without the shortened reset bound,2a098bf
+top-17,iwf,GDS,+17.2,0,+13.2,,0,10212,"top-16 with the reset bound at the partitions' pins shortened by their insertion delays: flat timing met in both modes at SS, TT, FF (reset bound +10.6 ps), hold buffers 4.28%, 15 of 15 layout checks; sign-off's early run then failed the line budgets as written ([0.211, 0.681] ns)",c870f7b,2a098bf
+top-18,iwf,GDS,+15.2,0,+12.0,,0,10454,"line budgets from the port's edge again, as sign-off reads them: early constraint check passed, flat timing met, hold buffers 7.51% (785.0 um2, 333 on line_data)",c870f7b with the line budgets of bdda140,2a098bf
+top-19,iwf,GDS,-0.4,-0.5,+1.1,,0,10238,"hold repair at the top may use HB1xp67 to HB4xp67: hold buffers 4.57%, but 52.8 ps of hold left after detailed routing on ring crossings; flat -0.9 ps setup, -0.4 ps hold; sign-off slack failed (hold -7.9 ps)",bdda140 without the delayed ref and ring trees,2a098bf
+top-20,iwf,GDS,+16.6,0,+11.3,,0,10138,"ref and ring trees delayed by nine clock buffers each to the core clock's arrival: flat timing met (setup +5.1 ps, hold +11.3 ps), hold buffers 3.81% (386.3 um2), SLVT 25.81%",bdda140,2a098bf
+top-21,iwf,GDS,+16.6,0,+11.3,,0,10138,"top-20 with the reset branch's net renamed (core_rst_n_partitions_net), which the written netlist needs; every flow and layout-check figure as top-20",09c4b23,05de239
+signoff-11,iwf_chan,whole sign-off,+15.1,0,+11.7,,0,16351,"route-12 rebuilt from bdda140, -j 6 beside other runs: SIGNOFF PASS, 28 checks passed (the die-area goal among them); 1 h 45 min",09c4b23 (same DEF as bdda140; the signed GDS kept),05de239
+signoff-12,iwf,whole sign-off,+17.2,0,+10.8,,0,10138,"top-21 with --record at -j 14 beside other runs: SIGNOFF FAIL, 28 checks passed, failed crossings alone (chain 0 ended on u_ref_time.u_sync.meta[9]); static drop 1.78% VDD, 1.83% VSS; DRC and LVS passed; 1 h 25 min",09c4b23,37da736
+top-22,iwf,GDS,+16.2,0,+12.7,,0,10073,"scan stitch keeps the synchronizer's first stage off every chain's end: sign-off slack (+20.1, +12.5 ps) and crossings pass on their own; flat setup +12.6 ps, hold +11.9 ps; hold buffers 4.18%; built in a clean clone",8275198,37da736
+release-1,both,make signoff,,,,,0,,"make signoff from a clean clone with an empty build folder, SIGNOFF_CHAN_ARGS and SIGNOFF_TOP_ARGS = --release, -j 14 each: the flow rebuilt route-12 and top-22 to the same DEFs in 15 min, signoff-13 and signoff-14 gave SIGNOFF PASS, every project check passed (signoff: 0 failed, layout checks 15 of 15); 155 min in all; then make handoff (4 min), make hold-record (3 min) and make check-handoff",ed3732b,
+signoff-13,iwf_chan,"whole sign-off, release",+15.1,0,+11.7,,0,16351,"route-12 in release-1 with --release at -j 14: SIGNOFF PASS, 28 checks passed, record 16 of 16 within 2% of runs/signoff.csv; static drop 0.482% VDD, 0.451% VSS; 52 min",ed3732b,
+signoff-14,iwf,"whole sign-off, release",+20.1,0,+12.5,,0,10073,"top-22 in release-1 with --release at -j 14: SIGNOFF PASS, 30 checks passed (levels on signoff-13's report, DRC and LVS among them), record 16 of 16 within 2% of signoff-12's figures; static drop 1.717% VDD, 1.617% VSS; 70 min",ed3732b,
