@@ -70,6 +70,6 @@ top-21,iwf,GDS,+16.6,0,+11.3,,0,10138,"top-20 with the reset branch's net rename
 signoff-11,iwf_chan,whole sign-off,+15.1,0,+11.7,,0,16351,"route-12 rebuilt from bdda140, -j 6 beside other runs: SIGNOFF PASS, 28 checks passed (the die-area goal among them); 1 h 45 min",09c4b23 (same DEF as bdda140; the signed GDS kept),05de239
 signoff-12,iwf,whole sign-off,+17.2,0,+10.8,,0,10138,"top-21 with --record at -j 14 beside other runs: SIGNOFF FAIL, 28 checks passed, failed crossings alone (chain 0 ended on u_ref_time.u_sync.meta[9]); static drop 1.78% VDD, 1.83% VSS; DRC and LVS passed; 1 h 25 min",09c4b23,37da736
 top-22,iwf,GDS,+16.2,0,+12.7,,0,10073,"scan stitch keeps the synchronizer's first stage off every chain's end: sign-off slack (+20.1, +12.5 ps) and crossings pass on their own; flat setup +12.6 ps, hold +11.9 ps; hold buffers 4.18%; built in a clean clone",8275198,37da736
-release-1,both,make signoff,,,,,0,,"make signoff from a clean clone with an empty build folder, SIGNOFF_CHAN_ARGS and SIGNOFF_TOP_ARGS = --release, -j 14 each: the flow rebuilt route-12 and top-22 to the same DEFs in 15 min, signoff-13 and signoff-14 gave SIGNOFF PASS, every project check passed (signoff: 0 failed, layout checks 15 of 15); 155 min in all; then make handoff (4 min), make hold-record (3 min) and make check-handoff",ed3732b,
-signoff-13,iwf_chan,"whole sign-off, release",+15.1,0,+11.7,,0,16351,"route-12 in release-1 with --release at -j 14: SIGNOFF PASS, 28 checks passed, record 16 of 16 within 2% of runs/signoff.csv; static drop 0.482% VDD, 0.451% VSS; 52 min",ed3732b,
-signoff-14,iwf,"whole sign-off, release",+20.1,0,+12.5,,0,10073,"top-22 in release-1 with --release at -j 14: SIGNOFF PASS, 30 checks passed (levels on signoff-13's report, DRC and LVS among them), record 16 of 16 within 2% of signoff-12's figures; static drop 1.717% VDD, 1.617% VSS; 70 min",ed3732b,
+release-1,both,make signoff,,,,,0,,"make signoff from a clean clone with an empty build folder, SIGNOFF_CHAN_ARGS and SIGNOFF_TOP_ARGS = --release, -j 14 each: the flow rebuilt route-12 and top-22 to the same DEFs in 15 min, signoff-13 and signoff-14 gave SIGNOFF PASS, every project check passed (signoff: 0 failed, layout checks 15 of 15); 155 min in all; then make handoff (4 min), make hold-record (3 min) and make check-handoff",ed3732b,679b395
+signoff-13,iwf_chan,"whole sign-off, release",+15.1,0,+11.7,,0,16351,"route-12 in release-1 with --release at -j 14: SIGNOFF PASS, 28 checks passed, record 16 of 16 within 2% of runs/signoff.csv; static drop 0.482% VDD, 0.451% VSS; 52 min",ed3732b,679b395
+signoff-14,iwf,"whole sign-off, release",+20.1,0,+12.5,,0,10073,"top-22 in release-1 with --release at -j 14: SIGNOFF PASS, 30 checks passed (levels on signoff-13's report, DRC and LVS among them), record 16 of 16 within 2% of signoff-12's figures; static drop 1.717% VDD, 1.617% VSS; 70 min",ed3732b,679b395

@@ -25,8 +25,9 @@ top top-22 to the same DEFs as before, and with the release bars
 (`SIGNOFF_CHAN_ARGS=--release`, `SIGNOFF_TOP_ARGS=--release`) gave
 SIGNOFF PASS for `iwf_chan` (signoff-13, 28 checks) and for `iwf`
 (signoff-14, 30 checks), and every project check passed (`signoff: 0
-failed`). Nothing is pending. See [Release 1.0](#release-10) and
-`runs/release_1_0.rst`.
+failed`). Nothing was pending at the release; `signoff/pending` now holds
+one project row, `landing_time`, for the landing checks' time. See
+[Release 1.0](#release-10) and `runs/release_1_0.rst`.
 
 **RTL freeze.** The RTL is frozen at the commit that carried this line first
 (`28de388`), and has not changed since. Bench, coverage and mutant bars are met
@@ -128,8 +129,8 @@ been timed yet.
 
 ## Open items
 
-Nothing is pending in `signoff/pending`. These weaknesses are known and
-stand in the release:
+`signoff/pending` holds one project row, `landing_time`, and no sign-off
+item. These weaknesses are known and stand in the release:
 
 - The landing checks miss their aim of 30 minutes: 44.9 minutes measured in a
   clean clone beside other runs; with the early runs side by side, the next
