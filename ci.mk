@@ -22,8 +22,10 @@ ci-function:
 # Constraints and taps of each placed level
 # The two levels' runs are independent and go side by side. The Makefile runs its recipes one at
 # a time (.NOTPARALLEL), so the recipe starts the partition's run in the background itself, and
-# fails if either run fails.
-ci-early: early-defs
+# fails if either run fails. The top's configuration times the partitions by their routed views,
+# so its run waits for them: without them the SRAM inputs that the partitions drive are left
+# unconstrained. The landing checks start each level's run on its own as soon as it can go.
+ci-early: early-defs $(CHAN_ROUTED_VIEWS)/iwf_chan.lef
 	@mkdir -p $(CI_BUILD)
 	@$(MAKE) --no-print-directory ci-early-chan > $(CI_BUILD)/iwf_chan.early.log 2>&1 & chan=$$!; \
 	$(MAKE) --no-print-directory ci-early-top > $(CI_BUILD)/iwf.early.log 2>&1; top=$$?; \
@@ -36,7 +38,7 @@ ci-early-chan: early-defs
 	mkdir -p $(CI_BUILD)
 	signoff run signoff/iwf_chan.toml --early $(FLOW_BUILD)/iwf_chan/iwf_chan.placed.def -j $(CI_EARLY_THREADS) --out $(CI_BUILD)/iwf_chan.early
 
-ci-early-top: early-defs
+ci-early-top: early-defs $(CHAN_ROUTED_VIEWS)/iwf_chan.lef
 	mkdir -p $(CI_BUILD)
 	signoff run signoff/iwf.toml --early $(FLOW_BUILD)/iwf/iwf.placed.def -j $(CI_EARLY_THREADS) --out $(CI_BUILD)/iwf.early
 
