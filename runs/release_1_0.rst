@@ -283,7 +283,11 @@ out or estimated, and they stand as limits of this release:
   partition's 252 and 380 of the top's 1,900, drawn by the run's seed; the
   other windows were not checked in release-1. Markers of the rules that
   stock blocks break too (28,816 in the partition, 250,640 at the top) are
-  not judged.
+  not judged. After release-1, a second draw on the same GDS files
+  (``signoff run ... --only drc --seed 2``, verdict PARTIAL as for any
+  ``--only`` run) passed on another 51 windows of the partition (1,177 s at
+  -j 4; 28,377 markers in 13 stock rules not judged); the top's second draw
+  was stopped unfinished, for time, and gives no verdict.
 - The kit has no LVS deck and no antenna rules. LVS traces the GDS's metal
   and vias to every cell pin, supplies too, and extracts no device; at the
   top the partitions are traced to their pins and not checked inside, and
