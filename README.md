@@ -102,21 +102,21 @@ synthesis, place-and-route, simulation and equivalence tools named in
 on a large disk if you like; every stage is redone when the content of its
 inputs changes.
 
-The landing checks took 45.6 minutes (2,735 s, 9 of 9 steps passed) when
-they landed commit `07fcd3e` on this machine, against the aim of 30 minutes.
-A clean clone of `0d3e672` with an empty home folder took 44.9 minutes (9 of
-9 passed) beside two DRC runs of four threads each. There the placed levels'
-early runs were the longest path, because the Makefile runs one recipe at a
-time and had kept them one after the other (31 minutes, 21.5 of them the
-partition's constraint audit); `ci-early` now starts the partition's run in
-the background, and took 21.5 minutes for both in the same clone
-(`1f686f6`). The next longest path, the flow to GDS of both levels, the
-router DRC check, the top's slack check, the project's checks and the top's
-equivalence, ended at 36.5 minutes; bench, coverage and mutants of both
-levels ended at 23.5 minutes beside it. `.ci/run` prints when each step ends
-and also writes the times to `/var/cache/iwf-ci/steps.txt` where the machine
-allows, since a passing landing keeps no output. No landing of `1f686f6` has
-been timed yet.
+The landing checks took 30.0 minutes (1,801 s, 10 of 10 steps passed) in a
+clean clone of `0f14461` with an empty home folder on an otherwise idle
+machine, against the aim of 30 minutes; when `07fcd3e` landed they had taken
+45.6 minutes. Two changes came between them: the placed levels' early runs,
+which the Makefile's one-recipe-at-a-time rule had kept one after the other
+(31 minutes), now start on their own, the partition's after placement and the
+top's once the partition's routed views exist, which its configuration reads
+(started earlier, it left 2,840 SRAM inputs unconstrained); and the routed
+slack checks run at six threads, one for each mode and corner. In that run the
+flow and placement checks ended at 9.8 minutes, the partition's routing at
+15.2, bench, coverage and mutants of both levels at 20.9, the top's routing
+and slack check at 27.2, the partition's early run at 29.1 and the top's
+equivalence, the last step, at 30.0. `.ci/run` prints when each step ends and
+also writes the times to `/var/cache/iwf-ci/steps.txt` where the machine
+allows, since a passing landing keeps no output.
 
 ## Documents
 
@@ -132,11 +132,8 @@ been timed yet.
 `signoff/pending` holds one project row, `landing_time`, and no sign-off
 item. These weaknesses are known and stand in the release:
 
-- The landing checks miss their aim of 30 minutes: 44.9 minutes measured in a
-  clean clone beside other runs; with the early runs side by side, the next
-  longest path of that run ended at 36.5 minutes (see above). The flow of
-  both levels to GDS, which the landing checks must keep, took 15.3 minutes
-  on its own in release-1.
+- The landing checks took 1,801 s in a clean clone of `0f14461`, one second
+  over the aim of 30 minutes (row `landing_time`).
 - The Liberty models of both levels cannot give the credit for the clock path
   that launch and capture share inside the block, so through the top's SS
   model `osu_*` shows setup 0.5 ps short, where the routed top meets it
