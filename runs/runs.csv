@@ -73,4 +73,4 @@ top-22,iwf,GDS,+16.2,0,+12.7,,0,10073,"scan stitch keeps the synchronizer's firs
 release-1,both,make signoff,,,,,0,,"make signoff from a clean clone with an empty build folder, SIGNOFF_CHAN_ARGS and SIGNOFF_TOP_ARGS = --release, -j 14 each: the flow rebuilt route-12 and top-22 to the same DEFs in 15 min, signoff-13 and signoff-14 gave SIGNOFF PASS, every project check passed (signoff: 0 failed, layout checks 15 of 15); 155 min in all; then make handoff (4 min), make hold-record (3 min) and make check-handoff",ed3732b,679b395
 signoff-13,iwf_chan,"whole sign-off, release",+15.1,0,+11.7,,0,16351,"route-12 in release-1 with --release at -j 14: SIGNOFF PASS, 28 checks passed, record 16 of 16 within 2% of runs/signoff.csv; static drop 0.482% VDD, 0.451% VSS; 52 min",ed3732b,679b395
 signoff-14,iwf,"whole sign-off, release",+20.1,0,+12.5,,0,10073,"top-22 in release-1 with --release at -j 14: SIGNOFF PASS, 30 checks passed (levels on signoff-13's report, DRC and LVS among them), record 16 of 16 within 2% of signoff-12's figures; static drop 1.717% VDD, 1.617% VSS; 70 min",ed3732b,679b395
-drc-seed2,iwf_chan,"DRC, second draw",,,,,,,route-12's signed-off GDS of release-1 with --only drc --seed 2 at -j 4: drc passed on another 51 of 252 windows; the top's second draw was stopped unfinished for time,ed3732b,
+drc-seed2,iwf_chan,"DRC, second draw",,,,,,,route-12's signed-off GDS of release-1 with --only drc --seed 2 at -j 4: drc passed on another 51 of 252 windows; the top's second draw was stopped unfinished for time,ed3732b,d6eeeba

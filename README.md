@@ -146,8 +146,8 @@ item. These weaknesses are known and stand in the release:
   there (hold -34.6 to -44.0 ps in the partition's flow mode) were traced:
   they are paths from `core_rst_n` that end at gate inputs which
   `scan_mode` at 0 holds constant, where the timer checks the flow mode's
-  60 ps minimum delay at a path end inside the block; no register is behind
-  them. The reset pins' own removal checks meet that minimum delay by
+  60 ps minimum delay at a path end inside the block; with those gates'
+  outputs constant, the paths reach no register. The reset pins' own removal checks meet that minimum delay by
   +34.8 ps (FF), and sign-off's func and shift modes meet every reset check.
 - Sign-off's DRC checks a drawn sample of the die's 10 um windows (a fifth),
   and the kit has no LVS deck or antenna rules; `runs/release_1_0.rst` lists
