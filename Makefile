@@ -283,4 +283,4 @@ signoff: route
 	echo "signoff: $$failed failed"; [ $$failed -eq 0 ]
 
 # The project's own checks and the CI targets, kept in files of their own
--include checks.mk ci.mk layout_checks.mk tools/equiv.mk handoff_pins.mk hold_record.mk handoff.mk
+-include checks.mk ci.mk layout_checks.mk tools/equiv.mk handoff_pins.mk hold_record.mk handoff.mk eco.mk
