@@ -38,6 +38,19 @@ define run_layout
 	  $(2)
 endef
 
+# The layout flow on a level kept in another work folder (an ECO's): $(1) level, $(2) work folder,
+# then make targets of the flow
+define run_layout_in
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+	  WORK_HOME=$(abspath $(2)) FLOW_VARIANT=base \
+	  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+	  DONT_USE_CELLS='$(or $(LAYOUT_DONT_USE_$(1)),$(ORFS_CELL_DONT_USE))' \
+	  -o $(abspath $(2))/results/asap7/$(1)/base/1_2_yosys.v \
+	  -o $(abspath $(2))/results/asap7/$(1)/base/1_2_yosys.sdc \
+	  $(3)
+endef
+
 # A script in the router, with the flow's platform: $(1) script, $(2) log, then variables
 # A target may bound each session with ROUTER_TIME_LIMIT, in seconds.
 ROUTER_TIME_LIMIT =
