@@ -83,8 +83,11 @@ Partition registers (nodes 0 to 3)
 
 Registers are 32 bits. Addresses are 16 bits. An address that is not listed is
 answered with an error. Bits not listed read 0 and ignore writes. Registers
-from 0x0000 to 0x03FF are in the line domain and reset by the core reset,
-registers from 0x0400 on are in the core domain.
+from 0x0000 to 0x03FF are in the line domain, registers from 0x0400 on are in
+the core domain. Line-domain settings and ``LOF_COUNT`` are reset by the core
+reset alone, ``CN_ERRORS`` and ``LINE_DROPS`` by either the core or the line
+reset, and ``LINE_STATUS`` follows the aligner, which only a line reset returns
+to hunt.
 
 ========================= =========== ====== ==================================================================================================================================================================================================================================================================================================================================================
 address                   name        access bits and reset value
@@ -95,6 +98,7 @@ address                   name        access bits and reset value
 0x0082                    LINE_STATUS R      bit 0 in frame, [15:8] last MFAS received.
 0x0083                    CN_ERRORS   RW     [15:0] Cn chunks rejected, saturating. Any write clears it.
 0x0084                    LINE_DROPS  RW     [15:0] words dropped by the crossing, saturating. Any write clears it.
+0x0085                    LOF_COUNT   RW     [15:0] losses of frame, saturating, from release 1.1. Any write clears it. Reset 0 by the core reset, kept through a line reset.
 0x0100 + s                SVC_CFG     RW     shadow settings of service ``s``: bit 31 enable, bit 30 cn_fixed, [15:0] cn_value. Reset: enable 1, cn_fixed 0, cn_value 0.
 0x0140 + s                SVC_SLOTS   R      [8:0] active sub-slot count, [24:16] shadow sub-slot count.
 0x0180 + s                SVC_CN      R      [15:0] Cn in use in the current multiframe.
@@ -140,9 +144,23 @@ full due queue (32 events)                              The new event is dropped
 full region                                            The word is dropped and counted in LOSS_COUNT.
 line word in the first cycles after a line reset       Ignored up to the second edge after the port rises, accepted from the third. The aligner starts in hunt.
 ring access during a core reset                        Answered with an error.
-line-domain ring access during a line reset            Answered with an error when it starts or is still waiting while either side of the handshake is in reset; a write may be lost and must be repeated.
+line-domain ring access during a line reset            Answered with an error when it starts or is still waiting while either side of the handshake is in reset, or within 8 core cycles after both sides have left it; a write may be lost and must be repeated.
+read of a counter while it counts                      Returns the value that the counter had in the line or core cycle in which the access executes.
+loss of frame on the edge at which a line reset acts  Not counted: the reset takes the aligner to hunt. A loss on the edge before is counted.
+request after a ring reset, old access still draining  Waits until the abandoned access has drained from the chain, then is served.
 ring request before the previous answer has been sent  Ignored, not answered.
 ring request in the first cycles after a ring reset    Ignored up to the second edge after the port rises, accepted from the third.
 two channels with a complete container                 Round robin, starting after the last channel served.
 ref sample that is not one Gray step from the last     Ignored, except the first stable sample after a core or ref reset, which is loaded.
 ====================================================== ====================================================================
+
+Releases
+--------
+
+Release 1.1 adds ``LOF_COUNT`` (0x0085) to each partition. Nothing else at the
+ports or registers changes, and ``ID`` still reads 0x49574631. To tell the
+releases apart, read ``LOF_COUNT`` of a channel whose line is not in reset:
+release 1.0 answers with an error. Clearing a counter by a write loses any
+count made in the cycle of the write, so software that must see every loss of
+frame reads ``LOF_COUNT`` and compares successive values instead of clearing
+it.

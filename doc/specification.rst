@@ -116,6 +116,16 @@ in frame    Payload is delivered. The signal is checked once a frame. Five misse
 Only frames received in the in-frame state are demapped. A line reset returns
 the aligner to hunt.
 
+From release 1.1, each move from in frame to hunt after five missed frames is a
+loss of frame and is counted in ``LOF_COUNT``, one line cycle after the move.
+A failed presync is not a loss, and neither is the return to hunt that a line
+reset causes. When the fifth miss falls on the edge at which the synchronized
+line reset acts, the reset takes the aligner to hunt and nothing is counted. A
+loss on the edge before that is counted. Two losses are at least six frames
+(5,736 line cycles) apart, because the aligner must pass presync and be in
+frame before it can miss five frames, so no loss can occur within six frames
+after a line reset ends.
+
 Demapping
 ---------
 
@@ -152,7 +162,11 @@ after that, all shadow values become active together in one cycle, and
 hardware from the shadow map, so it always matches it.
 
 The line-side configuration is reset by ``core_rst_n`` synchronized into the
-line domain, and survives a line reset. Its reset values are in
+line domain, and survives a line reset. ``LINE_STATUS`` follows the aligner,
+which a core reset leaves running. ``CN_ERRORS`` and ``LINE_DROPS`` are cleared
+by either reset, and ``LOF_COUNT`` by the core reset alone, so it keeps its
+value through a line reset. Each counter is held at 0 while a reset that clears
+it lasts, and nothing is counted in that time. Its reset values are in
 the interface (``doc/interface.rst``): every sub-slot is allocated in turn to the services
 (``sub-slot mod SERVICES``), every service is enabled and takes Cn from the
 overhead, so a channel carries traffic without any configuration.
@@ -356,18 +370,25 @@ Resets
 ------
 
 Each clock domain has its own asynchronous, active-low reset port. It is
-synchronized in its own domain and used synchronously by every other flop. It
-is also synchronized into each peer domain of every crossing it touches, so
-both sides of a crossing know when the other is in reset. No port accepts a
-transfer while the logic behind it is in reset.
+synchronized in its own domain and used synchronously by the flops that it
+clears. It is also synchronized into each peer domain of every crossing it
+touches, so both sides of a crossing know when the other is in reset. A reset
+acts on the first rising edge of a domain's clock after its port falls, because
+the synchronizer is cleared at once, and releases on the second edge after the
+port rises. No port accepts a transfer while the logic behind it is in reset.
+
+After a line or core reset, the core side of a partition answers line-domain
+accesses with an error until 8 core cycles after both of its copies of the two
+resets have been released. The line side is out of reset by then, because its
+own copies release within two line cycles of the ports.
 
 =============== ==============================================================
 reset alone     what it does
 =============== ==============================================================
-``lineN_rst_n`` Channel N's aligner returns to hunt and its demap state is cleared. The line-side configuration is kept. Both pointers of the channel's crossing are held at zero. Line-domain ring accesses of the channel are answered with an error. Traffic resumes after realignment without reconfiguration.
-``core_rst_n``  The core side of every channel and the top is cleared: store pointers, loop state (taken as zero), builders, merge, ring master's core side, registers. The line sides keep their alignment, but their configuration returns to its reset values and their demap state is cleared. Words completed meanwhile are dropped and counted. A ring access that meets the reset is answered with an error.
+``lineN_rst_n`` Channel N's aligner returns to hunt and its demap state is cleared. The line-side configuration and ``LOF_COUNT`` are kept, ``CN_ERRORS`` and ``LINE_DROPS`` are cleared. Both pointers of the channel's crossing are held at zero. Line-domain ring accesses of the channel are answered with an error. Traffic resumes after realignment without reconfiguration.
+``core_rst_n``  The core side of every channel and the top is cleared: store pointers, loop state (taken as zero), builders, merge, ring master's core side, registers. The line sides keep their alignment, but their configuration and counters (``LOF_COUNT`` included) return to their reset values and their demap state is cleared. Words completed meanwhile are dropped. Only those dropped in the 10 line cycles after the line side's copy of the reset is released are counted in ``LINE_DROPS``, which is held at 0 before. A ring access that meets the reset is answered with an error.
 ``ref_rst_n``   The counter returns to 0, ``ref_time`` is frozen in core and follows the count again as described above.
-``ring_rst_n``  The ring interface abandons the access in flight; no answer is sent for it. The core side finishes it, and its result is discarded.
+``ring_rst_n``  The ring interface abandons the access in flight; no answer is sent for it. The core side finishes it, and its result is discarded. A request made after the reset waits until the abandoned access has drained from the chain, and is then served.
 ``xc_clk``      The pass-through bus has no reset.
 =============== ==============================================================
 
@@ -379,6 +400,7 @@ crossing                                 scheme
 ======================================== ==============================================================
 line to core words                       ``chan_cross``, Gray pointers through two-stage synchronizers
 core to line configuration access        toggle handshake with held address and data
+line to core configuration answer        read data and error taken in the line cycle in which the access executes, held until the next request and read after the acknowledge toggle; a read returns the value that the register had in that cycle
 line to core status (Cn of each service) toggle handshake with held data, one service at a time in turn
 ref to core time                         Gray count through two-stage synchronizers
 ring to core and back                    request and acknowledge toggles with held data

@@ -1,6 +1,34 @@
 include = "signoff/iwf_chan.limits.toml"
 design = "designs/iwf_chan_eco1.json"
 
+# ECO 1 on route-12: the patch adds 115 cells (17 registers) and reroutes the 158 nets whose
+# pins change. Fill cells under the new cells give way, and the gaps around them are filled again.
+[frozen]
+start = "build/flow/iwf_chan/iwf_chan.final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_line.u_config.lof_count*", "u_line.u_config.in_frame_last*", "FILLER_*", "eco1_FILLER_*"]
+reason = "the 17 registers of LOF_COUNT are new sinks of the line tree, and fill cells where the new cells stand are taken out and the gaps filled again"
+
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "cells_removed"
+max = 200
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 600
+
 [files]
 synth = "build/eco1/flow/iwf_chan/synth/iwf_chan.v"
 def = "build/eco1/flow/iwf_chan/iwf_chan.final.def"

@@ -1,6 +1,32 @@
 include = "signoff/iwf.limits.toml"
 design = "designs/iwf_eco1.json"
 
+# ECO 1 leaves the top's layout as routed in top-22: only the partition inside it changes.
+[frozen]
+start = "build/flow/iwf/iwf.final.def"
+keep = ["netlist", "ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
 [files]
 synth = "build/eco1/flow/iwf/synth/iwf.v"
 def = "build/eco1/flow/iwf/iwf.final.def"
