@@ -305,8 +305,8 @@ committed, and it is rebuilt only when a routed database changes.
      - layout; the top's holds its four partitions, and its SRAM cells are empty, because the kit's SRAM views have no layout
    * - ``NAME.lef``
      - abstract, to read with the kit's technology LEF
-   * - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
-     - timing models, each written in a session with one corner, in the flow's mode with ``scan_mode`` at 0
+   * - ``NAME_func_SS.lib`` to ``NAME_shift_FF.lib``
+     - timing models, one for each mode (``func``, ``shift``) and corner (SS, TT, FF), each written in a session of its own with that corner alone loaded
    * - ``NAME.v``, ``NAME.pg.v``
      - final netlist without and with supply pins (the second for LVS)
    * - ``NAME.spef``
@@ -317,17 +317,164 @@ committed, and it is rebuilt only when a routed database changes.
 The pin orders (``handoff/*.pins``) and black-box modules
 (``handoff/*_blackbox.v``) are committed, and ``make check-pins`` compares
 them with the routed netlist and layout. ``make check-handoff`` reads every
-view back and compares each port group's slack through the Liberty model with
-the routed level at SS, TT and FF. The models leave out the credit that the
-routed level gives for the clock path that launch and capture share, so at
-the top they are pessimistic by up to 38 ps at ``xc_out_*`` and 13 ps at
-``osu_*`` (SS, release-1); the top's model then shows setup at ``osu_*``
-0.5 ps short where the layout has +12.6 ps in the same comparison. Once that
-credit is counted, model and layout agree within 5 ps on every judged group.
-The models are written without the derates, so your timer's derate applies
-to each whole arc, the block's clock tree included. The models cannot carry the reset bounds, which
-count from the pin with the clock latency left out, so time the resets from
-the constraints.
+view back. It checks each model with the delivered constraints of its own
+mode, and compares each port group's slack through the model with the routed
+level in the same mode at the same corner.
+
+Timing models
+-------------
+
+Time each mode with the models of that mode, together with the delivered
+constraints of the same mode:
+
+.. list-table:: Models and constraints of each mode
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``, ``scan_mode``
+     - Models of the top
+     - Models of the partition
+     - Constraints
+   * - functional
+     - 0, 0
+     - ``iwf_func_SS.lib``, ``iwf_func_TT.lib``, ``iwf_func_FF.lib``
+     - ``iwf_chan_func_SS.lib``, ``iwf_chan_func_TT.lib``, ``iwf_chan_func_FF.lib``
+     - ``iwf.func.sdc``, ``iwf_chan.func.sdc``
+   * - shift
+     - 1, 1
+     - ``iwf_shift_SS.lib``, ``iwf_shift_TT.lib``, ``iwf_shift_FF.lib``
+     - ``iwf_chan_shift_SS.lib``, ``iwf_chan_shift_TT.lib``, ``iwf_chan_shift_FF.lib``
+     - ``iwf.shift.sdc``, ``iwf_chan.shift.sdc``
+
+Each model is written from ``constraints/NAME.sdc`` with that mode selected
+and the corner's own figures, which is how the delivered SDC of the mode is
+written at SS. The driving cells are left out, because every arc of the model
+would otherwise carry the driver of the clock port. The mode pins are held
+constant, so they carry no arc, and a model of one mode cannot stand in for
+the other. Each library is named after its level, mode and corner (for
+example ``iwf_func_SS``). The top's model of a mode is written with the
+partition's model of the same mode and corner in place of the four
+partitions.
+
+A model folds the block's clock tree into its arcs, so it cannot give the
+credit for the clock path that launch and capture share inside the block.
+Through a model, each group below is therefore pessimistic by its credit, in
+setup and in hold, and you may add the credit back if your timer cannot see
+inside the block. The figures come from ``make check-handoff`` on the
+release-1.0 layouts route-12 and top-22, and the group names are those of
+its table (``build/handoff/compare.txt``). The credit is the same in both
+modes. The input groups get none, and neither do the partition's
+``scan_out`` and the setup of the top's ``scan_out``.
+
+.. list-table:: Credit for the shared clock path at the top (top-22, ps)
+   :header-rows: 1
+
+   * - Group
+     - Check
+     - SS
+     - TT
+     - FF
+   * - ``osu`` (``osu_*``)
+     - setup
+     - 12.5
+     - 15.3
+     - 7.1
+   * - ``osu``
+     - hold
+     - 12.5
+     - 22.3
+     - 7.0
+   * - ``xc_out`` (``xc_out_*``)
+     - setup
+     - 37.0
+     - 27.9
+     - 35.1
+   * - ``xc_out``
+     - hold
+     - 37.0
+     - 28.0
+     - 35.0
+   * - ``ring_out`` (``ring_out_*``)
+     - setup
+     - 49.8
+     - 29.3
+     - 21.5
+   * - ``ring_out``
+     - hold
+     - 45.5
+     - 29.4
+     - 21.6
+   * - ``scan_out`` (``scan_out``, shift only)
+     - hold
+     - 0.9
+     - 2.3
+     - 4.7
+
+.. list-table:: Credit for the shared clock path in the partition (route-12, ps)
+   :header-rows: 1
+
+   * - Group
+     - Check
+     - SS
+     - TT
+     - FF
+   * - ``osu`` (``osu_*``)
+     - setup and hold
+     - 5.5
+     - 7.3 and 7.2
+     - 2.7
+   * - ``macro_out`` (the ``es_*`` and ``ps_*`` outputs)
+     - setup and hold
+     - 16.2
+     - 3.6
+     - 6.2
+   * - ``ring_out`` (``node_out_*``)
+     - setup and hold
+     - 10.5
+     - 3.6
+     - 6.2
+
+Once the credit is counted, model and layout agree within 5 ps on every
+judged group in both modes and at every corner (largest difference 2.9 ps,
+at ``ring_out`` setup of the top and ``ring_in`` setup of the partition).
+Two groups miss through their functional SS model although the layout meets
+them, and neither misses in shift:
+
+.. list-table:: Groups that miss through their model (func, SS, ps)
+   :header-rows: 1
+
+   * - Level
+     - Group
+     - Check
+     - Model
+     - Layout
+     - Credit
+   * - ``iwf``
+     - ``osu``
+     - setup
+     - -0.5
+     - +12.6
+     - 12.5
+   * - ``iwf_chan``
+     - ``macro_out``
+     - setup
+     - -9.3
+     - +7.7
+     - 16.2
+
+The figures are the same as those of the models that release 1.0 delivered
+in the flow's mode, so the miss comes from the credit and not from the mode.
+The partition's ``macro_out`` ports end inside the block, so only a team that
+times the partition on its own meets the second.
+
+The models also cannot honour a bound that counts from the pin with the clock
+latency left out, because their checks hold the tree's insertion delay. Time
+the resets in both modes, and ``scan_in`` and ``scan_out`` in the functional
+mode, from the delivered constraints. Through the functional models those
+figures move by about the insertion delay (``scan_in`` 122 to 338 ps more
+slack, ``scan_out`` 103 to 237 ps less) and stay above 3.9 ns of slack. The
+models are written without the derates, so your timer's derate applies to
+each whole arc, the block's clock tree included.
 
 Estimates
 ---------
@@ -346,11 +493,11 @@ Release 1.0 (commit ``ed3732b``) is signed off at both levels with nothing
 pending; the release record (Release 1.0) lists what its runs
 did not check. What a chip team should know:
 
-- Through the top's SS model, ``osu_*`` shows setup 0.5 ps short, because the
-  model cannot give the credit for the clock path shared inside the block;
-  the routed top meets it (see Views).
-- The reset bounds are not in the models: time the resets from the delivered
-  constraints.
+- Through the top's functional SS model, ``osu_*`` shows setup 0.5 ps short,
+  because the model cannot give the credit for the clock path shared inside
+  the block. The routed top meets it (see Timing models).
+- The reset bounds, and the functional mode's scan bounds, are not in the
+  models. Time them from the delivered constraints.
 - Sign-off's DRC covers a drawn fifth of the die's 10 um windows, and the kit
   has no LVS deck or antenna rules; run your chip's own decks on the merged
   GDS.

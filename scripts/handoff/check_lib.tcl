@@ -40,9 +40,9 @@ foreach lib $::env(IWF_EXTRA_LIBS) {
   read_liberty $lib
 }
 quiet_step lib_read [list read_liberty $::env(IWF_LIB)]
-set cell [get_lib_cells -quiet ${level}_$corner/$level]
+set cell [get_lib_cells -quiet ${level}_${mode}_$corner/$level]
 if {![llength $cell]} {
-  cannot_run lib_read "no cell $level in library ${level}_$corner"
+  cannot_run lib_read "no cell $level in library ${level}_${mode}_$corner"
 }
 
 # Place the model as the one cell of a wrapper with the netlist's ports
@@ -62,17 +62,29 @@ foreach bit $bits {
 }
 judge lib_ports [expr {![llength $missing]}] "[expr {[llength $bits] - [llength $missing]}] of [llength $bits] netlist ports on the model[some $missing]"
 
+# Take the ports that the mode holds constant from its constraints
+set text [read [open $::env(IWF_SDC)]]
+set lines [split [regsub -all {\\\n\s*} $text { }] \n]
+set constant {}
+foreach line $lines {
+  if {[string match set_case_analysis* $line]} {
+    foreach {match name} [regexp -all -inline {get_ports \{([^\}]*)\}} $line] {
+      lappend constant $name
+    }
+  }
+}
+
 # Check that every port has an arc of its own
-# Ports that no cell inside the level uses, and ports that the model was written with held
-# constant, carry none.
-set held $::env(IWF_HELD_PORTS)
+# Ports that no cell inside the level uses carry none, and neither do the ports that the mode
+# holds constant, because the model is written in that mode.
 set unused [netlist_unused $bits $::env(IWF_NETLIST)]
 puts "check_lib: [llength $unused] ports unused inside the level[some $unused]"
 set bare {}
+set live {}
 foreach bit $bits {
   set name [lindex $bit 1]
   set pin [get_pins -quiet u_model/$name]
-  if {![llength $pin] || $name in $held || $name in $unused} {
+  if {![llength $pin] || $name in $unused} {
     continue
   }
   set arcs 0
@@ -81,21 +93,29 @@ foreach bit $bits {
       incr arcs
     }
   }
-  if {!$arcs} {
+  if {$name in $constant} {
+    if {$arcs} {
+      lappend live $name
+    }
+  } elseif {!$arcs} {
     lappend bare $name
   }
 }
-judge lib_arcs [expr {![llength $bare]}] "[llength $bare] used ports without an arc, [llength $held] held constant[some $bare]"
+judge lib_arcs [expr {![llength $bare]}] "[llength $bare] used ports without an arc[some $bare]"
+
+# Check that the model was written in the mode
+# A model written with a mode pin free keeps arcs at that pin.
+judge lib_mode [expr {[llength $constant] && ![llength $live]}] \
+  "[llength $live] of [llength $constant] ports held constant by the mode carry arcs[some $live]"
 
 # Read the delivered constraints
 # Their budgets count from registers inside the level, which the model hides, so the reference
 # pins are taken off and each budget counts from the clock port. Constraints on other inner
 # objects are left out.
-set text [read [open $::env(IWF_SDC)]]
 set kept {}
 set references 0
 set inner 0
-foreach line [split [regsub -all {\\\n\s*} $text { }] \n] {
+foreach line $lines {
   if {[string match current_design* $line]} {
     continue
   }
@@ -115,14 +135,6 @@ quiet_step sdc_read [list read_sdc $sdc]
 
 # Check that every port is constrained
 # A port held by case analysis in this mode is a constant and is left out.
-set constant {}
-foreach line $kept {
-  if {[string match set_case_analysis* $line]} {
-    foreach {match name} [regexp -all -inline {get_ports \{([^\}]*)\}} $line] {
-      lappend constant $name
-    }
-  }
-}
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -132,7 +144,7 @@ foreach clock [all_clocks] {
 set loose {}
 foreach bit $bits {
   lassign $bit direction name
-  if {$name in $constant || $name in $clock_ports || $name in $held || $name in $unused} {
+  if {$name in $constant || $name in $clock_ports || $name in $unused} {
     continue
   }
   if {$direction eq "input"} {

@@ -124,8 +124,8 @@ def number(text):
 
 def compare(arguments, verdicts, table):
     rows = []
-    for level, corner, routed_path, model_path in arguments.ports:
-        name = f"compare {level} {corner}"
+    for level, mode, corner, routed_path, model_path in arguments.ports:
+        name = f"compare {level} {mode} {corner}"
         routed, problem = read_groups(routed_path, ["routed", "shared_path"])
         model, other = read_groups(model_path, ["model"])
         if routed is None or model is None:
@@ -137,6 +137,7 @@ def compare(arguments, verdicts, table):
             continue
         worst = (0.0, None)
         outside = []
+        short = []
         for group in groups:
             if ("model", group) not in model or ("shared_path", group) not in routed:
                 outside.append(f"{group} missing")
@@ -146,7 +147,9 @@ def compare(arguments, verdicts, table):
                 with_credit = number(routed[("routed", group)][index])
                 without = number(routed[("shared_path", group)][index])
                 through = number(model[("model", group)][index])
-                judged = group not in arguments.unjudged
+                judged = group not in arguments.unjudged and f"{mode}:{group}" not in arguments.unjudged
+                if through is not None and through < 0:
+                    short.append(f"{group} {check} {through:+.1f} ps")
                 if with_credit is None and through is None:
                     verdict = "no path"
                     figures = (None, None, None)
@@ -169,15 +172,17 @@ def compare(arguments, verdicts, table):
                         verdict = "ok"
                         if abs(residual) >= abs(worst[0]):
                             worst = (residual, f"{group} {check}")
-                rows.append((level, corner, group, direction, check,
+                rows.append((level, mode, corner, group, direction, check,
                              model[("model", group)][index], routed[("routed", group)][index],
                              *figures, verdict))
+        # Name every group that misses through the model, whatever the verdict
+        missing = f"; short through the model: {', '.join(short)}" if short else ""
         if outside:
-            verdicts.add(False, name, f"beyond {arguments.tolerance:.1f} ps: {', '.join(outside)}")
+            verdicts.add(False, name, f"beyond {arguments.tolerance:.1f} ps: {', '.join(outside)}{missing}")
         else:
             at = f" at {worst[1]}" if worst[1] else ""
             verdicts.add(True, name, f"every judged group within {arguments.tolerance:.1f} ps, "
-                         f"largest {worst[0]:+.1f} ps{at}")
+                         f"largest {worst[0]:+.1f} ps{at}{missing}")
     write_table(table, rows, arguments)
 
 
@@ -185,16 +190,16 @@ def write_table(path, rows, arguments):
     def show(value):
         return "-" if value is None else f"{value:+.1f}"
 
-    heading = ("level", "corner", "group", "dir", "check", "model", "routed", "difference",
+    heading = ("level", "mode", "corner", "group", "dir", "check", "model", "routed", "difference",
                "credit", "residual", "verdict")
     lines = [heading]
     for row in rows:
-        lines.append(tuple(row[:7]) + tuple(show(value) for value in row[7:10]) + (row[10],))
+        lines.append(tuple(row[:8]) + tuple(show(value) for value in row[8:11]) + (row[11],))
     widths = [max(len(str(line[column])) for line in lines) for column in range(len(heading))]
     with open(path, "w") as handle:
         handle.write("Port timing through the Liberty models against the routed levels (ps)\n\n")
-        handle.write("model: worst slack of the group through the level's Liberty model\n")
-        handle.write("routed: the same in the routed level with extracted wires\n")
+        handle.write("model: worst slack of the group through the level's Liberty model of the mode\n")
+        handle.write("routed: the same in the routed level with extracted wires, in the same mode\n")
         handle.write("difference: model - routed\n")
         handle.write("credit: the routed level's credit for the clock path that launch and capture share\n")
         handle.write(f"residual: model - (routed - credit), judged against {arguments.tolerance:.1f} ps\n")
@@ -202,7 +207,7 @@ def write_table(path, rows, arguments):
             handle.write(f"not judged: {', '.join(arguments.unjudged)}\n")
         handle.write("\n")
         for line in lines:
-            handle.write("  ".join(str(value).rjust(width) if column >= 5 and column < 10 else
+            handle.write("  ".join(str(value).rjust(width) if column >= 6 and column < 11 else
                                    str(value).ljust(width)
                                    for column, (value, width) in enumerate(zip(line, widths))).rstrip())
             handle.write("\n")
@@ -212,9 +217,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--manifest", help="manifest of the views")
     parser.add_argument("--logs", nargs="*", default=[], help="logs of the read-back sessions")
-    parser.add_argument("--ports", nargs=4, action="append", default=[],
-                        metavar=("LEVEL", "CORNER", "ROUTED", "MODEL"), help="group figures of one corner")
-    parser.add_argument("--unjudged", nargs="*", default=[], help="groups shown but not judged")
+    parser.add_argument("--ports", nargs=5, action="append", default=[],
+                        metavar=("LEVEL", "MODE", "CORNER", "ROUTED", "MODEL"),
+                        help="group figures of one mode at one corner")
+    parser.add_argument("--unjudged", nargs="*", default=[],
+                        help="groups shown but not judged, as GROUP in every mode or MODE:GROUP in one")
     parser.add_argument("--tolerance", type=float, default=5.0, help="largest residual in ps")
     parser.add_argument("--table", help="where the comparison table goes")
     arguments = parser.parse_args()

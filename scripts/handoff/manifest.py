@@ -40,8 +40,10 @@ def main():
         f"commit: {arguments.commit}",
         "",
         "Each level has one SPEF, because the platform has one extraction rule file",
-        "(rcx_patterns.rules). The Liberty models are written one corner a session, in the",
-        "flow's mode with scan_mode held at 0. The SDC of each mode is written at "
+        "(rcx_patterns.rules). The Liberty models NAME_MODE_CORNER.lib are written one mode",
+        "and one corner a session, from the constraints of that mode without their driving",
+        "cells, so time each mode with its own model. The top's models hold the partition's",
+        "model of the same mode. The SDC of each mode is written at "
         f"{arguments.sdc_corner}. Its port",
         "budgets count from the register nearest the mean clock arrival at that corner, and",
         "another corner can pick another register. The .pg.v netlists carry the supply pins",

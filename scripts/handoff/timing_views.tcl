@@ -3,6 +3,10 @@
 set level $::env(IWF_LEVEL)
 set corner $::env(IWF_CORNER)
 set view $::env(IWF_VIEW)
+set mode $::env(IWF_MODE)
+if {$mode ni {func shift}} {
+  error "timing_views: views are written in the func or shift mode, not $mode"
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
 set role [dict get {SS slow TT typical FF fast} $corner]
 
@@ -15,7 +19,7 @@ foreach vt {LVT RVT SLVT} {
   }
 }
 foreach lib $::env(IWF_EXTRA_LIBS) {
-  read_liberty [string map [list @CORNER@ $corner] $lib]
+  read_liberty [string map [list @MODE@ $mode @CORNER@ $corner] $lib]
 }
 read_db $::env(IWF_ODB)
 
@@ -25,7 +29,8 @@ read_db $::env(IWF_ODB)
 read_spef $::env(IWF_SPEF)
 
 # Constraints of the mode with the tree built
-set ::SIGNOFF_MODE $::env(IWF_MODE)
+# The mode's own switch in the constraints sets scan_en and scan_mode.
+set ::SIGNOFF_MODE $mode
 set ::env(IWF_ROLE) $role
 set ::clock_tree_built 1
 set sdc $::env(PROJECT_DIR)/constraints/$level.sdc
@@ -34,20 +39,17 @@ switch $view {
     read_sdc $sdc
   }
   lib {
-    # Leave out the driving cells, which every arc of the model would otherwise carry, and hold
-    # scan_mode low as the partition's views do
+    # Leave out the driving cells, which every arc of the model would otherwise carry
     set kept [lsearch -all -inline -not [split [read [open $sdc]] \n] *set_driving_cell*]
-    set undriven [file join $::env(IWF_WORK) $level.$corner.undriven.sdc]
+    set undriven [file join $::env(IWF_WORK) $level.$mode.$corner.undriven.sdc]
     set out [open $undriven w]
     puts $out [join $kept \n]
     close $out
     read_sdc $undriven
-    set_case_analysis 0 [get_ports scan_mode]
   }
   ports {
     # Keep the driving cells, as the model will be read with them
     read_sdc $sdc
-    set_case_analysis 0 [get_ports scan_mode]
   }
   default {
     error "timing_views: unknown view $view"
@@ -63,11 +65,11 @@ switch $view {
     write_sdc -no_timestamp $::env(IWF_OUT)
   }
   lib {
-    write_timing_model -library_name ${level}_$corner -cell_name $level $::env(IWF_OUT)
+    write_timing_model -library_name ${level}_${mode}_$corner -cell_name $level $::env(IWF_OUT)
   }
   ports {
     source $::env(PROJECT_DIR)/scripts/handoff/port_slacks.tcl
-    set resolved [file join $::env(IWF_WORK) $level.$corner.ports.sdc]
+    set resolved [file join $::env(IWF_WORK) $level.$mode.$corner.ports.sdc]
     write_sdc -no_timestamp $resolved
     model_constraints $resolved $::env(IWF_OUT)
     file delete $::env(IWF_REPORT)

@@ -87,7 +87,7 @@ synthesis, place-and-route, simulation and equivalence tools named in
 | `make place` | synthesis and placement of the partition, its views, then the top |
 | `make route` | clock tree, routing, the repair at the ports and GDS of the partition, its routed views, then the same for the top with its second M8 and M9 mesh (`make route-chan` for the partition alone) |
 | `make signoff` | everything above from a clean checkout, the whole `signoff run` of the partition and then the top (in `build/signoff/`), and every project check; `SIGNOFF_CHAN_THREADS` and `SIGNOFF_TOP_THREADS` set each run's cores (4 unless given), `SIGNOFF_TOP_ARGS=--record` writes a new top layout's figures into `runs/signoff.csv`, and `--release` in both (with nothing pending) applies the release bars, as release-1 did |
-| `make handoff` | the hand-off views of both routed levels in `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, the SDC of each mode) with a manifest; `make check-handoff` reads them back and compares each level's Liberty with its routed timing |
+| `make handoff` | the hand-off views of both routed levels in `build/handoff/` (GDS, LEF, Liberty of each mode at SS, TT and FF, netlists with and without supply pins, SPEF, the SDC of each mode) with a manifest; `make check-handoff` reads them back and compares each level's Liberty with its routed timing in the same mode |
 | `make check-pins` | the committed pin orders and black-box modules (`handoff/`) against the routed netlists and layouts (`handoff-pins` writes them again) |
 | `make hold-record` | the hold-buffer record of both levels by class of end and by corner (`runs/hold_record.rst`), from the routed databases, the tree stage's database before hold repair and the last whole sign-off runs |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan chains and layers of both placed levels |
@@ -135,8 +135,8 @@ item. These weaknesses are known and stand in the release:
 - The landing checks took 1,801 s in a clean clone of `0f14461`, one second
   over the aim of 30 minutes (row `landing_time`).
 - The Liberty models of both levels cannot give the credit for the clock path
-  that launch and capture share inside the block, so through the top's SS
-  model `osu_*` shows setup 0.5 ps short, where the routed top meets it
+  that launch and capture share inside the block, so through the top's
+  functional SS model `osu_*` shows setup 0.5 ps short, where the routed top meets it
   (`make check-handoff`, release-1; `runs/release_1_0.rst`). A chip team that
   times the block by its model sees that miss; once the credit is counted,
   model and layout agree within 5 ps on every judged port group. The models
