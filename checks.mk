@@ -7,8 +7,9 @@ CHECKS_THREADS = 3
 FLOW_BUILD ?= build/flow
 
 # Four-state reset check of the top RTL
+RESET_X_DESIGN = designs/iwf.json
 RESET_X_ARGS = --simulator '$(call simulate,{files},{top},$(CHECKS_THREADS))' \
-  --design designs/iwf.json --models sim --scripts scripts/reset_x
+  --design $(RESET_X_DESIGN) --models sim --scripts scripts/reset_x
 
 check-reset-x:
 	python3 scripts/reset_x/reset_x.py $(RESET_X_ARGS) --work $(CHECKS_BUILD)/reset_x
@@ -35,10 +36,12 @@ SCAN_SHIFT_ARGS = --simulator '$(call simulate,{files},{top},$(CHECKS_THREADS),$
   --top-logs '$(FLOW_BUILD)/iwf/logs/asap7/iwf/base/*.log'
 
 # Write the netlist of a placed level, or leave none: $(1) level
+# An ECO adds registers to the chains after routing, so its checks take the final database.
+SCAN_SHIFT_STAGE = 3_place
 define write_placed_netlist
 	@rm -f $(SCAN_SHIFT_BUILD)/$(1).v
 	@( $(call run_router,scripts/scan_shift/write_netlist.tcl,$(SCAN_SHIFT_BUILD)/$(1).netlist.log,\
-	  IWF_ODB=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/3_place.odb IWF_NETLIST=$(SCAN_SHIFT_BUILD)/$(1).v) ) || \
+	  IWF_ODB=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/$(SCAN_SHIFT_STAGE).odb IWF_NETLIST=$(SCAN_SHIFT_BUILD)/$(1).v) ) || \
 	  echo "scan_shift: no placed netlist of $(1)"
 endef
 

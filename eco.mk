@@ -54,12 +54,12 @@ $(ECO_PATCH)/lof_count_patch.v: $(ECO_STAMPS)/patch.synth
 # final stage then writes the netlist, parasitics, DEF and GDS from it, as it does for release 1.0.
 ECO_FILL_CELLS = $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 ECO_CHAN_VARS = IWF_START_ODB=$(CHAN_RESULTS)/6_final.odb IWF_PATCH_NETLIST=$(ECO_PATCH)/lof_count_patch.v \
-  IWF_REFERENCE_NETLIST=$(ECO_CHAN)/synth/iwf_chan.v IWF_ECO_ODB=$(ECO_CHAN_RESULTS)/5_route.odb \
+  IWF_REFERENCE_NETLIST=$(ECO_CHAN)/synth/iwf_chan.v IWF_ECO_ODB=$(ECO_CHAN_RESULTS)/5_4_eco.odb \
   IWF_DRC_REPORT=$(ECO_CHAN)/reports/asap7/iwf_chan/base/5_route_drc.rpt 'IWF_FILL_CELLS=$(ECO_FILL_CELLS)'
 $(eval $(call signature,$(ECO_STAMPS)/iwf_chan.eco,$(ECO_PATCH)/lof_count_patch.v $(ECO_CHAN)/synth/iwf_chan.v \
-  eco/chan_lof_count.tcl constraints/iwf_chan.sdc eco.mk tools/tools.mk,threads=$(FLOW_THREADS)))
+  eco/chan_lof_count.tcl constraints/iwf_chan.sdc tools/tools.mk,threads=$(FLOW_THREADS) fill=$(ECO_FILL_CELLS)))
 
-$(ECO_CHAN_RESULTS)/5_route.odb: $(CHAN_RESULTS)/6_final.odb $(ECO_PATCH)/lof_count_patch.v $(ECO_CHAN)/synth/iwf_chan.v \
+$(ECO_CHAN_RESULTS)/5_4_eco.odb: $(CHAN)/iwf_chan.final.def $(ECO_PATCH)/lof_count_patch.v $(ECO_CHAN)/synth/iwf_chan.v \
   $(ECO_STAMPS)/iwf_chan.eco
 	rm -rf $(ECO_CHAN)/results $(ECO_CHAN)/logs $(ECO_CHAN)/reports $(ECO_CHAN)/objects
 	mkdir -p $(ECO_CHAN_RESULTS) $(ECO_CHAN)/reports/asap7/iwf_chan/base $(ECO_CHAN)/logs/asap7/iwf_chan/base
@@ -68,6 +68,16 @@ $(ECO_CHAN_RESULTS)/5_route.odb: $(CHAN_RESULTS)/6_final.odb $(ECO_PATCH)/lof_co
 	cp $(CHAN_RESULTS)/5_route.sdc $(ECO_CHAN_RESULTS)/5_route.sdc
 	$(call run_router,eco/chan_lof_count.tcl,$(ECO_CHAN)/logs/asap7/iwf_chan/base/5_4_eco.log,$(ECO_CHAN_VARS))
 	grep -E '^(eco|scan_stitch):' $(ECO_CHAN)/logs/asap7/iwf_chan/base/5_4_eco.log | grep -v ' D setup '
+
+# Faster registers behind the outputs whose slack the hand-off models cannot show
+# 20 ps covers the largest credit for the shared clock path at SS (16.2 ps, es_* and ps_*).
+ECO_PORT_MARGIN = 20
+$(eval $(call signature,$(ECO_STAMPS)/iwf_chan.ports,eco/port_vt_swap.tcl constraints/iwf_chan.sdc tools/tools.mk,margin=$(ECO_PORT_MARGIN)))
+
+$(ECO_CHAN_RESULTS)/5_route.odb: $(ECO_CHAN_RESULTS)/5_4_eco.odb $(ECO_STAMPS)/iwf_chan.ports
+	$(call run_router,eco/port_vt_swap.tcl,$(ECO_CHAN)/logs/asap7/iwf_chan/base/5_5_ports.log,IWF_LEVEL=iwf_chan \
+	  IWF_ODB=$< IWF_OUT_ODB=$@ IWF_PORT_MARGIN=$(ECO_PORT_MARGIN) IWF_EXTRA_LIBS=)
+	grep '^port_vt_swap' $(ECO_CHAN)/logs/asap7/iwf_chan/base/5_5_ports.log
 
 $(ECO_CHAN_RESULTS)/6_final.gds: $(ECO_CHAN_RESULTS)/5_route.odb
 	$(call run_layout_in,iwf_chan,$(ECO_CHAN),do-finish do-gds)
@@ -99,20 +109,53 @@ eco-chan: $(ECO_CHAN)/iwf_chan.final.def
 eco-chan-views: $(ECO_CHAN)/views_routed/iwf_chan.lef
 
 # The top on top-22 with the ECO partition
-# Ports, pins and outline of the partition are frozen, so the top's layout stands as routed.
-# Its GDS is merged again with the ECO partition's, and sign-off times it with the new views;
-# a top ECO of its own follows only where those call for one.
-ECO_TOP_COPIES = 6_final.def 6_final.odb 6_final.v 6_final.spef 6_final.sdc 1_2_yosys.v 1_2_yosys.sdc
+# Ports, pins and outline of the partition are frozen, so the top's placement and wires stand as
+# routed. The registers behind outputs below the port margin get the fastest flavour, as in the
+# partition, and the flow's final stage writes the netlist, parasitics and the GDS with the ECO
+# partition's inside it.
+ECO_TOP_COPIES = 6_final.odb 5_route.sdc 1_2_yosys.v 1_2_yosys.sdc
+ECO_TOP_SETTINGS = $(subst $(abspath $(CHAN_ROUTED_VIEWS)),$(abspath $(ECO_CHAN))/views_routed,\
+  $(subst $(abspath $(CHAN))/iwf_chan.final.gds,$(abspath $(ECO_CHAN))/iwf_chan.final.gds,$(TOP_ROUTE_SETTINGS)))
+$(eval $(call signature,$(ECO_STAMPS)/iwf.ports,eco/port_vt_swap.tcl constraints/iwf.sdc tools/tools.mk \
+  $(TOP_RESULTS)/6_final.odb $(foreach corner,SS TT FF,$(ECO_CHAN)/views_routed/iwf_chan_$(corner).lib),margin=$(ECO_PORT_MARGIN)))
 
-$(ECO_TOP)/iwf.final.def: $(TOP)/iwf.final.def $(ECO_CHAN)/iwf_chan.final.def
+$(ECO_TOP)/iwf.final.def: $(TOP)/iwf.final.def $(ECO_CHAN)/views_routed/iwf_chan.lef $(ECO_STAMPS)/iwf.ports
 	rm -rf $(ECO_TOP)/results $(ECO_TOP)/logs $(ECO_TOP)/reports $(ECO_TOP)/objects $(ECO_TOP)/synth
 	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP)/synth
 	cp $(foreach file,$(ECO_TOP_COPIES),$(TOP_RESULTS)/$(file)) $(ECO_TOP_RESULTS)/
+	cp -r $(TOP)/logs $(ECO_TOP)/logs
 	cp $(TOP)/synth/iwf.v $(ECO_TOP)/synth/iwf.v
-	$(call run_layout_in,iwf,$(ECO_TOP),ADDITIONAL_GDS=$(abspath $(ECO_CHAN))/iwf_chan.final.gds do-gds)
+	$(call run_router,eco/port_vt_swap.tcl,$(ECO_TOP)/logs/asap7/iwf/base/5_5_ports.log,IWF_LEVEL=iwf \
+	  IWF_ODB=$(TOP_RESULTS)/6_final.odb IWF_OUT_ODB=$(ECO_TOP_RESULTS)/5_route.odb IWF_PORT_MARGIN=$(ECO_PORT_MARGIN) \
+	  'IWF_EXTRA_LIBS=$(MACRO_LIBS) $(ECO_CHAN)/views_routed/iwf_chan_@CORNER@.lib')
+	grep '^port_vt_swap' $(ECO_TOP)/logs/asap7/iwf/base/5_5_ports.log
+	$(call run_layout_in,iwf,$(ECO_TOP),$(ECO_TOP_SETTINGS) do-finish do-gds)
 	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP)/iwf.final.gds
-	cp $(TOP)/iwf.final.def $@
+	cp $(ECO_TOP_RESULTS)/6_final.def $@
 
 .PHONY: eco-top eco
 eco-top: $(ECO_TOP)/iwf.final.def
 eco: eco-chan eco-chan-views eco-top
+
+# The project's own checks on the ECO layouts
+# They are the release's checks, pointed at the ECO's tree, its patched sources and its own
+# sign-off reports, each writing into a folder of its own. The router DRC check reads the ECO
+# route's report and the top's, which the ECO leaves as routed.
+ECO_CHECK_VARS = FLOW_BUILD=$(ECO_FLOW) 'CHAN_RTL=$(ECO_CHAN_RTL)' 'TOP_RTL=$(ECO_TOP_RTL)' \
+  EQUIV_BUILD=$(shell readlink -f build)/eco1/equiv LAYOUT_CHECKS_BUILD=$(ECO_BUILD)/layout_checks \
+  LAYOUT_IR_CHAN=$(SIGNOFF_BUILD)/iwf_chan_eco1/report.json LAYOUT_IR_TOP=$(SIGNOFF_BUILD)/iwf_eco1/report.json \
+  CHECKS_BUILD=$(ECO_BUILD)/checks SCAN_SHIFT_STAGE=6_final RESET_X_DESIGN=designs/iwf_eco1.json \
+  PINS_BUILD=$(ECO_BUILD)/handoff_pins
+
+.PHONY: eco-own-checks eco-check-router-drc
+eco-check-router-drc:
+	$(call check_router_drc,$(ECO_CHAN)/reports/asap7/iwf_chan/base/5_route_drc.rpt)
+	$(call check_router_drc,$(TOP)/reports/asap7/iwf/base/5_route_drc.rpt)
+
+eco-own-checks:
+	@failed=0; \
+	$(MAKE) --no-print-directory eco-check-router-drc || { echo "signoff: eco-check-router-drc failed"; failed=$$((failed + 1)); }; \
+	for check in $(filter-out check-router-drc,$(SIGNOFF_OWN_CHECKS)); do \
+	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { echo "signoff: $$check on the ECO failed"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "ECO own checks: $$failed failed"; [ $$failed -eq 0 ]

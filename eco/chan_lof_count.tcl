@@ -200,6 +200,7 @@ proc touch {net} {
 }
 set net_map [dict create]
 set wire_ps 0.3
+set hold_cells {}
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 dict for {key net} $sources {
   set copy [nearest_copy $net $target_x $target_y [expr {$key in {line_rst_n core_rst_n}}]]
@@ -207,6 +208,22 @@ dict for {key net} $sources {
   touch $copy
   puts "eco: $key from [$copy getName]"
 }
+
+# Delay the reset copies by one delay cell each
+# In shift the resets reach the new registers from the pin through the synchronizers' bypass,
+# and the copies near the pin that keep the functional bound left 6 ps of hold missing at FF.
+# One HB1 adds about 15 ps there and leaves the functional bound about 50 ps.
+set hold_master [$db findMaster HB1xp67_ASAP7_75t_R]
+foreach key {line_rst_n core_rst_n} {
+  set delayed [odb::dbNet_create $block "${prefix}${key}_delayed"]
+  set cell [odb::dbInst_create $block $hold_master "${prefix}${key}_hold"]
+  [$cell findITerm A] connect [dict get $net_map $key]
+  [$cell findITerm Y] connect $delayed
+  dict set net_map $key $delayed
+  lappend hold_cells $cell
+  touch $delayed
+}
+
 dict for {key inst} $taken {
   set data [$inst findITerm D]
   set old [$data getNet]
@@ -225,7 +242,7 @@ dict for {key inst} $taken {
 }
 
 # Create the patch's cells and its own nets
-set new_insts {}
+set new_insts $hold_cells
 set new_flops {}
 foreach cell $patch_cells {
   lassign $cell master_name name pins
@@ -269,6 +286,26 @@ foreach cell $patch_cells {
 }
 puts "eco: [llength $new_insts] cells created, [llength $new_flops] of them registers"
 
+# Give the gates in front of the taken-over registers the fastest flavour, beside the register
+# They sit on the frozen read path of cfg_rdata, which has about 45 ps to spare at SS.
+set anchored [dict create]
+dict for {key inst} $taken {
+  set net [[$inst findITerm D] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set gate [$iterm getInst]
+    set master_name [[$gate getMaster] getName]
+    set faster [regsub {x[0-9p]+_ASAP7_75t_(L|R|SL)$} $master_name {x2_ASAP7_75t_SL}]
+    if {[$db findMaster $faster] ne "NULL" && $faster ne $master_name} {
+      $gate swapMaster [$db findMaster $faster]
+    }
+    dict set anchored [$gate getName] [$inst getLocation]
+  }
+}
+puts "eco: [dict size $anchored] output gates placed beside their registers"
+
 # Swap the new registers for their scan twins, as the flow does after the floorplan
 set scan_enable [nearest_copy [$block findNet scan_en] $target_x $target_y]
 touch $scan_enable
@@ -293,10 +330,17 @@ set new_insts [concat [lsearch -all -inline -not -exact $new_insts ""] $scan_flo
 # Spread the new cells between the pins they connect
 # Each cell goes to the mean position of the cells on its nets, start cells fixed, a few rounds.
 foreach inst $new_insts {
-  $inst setLocation $target_x $target_y
+  if {[dict exists $anchored [$inst getName]]} {
+    $inst setLocation {*}[dict get $anchored [$inst getName]]
+  } else {
+    $inst setLocation $target_x $target_y
+  }
 }
 for {set round 0} {$round < 8} {incr round} {
   foreach inst $new_insts {
+    if {[dict exists $anchored [$inst getName]]} {
+      continue
+    }
     set xs 0
     set ys 0
     set count 0
@@ -397,21 +441,19 @@ foreach entry $fill_cells {
 set removed_fill [expr {$removed_fill - $restored}]
 puts "eco: $restored fill cells put back, $removed_fill covered by new cells"
 
-# Hang the new registers on the nearest leaves of the line tree
-# A leaf takes at most four of them, so that no leaf's load grows by more than a tenth.
+# Hang the new registers on the leaves of the registers that they talk to
+# The line tree's leaves differ by up to 115 ps in arrival, so a new register on a leaf of its
+# own would see the configuration registers' paths with that skew. Each takes the nearest
+# leaf of those registers, and a leaf takes at most five, about a tenth of its load.
+set partners [concat [dict values $taken] [lmap name [list {u_line.u_align.in_frame$_DFF_P_} \
+  "$config.access_write\$_DFFE_PP_" "$config.state\[0\]\$_SDFFE_PP0P_" "$config.state\[1\]\$_SDFFE_PP0P_"] {find_inst $name}]]
+for {set bit 0} {$bit < 10} {incr bit} {
+  lappend partners [find_inst "$config.access_addr\[$bit\]\$_DFFE_PP_"]
+}
 set leaf_loads [dict create]
 set line_flops {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $scan_flops $inst] >= 0} {
-    continue
-  }
-  set clock [$inst findITerm CLK]
-  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
-    continue
-  }
-  if {[string match *_line_clk [[$clock getNet] getName]]} {
-    lappend line_flops [list {*}[inst_center $inst] [$clock getNet]]
-  }
+foreach inst $partners {
+  lappend line_flops [list {*}[inst_center $inst] [[$inst findITerm CLK] getNet]]
 }
 foreach flop $scan_flops {
   lassign [inst_center $flop] fx fy
@@ -422,7 +464,7 @@ foreach flop $scan_flops {
   foreach choice $choices {
     lassign $choice distance leaf
     set name [$leaf getName]
-    if {![dict exists $leaf_loads $name] || [dict get $leaf_loads $name] < 4} {
+    if {![dict exists $leaf_loads $name] || [dict get $leaf_loads $name] < 5} {
       dict incr leaf_loads $name
       break
     }
@@ -604,6 +646,11 @@ foreach corner {SS FF} {
       [get_property [lindex [find_timing_paths -to $pin -path_delay min -corner $corner] 0] slack]]
   }
 }
+set reset_ports [get_ports {core_rst_n line_rst_n}]
+set new_data [concat [lmap flop $scan_flops {get_pins [$flop getName]/D}] \
+  [lmap inst [dict values $taken] {get_pins [$inst getName]/D}]]
+report_checks -path_delay max -from $reset_ports -to $new_data -corner SS -format end -group_path_count 3
+report_checks -path_delay min -from $reset_ports -to $new_data -corner FF -format end -group_path_count 3
 report_worst_slack -max
 report_worst_slack -min
 

@@ -1,8 +1,10 @@
 include = "signoff/iwf_chan.limits.toml"
 design = "designs/iwf_chan_eco1.json"
 
-# ECO 1 on route-12: the patch adds 115 cells (17 registers) and reroutes the 158 nets whose
-# pins change. Fill cells under the new cells give way, and the gaps around them are filled again.
+# ECO 1 on route-12: the patch adds 115 cells (17 registers) and two delay cells, and reroutes
+# about 160 nets whose pins change. Fill cells under the new cells give way, and the gaps around
+# them are filled again. Registers behind outputs that the hand-off models show short get a
+# faster flavour of the same footprint.
 [frozen]
 start = "build/flow/iwf_chan/iwf_chan.final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -19,7 +21,7 @@ max = 200
 
 [[goal]]
 figure = "cells_resized"
-max = 0
+max = 16
 
 [[goal]]
 figure = "cells_moved"

@@ -1,10 +1,12 @@
 include = "signoff/iwf.limits.toml"
 design = "designs/iwf_eco1.json"
 
-# ECO 1 leaves the top's layout as routed in top-22: only the partition inside it changes.
+# ECO 1 leaves the top's placement and wires as routed in top-22. The partition inside it
+# changes, and registers behind outputs that the hand-off models show short get a faster
+# flavour of the same footprint.
 [frozen]
 start = "build/flow/iwf/iwf.final.def"
-keep = ["netlist", "ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+keep = ["logic", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 
 [[goal]]
@@ -17,7 +19,7 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 0
+max = 16
 
 [[goal]]
 figure = "cells_moved"
