@@ -88,6 +88,80 @@ run that covers it. Test runs are the runs of the top-level testbench
      - Any line-domain access that starts, or is still waiting, while either side of the handshake is in reset is answered with an error.
      - run ``config_in_reset`` (writes during a line reset and one in flight when it begins)
 
+Review of ECO 1 (``LOF_COUNT``)
+-------------------------------
+
+Before the patch was written, the change request, the specification and the
+interface were given to a reviewer with no part in the change, who worked
+concrete cases through them. The faults below were fixed in the specification
+and the interface before the patch, or are marked where they stand in release
+1.0 already.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1-1
+     - Line 0 has missed four frames when ``core_rst_n`` falls. The aligner keeps running, misses the fifth frame and goes to hunt during the reset. Held at 0 like ``CN_ERRORS``, the count reads 0; counting like the specification's "words completed meanwhile are dropped and counted", it reads 1.
+     - high
+     - Every counter is held at 0 while a reset that clears it lasts, and nothing is counted in that time. The sentence on dropped words is corrected: only words dropped in the 10 line cycles after the line side's copy of the reset is released are counted in ``LINE_DROPS``.
+     - @E1-1@
+   * - E1-2
+     - The fifth miss falls on the edge at which the synchronized line reset first acts. "Five missed frames" counts it, "a line reset is not counted" does not. When a reset acts was not stated.
+     - medium
+     - A reset acts on the first rising edge after its port falls. A loss on that edge is the reset's and is not counted; a loss on the edge before is counted, one cycle later.
+     - @E1-2@
+   * - E1-3
+     - The crossings table lists only the core-to-line access. A read while the count moves from 0x00FF to 0x0100 could return a torn value if the answer were sampled unheld.
+     - medium
+     - The answer (read data and error) is taken in the line cycle in which the access executes and held until the next request. A read returns the value of that cycle.
+     - sign-off's crossings check (``cfg_rdata`` and ``cfg_err`` under the qualified scheme) on the ECO netlist; @E1-3@
+   * - E1-4
+     - After ``line0_rst_n`` rises, the core side's copy of the line reset releases up to 1.36 ns after the port, the line side's up to 2.35 ns. A read reaching the partition in that gap was not stated to be answered. Stands in release 1.0.
+     - medium
+     - No change to the design: the core side answers line-domain accesses with an error until 8 core cycles after both of its copies are released (``chan_cross_hold``), by when the line side is out of reset. The specification now states it.
+     - run ``line_resets`` (an access in the first cycle after each line reset ends); @E1-4@
+   * - E1-5
+     - A ``MAP_FILL`` of all 119 rows is in flight when ``ring_rst_n`` pulses, and a ``LOF_COUNT`` read follows at once. Whether it waits, is dropped or takes the fill's answer was not stated. Stands in release 1.0.
+     - medium
+     - No change to the design: the core side drains the abandoned access and does not acknowledge it, then serves the new request. The specification and the interface now state it.
+     - run ``other_resets`` (ring reset with an access in flight, and an access in the first cycle after it ends); a ``MAP_FILL`` in flight at the ring reset is not run
+   * - E1-6
+     - The resets section said each reset is used synchronously by every other flop, so a line reset would clear ``LOF_COUNT``, against the request.
+     - medium
+     - The section now says each reset clears the flops that it is meant to clear, and the reset table lists what a line reset keeps and clears.
+     - @E1-6@
+   * - E1-7
+     - "Reset by the core reset, like the other line-domain registers" is not true of ``LINE_STATUS``, which follows the aligner through a core reset, nor of ``CN_ERRORS`` and ``LINE_DROPS``, which a line reset clears too.
+     - low
+     - The interface states each register's reset.
+     - run ``line_resets`` and @E1-7@
+   * - E1-8
+     - The new flops change the scan chains of a routed layout. The request did not say whether they are scanned, and patterns of release 1.0 would no longer fit.
+     - medium
+     - The 17 flops join one chain of the line domain; the integration notes name the chain and its new length, and patterns must be generated again for release 1.1.
+     - scan shift through every chain of the ECO layouts (``make signoff``)
+   * - E1-9
+     - ``ID`` reads the same in both releases, so software cannot tell them apart.
+     - medium
+     - ``ID`` stays as it is. The interface's release section gives the rule: release 1.0 answers a read of ``LOF_COUNT`` with an error on a channel whose line is not in reset.
+     - the bench's register test on the patched RTL (a read without error); the same test fails on release 1.0's RTL
+   * - E1-10
+     - Two counts are at least six frames apart, so reaching 0xFFFF takes at least 3.8e8 line cycles. The saturation cases cannot be reached by traffic in simulation.
+     - low
+     - The specification gives the spacing. The bench sets the count near 0xFFFF in the RTL for the saturation cases only.
+     - @E1-10@
+   * - E1-11
+     - Under the write-wins rule a loss in the cycle of a clearing write is lost, as is one between a read and the write that clears after it.
+     - low
+     - The interface advises software that must see every loss to compare successive reads and not to clear.
+     - @E1-11@
+
 Changes after the review
 ------------------------
 

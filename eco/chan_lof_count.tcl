@@ -201,6 +201,7 @@ proc touch {net} {
 set net_map [dict create]
 set wire_ps 0.3
 set hold_cells {}
+set joins [dict create]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 dict for {key net} $sources {
   set copy [nearest_copy $net $target_x $target_y [expr {$key in {line_rst_n core_rst_n}}]]
@@ -224,12 +225,63 @@ foreach key {line_rst_n core_rst_n} {
   touch $delayed
 }
 
+# Take over the next state of the answer registers
+# Most read bits' next state ends in an OR gate, and some of its inputs arrive early. The
+# patch's read data joins the input with the most room on the line clock's paths, since the
+# data pin itself is on the read path with about 25 ps to spare at SS. Where no input has
+# 40 ps more room than the data pin, the patch goes in front of the data pin.
+set joined 0
 dict for {key inst} $taken {
   set data [$inst findITerm D]
   set old [$data getNet]
   set new [odb::dbNet_create $block "${prefix}[expr {$key eq "error" ? "error" : "rdata_$key"}]_next"]
-  $data disconnect
-  $data connect $new
+  set join $data
+  if {$key ne "error"} {
+    foreach iterm [$old getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set gate [$iterm getInst]
+      set master_name [[$gate getMaster] getName]
+      if {[regexp {^OR[2-5]x} $master_name]} {
+        set or_pins {A B C D E}
+      } elseif {[regexp {^AO21x} $master_name]} {
+        set or_pins {B}
+      } elseif {[regexp {^AO211x} $master_name]} {
+        set or_pins {B C}
+      } else {
+        continue
+      }
+      set worst 1e9
+      set room -1e9
+      foreach input [$gate getITerms] {
+        if {![$input isInputSignal]} {
+          continue
+        }
+        set pin [get_pins "[$gate getName]/[[$input getMTerm] getName]"]
+        set path [lindex [find_timing_paths -from [get_clocks line_clk] -through $pin -path_delay max] 0]
+        if {$path eq ""} {
+          continue
+        }
+        set slack [get_property $path slack]
+        set worst [expr {min($worst, $slack)}]
+        if {[[$input getMTerm] getName] in $or_pins && $slack > $room} {
+          set best $input
+          set room $slack
+        }
+      }
+      if {$room >= $worst + 40.0} {
+        set join $best
+      }
+    }
+  }
+  if {$join ne $data} {
+    set old [$join getNet]
+    incr joined
+  }
+  $join disconnect
+  $join connect $new
+  dict set joins $key $join
   if {$key eq "error"} {
     dict set net_map error_old $old
     dict set net_map error_new $new
@@ -240,6 +292,7 @@ dict for {key inst} $taken {
   touch $old
   touch $new
 }
+puts "eco: read data joins [expr {$joined}] of 16 bits at an early OR input"
 
 # Create the patch's cells and its own nets
 set new_insts $hold_cells
@@ -286,11 +339,12 @@ foreach cell $patch_cells {
 }
 puts "eco: [llength $new_insts] cells created, [llength $new_flops] of them registers"
 
-# Give the gates in front of the taken-over registers the fastest flavour, beside the register
-# They sit on the frozen read path of cfg_rdata, which has about 45 ps to spare at SS.
+# Give the patch's output gates the fastest flavour, beside the pins they feed
+# The delay cells of the resets stand with the patch, so that the reset copies drive the wire.
 set anchored [dict create]
-dict for {key inst} $taken {
-  set net [[$inst findITerm D] getNet]
+dict for {key join} $joins {
+  set inst [$join getInst]
+  set net [$join getNet]
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
       continue
@@ -304,7 +358,10 @@ dict for {key inst} $taken {
     dict set anchored [$gate getName] [$inst getLocation]
   }
 }
-puts "eco: [dict size $anchored] output gates placed beside their registers"
+foreach cell $hold_cells {
+  dict set anchored [$cell getName] [list $target_x $target_y]
+}
+puts "eco: [dict size $anchored] output gates placed beside the gates or registers they feed"
 
 # Swap the new registers for their scan twins, as the flow does after the floorplan
 set scan_enable [nearest_copy [$block findNet scan_en] $target_x $target_y]
