@@ -35,7 +35,10 @@ $(ECO_SRC)/applied.txt: $(ECO_STAMPS)/src
 eco-src: $(ECO_SRC)/applied.txt
 
 # Synthesis of the patched partition, the reference of the ECO's equivalence
-$(eval $(call signature,$(ECO_STAMPS)/iwf_chan.synth,$(ECO_SRC)/applied.txt constraints/iwf_chan.sdc tools/synth.tcl tools/tools.mk,$(CHAN_PARAMS) $(CHAN_RTL)))
+# The stamp reads the patched RTL itself, so a change to the model's or the bench's patches leaves
+# the synthesis and the layout as they are.
+$(eval $(call signature,$(ECO_STAMPS)/iwf_chan.synth,$(ECO_CHAN_RTL) constraints/iwf_chan.sdc tools/synth.tcl tools/tools.mk,$(CHAN_PARAMS) $(CHAN_RTL)))
+$(ECO_STAMPS)/iwf_chan.synth: $(ECO_SRC)/applied.txt
 
 $(ECO_CHAN)/synth/iwf_chan.v: $(ECO_STAMPS)/iwf_chan.synth
 	$(call run_synthesis,iwf_chan,$(ECO_CHAN)/synth,$(ECO_CHAN_RTL),constraints/iwf_chan.sdc,$(CHAN_PARAMS),)
@@ -155,7 +158,57 @@ eco-check-router-drc:
 eco-own-checks:
 	@failed=0; \
 	$(MAKE) --no-print-directory eco-check-router-drc || { echo "signoff: eco-check-router-drc failed"; failed=$$((failed + 1)); }; \
+	for check in eco-bench-inside eco-bench-inside-bad; do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; failed=$$((failed + 1)); }; \
+	done; \
 	for check in $(filter-out check-router-drc,$(SIGNOFF_OWN_CHECKS)); do \
 	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { echo "signoff: $$check on the ECO failed"; failed=$$((failed + 1)); }; \
 	done; \
 	echo "ECO own checks: $$failed failed"; [ $$failed -eq 0 ]
+
+# Bench with checks inside the partitions
+# tb/iwf_tb_inside.sv, from the bench patch, wraps the bench: it requires that each LOF_COUNT run
+# reached the cycles it is built for (a write in the cycle of a loss, a loss on the edge of a line
+# reset, an access in the first cycle after each reset), and deposits a count near saturation for
+# lof_saturation. Sign-off's bench runs the bench alone, without the wrapper.
+# The bad cases: the same runs fail on the frozen RTL under the bench alone, and lof_count fails
+# under the wrapper on a copy of the patched RTL in which a loss wins over a write.
+ECO_INSIDE = $(ECO_BUILD)/inside
+ECO_INSIDE_TESTS = lof_count lof_edges lof_saturation
+ECO_INSIDE_THREADS = 2
+eco_bench_files = python3 -c 'import json, sys; d = json.load(open("designs/iwf_eco1.json")); \
+  fs = list(dict.fromkeys(d["files"] + d["bench"]["files"])); print("\n".join(fs))'
+
+# $(1) folder, $(2) source copy, $(3) top, $(4) runs, $(5) pass or fail as the expected verdict
+define eco_bench_runs
+	rm -rf $(1) && mkdir -p $(1)
+	$(eco_bench_files) | sed 's|^$(ECO_SRC)/|$(2)/|' > $(1)/files.f
+	echo $(2)/sim/ICGx1_ASAP7_75t_R.sv >> $(1)/files.f
+	[ $(3) = iwf_tb ] || echo $(2)/tb/iwf_tb_inside.sv >> $(1)/files.f
+	@for test in $(4); do \
+	  ( $(call simulate,$(1)/files.f,$(3),$(ECO_INSIDE_THREADS),+test=$$test) > $(1)/$$test.log 2>&1; \
+	    echo "exit $$?" >> $(1)/$$test.log ) & \
+	done; wait; \
+	failed=0; \
+	for test in $(4); do \
+	  if grep -q '^BENCH PASS' $(1)/$$test.log && grep -qx 'exit 0' $(1)/$$test.log; then verdict=pass; else verdict=fail; fi; \
+	  grep -h 'inside: .* seen' $(1)/$$test.log || true; \
+	  echo "$(notdir $(1)) $$test: $$verdict (expected $(5))"; \
+	  [ $$verdict = $(5) ] || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
+endef
+
+.PHONY: eco-bench-inside eco-bench-inside-bad
+eco-bench-inside: eco-src
+	$(call eco_bench_runs,$(ECO_INSIDE)/patched,$(ECO_SRC),iwf_tb_inside,$(ECO_INSIDE_TESTS),pass)
+
+eco-bench-inside-bad: eco-src
+	rm -rf $(ECO_INSIDE)/frozen_src $(ECO_INSIDE)/mutant_src
+	mkdir -p $(ECO_INSIDE)/frozen_src
+	cp -r rtl sim $(ECO_INSIDE)/frozen_src/
+	cp -r $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_INSIDE)/frozen_src/
+	cp -r $(ECO_SRC) $(ECO_INSIDE)/mutant_src
+	patch --no-backup-if-mismatch -p1 -d $(ECO_INSIDE)/mutant_src < eco/bad/lof_count_loss_wins.patch
+	$(call eco_bench_runs,$(ECO_INSIDE)/frozen,$(ECO_INSIDE)/frozen_src,iwf_tb,$(ECO_INSIDE_TESTS),fail)
+	$(call eco_bench_runs,$(ECO_INSIDE)/mutant,$(ECO_INSIDE)/mutant_src,iwf_tb_inside,lof_count,fail)
