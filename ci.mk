@@ -13,12 +13,13 @@ FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 ci: ci-function ci-flow ci-early ci-route ci-own ci-equiv ci-eco
 
-# Bench on the RTL with ECO 1's patches, at both levels
+# Bench on the RTL with ECO 1's patches, at both levels, and the LOF_COUNT runs with checks inside the partitions
 # The frozen RTL and bench of release 1.0 are those of the patched copy less the patches.
 ci-function: eco-src
 	mkdir -p $(CI_BUILD)
 	signoff run signoff/iwf_chan_eco1.toml --only $(FUNCTION_CHECKS) -j $(CI_THREADS) --out $(CI_BUILD)/iwf_chan.function
 	signoff run signoff/iwf_eco1.toml --only $(FUNCTION_CHECKS) -j $(CI_THREADS) --out $(CI_BUILD)/iwf.function
+	$(MAKE) --no-print-directory eco-bench-inside eco-bench-inside-bad
 
 # Constraints and taps of each placed level
 # The two levels' runs are independent and go side by side. The Makefile runs its recipes one at

@@ -110,22 +110,22 @@ and the interface before the patch, or are marked where they stand in release
      - Line 0 has missed four frames when ``core_rst_n`` falls. The aligner keeps running, misses the fifth frame and goes to hunt during the reset. Held at 0 like ``CN_ERRORS``, the count reads 0; counting like the specification's "words completed meanwhile are dropped and counted", it reads 1.
      - high
      - Every counter is held at 0 while a reset that clears it lasts, and nothing is counted in that time. The sentence on dropped words is corrected: only words dropped in the 10 line cycles after the line side's copy of the reset is released are counted in ``LINE_DROPS``.
-     - @E1-1@
+     - run ``lof_count`` (lines 2 and 3 lose frame while the core reset is held; the bench's model sees the third loss, and every ``LOF_COUNT`` reads 0 after the release)
    * - E1-2
      - The fifth miss falls on the edge at which the synchronized line reset first acts. "Five missed frames" counts it, "a line reset is not counted" does not. When a reset acts was not stated.
      - medium
      - A reset acts on the first rising edge after its port falls. A loss on that edge is the reset's and is not counted; a loss on the edge before is counted, one cycle later.
-     - @E1-2@
+     - run ``lof_edges`` (line 0's fifth miss on the edge before its reset acts is counted and reads 1; line 1's on the edge at which its reset acts is not and reads 0); under ``make eco-bench-inside`` the run fails unless both cycles were reached
    * - E1-3
      - The crossings table lists only the core-to-line access. A read while the count moves from 0x00FF to 0x0100 could return a torn value if the answer were sampled unheld.
      - medium
      - The answer (read data and error) is taken in the line cycle in which the access executes and held until the next request. A read returns the value of that cycle.
-     - sign-off's crossings check (``cfg_rdata`` and ``cfg_err`` under the qualified scheme) on the ECO netlist; @E1-3@
+     - sign-off's crossings check (``cfg_rdata`` and ``cfg_err`` under the qualified scheme) on the ECO netlist; run ``lof_count`` (every read is compared with the model's count over the read, while counts move); a read across a carry such as 0x00FF to 0x0100 is not run
    * - E1-4
      - After ``line0_rst_n`` rises, the core side's copy of the line reset releases up to 1.36 ns after the port, the line side's up to 2.35 ns. A read reaching the partition in that gap was not stated to be answered. Stands in release 1.0.
      - medium
      - No change to the design: the core side answers line-domain accesses with an error until 8 core cycles after both of its copies are released (``chan_cross_hold``), by when the line side is out of reset. The specification now states it.
-     - run ``line_resets`` (an access in the first cycle after each line reset ends); @E1-4@
+     - run ``line_resets`` (an access in the first cycle after each line reset ends); run ``lof_edges`` (a ``LOF_COUNT`` read taken one core cycle before the hold ends answers an error, one taken in its first cycle answers the count; ``make eco-bench-inside`` requires that cycle to be reached)
    * - E1-5
      - A ``MAP_FILL`` of all 119 rows is in flight when ``ring_rst_n`` pulses, and a ``LOF_COUNT`` read follows at once. Whether it waits, is dropped or takes the fill's answer was not stated. Stands in release 1.0.
      - medium
@@ -135,12 +135,12 @@ and the interface before the patch, or are marked where they stand in release
      - The resets section said each reset is used synchronously by every other flop, so a line reset would clear ``LOF_COUNT``, against the request.
      - medium
      - The section now says each reset clears the flops that it is meant to clear, and the reset table lists what a line reset keeps and clears.
-     - @E1-6@
+     - run ``lof_edges`` (line 0's count is kept through four line resets and its realignment)
    * - E1-7
      - "Reset by the core reset, like the other line-domain registers" is not true of ``LINE_STATUS``, which follows the aligner through a core reset, nor of ``CN_ERRORS`` and ``LINE_DROPS``, which a line reset clears too.
      - low
      - The interface states each register's reset.
-     - run ``line_resets`` and @E1-7@
+     - run ``line_resets`` and ``lof_edges`` (a line reset keeps ``LOF_COUNT``, a core reset clears it on every line)
    * - E1-8
      - The new flops change the scan chains of a routed layout. The request did not say whether they are scanned, and patterns of release 1.0 would no longer fit.
      - medium
@@ -155,12 +155,12 @@ and the interface before the patch, or are marked where they stand in release
      - Two counts are at least six frames apart, so reaching 0xFFFF takes at least 3.8e8 line cycles. The saturation cases cannot be reached by traffic in simulation.
      - low
      - The specification gives the spacing. The bench sets the count near 0xFFFF in the RTL for the saturation cases only.
-     - @E1-10@
+     - run ``lof_saturation`` under ``make eco-bench-inside`` (the count set to 0xFFFE in the RTL: a loss reads 0xFFFF, the next keeps 0xFFFF, a write in the cycle in which it saturates reads 0); the run fails under the bench alone
    * - E1-11
      - Under the write-wins rule a loss in the cycle of a clearing write is lost, as is one between a read and the write that clears after it.
      - low
      - The interface advises software that must see every loss to compare successive reads and not to clear.
-     - @E1-11@
+     - run ``lof_count`` (a write in the cycle of a loss reads 0 and the loss is not counted; one a cycle ahead reads 1); the advice itself is text
 
 Changes after the review
 ------------------------
