@@ -25,9 +25,21 @@ top top-22 to the same DEFs as before, and with the release bars
 (`SIGNOFF_CHAN_ARGS=--release`, `SIGNOFF_TOP_ARGS=--release`) gave
 SIGNOFF PASS for `iwf_chan` (signoff-13, 28 checks) and for `iwf`
 (signoff-14, 30 checks), and every project check passed (`signoff: 0
-failed`). Nothing was pending at the release; `signoff/pending` now holds
-one project row, `landing_time`, for the landing checks' time. See
-[Release 1.0](#release-10) and `runs/release_1_0.rst`.
+failed`). Nothing was pending at the release. See
+[Release 1.0](#release-10) and `runs/release_1_0.rst`. `make signoff-1.0`
+builds and signs off release 1.0 from this checkout.
+
+**ECO 1 (`LOF_COUNT`, release 1.1): not signed off.** The patches in `eco/`,
+the partition's ECO on route-12 and the top's on top-22 are built by `make
+route eco` from an empty build (the release-1.0 DEFs come out unchanged:
+`6dd44c11a98837f6` and `010218240be453dc`). At `d24aa6a` sign-off's bench
+passed on the patched RTL at both levels (16 of 16 and 22 of 22 items, with
+the runs `lof_count` and `lof_edges`), and `make eco-bench-inside` and `make
+eco-bench-inside-bad` passed. The whole sign-off runs of `iwf_chan_eco1` and
+`iwf_eco1`, the project checks on the ECO layouts, the hand-off on them, the
+second DRC draw and release 1.1 itself have not been run; each is a row in
+`signoff/pending`, as are the landing checks' time (`landing_time`) and the
+surviving Cn status mutants (`cn_status_mutants`).
 
 **RTL freeze.** The RTL is frozen at the commit that carried this line first
 (`28de388`), and has not changed since. Bench, coverage and mutant bars are met
