@@ -38,8 +38,8 @@ the runs `lof_count` and `lof_edges`), and `make eco-bench-inside` and `make
 eco-bench-inside-bad` passed. The whole sign-off runs of `iwf_chan_eco1` and
 `iwf_eco1`, the project checks on the ECO layouts, the hand-off on them, the
 second DRC draw and release 1.1 itself have not been run; each is a row in
-`signoff/pending`, as are the landing checks' time (`landing_time`) and the
-surviving Cn status mutants (`cn_status_mutants`).
+`signoff/pending`, as are the surviving Cn status mutants
+(`cn_status_mutants`).
 
 **RTL freeze.** The RTL is frozen at the commit that carried this line first
 (`28de388`), and has not changed since. Bench, coverage and mutant bars are met
@@ -114,21 +114,22 @@ synthesis, place-and-route, simulation and equivalence tools named in
 on a large disk if you like; every stage is redone when the content of its
 inputs changes.
 
-The landing checks took 30.0 minutes (1,801 s, 10 of 10 steps passed) in a
-clean clone of `0f14461` with an empty home folder on an otherwise idle
-machine, against the aim of 30 minutes; when `07fcd3e` landed they had taken
-45.6 minutes. Two changes came between them: the placed levels' early runs,
-which the Makefile's one-recipe-at-a-time rule had kept one after the other
-(31 minutes), now start on their own, the partition's after placement and the
-top's once the partition's routed views exist, which its configuration reads
-(started earlier, it left 2,840 SRAM inputs unconstrained); and the routed
-slack checks run at six threads, one for each mode and corner. In that run the
-flow and placement checks ended at 9.8 minutes, the partition's routing at
-15.2, bench, coverage and mutants of both levels at 20.9, the top's routing
-and slack check at 27.2, the partition's early run at 29.1 and the top's
-equivalence, the last step, at 30.0. `.ci/run` prints when each step ends and
-also writes the times to `/var/cache/iwf-ci/steps.txt` where the machine
-allows, since a passing landing keeps no output.
+The landing checks took 29.9 minutes (1,793 s) when `9ea36c3` landed, on a
+clean checkout with an empty build folder, with the ECO steps in them (bench of
+the patched RTL and the `LOF_COUNT` runs inside the partitions, the
+partition's ECO with its router DRC, slack and equivalence, the top's ECO with
+slack and scan shift), against the aim of 30 minutes. Before the ECO steps
+they had taken 1,801 s in a clean clone of `0f14461` on an otherwise idle
+machine: the flow and placement checks ended at 9.8 minutes, the partition's
+routing at 15.2, bench, coverage and mutants of both levels at 20.9, the top's
+routing and slack check at 27.2, the partition's early run at 29.1 and the
+top's equivalence, the last step, at 30.0. The placed levels' early runs start
+on their own, the partition's after placement and the top's once the
+partition's routed views exist, which its configuration reads, and the routed
+slack checks run at six threads, one for each mode and corner. `.ci/run`
+prints when each step ends and also writes the times to
+`/var/cache/iwf-ci/steps.txt` where the machine allows, since a passing
+landing keeps no output.
 
 ## Documents
 
@@ -141,11 +142,9 @@ allows, since a passing landing keeps no output.
 
 ## Open items
 
-`signoff/pending` holds one project row, `landing_time`, and no sign-off
-item. These weaknesses are known and stand in the release:
+`signoff/pending` holds the rows of ECO 1 that are not yet done (see the
+status above). These weaknesses are known and stand in release 1.0:
 
-- The landing checks took 1,801 s in a clean clone of `0f14461`, one second
-  over the aim of 30 minutes (row `landing_time`).
 - The Liberty models of both levels cannot give the credit for the clock path
   that launch and capture share inside the block, so through the top's
   functional SS model `osu_*` shows setup 0.5 ps short, where the routed top meets it
