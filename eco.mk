@@ -212,3 +212,30 @@ eco-bench-inside-bad: eco-src
 	patch --no-backup-if-mismatch -p1 -d $(ECO_INSIDE)/mutant_src < eco/bad/lof_count_loss_wins.patch
 	$(call eco_bench_runs,$(ECO_INSIDE)/frozen,$(ECO_INSIDE)/frozen_src,iwf_tb,$(ECO_INSIDE_TESTS),fail)
 	$(call eco_bench_runs,$(ECO_INSIDE)/mutant,$(ECO_INSIDE)/mutant_src,iwf_tb_inside,lof_count,fail)
+
+# Hand-off and hold-buffer record of the ECO layouts
+# Both are the release's own targets, pointed at the ECO's tree and sign-off runs. The tree stage
+# is release 1.0's, which the ECO leaves as it was, so the hold record repeats no tree-stage repair.
+ECO_CHAN_RUN = eco1-chan
+ECO_TOP_RUN = eco1-top
+ECO_CHAN_SIGNOFF_RUN = signoff-15
+ECO_TOP_SIGNOFF_RUN = signoff-16
+ECO_HANDOFF_VARS = FLOW_BUILD=$(ECO_FLOW) HANDOFF_DIR=$(ECO_BUILD)/handoff CHAN_ROUTED_VIEWS=$(ECO_CHAN)/views_routed \
+  HANDOFF_CHAN_RUN=$(ECO_CHAN_RUN) HANDOFF_TOP_RUN=$(ECO_TOP_RUN)
+
+.PHONY: eco-handoff eco-check-handoff eco-hold-record
+eco-handoff:
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_VARS)
+
+eco-check-handoff:
+	$(MAKE) --no-print-directory check-handoff check-handoff-bad $(ECO_HANDOFF_VARS)
+
+eco-hold-record:
+	$(MAKE) --no-print-directory hold-record FLOW_BUILD=$(ECO_FLOW) HOLD_RECORD_BUILD=$(ECO_BUILD)/hold_record \
+	  HOLD_RECORD_DOCUMENT=runs/hold_record_1_1.rst HOLD_RECORD_REPAIR_LEVELS= \
+	  HOLD_RECORD_TARGET=eco-hold-record 'HOLD_RECORD_TITLE=Hold-buffer record of release 1.1' \
+	  HOLD_RECORD_TREE_iwf_chan=$(CHAN_RESULTS)/4_cts_before_hold.odb HOLD_RECORD_TREE_iwf=$(TOP_RESULTS)/4_cts_before_hold.odb \
+	  HOLD_RECORD_SIGNOFF_iwf_chan=$(SIGNOFF_BUILD)/iwf_chan_eco1/report.json \
+	  HOLD_RECORD_SIGNOFF_iwf=$(SIGNOFF_BUILD)/iwf_eco1/report.json \
+	  HOLD_RECORD_RUN_iwf_chan=$(ECO_CHAN_RUN),$(ECO_CHAN_SIGNOFF_RUN) HOLD_RECORD_RUN_iwf=$(ECO_TOP_RUN),$(ECO_TOP_SIGNOFF_RUN) \
+	  CHAN_ROUTED_VIEWS=$(ECO_CHAN)/views_routed

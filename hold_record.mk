@@ -6,6 +6,8 @@ HOLD_RECORD_BUILD = build/hold_record
 HOLD_RECORD_THREADS = 4
 HOLD_RECORD_TIMEOUT = 1800
 HOLD_RECORD_DOCUMENT = runs/hold_record.rst
+HOLD_RECORD_TARGET = hold-record
+HOLD_RECORD_TITLE = Hold-buffer record
 HOLD_RECORD_LEVELS = iwf_chan iwf
 HOLD_RECORD_REPAIR_LEVELS = $(HOLD_RECORD_LEVELS)
 FLOW_BUILD ?= build/flow
@@ -28,6 +30,8 @@ HOLD_RECORD_LIBS_iwf_chan =
 HOLD_RECORD_LIBS_iwf = $(MACRO_LIBS) $(FLOW_BUILD)/iwf_chan/views_routed/iwf_chan_@CORNER@.lib
 HOLD_RECORD_RC_iwf_chan =
 HOLD_RECORD_RC_iwf = flow/scripts/top_rc.tcl
+HOLD_RECORD_SIGNOFF_iwf_chan = $(SIGNOFF_BUILD)/iwf_chan/report.json
+HOLD_RECORD_SIGNOFF_iwf = $(SIGNOFF_BUILD)/iwf/report.json
 
 # Take the margins of the tree stage from the flow's own settings
 hold_record_setting = $(patsubst $(1)=%,%,$(filter $(1)=%,$(2)))
@@ -81,7 +85,8 @@ hold-record: $(foreach level,$(HOLD_RECORD_LEVELS),hold-record-walk-$(level)) \
   $(foreach level,$(HOLD_RECORD_REPAIR_LEVELS),hold-record-repair-$(level))
 	python3 scripts/hold_record/hold_record.py --build $(HOLD_RECORD_BUILD) --levels $(HOLD_RECORD_LEVELS) \
 	  --repair-levels $(HOLD_RECORD_REPAIR_LEVELS) --document $(HOLD_RECORD_DOCUMENT) \
-	  --signoff $(foreach level,$(HOLD_RECORD_LEVELS),$(level)=$(SIGNOFF_BUILD)/$(level)/report.json) \
+	  --signoff $(foreach level,$(HOLD_RECORD_LEVELS),$(level)=$(HOLD_RECORD_SIGNOFF_$(level))) \
 	  --def $(foreach level,$(HOLD_RECORD_LEVELS),$(level)=$(HOLD_RECORD_DEF_$(level))) \
 	  --tree-stage $(foreach level,$(HOLD_RECORD_LEVELS),$(level)=$(HOLD_RECORD_TREE_$(level))) \
-	  --runs $(foreach level,$(HOLD_RECORD_LEVELS),$(level)=$(HOLD_RECORD_RUN_$(level))) --commit $(HOLD_RECORD_COMMIT)
+	  --runs $(foreach level,$(HOLD_RECORD_LEVELS),$(level)=$(HOLD_RECORD_RUN_$(level))) --commit $(HOLD_RECORD_COMMIT) \
+	  --target $(HOLD_RECORD_TARGET) '--title=$(HOLD_RECORD_TITLE)'
