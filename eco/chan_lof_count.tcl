@@ -366,6 +366,16 @@ puts "eco: [dict size $anchored] output gates placed beside the gates or registe
 # Swap the new registers for their scan twins, as the flow does after the floorplan
 set scan_enable [nearest_copy [$block findNet scan_en] $target_x $target_y]
 touch $scan_enable
+
+# Drive the new registers' scan enable from a buffer of their own
+# Seventeen more loads on the nearest copy took its slew to 421 ps at SS, over the 320 ps limit.
+set scan_buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_R] "${prefix}scan_en_buffer"]
+set scan_net [odb::dbNet_create $block "${prefix}scan_en"]
+[$scan_buffer findITerm A] connect $scan_enable
+[$scan_buffer findITerm Y] connect $scan_net
+touch $scan_net
+dict set anchored [$scan_buffer getName] [list $target_x $target_y]
+lappend new_insts $scan_buffer
 set scan_flops {}
 foreach flop $new_flops {
   set name [$flop getName]
@@ -375,7 +385,7 @@ foreach flop $new_flops {
   odb::dbInst_destroy $flop
   set scan_flop [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$vt] $name]
   [$scan_flop findITerm D] connect $data_net
-  [$scan_flop findITerm SE] connect $scan_enable
+  [$scan_flop findITerm SE] connect $scan_net
   if {$out_net ne "NULL"} {
     [$scan_flop findITerm QN] connect $out_net
   }

@@ -1,15 +1,15 @@
 include = "signoff/iwf_chan.limits.toml"
 design = "designs/iwf_chan_eco1.json"
 
-# ECO 1 on route-12: the patch adds 115 cells (17 registers) and two delay cells, and reroutes
-# about 160 nets whose pins change. Fill cells under the new cells give way, and the gaps around
-# them are filled again. Registers behind outputs that the hand-off models show short get a
-# faster flavour of the same footprint.
+# ECO 1 on route-12: the patch adds 115 cells (17 registers), two delay cells and a scan enable
+# buffer, and reroutes about 160 nets whose pins change. Fill cells under the new cells give way,
+# and the gaps around them are filled again. Registers behind outputs that the hand-off models
+# show short get a faster flavour of the same footprint.
 [frozen]
 start = "build/flow/iwf_chan/iwf_chan.final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_line.u_config.lof_count*", "u_line.u_config.in_frame_last*", "FILLER_*", "eco1_FILLER_*"]
-reason = "the 17 registers of LOF_COUNT are new sinks of the line tree, and fill cells where the new cells stand are taken out and the gaps filled again"
+except = ["u_line.u_config.lof_count*", "u_line.u_config.in_frame_last*"]
+reason = "the 17 registers of LOF_COUNT are new sinks of the line tree"
 
 [[goal]]
 figure = "cells_added"
@@ -72,6 +72,17 @@ from = ["core_rst_n"]
 to = ["u_core_reset.stage", "u_core_reset_line.stage"]
 modes = ["func"]
 reason = "core reset synchronizers of the core and line domains"
+
+# the patch's next state of in_frame_last keeps a consensus term of the reset bypass
+# Its gate is OA222 with Y = (!scan_mode | !line_rst_n) & (scan_mode | stage_n) & (!line_rst_n | stage_n),
+# where stage_n is u_line_reset.stage[1]'s inverted output. With scan_mode at 0, Y = stage_n, and the
+# third term's pull-down and pull-up are each held by stage_n, so line_rst_n cannot move the output.
+[[crossing]]
+scheme = "other"
+from = ["line_rst_n"]
+to = ["u_line.u_config.in_frame_last"]
+modes = ["func"]
+reason = "the ECO's next-state gate of in_frame_last takes line_rst_n only in the consensus term of the synchronizer bypass, which stage_n decides alone while scan_mode is 0, so in the functional mode the register sees the synchronized line reset and never the port"
 
 # the assertion passes the synchronizer's clear, and registers take it on their own next edge
 [[crossing]]
