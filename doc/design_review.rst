@@ -161,6 +161,31 @@ and the interface before the patch, or are marked where they stand in release
      - low
      - The interface advises software that must see every loss to compare successive reads and not to clear.
      - run ``lof_count`` (a write in the cycle of a loss reads 0 and the loss is not counted; one a cycle ahead reads 1); the advice itself is text
+   * - E1-12
+     - The 17 new registers take their scan enable from the nearest copy of ``scan_en``, whose slew then reaches 421 ps at SS on 21 pins, against the limit of 320 ps (sign-off's electrical check on the first whole run of the ECO).
+     - high
+     - The new registers' scan enable comes from a buffer of its own (``BUFx4f``) at the patch, which adds one load to the copy.
+     - sign-off's electrical check of ``iwf_chan_eco1`` (signoff-15)
+   * - E1-13
+     - Synthesis of the patch builds the next state of ``in_frame_last`` as one ``OA222`` that keeps the consensus term of the line reset's synchronizer bypass, so ``line_rst_n`` reaches the register through a gate input and sign-off's crossings check finds a path from the port.
+     - low
+     - No change to the layout. With ``scan_mode`` at 0 the gate's output is the synchronizer's inverted output alone, and that input holds both halves of the third term, so the port cannot move the output. The path is listed as a crossing with this reason.
+     - sign-off's crossings check of ``iwf_chan_eco1`` (signoff-15), with the path listed; the reason is not verified by a run
+   * - E1-14
+     - The partition's ECO reroutes about 940 nets against its goal of 600, because the detailed router rips up and routes again some 780 nets whose pins did not change while it repairs its violations around the new wires. Keeping the wires of the nets that only gain pins gave 1,030.
+     - medium
+     - Not fixed. The goal stands and the figure is a pending row.
+     - sign-off's goals check of ``iwf_chan_eco1`` (signoff-15)
+   * - E1-15
+     - A core reset pulse shorter than about 3.3 ns (five core cycles, above the two cycles that the integration notes allow) leaves a Cn from before the reset in the core's copy for up to about 100 core cycles, against the comments of ``chan_cross_hold`` and ``chan_status``. Stands in release 1.0.
+     - low
+     - Not fixed. The specification must say whether such a pulse may leave a pre-reset Cn, or the hold must wait for the toggles to settle. The effect is the phase of later due events for about six visits.
+     - simulations of the reset synchronizers and the handshake, and of the whole design, recorded in ``runs/bench_and_mutants.rst``; no committed run
+   * - E1-16
+     - During a line reset the handshake is held, so the core's Cn copy keeps the values from before the reset while the line's Cn in use is 0, and the loop goes on at the old rates (80 ``DUE_DROPS`` in a 6.5 us line reset with the ordinary settings). The specification does not say which is meant. Stands in release 1.0.
+     - low
+     - Not fixed. The specification must state what the copy holds during a line reset.
+     - the same simulations; no committed run
 
 Changes after the review
 ------------------------

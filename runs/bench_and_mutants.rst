@@ -56,9 +56,9 @@ region, which the store already did.
 Survivors that remain, and why no run reaches them:
 
 - ``chan_status.sv:76`` and ``:35``: the Cn status handshake taking or
-  reloading one message while a side is held after a reset. The line side
-  sends the same value again within about 100 ns, before any due event uses
-  it.
+  reloading one message while a side is held after a reset. The
+  specification does not decide between them and the RTL, as the next section
+  shows.
 - A crossing slot's clock gate with its clock inverted: the slot takes the
   same data half a line cycle early, which a simulation without delays cannot
   tell apart.
@@ -69,6 +69,108 @@ Survivors that remain, and why no run reaches them:
   its last beat inside ``iwf``.
 - ``top_merge.sv:141``, the round-robin start after a core reset: the
   specification leaves the first channel after a reset open.
+
+Cn status handshake after a reset
+---------------------------------
+
+Sign-off draws these two mutants of ``chan_status`` with its default seed:
+
+============ ========================= ================================================================
+level        line                      mutation
+============ ========================= ================================================================
+``iwf_chan`` ``chan_status.sv:76``      ``core_hold`` stuck at 0 in ``!core_hold``, so ``receive`` ignores the core side's hold
+``iwf``      ``chan_status.sv:35``      ``!line_hold`` stuck at 1 in ``u_chan3``, so ``send`` ignores the line side's hold
+============ ========================= ================================================================
+
+``SVC_CN`` reads the line side's Cn in use, not the core's copy, so no
+``SVC_CN`` read can see either mutant. The copy is read by the loop alone, so
+either mutant can show only in the rate and phase of the loop and hence in the
+timing of due events, containers and ``DUE_DROPS``.
+
+The ``:76`` mutant differs from the RTL only in a core cycle in which
+``core_hold`` is 1, ``core_reset_n`` is 1 and the request toggle differs from
+the acknowledge. The acknowledge moves as in the RTL, and the only change is
+that the copy takes the held message, which is the last one that the line side
+sent before its own hold. The ``:35`` mutant differs only in a line cycle in
+which ``line_hold`` is 1 and the toggles are equal. It then reloads the held
+message with service 0 and its Cn in use (the index is held at 0), which is
+always 0 after a reset, because Cn in use is 0 out of frame and after a core
+reset until the next multiframe start in frame. Request and index move as in
+the RTL, and the first send after the hold loads the same message in both.
+
+One message takes 4.76 ns, so a round of 16 services takes 76 ns. A reset
+port that falls clears both of its synchronizers at once, so both holds start
+at the same instant and no message is sent after it. While only the holds
+last, each side copies the other's toggle, so both toggles are 0 before either
+hold ends, provided that the port stays low long enough for the 0 of the
+reset side to travel round the loop. The core's hold ends 8 core cycles after
+the later core-side release and the line's 10 line cycles after the later
+line-side release, so the line starts the round again at service 0.
+
+A harness of the two reset synchronizers of each side, both holds, the RTL and
+both mutants was run with reset pulses of 0.1 to 8 ns at 17 offsets and five
+phases of the line clock (6,800 pulses of each kind). The line side's Cn was
+set to 0 with the reset, as the line side does.
+
+============================== ================================= ============================= =============================
+reset                          widest pulse with a pre-reset Cn  widest pulse where ``:76``     widest pulse where ``:35``
+                               in the RTL's copy                 differs                        differs
+============================== ================================= ============================= =============================
+core alone                     3.3 ns                            4.0 ns                         3.3 ns
+line alone, Cn settled         none                              none                           2.3 ns
+both                           0.8 ns                            1.0 ns                         0.8 ns
+============================== ================================= ============================= =============================
+
+Wherever ``:35`` differs, its copy holds the line's current Cn where the RTL's
+holds a pre-reset one, and in no pulse does it hold a pre-reset Cn that the
+RTL does not. A test that fails on ``:35`` would therefore have to require the
+pre-reset value.
+
+``:76`` also differs after a long line reset. If a Cn change at a multiframe
+start is in flight for one service when the line reset starts, the RTL drops
+that message and the mutant takes it, and each copy then stands for the whole
+reset, because the handshake is held. Both are values that the line had in
+use in the last round before the reset. The specification states that the
+toggles are forced equal in reset and that the copy follows a change within
+about 2 us, and it says nothing of a message in flight. If the copy were
+required to follow the line's Cn to 0 during a long line reset, the RTL
+itself would fail whenever a visited service has a Cn that is not 0 when the
+reset starts. A run with the ordinary settings (half Cn on all services)
+counted 80 ``DUE_DROPS`` during a line reset of 6.5 us, and the copy of all
+16 services held its pre-reset Cn until the end of the reset.
+
+A scratch run placed a line reset of 6.5 us on a line edge chosen from inside
+the partition, after a step of every service's Cn from 0, with
+``LOOP_TARGET`` at 0 and ``LOOP_SCALE`` at its maximum:
+
+==================================================== ========================================
+reset                                                ``DUE_DROPS`` from 2.5 to 6.5 us into it
+==================================================== ========================================
+RTL, the edge after the first send of the step       0
+``:76``, the same edge                               250
+``:35``, the same edge                               0
+RTL, one line cycle later                            249
+==================================================== ========================================
+
+The ports therefore show ``:76`` in this one slot of a line cycle, but the
+RTL shows the same outputs one line cycle later. No port reveals where the
+round stands, so a test cannot place the reset, and its expectation of no
+drops would be a rule that the RTL breaks in the ordinary case.
+
+After a core reset whose port stays low for 4.1 ns or more, all toggles are 0
+at the release and neither mutant differs. Shorter pulses leave a pre-reset
+Cn in the RTL's own copy. In a scratch run of the whole design, core reset
+pulses of 0.75 to 2.75 ns left it for up to about 100 core cycles in 9 of
+14 pulses, mostly in all four channels, which contradicts the comments in
+``chan_cross_hold`` and ``chan_status``. ``:35`` removed it in every pulse,
+and ``:76`` added it in three channels where the RTL was clean. The copy is
+then wrong for about six visits, which changes only the phase of later due
+events, and the specification fixes these only to within the copy's 2 us.
+
+Both survivors stay, and no run was added for them. Two questions remain
+open for the specification, namely what the copy holds during a line reset,
+and whether a core reset pulse of under five core cycles may leave a
+pre-reset Cn in it.
 
 Coverage of the RTL by the ten runs was 98.1% of lines and 97.0% of branches
 at the partition, and 98.4% and 97.4% at the top (first measured with nine
