@@ -8,6 +8,7 @@ FLOW_BUILD ?= build/flow
 
 # Four-state reset check of the top RTL
 RESET_X_DESIGN = designs/iwf.json
+RESET_X_SOURCE_ROOT = .
 RESET_X_ARGS = --simulator '$(call simulate,{files},{top},$(CHECKS_THREADS))' \
   --design $(RESET_X_DESIGN) --models sim --scripts scripts/reset_x
 
@@ -20,7 +21,7 @@ RESET_X_BAD = $(CHECKS_BUILD)/reset_x_bad
 check-reset-x-bad:
 	@mkdir -p $(RESET_X_BAD)
 	@python3 scripts/reset_x/reset_x.py $(RESET_X_ARGS) --work $(RESET_X_BAD) \
-	  --patch tests/cases/reset_x_merge_select.patch > $(RESET_X_BAD)/check.log 2>&1; \
+	  --patch tests/cases/reset_x_merge_select.patch --source-root $(RESET_X_SOURCE_ROOT) > $(RESET_X_BAD)/check.log 2>&1; \
 	status=$$?; cat $(RESET_X_BAD)/check.log; \
 	if [ $$status -eq 0 ]; then echo "check-reset-x-bad: the check passed on a bad input"; exit 1; fi; \
 	grep -q '^FAIL reset_x_tb.top_osu_valid: unknown' $(RESET_X_BAD)/check.log || \

@@ -147,7 +147,7 @@ eco: eco-chan eco-chan-views eco-top
 ECO_CHECK_VARS = FLOW_BUILD=$(ECO_FLOW) 'CHAN_RTL=$(ECO_CHAN_RTL)' 'TOP_RTL=$(ECO_TOP_RTL)' \
   EQUIV_BUILD=$(shell readlink -f build)/eco1/equiv LAYOUT_CHECKS_BUILD=$(ECO_BUILD)/layout_checks \
   LAYOUT_IR_CHAN=$(SIGNOFF_BUILD)/iwf_chan_eco1/report.json LAYOUT_IR_TOP=$(SIGNOFF_BUILD)/iwf_eco1/report.json \
-  CHECKS_BUILD=$(ECO_BUILD)/checks SCAN_SHIFT_STAGE=6_final RESET_X_DESIGN=designs/iwf_eco1.json \
+  CHECKS_BUILD=$(ECO_BUILD)/checks SCAN_SHIFT_STAGE=6_final RESET_X_DESIGN=designs/iwf_eco1.json RESET_X_SOURCE_ROOT=$(ECO_SRC) \
   PINS_BUILD=$(ECO_BUILD)/handoff_pins
 
 .PHONY: eco-own-checks eco-check-router-drc

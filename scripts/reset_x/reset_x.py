@@ -22,6 +22,7 @@ def main():
     parser.add_argument("--scripts", required=True, help="folder of the bench")
     parser.add_argument("--work", required=True)
     parser.add_argument("--patch", help="change to apply to a copy of the RTL")
+    parser.add_argument("--source-root", default=".", help="folder that the patch's paths count from")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
@@ -37,16 +38,21 @@ def main():
     if args.patch:
         copy = os.path.join(args.work, "rtl_copy")
         shutil.rmtree(copy, ignore_errors=True)
-        for path in rtl:
-            os.makedirs(os.path.join(copy, os.path.dirname(path)), exist_ok=True)
-            shutil.copy(path, os.path.join(copy, path))
+        inside = [os.path.relpath(path, args.source_root) for path in rtl]
+        if any(path.startswith("..") for path in inside):
+            print(f"FAIL reset_x: RTL files outside {args.source_root}")
+            print("0 passed, 1 failed")
+            return 1
+        for path, relative in zip(rtl, inside):
+            os.makedirs(os.path.join(copy, os.path.dirname(relative)), exist_ok=True)
+            shutil.copy(path, os.path.join(copy, relative))
         with open(args.patch) as patch:
             applied = subprocess.run(["patch", "-p1", "--forward", "-d", copy], stdin=patch)
         if applied.returncode != 0:
             print(f"FAIL reset_x: {args.patch} does not apply")
             print("0 passed, 1 failed")
             return 1
-        rtl = [os.path.join(copy, path) for path in rtl]
+        rtl = [os.path.join(copy, relative) for relative in inside]
 
     models = sorted(glob.glob(os.path.join(args.models, "*.sv")))
     files = os.path.join(args.work, "files.f")
