@@ -123,3 +123,11 @@ ci-eco-top: eco-top
 	mkdir -p $(CI_BUILD)
 	signoff run signoff/iwf_eco1.toml --only $(ROUTED_CHECKS) -j $(CI_ROUTED_THREADS) --out $(CI_BUILD)/iwf_eco1.routed
 	$(MAKE) --no-print-directory check-scan-shift $(ECO_CHECK_VARS)
+
+# Picture of the ECO in the routed partition
+.PHONY: picture-eco
+picture-eco: FLOW_THREADS = 4
+picture-eco:
+	@mkdir -p $(PICTURE_BUILD) runs/images
+	$(call run_openroad,scripts/draw_eco.tcl,$(PICTURE_BUILD)/draw_eco.log,IWF_DEF=$(ECO_CHAN)/iwf_chan.final.def IWF_IMAGE=runs/images/iwf_chan_eco1.png)
+	grep '^draw_eco' $(PICTURE_BUILD)/draw_eco.log

@@ -172,7 +172,7 @@ and the interface before the patch, or are marked where they stand in release
      - No change to the layout. With ``scan_mode`` at 0 the gate's output is the synchronizer's inverted output alone, and that input holds both halves of the third term, so the port cannot move the output. The path is listed as a crossing with this reason.
      - sign-off's crossings check of ``iwf_chan_eco1`` (signoff-15), with the path listed; the reason is not verified by a run
    * - E1-14
-     - The partition's ECO reroutes about 940 nets against its goal of 600, because the detailed router rips up and routes again some 780 nets whose pins did not change while it repairs its violations around the new wires. Keeping the wires of the nets that only gain pins gave 1,030.
+     - The partition's ECO reroutes 1,052 nets against its goal of 600, because the detailed router rips up and routes again 891 nets whose pins did not change while it repairs its violations around the new wires. Keeping the wires of the nets that only gain pins gave 1,030.
      - medium
      - Not fixed. The goal stands and the figure is a pending row.
      - sign-off's goals check of ``iwf_chan_eco1`` (signoff-15)

@@ -199,7 +199,7 @@ asynchronous-reset stages.
    * - ``scan_in[24N+23:24N]``, ``scan_out[24N+23:24N]``
      - 24 in partition N
      - the partition's
-     - 924 to 964 flops
+     - 924 to 980 flops (chain 13 holds 980 from release 1.1)
    * - ``scan_in[107:96]``, ``scan_out[107:96]``
      - 12 at the top
      - the top's
@@ -486,12 +486,88 @@ setup at the SRAM pins, the SRAM clock lead, the power and the static drop.
 The constraints derate the SRAM cells by 10% early and late, against 5% for
 the standard cells.
 
+Release 1.1
+-----------
+
+Release 1.1 adds ``LOF_COUNT`` (0x0085), a saturating count of losses of
+frame, to the line-domain registers of each partition (see the interface
+description). It is an ECO on the routed layouts of release 1.0. Ports, pins,
+pin order, outline and the placement of every cell of release 1.0 are
+unchanged, so the LEF, the pin orders (``handoff/*.pins``) and the black-box
+modules stand as before, and the top's own placement and wires are those of
+top-22. What changes for you:
+
+- The 17 new registers are on chain 13 of each partition, which is 980 flops
+  long in place of 963. At the top these are the chains on
+  ``scan_in[24N+13]`` and ``scan_out[24N+13]``. Scan patterns of release 1.0
+  do not fit release 1.1, so generate them again from its netlist.
+- The new registers hang on the line clock's tree of each partition and add
+  no clock port or pin.
+- Nine registers behind outputs, three in the partition (behind
+  ``es_rsel[1]``, ``node_out_frame`` and ``osu_valid``) and six at the top
+  (behind six ``osu_data`` bits), have the SLVT flavour of the same
+  footprint, so that their outputs keep more setup slack than the credit that
+  the models cannot give.
+- ``make eco-handoff`` writes the views of release 1.1 into
+  ``build/eco1/handoff`` in the same form as ``make handoff`` does for release
+  1.0, and ``make eco-check-handoff`` reads them back.
+
+Through the models of release 1.1 no judged port group misses in its own
+mode. In the functional SS models the top's ``osu`` group has +5.0 ps of
+setup and the partition's ``macro_out`` group +22.7 ps (``make
+eco-check-handoff`` in run release-1.1, 102 checks passed). The top's credits
+for the shared clock path are those of the top-22 table within 0.1 ps. The
+partition's changed, because the worst ends of some groups moved:
+
+.. list-table:: Credit for the shared clock path in the partition, release 1.1 (eco1-chan, ps)
+   :header-rows: 1
+
+   * - Group
+     - Check
+     - SS
+     - TT
+     - FF
+   * - ``osu`` (``osu_*``)
+     - setup and hold
+     - 5.5
+     - 3.6
+     - 2.7
+   * - ``macro_out`` (the ``es_*`` and ``ps_*`` outputs)
+     - setup
+     - 5.5
+     - 7.6
+     - 6.2
+   * - ``macro_out``
+     - hold
+     - 16.1
+     - 7.6
+     - 6.2
+   * - ``ring_out`` (``node_out_*``)
+     - setup
+     - 10.5
+     - 7.6
+     - 8.2
+   * - ``ring_out``
+     - hold
+     - 10.5
+     - 7.7
+     - 6.2
+
+Once the credit is counted, model and layout agree within 2.9 ps on every
+judged group of release 1.1. Release 1.1 is not signed off (see Open items at
+release).
+
 Open items at release
 ---------------------
 
 Release 1.0 (commit ``ed3732b``) is signed off at both levels with nothing
 pending; the release record (Release 1.0) lists what its runs
-did not check. What a chip team should know:
+did not check. Release 1.1 (candidate ``06fd0cc``) is not signed off: its
+partition ECO reroutes 1,052 nets against the goal of 600, and every other
+sign-off and project check passed (release record, Release 1.1). Its hold
+slack is thinner than release 1.0's (+2.2 ps in the partition at FF, +3.3 ps
+at the top, +3.8 ps flat), and its flat setup is +1.4 ps at SS. What a chip
+team should know:
 
 - Through the top's functional SS model, ``osu_*`` shows setup 0.5 ps short,
   because the model cannot give the credit for the clock path shared inside

@@ -74,6 +74,33 @@ figures are the worst new endpoint.
      - every new endpoint meets setup by +11.4 ps and hold by +4.9 ps in both modes at SS and FF
      - kept
 
+The first whole sign-off run of ``iwf_chan_eco1``, at ``9ea36c3`` in a clean
+clone, failed four checks. The next rounds answer them:
+
+.. list-table:: Rounds after the first whole sign-off run
+   :header-rows: 1
+
+   * - Round
+     - What changed
+     - Result
+     - Decision
+   * - 6
+     - the script of round 5, whole sign-off at -j 12
+     - 24 checks passed; electrical failed on 21 pins whose slew reached 421 ps at SS against 320 ps, the new registers' ``SE`` pins and four old loads of the same ``scan_en`` copy; crossings found ``line_rst_n`` reaching ``u_line.u_config.in_frame_last``; frozen failed on two ``except`` names that match no change (fill cells are not counted as changes); goals failed on 942 rerouted nets against 600
+     - a buffer of the patch's own drives the new registers' scan enable; the path to ``in_frame_last`` is listed with its proof (review row E1-13); the fill names leave the ``except`` list
+   * - 7
+     - the scan enable buffer, and the wires kept on the 24 nets that only gain pins (the reset and signal copies, the ``scan_en`` copy, the four line-tree leaves), so that the router joins the new pins to them
+     - electrical, crossings, frozen, LVS, routing and slack passed (``--only`` run); goals failed on 1,030 rerouted nets
+     - the wires of touched nets are destroyed again as in round 5, since keeping them made the router rip up more; the rerouted-net goal stays at 600 and the miss is a pending row
+
+Of the 942 nets of round 6, 118 are new and 42 are old nets whose pins
+changed. The other 783 kept their pins, and the detailed router ripped them up
+and routed them again while it repaired the violations that the new wires
+made with them. The goal of 600, set before the first ECO run, left too little
+for the router's repair. In the release-1.1 build, with the scan
+enable buffer, the count is 1,052: 119 new nets, 42 old nets whose pins
+changed and 891 nets rerouted by the router's repair alone.
+
 Two faults of the make rules were found on the way. A change to
 ``tools/tools.mk`` stamps every flow stage, so release 1.0 was rebuilt, and it
 came out with the same DEFs. From an empty build folder ``make eco`` failed,
@@ -107,21 +134,29 @@ The first three are the partition's, the last six the top's.
 The partition's ECO in the release-1.1 build
 ---------------------------------------------
 
+.. figure:: images/iwf_chan_eco1.png
+
+   The added cells (green) among the cells of route-12, 77.8 to 132.9 um by
+   62.7 to 91.2 um of the partition, from the ECO layout of run release-1.1
+   (``make picture-eco``). Routing and fill are left out.
+
 The stage's own report, from ``make signoff`` in the clean clone of
-``9ea36c3`` (run release-1.1)::
+``06fd0cc`` (run release-1.1)::
 
     eco: patch netlist holds 116 cells
     eco: read data joins 7 of 16 bits at an early OR input
     eco: 118 cells created, 17 of them registers
     eco: 19 output gates placed beside the gates or registers they feed
-    eco: 1728 fill and decap cells taken out around 14.7 um2 of new cells
-    eco: 1578 fill cells put back, 150 covered by new cells
-    eco: 17 registers joined the chain behind u_line.u_config.cfg_rdata\[8\]$_SDFF_PP0_, ahead of u_line.u_config.cfg_rdata\[7\]$_SDFF_PP0_
-    eco: 160 nets to route
-    eco: 70 cells more than the start, 150 fill cells taken out
+    eco: 1657 fill and decap cells taken out around 14.8 um2 of new cells
+    eco: 1488 fill cells put back, 169 covered by new cells
+    eco: 17 registers joined the chain behind u_line.u_config.cfg_rdata\[6\]$_SDFF_PP0_, ahead of u_line.u_config.cfg_rdata\[1\]$_SDFF_PP0_
+    eco: 161 nets to route
+    eco: 65 cells more than the start, 169 fill cells taken out
 
-The 17 new registers hang on four leaves of the line tree
-(``clknet_leaf_7``, ``_9``, ``_69`` and ``_167``), 2.3 to 13.7 um from the
-nearest sink of their leaf, and join chain 13, which now holds 980 flops. The
-partition's DEF is ``1c0bee7e5d9e532e`` (sha256) and the top's
-``d2c625914f418cc9``.
+The 118 cells are the patch's 116 and the two delay cells of the resets, and
+the scan enable buffer comes after that count. The 17 new registers hang on four leaves of
+the line tree (five each on ``clknet_leaf_9``, ``_69`` and ``_167``, two on
+``clknet_leaf_7``), 0.8 to 14.5 um from the nearest sink of their leaf, and
+join chain 13, which now holds 980 flops. The partition's DEF is
+``4c313103fca9020c`` (sha256). The top's DEF is ``d2c625914f418cc9``, the
+same as at ``9ea36c3``, because the top's placement and wires do not change.

@@ -29,17 +29,18 @@ failed`). Nothing was pending at the release. See
 [Release 1.0](#release-10) and `runs/release_1_0.rst`. `make signoff-1.0`
 builds and signs off release 1.0 from this checkout.
 
-**ECO 1 (`LOF_COUNT`, release 1.1): not signed off.** The patches in `eco/`,
-the partition's ECO on route-12 and the top's on top-22 are built by `make
-route eco` from an empty build (the release-1.0 DEFs come out unchanged:
-`6dd44c11a98837f6` and `010218240be453dc`). At `d24aa6a` sign-off's bench
-passed on the patched RTL at both levels (16 of 16 and 22 of 22 items, with
-the runs `lof_count` and `lof_edges`), and `make eco-bench-inside` and `make
-eco-bench-inside-bad` passed. The whole sign-off runs of `iwf_chan_eco1` and
-`iwf_eco1`, the project checks on the ECO layouts, the hand-off on them, the
-second DRC draw and release 1.1 itself have not been run; each is a row in
-`signoff/pending`, as are the surviving Cn status mutants
-(`cn_status_mutants`).
+**ECO 1 (`LOF_COUNT`, release 1.1): not signed off.** Run release-1.1 made
+`make signoff` once from a clean clone of `06fd0cc` with an empty build
+folder (80 minutes). It rebuilt route-12 and top-22 to their release DEFs,
+applied the ECO at both levels and signed off the ECO configurations:
+`iwf_chan_eco1` failed sign-off's goals check alone (signoff-15, 27 checks
+passed), because the partition's ECO reroutes 1,052 nets against its goal of
+600, and `iwf_eco1` failed the levels check alone, on that partition verdict
+(signoff-16, 29 checks passed). Every project check on the ECO layouts
+passed, the reset check's bad input after a fix (`02ab0b2`). The hand-off
+views of both modes were written and read back (102 checks), and the second
+DRC draw ran at both levels. See [Release 1.1](#release-11), `runs/eco_1.rst`
+and `runs/release_1_1.rst`. `signoff/pending` names what is open.
 
 **RTL freeze.** The RTL is frozen at the commit that carried this line first
 (`28de388`), and has not changed since. Bench, coverage and mutant bars are met
@@ -98,7 +99,11 @@ synthesis, place-and-route, simulation and equivalence tools named in
 | `bash .ci/run` | the landing checks (the test command): bench, coverage and mutants on the RTL at both levels; synthesis, placement, clock tree, routing and GDS of both levels; sign-off's early run on both placed levels, whose constraint checks fail on an unconstrained end or a constraint that matches nothing; the floorplan and scan check; the router DRC check; sign-off's slack check on both routed levels in both modes at SS, TT and FF, which fails on any miss that `signoff/pending` does not list; the reset, scan shift and pin checks; the equivalence of both routed netlists to their RTL; each project check also seen to fail on a bad input |
 | `make place` | synthesis and placement of the partition, its views, then the top |
 | `make route` | clock tree, routing, the repair at the ports and GDS of the partition, its routed views, then the same for the top with its second M8 and M9 mesh (`make route-chan` for the partition alone) |
-| `make signoff` | everything above from a clean checkout, the whole `signoff run` of the partition and then the top (in `build/signoff/`), and every project check; `SIGNOFF_CHAN_THREADS` and `SIGNOFF_TOP_THREADS` set each run's cores (4 unless given), `SIGNOFF_TOP_ARGS=--record` writes a new top layout's figures into `runs/signoff.csv`, and `--release` in both (with nothing pending) applies the release bars, as release-1 did |
+| `make signoff` | the flow and ECO 1 from a clean checkout, the whole `signoff run` of `iwf_chan_eco1` and then `iwf_eco1` (in `build/signoff/`), and every project check on the ECO layouts; `SIGNOFF_CHAN_THREADS` and `SIGNOFF_TOP_THREADS` set each run's cores (4 unless given), `SIGNOFF_TOP_ARGS=--record` writes a new top layout's figures into `runs/signoff.csv`, and `--release` in both (with nothing pending) applies the release bars, as release-1 did |
+| `make eco` | ECO 1 on the routed release-1.0 databases: the patches of `eco/` on a copy of the sources, the partition's ECO with its views, then the top's (`build/eco1/`) |
+| `make signoff-1.0` | release 1.0 as `make signoff` built it at `ed3732b`: the flow, both whole sign-off runs of `iwf_chan` and `iwf`, and the project checks on the release-1.0 layouts |
+| `make eco-own-checks` | every project check below on the ECO layouts, with the bench runs inside the partitions (`eco-bench-inside`, `eco-bench-inside-bad`) |
+| `make eco-handoff`, `make eco-check-handoff`, `make eco-hold-record` | the hand-off views, their read-back and the hold-buffer record (`runs/hold_record_1_1.rst`) of the ECO layouts |
 | `make handoff` | the hand-off views of both routed levels in `build/handoff/` (GDS, LEF, Liberty of each mode at SS, TT and FF, netlists with and without supply pins, SPEF, the SDC of each mode) with a manifest; `make check-handoff` reads them back and compares each level's Liberty with its routed timing in the same mode |
 | `make check-pins` | the committed pin orders and black-box modules (`handoff/`) against the routed netlists and layouts (`handoff-pins` writes them again) |
 | `make hold-record` | the hold-buffer record of both levels by class of end and by corner (`runs/hold_record.rst`), from the routed databases, the tree stage's database before hold repair and the last whole sign-off runs |
@@ -142,8 +147,18 @@ landing keeps no output.
 
 ## Open items
 
-`signoff/pending` holds the rows of ECO 1 that are not yet done (see the
-status above). These weaknesses are known and stand in release 1.0:
+`signoff/pending` holds three rows: the partition ECO's rerouted nets
+(`eco_nets_rerouted`), release 1.1 itself (`release_1_1`), and the two
+surviving Cn status mutants (`cn_status_mutants`), which the specification
+does not decide (`runs/bench_and_mutants.rst`). These weaknesses are known:
+
+- A core reset pulse shorter than about five core cycles can leave a Cn from
+  before the reset in a channel's core copy for up to about 100 core cycles,
+  and during a line reset the core copy keeps the Cn values from before the
+  reset while the line's Cn in use is 0 (review rows E1-15 and E1-16; found in
+  simulations that are not committed runs). Both stand in release 1.0.
+- Release 1.1's hold slack is thin: +2.2 ps in the partition and +3.3 ps at
+  the top in sign-off, +3.8 ps flat, and its flat setup is +1.4 ps at SS.
 
 - The Liberty models of both levels cannot give the credit for the clock path
   that launch and capture share inside the block, so through the top's
@@ -176,3 +191,42 @@ checks) and `iwf` (signoff-14, 30 checks), every project check passed, and
 the project checks, the view comparison and what was not checked, is
 `runs/release_1_0.rst`; the hold-buffer record of the released layouts is
 `runs/hold_record.rst`.
+
+## Release 1.1
+
+Release 1.1 adds `LOF_COUNT` (0x0085), a saturating count of losses of frame
+in each partition's line domain, as an ECO on the routed layouts of release
+1.0, which `make` still builds to the same DEFs. Its candidate is commit
+`06fd0cc`, built and checked by run release-1.1 (`runs/release_1_1.rst`).
+It is not signed off: `iwf_chan_eco1` failed sign-off's goals check on the
+rerouted nets alone, and `iwf_eco1` failed its levels check on that verdict
+alone. The ECO's runs and decisions are in `runs/eco_1.rst`, the hold-buffer
+record of its layouts in `runs/hold_record_1_1.rst`, and the integration
+notes give the new register, the longer scan chain and the models.
+
+| Frozen figure (sign-off) | `iwf_chan` (signoff-15) | Goal | `iwf` (signoff-16) | Goal |
+|---|---|---|---|---|
+| Cells added | 119 | at most 400 | 0 | 0 |
+| Cells removed | 0 | at most 200 | 0 | 0 |
+| Cells resized | 3 | at most 16 | 6 | at most 16 |
+| Cells moved | 0 | 0 | 0 | 0 |
+| Nets rerouted | 1,052 (missed) | at most 600 | 0 | 0 |
+
+The 119 cells are the patch's 116 (17 of them registers on chain 13, now 980
+flops), two delay cells on the reset copies and a scan enable buffer. The
+resized cells are registers behind outputs that took the SLVT flavour of the
+same footprint, so that no port group misses through its own mode's model.
+Of the rerouted nets, 119 are new, 42 changed their pins and 891 were ripped
+up and routed again by the detailed router around the new wires.
+
+| Target | Release 1.1 | Run |
+|---|---|---|
+| Setup and hold, sign-off, partition | setup +18.0 ps at SS, hold +2.2 ps at FF | signoff-15 |
+| Setup and hold, sign-off, top | setup +18.5 ps at SS, hold +3.3 ps at FF | signoff-16 |
+| Flat timing of the top with its partitions | setup +1.4 ps at SS, hold +3.8 ps at FF | release-1.1 layout checks |
+| Bench and mutants (patched RTL) | bench 16 of 16 and 22 of 22 items; mutants 28 of 30 and 29 of 30 caught | signoff-15, signoff-16 |
+| Hold buffers | 3.72% (partition), 4.18% (top) | release-1.1 layout checks |
+| Static drop | 0.482% (partition), 1.717% (top) | signoff-15, signoff-16 |
+| Hand-off models against the routed levels | 102 checks passed, no judged group misses through its mode's model | release-1.1 (`make eco-check-handoff`) |
+| DRC, second draw (`--seed 3`) | passed on another 51 of 252 windows (partition) and 380 of 1,900 (top) | drc-seed3-chan, drc-seed3-top |
+
