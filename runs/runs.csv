@@ -74,11 +74,11 @@ release-1,both,make signoff,,,,,0,,"make signoff from a clean clone with an empt
 signoff-13,iwf_chan,"whole sign-off, release",+15.1,0,+11.7,,0,16351,"route-12 in release-1 with --release at -j 14: SIGNOFF PASS, 28 checks passed, record 16 of 16 within 2% of runs/signoff.csv; static drop 0.482% VDD, 0.451% VSS; 52 min",ed3732b,679b395
 signoff-14,iwf,"whole sign-off, release",+20.1,0,+12.5,,0,10073,"top-22 in release-1 with --release at -j 14: SIGNOFF PASS, 30 checks passed (levels on signoff-13's report, DRC and LVS among them), record 16 of 16 within 2% of signoff-12's figures; static drop 1.717% VDD, 1.617% VSS; 70 min",ed3732b,679b395
 drc-seed2,iwf_chan,"DRC, second draw",,,,,,,route-12's signed-off GDS of release-1 with --only drc --seed 2 at -j 4: drc passed on another 51 of 252 windows; the top's second draw was stopped unfinished for time,ed3732b,d6eeeba
-release-1.1-start,both,"make signoff, stopped",,,,,,,"clean clone of 9ea36c3, --record at -j 12: the partition's whole sign-off of its ECO failed crossings (line_rst_n reaching in_frame_last), frozen (two except names matching no change), electrical (21 scan enable pins at 421 ps against 320 at SS) and goals (942 rerouted nets against 600), 24 checks passed; stopped in the top's run; the partition's DRC draw with --seed 3 on its GDS passed (51 windows, 1132 s at -j 2)",9ea36c3,
-eco1-chan,iwf_chan,"ECO, GDS",+18.0,0,+2.2,,0,16365,"route-12 with ECO 1 (LOF_COUNT): 119 cells added (17 registers, 2 reset delay cells, a scan enable buffer), 3 resized to SLVT, 0 moved, 1052 nets rerouted against the goal of 600; chain 13 at 980 flops; DEF sha256 4c313103fca9020c; built in release-1.1",06fd0cc,
-eco1-top,iwf,"ECO, GDS",+18.5,0,+3.3,,0,10073,"top-22 with eco1-chan: 6 output registers resized to SLVT, no cell added, moved or rerouted; flat setup +1.4 ps, hold +3.8 ps; DEF sha256 d2c625914f418cc9; built in release-1.1",06fd0cc,
-release-1.1,both,make signoff,,,,,0,,"make signoff from a clean clone of 06fd0cc with an empty build folder, --record at -j 12: flow and ECO 10.0 min, signoff-15 FAIL on goals alone, signoff-16 FAIL on levels alone, project checks on the ECO layouts passed but for the reset check's bad input (mended in 02ab0b2, then failing as it must); 80 min in all; then make eco-handoff (1.9 min), eco-check-handoff (102 checks passed) and eco-hold-record",06fd0cc,
-signoff-15,iwf_chan,"whole sign-off, first of its configuration",+18.0,0,+2.2,,0,16365,"eco1-chan in release-1.1 with --record at -j 12: SIGNOFF FAIL, 27 checks passed, goals failed on nets_rerouted 1052 (at most 600); static drop 0.482%; 14 figures written to runs/signoff.csv; 26.4 min",06fd0cc,
-signoff-16,iwf,"whole sign-off, first of its configuration",+18.5,0,+3.3,,0,10073,"eco1-top in release-1.1 with --record at -j 12: SIGNOFF FAIL, 29 checks passed, levels failed on signoff-15's verdict; frozen 26 of 26, goals 7 of 7; static drop 1.717%; 14 figures written to runs/signoff.csv; 35.1 min",06fd0cc,
-drc-seed3-chan,iwf_chan,"DRC, second draw",,,,,0,,"eco1-chan's GDS of release-1.1 with --only drc --seed 3 at -j 3: drc passed on 51 of 252 windows, among them the patch's; 708 s",06fd0cc,
-drc-seed3-top,iwf,"DRC, second draw",,,,,0,,eco1-top's GDS of release-1.1 with --only drc --seed 3 at -j 8: drc passed on 380 of 1900 windows (runs/drc_windows_1_1.txt); 2280 s,06fd0cc,
+release-1.1-start,both,"make signoff, stopped",,,,,,,"clean clone of 9ea36c3, --record at -j 12: the partition's whole sign-off of its ECO failed crossings (line_rst_n reaching in_frame_last), frozen (two except names matching no change), electrical (21 scan enable pins at 421 ps against 320 at SS) and goals (942 rerouted nets against 600), 24 checks passed; stopped in the top's run; the partition's DRC draw with --seed 3 on its GDS passed (51 windows, 1132 s at -j 2)",9ea36c3,82c9d07
+eco1-chan,iwf_chan,"ECO, GDS",+18.0,0,+2.2,,0,16365,"route-12 with ECO 1 (LOF_COUNT): 119 cells added (17 registers, 2 reset delay cells, a scan enable buffer), 3 resized to SLVT, 0 moved, 1052 nets rerouted against the goal of 600; chain 13 at 980 flops; DEF sha256 4c313103fca9020c; built in release-1.1",06fd0cc,82c9d07
+eco1-top,iwf,"ECO, GDS",+18.5,0,+3.3,,0,10073,"top-22 with eco1-chan: 6 output registers resized to SLVT, no cell added, moved or rerouted; flat setup +1.4 ps, hold +3.8 ps; DEF sha256 d2c625914f418cc9; built in release-1.1",06fd0cc,82c9d07
+release-1.1,both,make signoff,,,,,0,,"make signoff from a clean clone of 06fd0cc with an empty build folder, --record at -j 12: flow and ECO 10.0 min, signoff-15 FAIL on goals alone, signoff-16 FAIL on levels alone, project checks on the ECO layouts passed but for the reset check's bad input (mended in 02ab0b2, then failing as it must); 80 min in all; then make eco-handoff (1.9 min), eco-check-handoff (102 checks passed) and eco-hold-record",06fd0cc,82c9d07
+signoff-15,iwf_chan,"whole sign-off, first of its configuration",+18.0,0,+2.2,,0,16365,"eco1-chan in release-1.1 with --record at -j 12: SIGNOFF FAIL, 27 checks passed, goals failed on nets_rerouted 1052 (at most 600); static drop 0.482%; 14 figures written to runs/signoff.csv; 26.4 min",06fd0cc,82c9d07
+signoff-16,iwf,"whole sign-off, first of its configuration",+18.5,0,+3.3,,0,10073,"eco1-top in release-1.1 with --record at -j 12: SIGNOFF FAIL, 29 checks passed, levels failed on signoff-15's verdict; frozen 26 of 26, goals 7 of 7; static drop 1.717%; 14 figures written to runs/signoff.csv; 35.1 min",06fd0cc,82c9d07
+drc-seed3-chan,iwf_chan,"DRC, second draw",,,,,0,,"eco1-chan's GDS of release-1.1 with --only drc --seed 3 at -j 3: drc passed on 51 of 252 windows, among them the patch's; 708 s",06fd0cc,82c9d07
+drc-seed3-top,iwf,"DRC, second draw",,,,,0,,eco1-top's GDS of release-1.1 with --only drc --seed 3 at -j 8: drc passed on 380 of 1900 windows (runs/drc_windows_1_1.txt); 2280 s,06fd0cc,82c9d07
