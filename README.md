@@ -119,7 +119,10 @@ synthesis, place-and-route, simulation and equivalence tools named in
 on a large disk if you like; every stage is redone when the content of its
 inputs changes.
 
-The landing checks took 29.9 minutes (1,793 s) when `9ea36c3` landed, on a
+The landing checks took 24.0 minutes (1,441 s, 12 of 12 steps passed) in a
+clean clone of `1748460` with an empty home folder on an otherwise idle
+machine, against the aim of 30 minutes. They took 29.9 minutes (1,793 s) when
+`9ea36c3` landed, on a
 clean checkout with an empty build folder, with the ECO steps in them (bench of
 the patched RTL and the `LOF_COUNT` runs inside the partitions, the
 partition's ECO with its router DRC, slack and equivalence, the top's ECO with
