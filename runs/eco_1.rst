@@ -92,6 +92,10 @@ clone, failed four checks. The next rounds answer them:
      - the scan enable buffer, and the wires kept on the 24 nets that only gain pins (the reset and signal copies, the ``scan_en`` copy, the four line-tree leaves), so that the router joins the new pins to them
      - electrical, crossings, frozen, LVS, routing and slack passed (``--only`` run); goals failed on 1,030 rerouted nets
      - the wires of touched nets are destroyed again as in round 5, since keeping them made the router rip up more; the rerouted-net goal stays at 600 and the miss is a pending row
+   * - 8
+     - after release-1.1, every signal net that the ECO leaves alone marked don't-touch around detailed routing
+     - the same 1,052 rerouted nets (119 new, 42 with changed pins, 891 repaired), so the router's repair does not honour the mark
+     - not kept; the next attempt must bound the repair itself, or route the touched nets apart from the rest
 
 Of the 942 nets of round 6, 118 are new and 42 are old nets whose pins
 changed. The other 783 kept their pins, and the detailed router ripped them up
