@@ -127,7 +127,9 @@
       "+test=client_change",
       "+test=config_in_reset",
       "+test=frame_loss",
-      "+test=mixed_map"
+      "+test=mixed_map",
+      "+test=lof_count",
+      "+test=lof_edges"
     ]
   },
   "macros": [
