@@ -258,8 +258,6 @@ check-router-drc: route
 	$(call check_router_drc,$(TOP)/reports/asap7/iwf/base/5_route_drc.rpt)
 
 # Whole sign-off of both levels, each in a run of its own, and the project's own checks
-# make signoff builds release 1.0's layouts, applies ECO 1 at both levels (eco.mk) and signs off
-# the ECO layouts. make signoff-1.0 signs off release 1.0's own layouts from the same checkout.
 # The partition is signed off first, since the top reads its report. Every run is made even
 # after a failure, and the target fails at the end if any did.
 # The first whole run of a level's new layout writes its figures into runs/signoff.csv
@@ -272,18 +270,9 @@ SIGNOFF_CHAN_ARGS =
 SIGNOFF_TOP_ARGS =
 SIGNOFF_OWN_CHECKS = check-router-drc check-layout check-layout-bad check-scan-shift check-scan-shift-bad \
   check-reset-x check-reset-x-bad check-equiv-final check-equiv-bad check-equiv-top check-equiv-top-bad \
-  check-pins check-pins-bad
+  check-pins check-pins-bad bench-inside bench-inside-bad
 
-# Sign off one pair of configurations: $(1) partition's, $(2) top's, $(3) own-check target
-define signoff_levels
-	@failed=0; \
-	signoff run signoff/$(1).toml -j $(SIGNOFF_CHAN_THREADS) $(SIGNOFF_CHAN_ARGS) --out $(SIGNOFF_BUILD)/$(1) || failed=$$((failed + 1)); \
-	signoff run signoff/$(2).toml -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_TOP_ARGS) --out $(SIGNOFF_BUILD)/$(2) || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory $(3) || failed=$$((failed + 1)); \
-	echo "signoff: $$failed failed"; [ $$failed -eq 0 ]
-endef
-
-.PHONY: signoff signoff-1.0 own-checks
+.PHONY: signoff own-checks
 own-checks:
 	@failed=0; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
@@ -291,11 +280,12 @@ own-checks:
 	done; \
 	echo "own checks: $$failed failed"; [ $$failed -eq 0 ]
 
-signoff-1.0: route
-	$(call signoff_levels,iwf_chan,iwf,own-checks)
-
-signoff: route eco
-	$(call signoff_levels,iwf_chan_eco1,iwf_eco1,eco-own-checks)
+signoff: route
+	@failed=0; \
+	signoff run signoff/iwf_chan.toml -j $(SIGNOFF_CHAN_THREADS) $(SIGNOFF_CHAN_ARGS) --out $(SIGNOFF_BUILD)/iwf_chan || failed=$$((failed + 1)); \
+	signoff run signoff/iwf.toml -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_TOP_ARGS) --out $(SIGNOFF_BUILD)/iwf || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory own-checks || failed=$$((failed + 1)); \
+	echo "signoff: $$failed failed"; [ $$failed -eq 0 ]
 
 # The project's own checks and the CI targets, kept in files of their own
--include checks.mk ci.mk layout_checks.mk tools/equiv.mk handoff_pins.mk hold_record.mk handoff.mk eco.mk
+-include checks.mk ci.mk layout_checks.mk tools/equiv.mk handoff_pins.mk hold_record.mk handoff.mk

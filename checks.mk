@@ -70,3 +70,45 @@ check-scan-shift-bad:
 	  [ "$$(grep -c '^FAIL iwf_chan chain' $(SCAN_SHIFT_BAD)/check.log)" -eq 1 ] || \
 	  { echo "check-scan-shift-bad: the check failed for another reason"; exit 1; }; \
 	echo "check-scan-shift-bad: the check fails as it must, on chain 5 alone"
+
+# Bench with checks inside the partitions
+# tb/iwf_tb_inside.sv wraps the bench: it requires that each LOF_COUNT run reached the cycles it
+# is built for (a write in the cycle of a loss, a loss on the edge of a line reset, an access in
+# the first cycle after each reset), and deposits a count near saturation for lof_saturation.
+# Sign-off's bench runs the bench alone, without the wrapper. The bad input: lof_count fails under
+# the wrapper on a copy of the RTL in which a loss wins over a write.
+.PHONY: bench-inside bench-inside-bad
+INSIDE_BUILD = $(CHECKS_BUILD)/inside
+INSIDE_TESTS = lof_count lof_edges lof_saturation
+INSIDE_THREADS = 2
+inside_bench_files = python3 -c 'import json, sys; d = json.load(open("designs/iwf.json")); \
+  fs = list(dict.fromkeys(d["files"] + d["bench"]["files"])); print("\n".join(fs))'
+
+# Run the wrapped bench: $(1) folder, $(2) source root, $(3) runs, $(4) pass or fail as the expected verdict
+define inside_bench_runs
+	rm -rf $(1) && mkdir -p $(1)
+	$(inside_bench_files) | sed 's|^|$(2)/|' > $(1)/files.f
+	echo $(2)/sim/ICGx1_ASAP7_75t_R.sv >> $(1)/files.f
+	echo $(2)/tb/iwf_tb_inside.sv >> $(1)/files.f
+	@for test in $(3); do \
+	  ( $(call simulate,$(1)/files.f,iwf_tb_inside,$(INSIDE_THREADS),+test=$$test) > $(1)/$$test.log 2>&1; \
+	    echo "exit $$?" >> $(1)/$$test.log ) & \
+	done; wait; \
+	failed=0; \
+	for test in $(3); do \
+	  if grep -q '^BENCH PASS' $(1)/$$test.log && grep -qx 'exit 0' $(1)/$$test.log; then verdict=pass; else verdict=fail; fi; \
+	  grep -h 'inside: .* seen' $(1)/$$test.log || true; \
+	  echo "$(notdir $(1)) $$test: $$verdict (expected $(4))"; \
+	  [ $$verdict = $(4) ] || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
+endef
+
+bench-inside:
+	$(call inside_bench_runs,$(INSIDE_BUILD)/rtl,$(CURDIR),$(INSIDE_TESTS),pass)
+
+bench-inside-bad:
+	rm -rf $(INSIDE_BUILD)/mutant_src && mkdir -p $(INSIDE_BUILD)/mutant_src
+	cp -r rtl sim model tb $(INSIDE_BUILD)/mutant_src/
+	patch --no-backup-if-mismatch -p1 -d $(INSIDE_BUILD)/mutant_src < tests/cases/lof_count_loss_wins.patch
+	$(call inside_bench_runs,$(INSIDE_BUILD)/mutant,$(abspath $(INSIDE_BUILD)/mutant_src),lof_count,fail)

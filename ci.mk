@@ -1,7 +1,7 @@
 # Checks that every landing runs
 
 .PHONY: ci ci-function ci-early ci-early-chan ci-early-top ci-own ci-route ci-route-chan ci-route-top ci-equiv ci-equiv-chan ci-equiv-top \
-  check-router-drc-bad ci-eco ci-eco-chan ci-eco-top
+  check-router-drc-bad
 
 CI_BUILD = build/ci
 CI_THREADS = 8
@@ -11,15 +11,14 @@ CI_ROUTED_THREADS = 6
 CI_EARLY_THREADS = 2
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
-ci: ci-function ci-flow ci-early ci-route ci-own ci-equiv ci-eco
+ci: ci-function ci-flow ci-early ci-route ci-own ci-equiv
 
-# Bench on the RTL with ECO 1's patches, at both levels, and the LOF_COUNT runs with checks inside the partitions
-# The frozen RTL and bench of release 1.0 are those of the patched copy less the patches.
-ci-function: eco-src
+# Bench on the RTL at both levels, and the LOF_COUNT runs with checks inside the partitions
+ci-function:
 	mkdir -p $(CI_BUILD)
-	signoff run signoff/iwf_chan_eco1.toml --only $(FUNCTION_CHECKS) -j $(CI_THREADS) --out $(CI_BUILD)/iwf_chan.function
-	signoff run signoff/iwf_eco1.toml --only $(FUNCTION_CHECKS) -j $(CI_THREADS) --out $(CI_BUILD)/iwf.function
-	$(MAKE) --no-print-directory eco-bench-inside eco-bench-inside-bad
+	signoff run signoff/iwf_chan.toml --only $(FUNCTION_CHECKS) -j $(CI_THREADS) --out $(CI_BUILD)/iwf_chan.function
+	signoff run signoff/iwf.toml --only $(FUNCTION_CHECKS) -j $(CI_THREADS) --out $(CI_BUILD)/iwf.function
+	$(MAKE) --no-print-directory bench-inside bench-inside-bad
 
 # Constraints and taps of each placed level
 # The two levels' runs are independent and go side by side. The Makefile runs its recipes one at
@@ -105,29 +104,3 @@ picture-chan:
 	@mkdir -p $(PICTURE_BUILD) runs/images
 	$(call run_openroad,scripts/draw_partition.tcl,$(PICTURE_BUILD)/draw_partition.log,IWF_DEF=$(CHAN)/iwf_chan.final.def IWF_IMAGE=runs/images/iwf_chan_routed.png)
 	grep '^draw_partition' $(PICTURE_BUILD)/draw_partition.log
-
-# ECO 1 on the routed levels
-# The partition's ECO goes from route-12's database through detailed routing, then its router
-# DRC, sign-off's slack check and the proof of its netlist against the patched RTL. The top's
-# layout stays as routed: it is timed with the ECO partition's views, and scan shift runs
-# through every chain of both ECO levels.
-ci-eco: ci-eco-chan ci-eco-top
-
-ci-eco-chan: eco-chan-views
-	mkdir -p $(CI_BUILD)
-	$(MAKE) --no-print-directory eco-check-router-drc
-	signoff run signoff/iwf_chan_eco1.toml --only $(ROUTED_CHECKS) -j $(CI_ROUTED_THREADS) --out $(CI_BUILD)/iwf_chan_eco1.routed
-	$(MAKE) --no-print-directory check-equiv-final check-equiv-bad $(ECO_CHECK_VARS)
-
-ci-eco-top: eco-top
-	mkdir -p $(CI_BUILD)
-	signoff run signoff/iwf_eco1.toml --only $(ROUTED_CHECKS) -j $(CI_ROUTED_THREADS) --out $(CI_BUILD)/iwf_eco1.routed
-	$(MAKE) --no-print-directory check-scan-shift $(ECO_CHECK_VARS)
-
-# Picture of the ECO in the routed partition
-.PHONY: picture-eco
-picture-eco: FLOW_THREADS = 4
-picture-eco:
-	@mkdir -p $(PICTURE_BUILD) runs/images
-	$(call run_openroad,scripts/draw_eco.tcl,$(PICTURE_BUILD)/draw_eco.log,IWF_DEF=$(ECO_CHAN)/iwf_chan.final.def IWF_IMAGE=runs/images/iwf_chan_eco1.png)
-	grep '^draw_eco' $(PICTURE_BUILD)/draw_eco.log

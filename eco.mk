@@ -239,3 +239,31 @@ eco-hold-record:
 	  HOLD_RECORD_SIGNOFF_iwf=$(SIGNOFF_BUILD)/iwf_eco1/report.json \
 	  HOLD_RECORD_RUN_iwf_chan=$(ECO_CHAN_RUN),$(ECO_CHAN_SIGNOFF_RUN) HOLD_RECORD_RUN_iwf=$(ECO_TOP_RUN),$(ECO_TOP_SIGNOFF_RUN) \
 	  CHAN_ROUTED_VIEWS=$(ECO_CHAN)/views_routed
+
+.PHONY: ci-eco ci-eco-chan ci-eco-top
+
+# ECO 1 on the routed levels
+# The partition's ECO goes from route-12's database through detailed routing, then its router
+# DRC, sign-off's slack check and the proof of its netlist against the patched RTL. The top's
+# layout stays as routed: it is timed with the ECO partition's views, and scan shift runs
+# through every chain of both ECO levels.
+ci-eco: ci-eco-chan ci-eco-top
+
+ci-eco-chan: eco-chan-views
+	mkdir -p $(CI_BUILD)
+	$(MAKE) --no-print-directory eco-check-router-drc
+	signoff run signoff/iwf_chan_eco1.toml --only $(ROUTED_CHECKS) -j $(CI_ROUTED_THREADS) --out $(CI_BUILD)/iwf_chan_eco1.routed
+	$(MAKE) --no-print-directory check-equiv-final check-equiv-bad $(ECO_CHECK_VARS)
+
+ci-eco-top: eco-top
+	mkdir -p $(CI_BUILD)
+	signoff run signoff/iwf_eco1.toml --only $(ROUTED_CHECKS) -j $(CI_ROUTED_THREADS) --out $(CI_BUILD)/iwf_eco1.routed
+	$(MAKE) --no-print-directory check-scan-shift $(ECO_CHECK_VARS)
+
+# Picture of the ECO in the routed partition
+.PHONY: picture-eco
+picture-eco: FLOW_THREADS = 4
+picture-eco:
+	@mkdir -p $(PICTURE_BUILD) runs/images
+	$(call run_openroad,scripts/draw_eco.tcl,$(PICTURE_BUILD)/draw_eco.log,IWF_DEF=$(ECO_CHAN)/iwf_chan.final.def IWF_IMAGE=runs/images/iwf_chan_eco1.png)
+	grep '^draw_eco' $(PICTURE_BUILD)/draw_eco.log
