@@ -18,6 +18,7 @@ module chan_build #(
   input  logic [SERVICES-1:0]       read_half,
   input  logic [SERVICES-1:0][7:0]  region_base,
   input  logic [SERVICES-1:0][7:0]  region_last,
+  input  logic [SERVICES-1:0]       region_epoch,
 
   // store reads
   output logic                      read_valid0,
@@ -36,6 +37,7 @@ module chan_build #(
   output logic [9:0]                retire_address,
   output logic                      retire_half,
   output logic [2:0]                retire_halves,
+  output logic                      retire_epoch,
 
   // container beats
   input  logic [31:0]               ref_time,
@@ -84,6 +86,7 @@ module chan_build #(
   logic [7:0]          prep2_base;
   logic [7:0]          prep2_last;
   logic [7:0]          prep2_sequence;
+  logic                prep2_epoch;
   logic [4:0]          prep2_halves;
   logic [5:0]          prep2_span;
   logic                prep2_empty;
@@ -101,6 +104,7 @@ module chan_build #(
   logic [7:0]          read_base;
   logic [7:0]          read_last;
   logic                read_first_half;
+  logic                read_epoch;
   logic                read_partial;
   logic [3:0]          read_words;
   logic [3:0]          read_index;
@@ -214,6 +218,7 @@ module chan_build #(
       prep2_base <= region_base[prep1_service];
       prep2_last <= region_last[prep1_service];
       prep2_sequence <= sequence_number[prep1_service];
+      prep2_epoch <= region_epoch[prep1_service];
     end
   end
 
@@ -302,6 +307,7 @@ module chan_build #(
       read_base <= prep2_base;
       read_last <= prep2_last;
       read_first_half <= prep2_half;
+      read_epoch <= prep2_epoch;
       read_partial <= prep2_span[0];
       read_words <= 4'((prep2_span + 6'd1) >> 1);
       read_index <= '0;
@@ -314,6 +320,7 @@ module chan_build #(
   always_ff @(posedge clk) begin
     if (read_taken0) begin
       retire_service <= read_service;
+      retire_epoch <= read_epoch;
       retire_halves <= second_taken ? halves_first + halves_second : halves_first;
       if (index_after == read_words && read_partial) begin
         retire_address <= second_taken ? address_next : {read_row, read_bank};
