@@ -94,7 +94,7 @@ address                   name        access bits and reset value
 ========================= =========== ====== ==================================================================================================================================================================================================================================================================================================================================================
 0x0000 + r (r = 0 to 118) MAP_ROW     RW     shadow map row ``r``. Byte ``j`` (bits ``[31-8j -: 8]``) is the entry of sub-slot ``4r+j``: bit 7 used, bits [5:0] service. Reset: used, service ``(4r+j) mod SERVICES``.
 0x0080                    MAP_FILL    W      writes a range of shadow map rows: bit 31 used, [29:24] first service ``a``, [21:16] service count ``m`` (1 to 63), [14:8] first row ``r0``, [6:0] last row ``r1``. Sub-slot ``i`` of rows ``r0`` to ``r1`` gets service ``a + ((i - 4 r0) mod m)``. ``m = 0``, ``r1 < r0`` or ``r1 > 118`` is answered with an error and writes nothing. Reads 0.
-0x0081                    COMMIT      RW     bit 0: a write of 1 arms an activation at the next multiframe start, reads 1 while armed. Reset 0.
+0x0081                    COMMIT      RW     bit 0: a write of 1 arms an activation at the next multiframe start that no map write spans, reads 1 while armed. Reset 0.
 0x0082                    LINE_STATUS R      bit 0 in frame, [15:8] last MFAS received.
 0x0083                    CN_ERRORS   RW     [15:0] Cn chunks rejected, saturating. Any write clears it.
 0x0084                    LINE_DROPS  RW     [15:0] words dropped by the crossing, saturating. Any write clears it.
@@ -135,8 +135,8 @@ phase-state read and write of one service              Cannot meet: the write-ba
 phase-state read and write of different services       Independent, both performed (two-port macros).
 ring write to a counter in a cycle in which it counts  The write wins: the counter reads 0 afterwards.
 write of 1 to COMMIT in the activation cycle           The activation happens, and the write arms a new one at the next multiframe start.
-shadow write in the activation cycle                   The activation copies the shadow as it was before the write. The write lands in the shadow only.
-MAP_FILL and the shadow map                            A fill is one access: no other access reaches the line side until it is answered.
+shadow write in the activation cycle                   An ``SVC_CFG`` write lands in the shadow only, and the activation copies the shadow as it was before the write. A map write holds the activation, as below.
+MAP_FILL and the shadow map                            A fill is one access, and no other access reaches the line side until it is answered. An armed activation is held while a ``MAP_FILL`` or ``MAP_ROW`` write is performed and takes place at the next multiframe start, so it takes the whole write.
 STORE_CFG write                                        Empties the region: both pointers move to the new base and the fill reads 0, so words stored before are discarded. Disable the service on the line side, commit and wait until STORE_FILL reads 0 first, so that nothing is lost.
 service enabled at a multiframe start                  Its partial word, chunk count and accumulator are cleared; bytes left from earlier use are discarded.
 due event for a service with an empty store            Dropped and counted in DUE_DROPS.

@@ -157,8 +157,8 @@ The map, the per-service settings (``enable``, ``cn_fixed``, ``cn_value``)
 and the per-service sub-slot counts exist twice in the line domain: a shadow
 copy that the register ring writes and an active copy that the demapper uses.
 A write of 1 to ``COMMIT`` arms an activation. At the first multiframe start
-after that, all shadow values become active together in one cycle, and
-``COMMIT`` reads 0 again. The sub-slot count of each service is kept by
+after that at which no map write is being performed, all shadow values become
+active together in one cycle, and ``COMMIT`` reads 0 again. The sub-slot count of each service is kept by
 hardware from the shadow map, so it always matches it.
 
 The line-side configuration is reset by ``core_rst_n`` synchronized into the

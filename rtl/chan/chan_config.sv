@@ -161,10 +161,17 @@ module chan_config #(
     end
   end
 
+  // Hold the activation while a map write runs
+  // The last entry reaches the shadow one cycle after the state leaves FILL, so FINISH holds it too.
+  // The activation then waits for the next multiframe start and takes the whole write.
+  logic armed;
+  logic activate;
+
+  assign activate = multiframe_start && armed && state != FILL && state != FINISH;
+
   // Shadow and active map
   logic [27:0]               row_data;
   logic [SERVICES-1:0][8:0]  slots_shadow;
-  logic                      armed;
 
   chan_config_map #(
     .SERVICES(SERVICES)
@@ -177,7 +184,7 @@ module chan_config #(
     .row_data    (row_data),
     .entry_write (entry_write),
     .entry_value (entry_value),
-    .activate    (multiframe_start && armed),
+    .activate    (activate),
     .map_active  (map_active),
     .slots_shadow(slots_shadow),
     .slots_active(svc_slots)
@@ -207,7 +214,7 @@ module chan_config #(
     .cn_group        (cn_group),
     .cn_value        (cn_value),
     .multiframe_start(multiframe_start),
-    .armed           (armed),
+    .activate        (activate),
     .slots_shadow    (slots_shadow),
     .slots_active    (svc_slots),
     .svc_enable      (svc_enable),
@@ -222,7 +229,7 @@ module chan_config #(
       armed <= 1'b0;
     end else if (write_commit) begin
       armed <= 1'b1;
-    end else if (multiframe_start) begin
+    end else if (activate) begin
       armed <= 1'b0;
     end
   end

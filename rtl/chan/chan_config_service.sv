@@ -25,17 +25,13 @@ module chan_config_service #(
 
   // activation
   input  logic                      multiframe_start,
-  input  logic                      armed,
+  input  logic                      activate,
   input  logic [SERVICES-1:0][8:0]  slots_shadow,
   input  logic [SERVICES-1:0][8:0]  slots_active,
   output logic [SERVICES-1:0]       svc_enable,
   output logic [SERVICES-1:0]       svc_enable_rise,
   output logic [SERVICES-1:0][15:0] svc_cn
 );
-
-  logic activate;
-
-  assign activate = multiframe_start && armed;
 
   // Gate each group by its own writes
   logic setting_clk;
@@ -125,9 +121,9 @@ module chan_config_service #(
       logic [15:0] value;
       logic [15:0] limit;
       logic [15:0] source;
-      fixed = armed ? fixed_shadow[service] : fixed_active[service];
-      value = armed ? value_shadow[service] : value_active[service];
-      limit = armed ? {slots_shadow[service], 7'd0} : {slots_active[service], 7'd0};
+      fixed = activate ? fixed_shadow[service] : fixed_active[service];
+      value = activate ? value_shadow[service] : value_active[service];
+      limit = activate ? {slots_shadow[service], 7'd0} : {slots_active[service], 7'd0};
       source = fixed ? value : received[service];
       cn_next[service] = source > limit ? limit : source;
     end
@@ -142,7 +138,7 @@ module chan_config_service #(
       svc_enable_rise <= '0;
     end else if (multiframe_start) begin
       svc_cn <= cn_next;
-      svc_enable_rise <= armed ? enable_shadow & ~svc_enable : '0;
+      svc_enable_rise <= activate ? enable_shadow & ~svc_enable : '0;
     end else begin
       svc_cn <= '0;
     end
