@@ -15,6 +15,7 @@ module chan_align #(
 
   // overhead to the configuration
   output logic             in_frame,
+  output logic             frame_lost,
   output logic             frame_start,
   output logic             multiframe_start,
   output logic [7:0]       mfas,
@@ -215,6 +216,7 @@ module chan_align #(
   always_ff @(posedge line_clk) begin
     if (!rst_n) begin
       in_frame <= 1'b0;
+      frame_lost <= 1'b0;
       pay_valid <= 1'b0;
       pay_mf_start <= 1'b0;
       frame_start <= 1'b0;
@@ -222,6 +224,7 @@ module chan_align #(
       overhead_cn <= 1'b0;
     end else begin
       in_frame <= word_in_frame;
+      frame_lost <= state == SYNC && state_next == HUNT;
       pay_valid <= word_in_frame && column != 8'd0;
       pay_mf_start <= word_in_frame && row == 2'd0 && column == 8'd1 && frame_number == 2'd0;
       frame_start <= word_in_frame && word_zero;

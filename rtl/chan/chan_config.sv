@@ -10,6 +10,7 @@ module chan_config #(
 
   // from the aligner
   input  logic                      in_frame,
+  input  logic                      frame_lost,
   input  logic                      frame_start,
   input  logic                      multiframe_start,
   input  logic [7:0]                mfas,
@@ -273,21 +274,9 @@ module chan_config #(
   end
 
   // Count losses of frame
-  // in_frame falls on a loss and on a line reset. The copy is cleared by the line reset
-  // itself, so only a loss shows as a fall, and the count keeps its value through a line reset.
-  logic        in_frame_last;
-  logic        frame_lost;
+  // Take the loss from the aligner's move to hunt, which one register holds. A fall of in_frame
+  // compared with a copy would count a line reset that reaches the two registers on different edges.
   logic [15:0] lof_count;
-
-  assign frame_lost = in_frame_last && !in_frame;
-
-  always_ff @(posedge line_clk) begin
-    if (!line_rst_n) begin
-      in_frame_last <= 1'b0;
-    end else begin
-      in_frame_last <= in_frame;
-    end
-  end
 
   always_ff @(posedge line_clk) begin
     if (!cfg_rst_n) begin

@@ -28,6 +28,7 @@ module chan_line #(
   logic [6:0]       pay_row;
   logic             pay_mf_start;
   logic             in_frame;
+  logic             frame_lost;
   logic             frame_start;
   logic             multiframe_start;
   logic [7:0]       mfas;
@@ -47,6 +48,7 @@ module chan_line #(
     .pay_row         (pay_row),
     .pay_mf_start    (pay_mf_start),
     .in_frame        (in_frame),
+    .frame_lost      (frame_lost),
     .frame_start     (frame_start),
     .multiframe_start(multiframe_start),
     .mfas            (mfas),
@@ -70,6 +72,7 @@ module chan_line #(
     .cfg_rst_n       (cfg_rst_n),
     .scan_en         (scan_en),
     .in_frame        (in_frame),
+    .frame_lost      (frame_lost),
     .frame_start     (frame_start),
     .multiframe_start(multiframe_start),
     .mfas            (mfas),
