@@ -6,6 +6,12 @@ synth = "build/flow/iwf/synth/iwf.v"
 def = "build/flow/iwf/iwf.final.def"
 gds = "build/flow/iwf/iwf.final.gds"
 
+# runs beyond the bench list, which sign-off limits to twelve
+[[extra_bench]]
+top = "iwf_tb"
+files = ["sim/fakeram_256x128.sv", "sim/fakeregfile_64x64.sv", "model/iwf_model_pkg.sv", "tb/iwf_tb.sv"]
+plusargs = ["+test=store_cfg_in_container", "+test=map_fill_activation"]
+
 # modes, by the SDC's own mode switch
 [[mode]]
 name = "func"

@@ -2408,6 +2408,121 @@ module iwf_tb;
     end
   endtask
 
+  // A line reset that reaches in_frame one edge before the rest of the line side
+  // The wrapper with checks inside the partitions clears in_frame on split_now. Without it the
+  // run is an ordinary line reset.
+  int split_line = -1;
+  event split_now;
+
+  task automatic run_lof_line_reset();
+    configuration_done();
+    check_aligned();
+    expect_lof(0, 0);
+
+    // Reset line 0 on the edge after in_frame has fallen
+    line_edge(0);
+    split_line = 0;
+    -> split_now;
+    line_rst_n[0] = 1'b0;
+    osu_checker.line_reset(0, far_end[0].multiframe);
+    repeat (4) line_edge(0);
+    line_rst_n[0] = 1'b1;
+    $display("[%0.3f ns] line 0 reset with in_frame cleared an edge early", $realtime);
+
+    // The count stays 0 through the reset and the realignment
+    check_in_frame(0, far_end[0].frames + 2, 300.0, 1);
+    expect_lof(0, 0);
+  endtask
+
+  // Rewrite STORE_CFG while containers of its service are read
+  task automatic run_store_cfg_in_container();
+    int capacity = 4 * SUBSLOT_CHUNKS * SUBSLOTS;
+    int limit = 16 * STORE_WORDS;
+    logic [31:0] region = store_cfg_word(1, 0, STORE_WORDS);
+    logic [31:0] fill;
+    iwf_map whole = new(services);
+
+    // Give line 0's service 0 the whole line and the whole store, so that its containers follow each other
+    void'(whole.fill(map_fill_word(1, 0, 1, 0, MAP_ROWS - 1)));
+    far_end[0].switch_map(whole, 2);
+    far_end[0].set_cn(0, capacity / 2, 2);
+    far_end[0].set_cn(0, capacity, 3);
+    write_register(0, MAP_FILL, map_fill_word(1, 0, 1, 0, MAP_ROWS - 1));
+    write_register(0, STORE_CFG + 0, region);
+    configuration_done();
+    check_aligned();
+    commit_at(0, 0, 2);
+    wait_multiframe(0, 3);
+    #1000.0;
+    progress();
+
+    // Write the same region again at staggered times
+    // Each write discards the stored words, so the payload is no longer compared.
+    osu_checker.broken[0][0] = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      int unsigned delivered;
+      #(37.0 * k);
+      write_register(0, STORE_CFG + 0, region);
+      delivered = osu_checker.bytes_out[0][0];
+      #1500.0;
+      read_register(0, STORE_FILL + 0, fill);
+      $display("[%0.3f ns] STORE_FILL %0d after write %0d", $realtime, fill, k);
+      if (fill > limit) begin
+        fail($sformatf("write %0d of STORE_CFG: STORE_FILL %0d above the region's %0d bytes", k, fill, limit));
+      end
+      if (osu_checker.bytes_out[0][0] == delivered) begin
+        fail($sformatf("write %0d of STORE_CFG: no container of service 0 after it", k));
+      end
+    end
+    check_no_loss();
+  endtask
+
+  // Fill the whole shadow map across the multiframe start of an armed activation
+  task automatic run_map_fill_activation();
+    int first = 5;
+    int second = 6;
+    iwf_map old_map = new(services);
+    iwf_map new_map = new(services);
+    logic [31:0] word = map_fill_word(1, first, 2, 0, MAP_ROWS - 1);
+    logic [31:0] value;
+    int old_first;
+    int old_second;
+
+    void'(new_map.fill(word));
+    configuration_done();
+    check_aligned();
+
+    // Arm in multiframe 1, then start the fill about 400 ns before multiframe 2
+    wait_multiframe(0, 1);
+    #100.0;
+    write_register(0, COMMIT, 32'h1);
+    wait_position(0, far_end[0].frame_number(1, 3), FRAME_WORDS - 340);
+    write_register(0, MAP_FILL, word);
+    $display("[%0.3f ns] MAP_FILL written across the start of multiframe 2", $realtime);
+
+    // The activation takes all of the fill or none of it
+    #300.0;
+    read_register(0, SVC_SLOTS + first, value);
+    old_first = value[8:0];
+    read_register(0, SVC_SLOTS + second, value);
+    old_second = value[8:0];
+    $display("[%0.3f ns] active sub-slots %0d and %0d", $realtime, old_first, old_second);
+    if (!(old_first == old_map.slots(first) && old_second == old_map.slots(second)) &&
+        !(old_first == new_map.slots(first) && old_second == new_map.slots(second))) begin
+      fail($sformatf("services %0d and %0d: %0d and %0d active sub-slots, expected %0d and %0d or %0d and %0d",
+                     first, second, old_first, old_second, old_map.slots(first), old_map.slots(second),
+                     new_map.slots(first), new_map.slots(second)));
+    end
+
+    // The held activation takes the whole map at multiframe 3
+    wait_multiframe(0, 3);
+    #300.0;
+    check_activation(0);
+    check_register(0, SVC_SLOTS + first, (new_map.slots(first) << 16) | new_map.slots(first), 32'h01FF_01FF);
+    check_register(0, SVC_SLOTS + second, (new_map.slots(second) << 16) | new_map.slots(second), 32'h01FF_01FF);
+    check_register(0, SVC_SLOTS + first + 2, 32'h0, 32'h01FF_01FF);
+  endtask
+
   // Read LOF_COUNT and compare it with the model's count over the read
   task automatic check_lof(int n);
     int unsigned opening = lof[n].count;
@@ -2548,6 +2663,9 @@ module iwf_tb;
       "lof_count": run_lof_count();
       "lof_edges": run_lof_edges();
       "lof_saturation": run_lof_saturation();
+      "lof_line_reset": run_lof_line_reset();
+      "store_cfg_in_container": run_store_cfg_in_container();
+      "map_fill_activation": run_map_fill_activation();
       default: fail($sformatf("unknown run %s", test));
     endcase
     finish();

@@ -138,6 +138,29 @@ module iwf_tb_inside;
              bench.preset_value);
   end
 
+  // Clear in_frame of a line an edge before its line reset, as a split reset tree can
+  int split_in_frame = 0;
+
+  always @(bench.split_now) begin
+    if (bench.split_line == 0 && bench.dut.u_chan0.u_line.u_align.in_frame) begin
+      split_in_frame++;
+    end
+    case (bench.split_line)
+      0: force bench.dut.u_chan0.u_line.u_align.in_frame = 1'b0;
+      1: force bench.dut.u_chan1.u_line.u_align.in_frame = 1'b0;
+      2: force bench.dut.u_chan2.u_line.u_align.in_frame = 1'b0;
+      default: force bench.dut.u_chan3.u_line.u_align.in_frame = 1'b0;
+    endcase
+    #0.1;
+    case (bench.split_line)
+      0: release bench.dut.u_chan0.u_line.u_align.in_frame;
+      1: release bench.dut.u_chan1.u_line.u_align.in_frame;
+      2: release bench.dut.u_chan2.u_line.u_align.in_frame;
+      default: release bench.dut.u_chan3.u_line.u_align.in_frame;
+    endcase
+    $display("[%0.3f ns] inside: in_frame of line %0d cleared before its line reset", $realtime, bench.split_line);
+  end
+
   // Require the cycles each run is built to reach
   function automatic void require(string what, int seen);
     $display("[%0.3f ns] inside: %s seen %0d times", $realtime, what, seen);
@@ -160,6 +183,9 @@ module iwf_tb_inside;
         require("line access in the first cycle after the hold", watch0.first_after_hold);
         require("request in the first core cycle after a core reset", core_first);
         require("request in the first ring cycle after a ring reset", ring_first);
+      end
+      "lof_line_reset": begin
+        require("in_frame cleared while in frame", split_in_frame);
       end
       "lof_saturation": begin
         require("write in the cycle the count saturates", watch0.saturating_write);
