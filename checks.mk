@@ -74,12 +74,13 @@ check-scan-shift-bad:
 # Bench with checks inside the partitions
 # tb/iwf_tb_inside.sv wraps the bench: it requires that each LOF_COUNT run reached the cycles it
 # is built for (a write in the cycle of a loss, a loss on the edge of a line reset, an access in
-# the first cycle after each reset), and deposits a count near saturation for lof_saturation.
+# the first cycle after each reset), deposits a count near saturation for lof_saturation, and
+# for lof_line_reset resets line 0 on the edge after it clears in_frame, as a split reset tree does.
 # Sign-off's bench runs the bench alone, without the wrapper. The bad input: lof_count fails under
 # the wrapper on a copy of the RTL in which a loss wins over a write.
 .PHONY: bench-inside bench-inside-bad
 INSIDE_BUILD = $(CHECKS_BUILD)/inside
-INSIDE_TESTS = lof_count lof_edges lof_saturation
+INSIDE_TESTS = lof_count lof_edges lof_saturation lof_line_reset
 INSIDE_THREADS = 2
 inside_bench_files = python3 -c 'import json, sys; d = json.load(open("designs/iwf.json")); \
   fs = list(dict.fromkeys(d["files"] + d["bench"]["files"])); print("\n".join(fs))'

@@ -213,14 +213,6 @@ eco-bench-inside-bad: eco-src
 	$(call eco_bench_runs,$(ECO_INSIDE)/frozen,$(ECO_INSIDE)/frozen_src,iwf_tb,$(ECO_INSIDE_TESTS),fail)
 	$(call eco_bench_runs,$(ECO_INSIDE)/mutant,$(ECO_INSIDE)/mutant_src,iwf_tb_inside,lof_count,fail)
 
-# The wrapper on the sources themselves, with a line reset that reaches in_frame an edge early
-BENCH_INSIDE = build/inside
-BENCH_INSIDE_TESTS = $(ECO_INSIDE_TESTS) lof_line_reset
-
-.PHONY: bench-inside
-bench-inside:
-	$(call eco_bench_runs,$(BENCH_INSIDE),.,iwf_tb_inside,$(BENCH_INSIDE_TESTS),pass)
-
 # Hand-off and hold-buffer record of the ECO layouts
 # Both are the release's own targets, pointed at the ECO's tree and sign-off runs. The tree stage
 # is release 1.0's, which the ECO leaves as it was, so the hold record repeats no tree-stage repair.
