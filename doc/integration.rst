@@ -150,7 +150,10 @@ Resets
 
 Each clock domain has its own active-low reset port, which you may assert and
 release at any time, without regard to the other clocks. Hold each reset for
-at least two cycles of its own clock while that clock runs. No order of
+at least two cycles of its own clock while that clock runs. Keep
+``lineN_rst_n`` asserted while ``lineN_clk`` is stopped, because a line-domain
+access waits for the line clock, and every later ring request waits with it.
+No order of
 release is needed, because every reset is synchronized in its own domain and
 in each peer domain of the crossings that it touches. What a reset of one
 domain alone does is given in the specification's section on resets.
@@ -277,7 +280,8 @@ your own allocation:
 
 To take a service away, disable it in ``SVC_CFG`` and commit, wait until its
 ``STORE_FILL`` reads 0, then change its region. A write to ``STORE_CFG``
-empties the region at once.
+empties the region at once. The bytes of its last partial word, up to 15, are
+discarded.
 
 ``LOOP_SCALE`` is set for the nominal ratio of the core and line clocks and
 for 16 services. Change it only if the core clock is not 1.475 GHz.

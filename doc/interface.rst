@@ -82,26 +82,29 @@ Partition registers (nodes 0 to 3)
 ----------------------------------
 
 Registers are 32 bits. Addresses are 16 bits. An address that is not listed is
-answered with an error. Bits not listed read 0 and ignore writes. Registers
+answered with an error. Registers indexed by ``s`` exist for ``s = 0`` to
+``SERVICES - 1``, and the others are not listed. Bits not listed read 0 and
+ignore writes. A write to a read-only register is answered without error and
+changes nothing. Registers
 from 0x0000 to 0x03FF are in the line domain, registers from 0x0400 on are in
 the core domain. Line-domain settings and ``LOF_COUNT`` are reset by the core
 reset alone, ``CN_ERRORS`` and ``LINE_DROPS`` by either the core or the line
-reset, and ``LINE_STATUS`` follows the aligner, which only a line reset returns
-to hunt.
+reset, and the in-frame bit of ``LINE_STATUS`` follows the aligner, which only a
+line reset returns to hunt.
 
 ========================= =========== ====== ==================================================================================================================================================================================================================================================================================================================================================
 address                   name        access bits and reset value
 ========================= =========== ====== ==================================================================================================================================================================================================================================================================================================================================================
 0x0000 + r (r = 0 to 118) MAP_ROW     RW     shadow map row ``r``. Byte ``j`` (bits ``[31-8j -: 8]``) is the entry of sub-slot ``4r+j``: bit 7 used, bits [5:0] service. Reset: used, service ``(4r+j) mod SERVICES``.
-0x0080                    MAP_FILL    W      writes a range of shadow map rows: bit 31 used, [29:24] first service ``a``, [21:16] service count ``m`` (1 to 63), [14:8] first row ``r0``, [6:0] last row ``r1``. Sub-slot ``i`` of rows ``r0`` to ``r1`` gets service ``a + ((i - 4 r0) mod m)``. ``m = 0``, ``r1 < r0`` or ``r1 > 118`` is answered with an error and writes nothing. Reads 0.
-0x0081                    COMMIT      RW     bit 0: a write of 1 arms an activation at the next multiframe start that no map write spans, reads 1 while armed. Reset 0.
-0x0082                    LINE_STATUS R      bit 0 in frame, [15:8] last MFAS received.
+0x0080                    MAP_FILL    W      writes a range of shadow map rows: bit 31 used, [29:24] first service ``a``, [21:16] service count ``m`` (1 to 63), [14:8] first row ``r0``, [6:0] last row ``r1``. Sub-slot ``i`` of rows ``r0`` to ``r1`` gets service ``a + ((i - 4 r0) mod m)``. The service number is taken modulo 64, and the service bits are written also when bit 31 is 0. ``m = 0``, ``r1 < r0`` or ``r1 > 118`` is answered with an error and writes nothing. Reads 0.
+0x0081                    COMMIT      RW     bit 0: a write of 1 arms an activation at the next multiframe start that no map write spans, reads 1 while armed. A write of 0 has no effect. Reset 0.
+0x0082                    LINE_STATUS R      bit 0 in frame, [15:8] last MFAS received in frame, 0 after a line or core reset until the next frame in frame.
 0x0083                    CN_ERRORS   RW     [15:0] Cn chunks rejected, saturating. Any write clears it.
 0x0084                    LINE_DROPS  RW     [15:0] words dropped by the crossing, saturating. Any write clears it.
 0x0085                    LOF_COUNT   RW     [15:0] losses of frame, saturating, from release 1.1. Any write clears it. Reset 0 by the core reset, kept through a line reset.
 0x0100 + s                SVC_CFG     RW     shadow settings of service ``s``: bit 31 enable, bit 30 cn_fixed, [15:0] cn_value. Reset: enable 1, cn_fixed 0, cn_value 0.
 0x0140 + s                SVC_SLOTS   R      [8:0] active sub-slot count, [24:16] shadow sub-slot count.
-0x0180 + s                SVC_CN      R      [15:0] Cn in use in the current multiframe.
+0x0180 + s                SVC_CN      R      [15:0] Cn in use in the current multiframe, also while the service is disabled.
 0x0400 + s                STORE_CFG   RW     region of service ``s``: bit 31 enable, [26:16] size in words (4 to 1,024), [9:0] base word. The two low bits of size and base are 0. Reset: enable 1, base ``s R``, size ``R``, with ``R = floor(1024 / SERVICES)`` rounded down to a multiple of 4 (64 at 16 services).
 0x0440 + s                STORE_FILL  R      [15:0] fill of service ``s`` in bytes.
 0x0480                    LOOP_SCALE  RW     [19:0] ``K``. Reset ``round(2^24 x SERVICES x 850 / (3824 x 1475))``, 40,453 at 16 services.
@@ -113,6 +116,8 @@ address                   name        access bits and reset value
 
 Top registers (node 4)
 ----------------------
+
+A write to a read-only register is answered without error and changes nothing.
 
 ======= ============ ====== ==========================================
 address name         access bits and reset value
@@ -137,16 +142,16 @@ ring write to a counter in a cycle in which it counts  The write wins: the count
 write of 1 to COMMIT in the activation cycle           The activation happens, and the write arms a new one at the next multiframe start.
 shadow write in the activation cycle                   An ``SVC_CFG`` write lands in the shadow only, and the activation copies the shadow as it was before the write. A map write holds the activation, as below.
 MAP_FILL and the shadow map                            A fill is one access, and no other access reaches the line side until it is answered. An armed activation is held while a ``MAP_FILL`` or ``MAP_ROW`` write is performed and takes place at the next multiframe start, so it takes the whole write.
-STORE_CFG write                                        Empties the region: both pointers move to the new base and the fill reads 0, so words stored before are discarded. Disable the service on the line side, commit and wait until STORE_FILL reads 0 first, so that nothing is lost.
-service enabled at a multiframe start                  Its partial word, chunk count and accumulator are cleared; bytes left from earlier use are discarded.
+STORE_CFG write                                        Empties the region: both pointers move to the new base and the fill reads 0, so words stored before are discarded. Disable the service on the line side, commit and wait until STORE_FILL reads 0 first, so that no word is lost. The bytes of its last partial word, up to 15, are discarded.
+service's enable changes from 0 to 1 at an activation  Its partial word, chunk count and accumulator are cleared; bytes left from earlier use are discarded.
 due event for a service with an empty store            Dropped and counted in DUE_DROPS.
-full due queue (32 events)                              The new event is dropped and counted in DUE_DROPS.
+32 due events that the builder has not begun           A new event is dropped and counted in DUE_DROPS.
 full region                                            The word is dropped and counted in LOSS_COUNT.
 line word in the first cycles after a line reset       Ignored up to the second edge after the port rises, accepted from the third. The aligner starts in hunt.
 ring access during a core reset                        Answered with an error.
 line-domain ring access during a line reset            Answered with an error when it starts or is still waiting while either side of the handshake is in reset, or within 8 core cycles after both sides have left it; a write may be lost and must be repeated.
 read of a counter while it counts                      Returns the value that the counter had in the line or core cycle in which the access executes.
-loss of frame on the edge at which a line reset acts  Not counted: the reset takes the aligner to hunt. A loss on the edge before is counted.
+loss of frame on the edge at which a line reset acts   Not counted: the reset takes the aligner to hunt. A loss on the edge before is counted.
 request after a ring reset, old access still draining  Waits until the abandoned access has drained from the chain, then is served.
 ring request before the previous answer has been sent  Ignored, not answered.
 ring request in the first cycles after a ring reset    Ignored up to the second edge after the port rises, accepted from the third.

@@ -65,7 +65,8 @@ services at or above ``SERVICES`` are ignored.
 Cn is the number of data bytes that the service carries in the next
 multiframe. The value received anywhere in multiframe ``m`` takes effect at the
 start of multiframe ``m+1``. Until a first value is received after an
-alignment, Cn is 0.
+alignment, Cn is 0. Out of frame, every service's Cn in use is 0 and its
+received value is cleared.
 
 Sub-slots and the map
 ~~~~~~~~~~~~~~~~~~~~~
@@ -108,13 +109,13 @@ Alignment
 =========== ================================================================
 state       rule
 =========== ================================================================
-hunt        The signal is searched at every offset of every word. When found at offset ``o``, the aligner goes to presync at that offset.
+hunt        The signal is searched at every offset of every word. When found at offset ``o``, the aligner goes to presync at that offset. After a failed check, the hunt takes only a signal that starts in a later word than the position checked.
 presync     The signal must be found again 956 words later at offset ``o``. If so, in frame; otherwise hunt.
 in frame    Payload is delivered. The signal is checked once a frame. Five missed frames in a row return to hunt.
 =========== ================================================================
 
-Only frames received in the in-frame state are demapped. A line reset returns
-the aligner to hunt.
+A frame is demapped when the check at its start leaves the aligner in frame.
+A line reset returns the aligner to hunt.
 
 From release 1.1, each move from in frame to hunt after five missed frames is a
 loss of frame and is counted in ``LOF_COUNT``, one line cycle after the move.
@@ -145,8 +146,8 @@ four words in all.
 
 A service's partial word, chunk count and accumulator are cleared:
 
-- when its enable becomes active (set) at a multiframe start, so leftover
-  bytes of an earlier use of the service number are discarded;
+- when its enable changes from 0 to 1 at an activation, so leftover bytes of
+  an earlier use of the service number are discarded;
 - by a line reset, and by a core reset, which reaches the line domain through
   its own synchronizer.
 
@@ -162,9 +163,10 @@ active together in one cycle, and ``COMMIT`` reads 0 again. The sub-slot count o
 hardware from the shadow map, so it always matches it.
 
 The line-side configuration is reset by ``core_rst_n`` synchronized into the
-line domain, and survives a line reset. ``LINE_STATUS`` follows the aligner,
-which a core reset leaves running. ``CN_ERRORS`` and ``LINE_DROPS`` are cleared
-by either reset, and ``LOF_COUNT`` by the core reset alone, so it keeps its
+line domain, and survives a line reset. The in-frame bit of ``LINE_STATUS``
+follows the aligner, which a core reset leaves running. ``CN_ERRORS`` and
+``LINE_DROPS`` are cleared by either reset, and ``LOF_COUNT`` by the core reset
+alone, so it keeps its
 value through a line reset. Each counter is held at 0 while a reset that clears
 it lasts, and nothing is counted in that time. Its reset values are in
 the interface (``doc/interface.rst``): every sub-slot is allocated in turn to the services
@@ -259,7 +261,8 @@ at 16 services (80,906 at 32) and is the reset value. The proportional term ``4e
 rate by 1/64 byte a visit for each byte of fill error, so the fill settles at
 ``G`` plus the residual error of ``K``. The core's copy of each service's Cn
 comes from the line side over the status handshake and follows a change
-within about 2 us.
+within about 2 us. While a line reset lasts, the copy keeps its values. A core
+reset clears it.
 
 Two containers due in a visit cover one service carrying the whole line: 850
 MHz x 16 bytes is 73.9 million containers a second, one every 20 core cycles,
@@ -271,10 +274,11 @@ OSU builder
 ``chan_build`` serves the due events in the order in which they were made.
 For a due service with fill ``F`` bytes the container carries
 ``N = min(184, F)`` payload bytes. If ``N`` is 0 the due event is dropped and
-counted in ``DUE_DROPS``; so is an event that finds the queue of 32 due
-events full. Services of equal rate keep their phases close together, so up
-to one due event per service can arrive within one visit round, and the queue
-holds two rounds of them at 16 services. ``N`` is always a multiple of 8.
+counted in ``DUE_DROPS``. The queue holds 32 events that the builder has not
+begun, and an event that arrives while 32 such events wait is dropped and
+counted in the same way. Services of equal rate keep their phases close
+together, so up to one due event per service can arrive within one visit
+round, and the queue holds two rounds of them at 16 services. ``N`` is always a multiple of 8.
 
 Container format (192 bytes, 12 beats of 16 bytes):
 
@@ -351,7 +355,9 @@ toggle with held data and gets the result back by an acknowledge toggle. It
 serves the top's own registers itself and sends the others around the
 core-domain chain, which runs from the master through ``u_chan0`` to
 ``u_chan3`` and back. On the chain a packet is 7 bytes in consecutive cycles
-with ``node_*_frame`` at 1, in the request's format. Command bit 2 marks an
+with ``node_*_frame`` at 1, in the request's format. The master sends no chain
+packet before the third core edge after the core reset is released, and the
+outcome of a packet that starts earlier is free. Command bit 2 marks an
 answered packet and bit 1 an error. A partition node that receives an
 unanswered packet whose node field is 0 performs the access and sends the
 answer on with bit 2 set and the read data in the data bytes. It passes any
@@ -386,7 +392,7 @@ own copies release within two line cycles of the ports.
 reset alone     what it does
 =============== ==============================================================
 ``lineN_rst_n`` Channel N's aligner returns to hunt and its demap state is cleared. The line-side configuration and ``LOF_COUNT`` are kept, ``CN_ERRORS`` and ``LINE_DROPS`` are cleared. Both pointers of the channel's crossing are held at zero. Line-domain ring accesses of the channel are answered with an error. Traffic resumes after realignment without reconfiguration.
-``core_rst_n``  The core side of every channel and the top is cleared: store pointers, loop state (taken as zero), builders, merge, ring master's core side, registers. The line sides keep their alignment, but their configuration and counters (``LOF_COUNT`` included) return to their reset values and their demap state is cleared. Words completed meanwhile are dropped. Only those dropped in the 10 line cycles after the line side's copy of the reset is released are counted in ``LINE_DROPS``, which is held at 0 before. A ring access that meets the reset is answered with an error.
+``core_rst_n``  The core side of every channel and the top is cleared: store pointers, loop state (taken as zero), builders, merge, ring master's core side, registers. The line sides keep their alignment, but their configuration and counters (``LOF_COUNT`` included) return to their reset values and their demap state is cleared. Every service's Cn in use is 0 until the next multiframe start, and the received values are kept. Words completed meanwhile are dropped. Only those dropped in the 10 line cycles after the line side's copy of the reset is released are counted in ``LINE_DROPS``, which is held at 0 before. A ring access that meets the reset is answered with an error.
 ``ref_rst_n``   The counter returns to 0, ``ref_time`` is frozen in core and follows the count again as described above.
 ``ring_rst_n``  The ring interface abandons the access in flight; no answer is sent for it. The core side finishes it, and its result is discarded. A request made after the reset waits until the abandoned access has drained from the chain, and is then served.
 ``xc_clk``      The pass-through bus has no reset.
