@@ -1263,6 +1263,140 @@ module iwf_tb;
     check_counts();
   endtask
 
+  // Count due events that the core's copy of Cn makes
+  // With LOOP_TARGET at 0 and an empty store, each visit adds floor(Cn K / 256) to the phase and every
+  // due event is dropped, so DUE_DROPS grows at the rate of the Cn values that the copy holds.
+  function automatic real copy_drop_rate(logic [15:0] cn [MAX_SERVICES], output int rated);
+    real per_visit = 0.0;
+    rated = 0;
+    for (int s = 0; s < services; s++) begin
+      longint rate = (longint'(cn[s]) * loop_scale_reset(services)) / 256;
+      per_visit += real'(rate) / (real'(PAYLOAD_BYTES) * 65536.0);
+      rated += cn[s] != 0;
+    end
+    return per_visit / (services * core_period);
+  endfunction
+
+  task automatic read_cn_in_use(int n, output logic [15:0] cn [MAX_SERVICES]);
+    logic [31:0] value;
+    for (int s = 0; s < MAX_SERVICES; s++) begin
+      cn[s] = '0;
+    end
+    for (int s = 0; s < services; s++) begin
+      read_register(n, SVC_CN + s, value);
+      cn[s] = value[15:0];
+    end
+  endtask
+
+  // Read DUE_DROPS and note the span of the access
+  task automatic sample_drops(int n, output int unsigned count, output real start_ns, output real end_ns);
+    logic [31:0] value;
+    start_ns = $realtime;
+    read_register(n, DUE_DROPS, value);
+    end_ns = $realtime;
+    count = value[15:0];
+  endtask
+
+  // Compare the drops between two reads with a rate
+  // Each service with a rate may gain or lose one event to its phase, and each read may have sampled
+  // anywhere in its access.
+  task automatic check_drop_rate(int n, string what, real rate, int rated, real span_ns);
+    int unsigned first;
+    int unsigned last;
+    real first_start;
+    real first_end;
+    real last_start;
+    real last_end;
+    real expected;
+    real margin;
+    sample_drops(n, first, first_start, first_end);
+    #(span_ns);
+    sample_drops(n, last, last_start, last_end);
+    expected = rate * ((last_start + last_end) - (first_start + first_end)) / 2.0;
+    margin = 2.0 * rated + 1.0 + rate * ((first_end - first_start) + (last_end - last_start)) / 2.0;
+    $display("[%0.3f ns] channel %0d %s: %0d due events dropped in %0.0f ns, %0.1f +- %0.1f expected", $realtime, n,
+             what, last - first, (last_start + last_end - first_start - first_end) / 2.0, expected, margin);
+    if (real'(last - first) < expected - margin || real'(last - first) > expected + margin) begin
+      fail($sformatf("channel %0d %s: %0d due events dropped, expected %0.1f +- %0.1f from the core's copy of Cn",
+                     n, what, last - first, expected, margin));
+    end
+  endtask
+
+  task automatic run_cn_copy_in_reset();
+    int n = 1;
+    int first;
+    int number;
+    int rated;
+    real rate;
+    logic [15:0] cn [MAX_SERVICES];
+    plan_half_all();
+    for (int s = 0; s < services; s++) begin
+      far_end[n].cn_jitter[s] = 0;
+    end
+    write_register(n, LOOP_TARGET, 32'd0);
+    configuration_done();
+    check_aligned();
+    wait_multiframe(n, 1);
+    #200.0;
+    progress();
+
+    // Hold a line reset and expect the rates of the Cn in use before it
+    read_cn_in_use(n, cn);
+    rate = copy_drop_rate(cn, rated);
+    first = far_end[n].multiframe + 1;
+    wait_position(n, far_end[n].frame_number(first, 0), 10);
+    hold_line_reset(n);
+    $display("[%0.3f ns] line %0d reset with %0d services at a Cn above 0", $realtime, n, rated);
+
+    // Let the store drain
+    #1200.0;
+    check_drop_rate(n, "in the line reset", rate, rated, 2500.0);
+
+    // Release the line and expect no rate while its Cn in use is 0
+    // The release comes before frame 3 of the next multiframe, so the line is in frame from a multiframe
+    // start and every service carries data again within three multiframes of the reset, as the
+    // container checker allows.
+    number = far_end[n].frame_number(first + 1, 3);
+    release_line(n, number, 2);
+    $display("[%0.3f ns] line %0d released before frame %0d", $realtime, n, number);
+    #2200.0;
+    check_drop_rate(n, "after the line reset", 0.0, 0, 2500.0);
+    if (far_end[n].frames >= number + 5) begin
+      fail($sformatf("line %0d: drops read after the Cn of frame %0d took effect", n, number + 5));
+    end
+
+    // Read the Cn received after the alignment
+    wait_position(n, number + 5, 200);
+    read_cn_in_use(n, cn);
+    rate = copy_drop_rate(cn, rated);
+    if (rated != services) begin
+      fail($sformatf("line %0d: %0d services at a Cn above 0 after the realignment", n, rated));
+    end
+
+    // Reset the core inside a second line reset and expect the copy cleared
+    first = far_end[n].multiframe + 1;
+    wait_position(n, far_end[n].frame_number(first, 0), 10);
+    hold_line_reset(n);
+    $display("[%0.3f ns] line %0d reset again", $realtime, n);
+    #1200.0;
+    check_drop_rate(n, "in the second line reset", rate, rated, 2000.0);
+    hold_core_reset();
+    #20.0;
+    release_core_reset();
+    write_register(n, LOOP_TARGET, 32'd0);
+    $display("[%0.3f ns] core reset inside the line reset", $realtime);
+    check_drop_rate(n, "after the core reset", 0.0, 0, 2000.0);
+    release_line(n, far_end[n].frame_number(first + 1, 3), 2);
+
+    // Check traffic resumed
+    wait_position(n, far_end[n].frame_number(first + 3, 1), 0);
+    progress();
+    check_drained(2500.0);
+    progress();
+    check_no_loss();
+    check_counts();
+  endtask
+
   task automatic run_reassign();
     iwf_map next;
     int first = 5;
@@ -2666,6 +2800,7 @@ module iwf_tb;
       "lof_line_reset": run_lof_line_reset();
       "store_cfg_in_container": run_store_cfg_in_container();
       "map_fill_activation": run_map_fill_activation();
+      "cn_copy_in_reset": run_cn_copy_in_reset();
       default: fail($sformatf("unknown run %s", test));
     endcase
     finish();
