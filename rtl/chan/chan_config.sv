@@ -340,7 +340,6 @@ module chan_config #(
     if (!access_rst_n) begin
       state <= IDLE;
       cfg_ack_toggle <= request;
-      cfg_rdata <= '0;
       cfg_err <= 1'b1;
     end else begin
       case (state)
@@ -360,7 +359,6 @@ module chan_config #(
           end else begin
             state <= IDLE;
             cfg_ack_toggle <= request;
-            cfg_rdata <= (access_write || access_error) ? '0 : read_data;
             cfg_err <= access_error;
           end
         end
@@ -372,10 +370,19 @@ module chan_config #(
         default: begin
           state <= IDLE;
           cfg_ack_toggle <= request;
-          cfg_rdata <= '0;
           cfg_err <= 1'b0;
         end
       endcase
+    end
+  end
+
+  // Take the read data without a reset
+  // The node passes it on only for a read answered without error, so neither reset nor error has
+  // to clear it. Cleared by the line reset, it put the reset port's bypass in front of the whole
+  // read multiplexer.
+  always_ff @(posedge line_clk) begin
+    if (state == EXECUTE) begin
+      cfg_rdata <= read_data;
     end
   end
 
