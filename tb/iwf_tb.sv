@@ -137,7 +137,7 @@ module iwf_tb;
 
   // Throughput window
   bit window_open = 1'b0;
-  int window_length = 20000;
+  int window_length = 5 * 4 * FRAME_WORDS;
   int window_words [CHANNELS];
   logic [127:0] window_record [CHANNELS][$];
   localparam int FILL_SPAN = 2048;
@@ -837,8 +837,8 @@ module iwf_tb;
     write_register(channel, MAP_FILL, word);
   endtask
 
-  // Plan Cn in two steps, half from multiframe `first` and all from the next. The core's copy of Cn follows
-  // a change only after up to 2 us, so a full step at once could overflow a region.
+  // Plan Cn in two steps, half from multiframe `first` and all from the next, a few bytes below capacity on
+  // every third service
   task automatic plan_ramp(int channel, iwf_map map, int first);
     for (int s = 0; s < services; s++) begin
       int capacity = 4 * SUBSLOT_CHUNKS * map.slots(s);
@@ -887,68 +887,70 @@ module iwf_tb;
     end
   endtask
 
+  // Multiframes at which every workload service steps its Cn
+  localparam int FULL_FROM_EMPTY = 2;
+  localparam int HALF_FROM = 3;
+  localparam int FULL_FROM_HALF = 5;
+
+  function automatic int full_cn(int channel, int service);
+    return 4 * SUBSLOT_CHUNKS * far_end[channel].map.slots(service);
+  endfunction
+
+  // Check the Cn in use on one service of every line
+  task automatic check_workload_cn(int which, bit full);
+    for (int c = 0; c < CHANNELS; c++) begin
+      wait_multiframe(c, which);
+    end
+    #300.0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      int s = (4 * c + 3) % services;
+      check_register(c, SVC_CN + s, full ? full_cn(c, s) : full_cn(c, s) / 2, 32'hFFFF);
+    end
+    $display("[%0.3f ns] multiframe %0d: Cn at %s load", $realtime, which, full ? "full" : "half");
+  endtask
+
+  // Read the drop counters of every line
+  task automatic report_drops();
+    logic [31:0] loss;
+    logic [31:0] due;
+    for (int c = 0; c < CHANNELS; c++) begin
+      read_register(c, LOSS_COUNT, loss);
+      read_register(c, DUE_DROPS, due);
+      $display("[%0.3f ns] channel %0d: LOSS_COUNT %0d, DUE_DROPS %0d", $realtime, c, loss[15:0], due[15:0]);
+      if (loss[15:0] != 0) begin
+        fail($sformatf("channel %0d: LOSS_COUNT %0d, expected 0", c, loss[15:0]));
+      end
+    end
+  endtask
+
   task automatic run_workload();
-    iwf_map maps [CHANNELS];
-    int big_row [CHANNELS] = '{0, 60, 30, 45};
-    int region = region_reset(services);
-    int unused = 256 / region - 1;
     longint offered = 0;
     longint good = 0;
 
-    // Map one big service and many little ones. The big service also takes the regions of the `unused`
-    // services next to it, which get no sub-slot, so that it rides out the lag of the core's Cn.
+    // Step every service of the reset configuration from empty to full load, to half, and to full again
     for (int c = 0; c < CHANNELS; c++) begin
-      int big = c % 2 == 0 ? 0 : services - 1;
-      int little = c % 2 == 0 ? unused + 1 : 0;
-      int first = big_row[c];
-      int last = first + 58;
-      maps[c] = new(services);
-      void'(maps[c].fill(map_fill_word(1, big, 1, first, last)));
-      if (first > 0) begin
-        void'(maps[c].fill(map_fill_word(1, little, services - 1 - unused, 0, first - 1)));
+      for (int s = 0; s < services; s++) begin
+        far_end[c].set_cn(s, full_cn(c, s), FULL_FROM_EMPTY);
+        far_end[c].set_cn(s, full_cn(c, s) / 2, HALF_FROM);
+        far_end[c].set_cn(s, full_cn(c, s), FULL_FROM_HALF);
       end
-      if (last < MAP_ROWS - 1) begin
-        void'(maps[c].fill(map_fill_word(1, little, services - 1 - unused, last + 1, MAP_ROWS - 1)));
-      end
-      far_end[c].switch_map(maps[c], 2);
-      plan_ramp(c, maps[c], 2);
-    end
-
-    // Configure every partition
-    for (int c = 0; c < CHANNELS; c++) begin
-      int big = c % 2 == 0 ? 0 : services - 1;
-      int little = c % 2 == 0 ? unused + 1 : 0;
-      int first = big_row[c];
-      int last = first + 58;
-      write_register(c, MAP_FILL, map_fill_word(1, big, 1, first, last));
-      if (first > 0) begin
-        write_register(c, MAP_FILL, map_fill_word(1, little, services - 1 - unused, 0, first - 1));
-      end
-      if (last < MAP_ROWS - 1) begin
-        write_register(c, MAP_FILL, map_fill_word(1, little, services - 1 - unused, last + 1, MAP_ROWS - 1));
-      end
-      write_register(c, STORE_CFG + big, store_cfg_word(1, c % 2 == 0 ? 0 : (services - 1 - unused) * region,
-                                                         (unused + 1) * region));
     end
     check_aligned();
-    commit_at(0, CHANNELS - 1, 2);
-    $display("[%0.3f ns] configuration done", $realtime);
-    wait_multiframe(3, 2);
-    #300.0;
-    for (int c = 0; c < CHANNELS; c++) begin
-      check_activation(c);
-      check_register(c, SVC_SLOTS + (c % 2 == 0 ? 0 : services - 1), 236, 32'h1FF);
-    end
 
-    // Open the window
-    wait_multiframe(0, 3);
-    #1500.0;
+    // Open the window on empty stores. Its first FILL_SPAN words must end before the first step.
+    wait_multiframe(0, FULL_FROM_EMPTY - 1);
+    #1800.0;
     progress();
     window_open = 1'b1;
     $display("[%0.3f ns] window opens for %0d line cycles", $realtime, window_length);
+
+    // Follow the steps
+    check_workload_cn(FULL_FROM_EMPTY, 1'b1);
+    check_workload_cn(HALF_FROM, 1'b0);
+    check_workload_cn(FULL_FROM_HALF, 1'b1);
     while (window_words[0] < window_length || window_words[1] < window_length ||
            window_words[2] < window_length || window_words[3] < window_length) begin
-      #5000.0;
+      #2000.0;
       progress();
     end
     $display("[%0.3f ns] window closed", $realtime);
@@ -970,7 +972,7 @@ module iwf_tb;
       #5000.0;
       progress();
     end
-    check_no_loss();
+    report_drops();
     check_counts();
 
     // Count delivered window words
