@@ -50,8 +50,8 @@ run that covers it. Test runs are the runs of the top-level testbench
    * - DR-7
      - Bytes still stored at the window's end counted as lost cap a correct design near 981; a slow overflow escapes a 23.5 us window; Cn at capacity never exercises justification.
      - medium
-     - Only words offered in the window are judged, traffic runs at least 10 us after it, a run fails on a loss count or on a fill that grows by more than two containers, and the workload keeps Cn below capacity on some services.
-     - run ``workload``, which prints ``FIGURE throughput_permille``
+     - Only words offered in the window are judged, traffic runs at least 10 us after it, a run fails on a loss count or on a fill that grows by more than two containers, the window holds a step of every service to full load from empty stores and one from half load, and ``whole_line`` keeps Cn below capacity on some services.
+     - runs ``workload``, which prints ``FIGURE throughput_permille``, and ``whole_line``
    * - DR-8
      - M5 and M7 are both vertical in ASAP7, so M5 straps over the macros cannot reach the M7 grid.
      - medium

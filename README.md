@@ -64,7 +64,7 @@ that `signoff run --record` wrote, which the release runs matched within 2%.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, four lines at full load | at least 1000 permille | 1000 | bench `workload`, signoff-13 and signoff-14 |
+| Throughput, four lines stepped to full load from empty and from half load | at least 1000 permille | 1000 | bench `workload`, signoff-13 and signoff-14 |
 | Bench runs on the RTL, both levels | all pass | 10 of 10 | signoff-13, signoff-14 |
 | RTL lines and branches covered | 90% each | 98.3% and 97.2% (partition), 98.5% and 97.6% (top) | signoff-13, signoff-14 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 27 and 19 (partition), 29 and 19 (top) | signoff-13, signoff-14 |
