@@ -956,14 +956,29 @@ module iwf_tb;
     $display("[%0.3f ns] window closed", $realtime);
 
     // Check fill growth
+    // Report one failure per channel, so that the run still reaches its counters and its figure within the
+    // failure limit when every service grows.
     for (int c = 0; c < CHANNELS; c++) begin
+      int grown = 0;
+      int worst = 0;
+      longint worst_open = 0;
+      longint worst_close = 0;
       for (int s = 0; s < services; s++) begin
         longint open = fill_at_open[c][s] / (FILL_SPAN / FILL_STEP);
         longint close = fill_at_close[c][s] / (FILL_SPAN / FILL_STEP);
         if (close - open > 2 * PAYLOAD_BYTES) begin
-          fail($sformatf("channel %0d service %0d: average fill grew from %0d to %0d bytes across the window", c,
-                         s, open, close));
+          if (grown == 0 || close - open > worst_close - worst_open) begin
+            worst = s;
+            worst_open = open;
+            worst_close = close;
+          end
+          grown++;
         end
+      end
+      if (grown > 0) begin
+        fail({$sformatf("channel %0d: average fill grew by more than %0d bytes across the window on %0d of %0d services",
+                        c, 2 * PAYLOAD_BYTES, grown, services),
+              $sformatf(", most on service %0d from %0d to %0d bytes", worst, worst_open, worst_close)});
       end
     end
 
