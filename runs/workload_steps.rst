@@ -1,0 +1,85 @@
+Workload with load steps
+========================
+
+Until ``4d47f6d`` the ``workload`` run raised every Cn in two steps, half and
+then full, and gave its large service the regions of the idle services next
+to it. No store ever saw a whole step to full load, so the run could not see
+words lost after one, and its 1000 permille said nothing about that case.
+
+The run now keeps the reset configuration (16 services, regions of 64 words)
+and plans every service of every line the same way: Cn 0 up to multiframe 1,
+``4P`` from multiframe 2, ``2P`` from 3 and ``4P`` again from 5. The window
+of 19,120 line cycles opens 1.8 us into multiframe 1, on empty stores, and
+closes about 6 us after the second step, so both steps to full load are
+judged. A loss count still fails the run, and the run prints ``LOSS_COUNT``
+and ``DUE_DROPS`` of every channel.
+
+Result on the RTL of ``840e480``
+--------------------------------
+
+The run fails in both simulators. In sign-off's Verilator build it drops
+words after the step from half load, and fails 16 checks:
+
+::
+
+   [27310.518 ns] ERROR channel 3 service 5: payload byte 104: byte 47, expected 97 (stream index 10272 of 10688 sent, word base 0)
+   [30730.229 ns] ERROR channel 0: average fill grew by more than 368 bytes across the window on 14 of 16 services, most on service 13 from 0 to 794 bytes
+   [41026.229 ns] channel 0: LOSS_COUNT 20, DUE_DROPS 322
+   [41330.229 ns] channel 1: LOSS_COUNT 11, DUE_DROPS 231
+   [41634.229 ns] channel 2: LOSS_COUNT 5, DUE_DROPS 142
+   [41938.229 ns] channel 3: LOSS_COUNT 5, DUE_DROPS 116
+   FIGURE throughput_permille 957
+
+The simulator named in ``tools/README.rst`` drops words after both steps, the
+first ones about 4 us after the step from empty stores, and fails 14 checks:
+
+::
+
+   [14151.894 ns] ERROR channel 1 service 4: payload byte 104: byte 00, expected d5 (stream index 2864 of 3328 sent, word base 0)
+   [28522.104 ns] ERROR channel 3 service 4: payload byte 96: byte 9e, expected ae (stream index 11216 of 11724 sent, word base 0)
+   [41018.229 ns] channel 0: LOSS_COUNT 14, DUE_DROPS 71
+   [41322.229 ns] channel 1: LOSS_COUNT 3, DUE_DROPS 49
+   [41626.229 ns] channel 2: LOSS_COUNT 20, DUE_DROPS 323
+   [41930.229 ns] channel 3: LOSS_COUNT 9, DUE_DROPS 192
+   FIGURE throughput_permille 817
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Throughput
+     - Simulated
+     - Verilator time
+   * - ``workload`` before ``4d47f6d``
+     - pass
+     - 1000 permille
+     - 52.6 us
+     - 6.2 s
+   * - ``workload`` now
+     - fail
+     - 957 permille (817 in the other simulator)
+     - 42.7 us
+     - 5.1 s
+
+Times are for the run alone on one core. Under sign-off at the top (``-j 2``)
+all twelve runs took 48 s before and 41 s after. Sign-off's bench check took
+no throughput figure from the failing run.
+
+Half load is exactly ``2P``. In the simulator of ``tools/``, a scratch run
+with half load at ``2P - (s mod 3)`` and no step from empty lost no word
+after the step to full load and printed 1000 permille, while the same run at
+``2P`` lost words on every channel.
+
+Open
+----
+
+- The run has not been seen to pass, because no mended loop was at hand.
+  It is listed in ``signoff/pending`` until it passes.
+- At the partition, sign-off's coverage and mutant checks stop with an error
+  while the run fails. The other eleven runs alone reach 98.3% of lines and
+  97.3% of branches there and catch 27 of 30 mutants and 19 of 20 in control
+  logic, which the new run can only raise. The top was not measured.
+- The goals check of the top finds no throughput figure while the run fails.
+- ``DUE_DROPS`` is printed but not judged, because the specification allows
+  a due event to find an empty store, for example after a step down.
