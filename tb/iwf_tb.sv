@@ -2271,7 +2271,7 @@ module iwf_tb;
   endtask
 
   // Read LOF_COUNT through a line reset, the node taking the request `early` core cycles before its first cycle
-  // out of the hold that follows the reset. The hold ends 10 core edges after the first one that sees the port
+  // out of the hold that follows the reset. The hold ends 12 core edges after the first one that sees the port
   // released.
   task automatic read_lof_after_line_reset(int n, int early);
     bit error;
@@ -2281,7 +2281,7 @@ module iwf_tb;
     int unsigned count = lof[n].count;
     hold_line_reset(n);
     toggle = ring_edge_after(now_ps() + 70000);
-    release_at = node_start(n, toggle) - (10 - early) * core_ps() - core_ps() / 2;
+    release_at = node_start(n, toggle) - (12 - early) * core_ps() - core_ps() / 2;
     fork
       begin
         #((release_at - now_ps()) / 1000.0);

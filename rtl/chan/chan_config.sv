@@ -5,6 +5,7 @@ module chan_config #(
 ) (
   input  logic                      line_clk,
   input  logic                      line_rst_n,
+  input  logic                      line_held_n,
   input  logic                      cfg_rst_n,
   input  logic                      scan_en,
 
@@ -47,8 +48,14 @@ module chan_config #(
   } access_state_t;
 
   logic access_rst_n;
+  logic write_rst_n;
 
   assign access_rst_n = line_rst_n && cfg_rst_n;
+
+  // Gate the writes on the held copy of the line reset
+  // The settings, the map and LOF_COUNT survive a line reset, so a line reset that falls just
+  // before an edge must not decide whether they are written.
+  assign write_rst_n = line_held_n && cfg_rst_n;
 
   // Synchronize the request
   logic request;
@@ -119,7 +126,7 @@ module chan_config #(
   logic clear_line_drops;
   logic clear_lof_count;
 
-  assign perform = access_rst_n && state == EXECUTE && access_write;
+  assign perform = write_rst_n && state == EXECUTE && access_write;
   assign write_commit = perform && is_commit && access_data[0];
   assign write_setting = perform && is_svc_cfg;
   assign clear_cn_errors = perform && is_cn_errors;
@@ -142,7 +149,7 @@ module chan_config #(
   assign row_used = access_data[31-8*fill_chunk];
   assign row_service = access_data[29-8*fill_chunk -: 6];
   assign entry_value = is_map_fill ? {access_data[31], access_data[29:24] + fill_step} : {row_used, row_service};
-  assign entry_write = access_rst_n && state == FILL;
+  assign entry_write = write_rst_n && state == FILL;
 
   always_ff @(posedge line_clk) begin
     if (state == EXECUTE) begin

@@ -5,6 +5,7 @@ module chan_line #(
 ) (
   input  logic                      line_clk,
   input  logic                      line_rst_n,
+  input  logic                      line_held_n,
   input  logic                      cfg_rst_n,
   input  logic                      scan_en,
   input  logic [127:0]              line_data,
@@ -69,6 +70,7 @@ module chan_line #(
   ) u_config (
     .line_clk        (line_clk),
     .line_rst_n      (line_rst_n),
+    .line_held_n     (line_held_n),
     .cfg_rst_n       (cfg_rst_n),
     .scan_en         (scan_en),
     .in_frame        (in_frame),

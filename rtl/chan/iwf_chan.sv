@@ -51,6 +51,9 @@ module iwf_chan #(
   logic                      line_reset_n;
   logic                      cfg_reset_n;
   logic                      line_reset_core_n;
+  logic                      line_held_n;
+  logic                      line_held_core_n;
+  logic                      node_hold;
   logic                      core_hold;
   logic                      line_hold;
 
@@ -120,28 +123,32 @@ module iwf_chan #(
     .clk      (core_clk),
     .rst_in_n (core_rst_n),
     .scan_mode(scan_mode),
-    .rst_out_n(core_reset_n)
+    .rst_out_n(core_reset_n),
+    .held_n   ()
   );
 
   lib_reset_sync u_line_reset (
     .clk      (line_clk),
     .rst_in_n (line_rst_n),
     .scan_mode(scan_mode),
-    .rst_out_n(line_reset_n)
+    .rst_out_n(line_reset_n),
+    .held_n   (line_held_n)
   );
 
   lib_reset_sync u_core_reset_line (
     .clk      (line_clk),
     .rst_in_n (core_rst_n),
     .scan_mode(scan_mode),
-    .rst_out_n(cfg_reset_n)
+    .rst_out_n(cfg_reset_n),
+    .held_n   ()
   );
 
   lib_reset_sync u_line_reset_core (
     .clk      (core_clk),
     .rst_in_n (line_rst_n),
     .scan_mode(scan_mode),
-    .rst_out_n(line_reset_core_n)
+    .rst_out_n(line_reset_core_n),
+    .held_n   (line_held_core_n)
   );
 
   // Hold the crossings past either reset
@@ -164,12 +171,25 @@ module iwf_chan #(
     .hold        (line_hold)
   );
 
+  // Hold the node on the held copy of the line reset
+  // The node's registers are not cleared by the line reset, so its hold must not change between
+  // core edges. It releases two core cycles after the crossing's hold.
+  chan_cross_hold #(
+    .CYCLES(8)
+  ) u_node_hold (
+    .clk         (core_clk),
+    .own_reset_n (core_reset_n),
+    .peer_reset_n(line_held_core_n),
+    .hold        (node_hold)
+  );
+
   // Line side
   chan_line #(
     .SERVICES(SERVICES)
   ) u_line (
     .line_clk      (line_clk),
     .line_rst_n    (line_reset_n),
+    .line_held_n   (line_held_n),
     .cfg_rst_n     (cfg_reset_n),
     .scan_en       (scan_en),
     .line_data     (line_data),
@@ -334,7 +354,7 @@ module iwf_chan #(
   ) u_node (
     .clk               (core_clk),
     .reset_n           (core_reset_n),
-    .hold              (core_hold),
+    .hold              (node_hold),
     .node_in_data      (node_in_data),
     .node_in_frame     (node_in_frame),
     .node_out_data     (node_out_data),
