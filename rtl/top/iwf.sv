@@ -53,9 +53,10 @@ module iwf (
   logic                ref_reset_n;
   logic                ring_reset_n;
   /* verilator lint_on SYNCASYNCNET */
-  logic                ref_reset_core_n;
   logic                ring_reset_core_n;
-  logic                core_reset_ring_n;
+  logic                ref_held_core_n;
+  logic                ring_held_core_n;
+  logic                core_held_ring_n;
   logic [11:0]         unused_top_scan_in;
 
   logic [3:0][3:0]     es_ce;
@@ -94,42 +95,48 @@ module iwf (
     .clk      (core_clk),
     .rst_in_n (core_rst_n),
     .scan_mode(scan_mode),
-    .rst_out_n(core_reset_n)
+    .rst_out_n(core_reset_n),
+    .held_n   ()
   );
 
   lib_reset_sync u_ref_reset (
     .clk      (ref_clk),
     .rst_in_n (ref_rst_n),
     .scan_mode(scan_mode),
-    .rst_out_n(ref_reset_n)
+    .rst_out_n(ref_reset_n),
+    .held_n   ()
   );
 
   lib_reset_sync u_ref_reset_core (
     .clk      (core_clk),
     .rst_in_n (ref_reset_n),
     .scan_mode(scan_mode),
-    .rst_out_n(ref_reset_core_n)
+    .rst_out_n(),
+    .held_n   (ref_held_core_n)
   );
 
   lib_reset_sync u_ring_reset (
     .clk      (ring_clk),
     .rst_in_n (ring_rst_n),
     .scan_mode(scan_mode),
-    .rst_out_n(ring_reset_n)
+    .rst_out_n(ring_reset_n),
+    .held_n   ()
   );
 
   lib_reset_sync u_ring_reset_core (
     .clk      (core_clk),
     .rst_in_n (ring_reset_n),
     .scan_mode(scan_mode),
-    .rst_out_n(ring_reset_core_n)
+    .rst_out_n(ring_reset_core_n),
+    .held_n   (ring_held_core_n)
   );
 
   lib_reset_sync u_core_reset_ring (
     .clk      (ring_clk),
     .rst_in_n (core_reset_n),
     .scan_mode(scan_mode),
-    .rst_out_n(core_reset_ring_n)
+    .rst_out_n(),
+    .held_n   (core_held_ring_n)
   );
 
   // Channel 0
@@ -528,7 +535,7 @@ module iwf (
     .ref_reset_n     (ref_reset_n),
     .core_clk        (core_clk),
     .core_reset_n    (core_reset_n),
-    .ref_reset_core_n(ref_reset_core_n),
+    .ref_held_core_n (ref_held_core_n),
     .ref_time        (ref_time),
     .chan_ref_time   (chan_ref_time)
   );
@@ -537,10 +544,11 @@ module iwf (
   top_ring_master u_ring_master (
     .ring_clk         (ring_clk),
     .ring_reset_n     (ring_reset_n),
-    .core_reset_ring_n(core_reset_ring_n),
+    .core_held_ring_n (core_held_ring_n),
     .core_clk         (core_clk),
     .core_reset_n     (core_reset_n),
     .ring_reset_core_n(ring_reset_core_n),
+    .ring_held_core_n (ring_held_core_n),
     .ring_in_data     (ring_in_data),
     .ring_in_frame    (ring_in_frame),
     .ring_out_data    (ring_out_data),

@@ -5,7 +5,7 @@ module top_ref_time (
   input  logic             ref_reset_n,
   input  logic             core_clk,
   input  logic             core_reset_n,
-  input  logic             ref_reset_core_n,
+  input  logic             ref_held_core_n,
   output logic [31:0]      ref_time,
   output logic [3:0][31:0] chan_ref_time
 );
@@ -60,10 +60,10 @@ module top_ref_time (
   // Load a stable sample, then follow one step at a time
   // Only a step or a load is taken, because a sample equal to ref_time changes nothing.
   assign accept = loading ? sample_stable : sample == ref_time_next && !stepped;
-  assign take = ref_reset_core_n && accept;
+  assign take = ref_held_core_n && accept;
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n || !ref_reset_core_n) begin
+    if (!core_reset_n || !ref_held_core_n) begin
       loading <= 1'b1;
     end else if (accept) begin
       loading <= 1'b0;

@@ -3,10 +3,11 @@
 module top_ring_master (
   input  logic        ring_clk,
   input  logic        ring_reset_n,
-  input  logic        core_reset_ring_n,
+  input  logic        core_held_ring_n,
   input  logic        core_clk,
   input  logic        core_reset_n,
   input  logic        ring_reset_core_n,
+  input  logic        ring_held_core_n,
 
   input  logic [7:0]  ring_in_data,
   input  logic        ring_in_frame,
@@ -123,7 +124,7 @@ module top_ring_master (
         end
 
         RING_WAIT: begin
-          if (!core_reset_ring_n) begin
+          if (!core_held_ring_n) begin
             ring_error <= 1'b1;
             ring_out_frame <= 1'b1;
             ring_out_data <= 8'h03;
@@ -192,7 +193,9 @@ module top_ring_master (
   );
 
   // Take a new request
-  assign request_pending = ring_reset_core_n && request_sync != acknowledge_toggle;
+  // The core state and the send counter are not cleared by the ring reset, so they take its held
+  // copy. The acknowledge and the abandon flag are, and still take the prompt one.
+  assign request_pending = ring_held_core_n && request_sync != acknowledge_toggle;
   assign top_access = request_command[2:0] == 3'd4;
   assign is_read = request_command[4:3] == 2'b10;
 
