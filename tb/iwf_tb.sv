@@ -2735,6 +2735,117 @@ module iwf_tb;
     #60.0;
   endtask
 
+  // Resets that fall on the edge at which the core takes an access
+  // Each reset falls 30 ps before one of the core edges around the taking edge in turn. A simulation
+  // resolves every register on that edge alike, so these runs pass on the bench alone. The inside
+  // wrapper sets the values that a split edge leaves wherever a register's next state still depends
+  // on the reset's asynchronous assertion.
+  localparam longint SPLIT_LEAD_PS = 30;
+
+  task automatic wait_until_ps(longint t);
+    longint now = now_ps();
+    if (t > now) begin
+      #(real'(t - now) / 1000.0);
+    end
+  endtask
+
+  task automatic run_line_reset_split();
+    for (int k = -1; k <= 2; k++) begin
+      longint toggle = ring_edge_after(now_ps() + 10 * RING_PS);
+      longint fall = node_start(0, toggle) + k * core_ps() - SPLIT_LEAD_PS;
+      bit error;
+      logic [31:0] value;
+
+      // Read LINE_STATUS into the line reset
+      fork
+        ring_send_at(ring_request(OP_READ, 0, LINE_STATUS, '0), toggle, error, value);
+        begin
+          wait_until_ps(fall);
+          line_rst_n[0] = 1'b0;
+          osu_checker.line_reset(0, far_end[0].multiframe);
+        end
+      join
+      if (!error || value != 0) begin
+        fail($sformatf("LINE_STATUS read with the line reset %0d core edges from the node's start: error %0d, data %08h",
+                       k, error, value));
+      end
+      $display("[%0.3f ns] line 0 reset %0d core edges from the node's start, answered with an error", $realtime, k);
+
+      // Release and check that the ring still serves every node
+      #100.0;
+      line_edge(0);
+      line_rst_n[0] = 1'b1;
+      #100.0;
+      check_register(0, LOOP_TARGET, 184, 32'hFFFF);
+      check_register(TOP_NODE, TOP_ID, ID_VALUE);
+      check_register(0, SVC_CFG, svc_cfg_word(1, 0, 0));
+    end
+  endtask
+
+  task automatic run_ring_reset_split();
+    for (int k = 0; k < 5; k++) begin
+      longint toggle = ring_edge_after(now_ps() + 10 * RING_PS);
+      longint fall = core_edge_after(toggle) + k * core_ps() - SPLIT_LEAD_PS;
+      longint send = toggle - 7 * RING_PS - RING_PS / 2;
+
+      // Send a chain read and reset the ring as the core takes it
+      ring_lock();
+      while (now_ps() < send) begin
+        @(negedge ring_clk);
+      end
+      fork
+        ring_send(ring_request(OP_READ, 1, LOOP_TARGET, '0), 7);
+        begin
+          wait_until_ps(fall);
+          ring_rst_n = 1'b0;
+        end
+      join
+      repeat (3) @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      @(negedge ring_clk);
+      ring_busy = 1'b0;
+      if (ring_answers.size() != 0) begin
+        fail("read abandoned by the ring reset was answered");
+        ring_answers.delete();
+      end
+      $display("[%0.3f ns] ring reset %0d core edges after the request toggled", $realtime, k);
+
+      // Check that the next requests are served once the old one has drained
+      check_register(1, LOOP_TARGET, 184, 32'hFFFF);
+      check_register(TOP_NODE, TOP_ID, ID_VALUE);
+    end
+  endtask
+
+  task automatic run_ref_reset_split();
+    logic [31:0] value;
+    check_ref_time();
+    for (int k = 0; k < 29; k++) begin
+      longint fall;
+
+      // Start from a count of 7 modulo 8, so that a step over three periods flips up to four bits
+      @(posedge ref_clk);
+      while (ref_count() % 8 != 7) begin
+        @(posedge ref_clk);
+      end
+      fall = core_edge_after(now_ps()) + k * core_ps() - SPLIT_LEAD_PS;
+      wait_until_ps(fall);
+      ref_frozen = ref_count();
+      ref_rst_n = 1'b0;
+      ref_edges = 0;
+      ref_grace_until = 1.0e12;
+
+      // REF_TIME must hold one of the counts taken before the reset
+      read_register(TOP_NODE, TOP_REF_TIME, value);
+      if (value - (ref_frozen - 6) > 7) begin
+        fail($sformatf("REF_TIME %0d during the ref reset, the count was %0d when it fell", value, ref_frozen));
+      end
+      release_ref_reset();
+      #200.0;
+    end
+    $display("[%0.3f ns] ref reset on 29 core edges in turn, REF_TIME held a count each time", $realtime);
+    check_ref_time();
+  endtask
+
   // Watchdog
   initial begin
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
@@ -2818,6 +2929,9 @@ module iwf_tb;
       "store_cfg_in_container": run_store_cfg_in_container();
       "map_fill_activation": run_map_fill_activation();
       "cn_copy_in_reset": run_cn_copy_in_reset();
+      "line_reset_split": run_line_reset_split();
+      "ring_reset_split": run_ring_reset_split();
+      "ref_reset_split": run_ref_reset_split();
       default: fail($sformatf("unknown run %s", test));
     endcase
     finish();

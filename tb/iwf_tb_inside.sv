@@ -68,6 +68,8 @@ module iwf_lof_watch (
 endmodule
 
 module iwf_tb_inside;
+  timeunit 1ns;
+  timeprecision 1ps;
 
   import iwf_model_pkg::*;
 
@@ -161,6 +163,118 @@ module iwf_tb_inside;
     $display("[%0.3f ns] inside: in_frame of line %0d cleared before its line reset", $realtime, bench.split_line);
   end
 
+  // Split the edges that a reset meets
+  // A register whose next state depends on a signal that changed just before its clock edge may take
+  // either value, and a group of such registers may take a mix. A simulation of the RTL resolves them
+  // alike, so where the deciding signal changed within SPLIT_WINDOW before the edge, the values that a
+  // split leaves are set just after it. A deciding signal taken from registers of the same clock only
+  // changes on the edge, and is never split.
+  localparam realtime SPLIT_WINDOW = 0.100;
+
+  function automatic bit just_changed(realtime change);
+    return $realtime > change && $realtime - change < SPLIT_WINDOW;
+  endfunction
+
+  realtime line_fall = -1.0;
+  realtime ring_fall = -1.0;
+  realtime ref_fall = -1.0;
+  realtime node_hold_change = -1.0;
+  realtime pending_change = -1.0;
+  realtime take_change = -1.0;
+  logic pending_last = 1'b0;
+  logic pending_before = 1'b0;
+  logic take_last = 1'b0;
+  logic take_before = 1'b0;
+  int node_met = 0;
+  int node_split = 0;
+  int master_met = 0;
+  int master_split = 0;
+  int ref_met = 0;
+  int ref_split = 0;
+
+  always @(negedge bench.line_rst_n[0]) line_fall = $realtime;
+  always @(negedge bench.ring_rst_n) ring_fall = $realtime;
+  always @(negedge bench.ref_rst_n) ref_fall = $realtime;
+  always @(bench.dut.u_chan0.u_node.hold) node_hold_change = $realtime;
+
+  always @(bench.dut.u_ring_master.request_pending) begin
+    pending_before = pending_last;
+    pending_last = bench.dut.u_ring_master.request_pending;
+    pending_change = $realtime;
+  end
+
+  always @(bench.dut.u_ref_time.take) begin
+    take_before = take_last;
+    take_last = bench.dut.u_ref_time.take;
+    take_change = $realtime;
+  end
+
+  // Leave node 0 in IDLE, between SEND and LINE_WAIT, with the packet consumed
+  always @(posedge bench.core_clk) begin
+    if (bench.dut.u_chan0.u_node.state == 0 && bench.dut.u_chan0.u_node.start &&
+        bench.dut.u_chan0.u_node.line_access &&
+        (bench.dut.u_chan0.u_node.op_read || bench.dut.u_chan0.u_node.op_write)) begin
+      if (just_changed(line_fall)) begin
+        node_met++;
+      end
+      if (just_changed(node_hold_change)) begin
+        node_split++;
+        #0.010;
+        force bench.dut.u_chan0.u_node.state = type(bench.dut.u_chan0.u_node.state)'(0);
+        #0.050;
+        release bench.dut.u_chan0.u_node.state;
+        $display("[%0.3f ns] inside: node 0 split between SEND and LINE_WAIT", $realtime);
+      end
+    end
+  end
+
+  // Leave the ring master in CORE_CHAIN with no packet sent
+  always @(posedge bench.core_clk) begin
+    if (bench.dut.u_ring_master.core_state == 0 && !bench.dut.u_ring_master.top_access &&
+        bench.dut.u_ring_master.request_sync != bench.dut.u_ring_master.acknowledge_toggle) begin
+      if (just_changed(ring_fall)) begin
+        master_met++;
+      end
+      if (just_changed(pending_change) && pending_before) begin
+        master_split++;
+        #0.010;
+        force bench.dut.u_ring_master.core_state = type(bench.dut.u_ring_master.core_state)'(2);
+        #0.050;
+        release bench.dut.u_ring_master.core_state;
+        $display("[%0.3f ns] inside: ring master split into CORE_CHAIN without sending", $realtime);
+      end
+    end
+  end
+
+  // Leave ref_time at a mix of the old and the new sample: the highest bit that differs from the new
+  // one, the lower bits from the old one
+  always @(posedge bench.core_clk) begin
+    logic [31:0] previous;
+    logic [31:0] next;
+    logic [31:0] low;
+    previous = bench.dut.u_ref_time.ref_time;
+    next = bench.dut.u_ref_time.sample;
+    low = '0;
+    for (int b = 0; b < 32; b++) begin
+      if ((previous ^ next) >> (b + 1) != 0) begin
+        low[b] = 1'b1;
+      end
+    end
+    if (bench.dut.u_ref_time.accept && next != previous) begin
+      if (just_changed(ref_fall)) begin
+        ref_met++;
+      end
+      if (just_changed(take_change) && take_before && low != 0) begin
+        ref_split++;
+        #0.010;
+        force bench.dut.u_ref_time.ref_time = (next & ~low) | (previous & low);
+        #0.050;
+        release bench.dut.u_ref_time.ref_time;
+        $display("[%0.3f ns] inside: ref_time split between %0d and %0d", $realtime, previous, next);
+      end
+    end
+  end
+
   // Require the cycles each run is built to reach
   function automatic void require(string what, int seen);
     $display("[%0.3f ns] inside: %s seen %0d times", $realtime, what, seen);
@@ -186,6 +300,18 @@ module iwf_tb_inside;
       end
       "lof_line_reset": begin
         require("in_frame cleared while in frame", split_in_frame);
+      end
+      "line_reset_split": begin
+        require("line access taken on the edge a line reset meets", node_met);
+        $display("[%0.3f ns] inside: node 0 split %0d times", $realtime, node_split);
+      end
+      "ring_reset_split": begin
+        require("chain request taken on the edge a ring reset meets", master_met);
+        $display("[%0.3f ns] inside: ring master split %0d times", $realtime, master_split);
+      end
+      "ref_reset_split": begin
+        require("step of ref_time on the edge a ref reset meets", ref_met);
+        $display("[%0.3f ns] inside: ref_time split %0d times", $realtime, ref_split);
       end
       "lof_saturation": begin
         require("write in the cycle the count saturates", watch0.saturating_write);
