@@ -1,6 +1,6 @@
 # Checks that sign-off does not make
 
-.PHONY: check-reset-x check-reset-x-bad check-scan-shift check-scan-shift-bad
+.PHONY: check-reset-x check-reset-x-bad check-reset-split check-reset-split-bad check-scan-shift check-scan-shift-bad
 
 CHECKS_BUILD = build/checks
 CHECKS_THREADS = 3
@@ -27,6 +27,45 @@ check-reset-x-bad:
 	grep -q '^FAIL reset_x_tb.top_osu_valid: unknown' $(RESET_X_BAD)/check.log || \
 	  { echo "check-reset-x-bad: the check failed for another reason"; exit 1; }; \
 	echo "check-reset-x-bad: the check fails as it must, osu_valid is unknown after reset"
+
+# Resets on the edge at which the core takes an access
+# The bench runs line_reset_split, ring_reset_split and ref_reset_split under tb/iwf_tb_inside.sv,
+# which sets the values that a split edge leaves wherever a register outside a reset's clear still
+# decides on its asynchronous assertion. $(1) work folder, $(2) source root, $(3) expected verdict
+RESET_SPLIT_TESTS = line_reset_split ring_reset_split ref_reset_split
+RESET_SPLIT_THREADS = 1
+
+define reset_split_runs
+	@rm -rf $(1) && mkdir -p $(1)
+	@python3 -c 'import json; d = json.load(open("designs/iwf.json")); \
+	  print("\n".join(dict.fromkeys(d["files"] + d["bench"]["files"])))' | sed 's|^|$(2)/|' > $(1)/files.f
+	@echo $(2)/sim/ICGx1_ASAP7_75t_R.sv >> $(1)/files.f
+	@echo $(2)/tb/iwf_tb_inside.sv >> $(1)/files.f
+	@for test in $(RESET_SPLIT_TESTS); do \
+	  ( $(call simulate,$(1)/files.f,iwf_tb_inside,$(RESET_SPLIT_THREADS),+test=$$test) > $(1)/$$test.log 2>&1; \
+	    echo "exit $$?" >> $(1)/$$test.log ) & \
+	done; wait; \
+	failed=0; \
+	for test in $(RESET_SPLIT_TESTS); do \
+	  if grep -q '^BENCH PASS' $(1)/$$test.log && grep -q '^exit 0' $(1)/$$test.log; then verdict=pass; else verdict=fail; fi; \
+	  grep -h 'inside: .* \(seen\|split\) ' $(1)/$$test.log || true; \
+	  echo "$(notdir $(1)) $$test: $$verdict (expected $(3))"; \
+	  [ $$verdict = $(3) ] || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
+endef
+
+RESET_SPLIT = $(CHECKS_BUILD)/reset_split
+
+check-reset-split:
+	$(call reset_split_runs,$(RESET_SPLIT)/rtl,.,pass)
+
+# The same runs with the held copies taken straight from the synchronizers: every run must fail
+check-reset-split-bad:
+	@rm -rf $(RESET_SPLIT)/bad_src && mkdir -p $(RESET_SPLIT)/bad_src
+	@cp -r rtl model tb sim $(RESET_SPLIT)/bad_src/
+	@patch --no-backup-if-mismatch -s -p1 -d $(RESET_SPLIT)/bad_src < tests/cases/reset_split_async_held.patch
+	$(call reset_split_runs,$(RESET_SPLIT)/bad,$(RESET_SPLIT)/bad_src,fail)
 
 # Scan shift through every chain of both placed levels
 SCAN_SHIFT_BUILD = $(CHECKS_BUILD)/scan_shift
