@@ -149,7 +149,7 @@ due event for a service with an empty store            Dropped and counted in DU
 full region                                            The word is dropped and counted in LOSS_COUNT.
 line word in the first cycles after a line reset       Ignored up to the second edge after the port rises, accepted from the third. The aligner starts in hunt.
 ring access during a core reset                        Answered with an error.
-line-domain ring access during a line reset            Answered with an error when it starts or is still waiting while either side of the handshake is in reset, or within 8 core cycles after both sides have left it; a write may be lost and must be repeated.
+line-domain ring access during a line reset            Answered with an error when it starts or is still waiting while either side of the handshake is in reset, or within 8 core cycles after the core reset and 10 after the line reset have left the core side; a write so answered may have been performed or not, and must be repeated.
 read of a counter while it counts                      Returns the value that the counter had in the line or core cycle in which the access executes.
 loss of frame on the edge at which a line reset acts   Not counted: the reset takes the aligner to hunt. A loss on the edge before is counted.
 request after a ring reset, old access still draining  Waits until the abandoned access has drained from the chain, then is served.

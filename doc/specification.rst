@@ -368,7 +368,7 @@ with an error.
 Line-domain registers are reached by a toggle handshake with held data
 between ``chan_node`` and the line side. An access whose handshake starts, or
 is still waiting, while either side is in reset is answered with an error,
-and a write is then not performed or may be lost; software repeats it after
+and a write may then have been performed or not; software repeats it after
 the reset. A write to ``MAP_FILL`` is answered when the whole range has been
 written.
 
@@ -382,11 +382,16 @@ touches, so both sides of a crossing know when the other is in reset. A reset
 acts on the first rising edge of a domain's clock after its port falls, because
 the synchronizer is cleared at once, and releases on the second edge after the
 port rises. No port accepts a transfer while the logic behind it is in reset.
+Logic that a reset does not clear but that acts on it (a node's hold, the
+ring master's request and answer decisions, the line-side writes of settings
+that survive a line reset, and ``ref_time``) takes a held copy, which passes
+two more flops of its own clock and so asserts and releases two edges later.
 
 After a line or core reset, the core side of a partition answers line-domain
-accesses with an error until 8 core cycles after both of its copies of the two
-resets have been released. The line side is out of reset by then, because its
-own copies release within two line cycles of the ports.
+accesses with an error until 8 core cycles after its copy of the core reset,
+and 10 after its copy of the line reset, have been released. The line side is
+out of reset by then, because its copies, held ones included, release within
+four line cycles of the ports.
 
 =============== ==============================================================
 reset alone     what it does
