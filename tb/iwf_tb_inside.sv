@@ -166,9 +166,11 @@ module iwf_tb_inside;
   // Split the edges that a reset meets
   // A register whose next state depends on a signal that changed just before its clock edge may take
   // either value, and a group of such registers may take a mix. A simulation of the RTL resolves them
-  // alike, so where the deciding signal changed within SPLIT_WINDOW before the edge, the values that a
-  // split leaves are set just after it. A deciding signal taken from registers of the same clock only
-  // changes on the edge, and is never split.
+  // alike, so where the deciding signal changed since the falling edge before, the values that a split
+  // leaves are set just after the rising edge. A deciding signal taken from registers of the same clock
+  // only changes on the rising edge, and is never split. The signals are sampled on the falling edge
+  // rather than watched, because Verilator does not wake a process on a change of logic between the
+  // registers.
   localparam realtime SPLIT_WINDOW = 0.100;
 
   function automatic bit just_changed(realtime change);
@@ -178,12 +180,8 @@ module iwf_tb_inside;
   realtime line_fall = -1.0;
   realtime ring_fall = -1.0;
   realtime ref_fall = -1.0;
-  realtime node_hold_change = -1.0;
-  realtime pending_change = -1.0;
-  realtime take_change = -1.0;
-  logic pending_last = 1'b0;
+  logic node_hold_before = 1'b0;
   logic pending_before = 1'b0;
-  logic take_last = 1'b0;
   logic take_before = 1'b0;
   int node_met = 0;
   int node_split = 0;
@@ -195,18 +193,11 @@ module iwf_tb_inside;
   always @(negedge bench.line_rst_n[0]) line_fall = $realtime;
   always @(negedge bench.ring_rst_n) ring_fall = $realtime;
   always @(negedge bench.ref_rst_n) ref_fall = $realtime;
-  always @(bench.dut.u_chan0.u_node.hold) node_hold_change = $realtime;
 
-  always @(bench.dut.u_ring_master.request_pending) begin
-    pending_before = pending_last;
-    pending_last = bench.dut.u_ring_master.request_pending;
-    pending_change = $realtime;
-  end
-
-  always @(bench.dut.u_ref_time.take) begin
-    take_before = take_last;
-    take_last = bench.dut.u_ref_time.take;
-    take_change = $realtime;
+  always @(negedge bench.core_clk) begin
+    node_hold_before = bench.dut.u_chan0.u_node.hold;
+    pending_before = bench.dut.u_ring_master.request_pending;
+    take_before = bench.dut.u_ref_time.take;
   end
 
   // Leave node 0 in IDLE, between SEND and LINE_WAIT, with the packet consumed
@@ -217,7 +208,7 @@ module iwf_tb_inside;
       if (just_changed(line_fall)) begin
         node_met++;
       end
-      if (just_changed(node_hold_change)) begin
+      if (bench.dut.u_chan0.u_node.hold != node_hold_before) begin
         node_split++;
         #0.010;
         force bench.dut.u_chan0.u_node.state = type(bench.dut.u_chan0.u_node.state)'(0);
@@ -235,7 +226,7 @@ module iwf_tb_inside;
       if (just_changed(ring_fall)) begin
         master_met++;
       end
-      if (just_changed(pending_change) && pending_before) begin
+      if (pending_before && !bench.dut.u_ring_master.request_pending) begin
         master_split++;
         #0.010;
         force bench.dut.u_ring_master.core_state = type(bench.dut.u_ring_master.core_state)'(2);
@@ -264,7 +255,7 @@ module iwf_tb_inside;
       if (just_changed(ref_fall)) begin
         ref_met++;
       end
-      if (just_changed(take_change) && take_before && low != 0) begin
+      if (take_before && !bench.dut.u_ref_time.take && low != 0) begin
         ref_split++;
         #0.010;
         force bench.dut.u_ref_time.ref_time = (next & ~low) | (previous & low);
