@@ -261,8 +261,8 @@ at 16 services (80,906 at 32) and is the reset value. The proportional term ``4e
 rate by 1/64 byte a visit for each byte of fill error, so the fill settles at
 ``G`` plus the residual error of ``K``. The core's copy of each service's Cn
 comes from the line side over the status handshake and follows a change
-within about 2 us. While a line reset lasts, the copy keeps its values. A core
-reset clears it.
+within about 2 us. The copy of a service that is disabled on the line side is 0.
+While a line reset lasts, the copy keeps its values. A core reset clears it.
 
 Two containers due in a visit cover one service carrying the whole line: 850
 MHz x 16 bytes is 73.9 million containers a second, one every 20 core cycles,

@@ -14,6 +14,7 @@ module chan_line #(
   output logic [3:0][127:0]         done_data,
   input  logic [2:0]                drop_count,
   output logic [SERVICES-1:0][15:0] cn_active,
+  output logic [SERVICES-1:0]       enable_active,
   input  logic                      cfg_req_toggle,
   input  logic                      cfg_write,
   input  logic [9:0]                cfg_addr,
@@ -96,6 +97,8 @@ module chan_line #(
     .cfg_rdata       (cfg_rdata),
     .cfg_err         (cfg_err)
   );
+
+  assign enable_active = svc_enable;
 
   // Compactor
   // Its demap state is cleared by either reset.

@@ -8,6 +8,7 @@ module chan_status #(
   input  logic                      line_reset_n,
   input  logic                      line_hold,
   input  logic [SERVICES-1:0][15:0] cn_active,
+  input  logic [SERVICES-1:0]       enable_active,
 
   // core side
   input  logic                      core_clk,
@@ -48,10 +49,11 @@ module chan_status #(
   end
 
   // Hold the data of the message in flight
+  // A disabled service sends Cn 0, because the demapper discards its chunks.
   always_ff @(posedge line_clk) begin
     if (send) begin
       held_service <= index;
-      held_cn <= cn_active[index];
+      held_cn <= enable_active[index] ? cn_active[index] : '0;
     end
   end
 

@@ -62,6 +62,7 @@ module iwf_chan #(
   logic [3:0][127:0]         done_data;
   logic [2:0]                drop_count;
   logic [SERVICES-1:0][15:0] cn_active;
+  logic [SERVICES-1:0]       enable_active;
   logic [SERVICES-1:0][15:0] cn_copy;
   logic                      cfg_req_toggle;
   logic                      cfg_write;
@@ -198,6 +199,7 @@ module iwf_chan #(
     .done_data     (done_data),
     .drop_count    (drop_count),
     .cn_active     (cn_active),
+    .enable_active (enable_active),
     .cfg_req_toggle(cfg_req_toggle),
     .cfg_write     (cfg_write),
     .cfg_addr      (cfg_addr),
@@ -226,15 +228,16 @@ module iwf_chan #(
   chan_status #(
     .SERVICES(SERVICES)
   ) u_status (
-    .line_clk    (line_clk),
-    .line_reset_n(line_reset_n),
-    .line_hold   (line_hold),
-    .cn_active   (cn_active),
-    .core_clk    (core_clk),
-    .core_reset_n(core_reset_n),
-    .core_hold   (core_hold),
-    .scan_en     (scan_en),
-    .cn_copy     (cn_copy)
+    .line_clk     (line_clk),
+    .line_reset_n (line_reset_n),
+    .line_hold    (line_hold),
+    .cn_active    (cn_active),
+    .enable_active(enable_active),
+    .core_clk     (core_clk),
+    .core_reset_n (core_reset_n),
+    .core_hold    (core_hold),
+    .scan_en      (scan_en),
+    .cn_copy      (cn_copy)
   );
 
   // Core side
