@@ -245,7 +245,7 @@ visit, ``Cn`` its active Cn in the core's copy, ``K`` the channel's
 ``LOOP_SCALE`` and ``G`` its ``LOOP_TARGET``:
 
 | ``q' = q + ((256 F - q) >>> 3)``
-| ``e = q' - 256 G``
+| ``e = q' - 256 G``, or ``e = q' + 2^17`` for a stopped service
 | ``r' = max(0, floor(Cn K / 256) + 4 e)``, limited to ``2^31 - 1``
 | ``f1 = f + r'``
 | ``d = 2`` and ``f' = f1 - 2T`` if ``f1 >= 2T``, else ``d = 1`` and ``f' = f1 - T`` if ``f1 >= T``, else ``d = 0`` and ``f' = f1``
@@ -263,6 +263,13 @@ rate by 1/64 byte a visit for each byte of fill error, so the fill settles at
 comes from the line side over the status handshake and follows a change
 within about 2 us. The copy of a service that is disabled on the line side is 0.
 While a line reset lasts, the copy keeps its values. A core reset clears it.
+
+A service is stopped at a visit when its Cn copy is 0 and ``F`` is not 0. It
+receives no more bytes, so its loop aims at an empty store and adds 8 bytes a
+visit (``4 x 2^17``), and a fill below ``G`` is sent as well. Every visit then
+adds at least 8 bytes to the phase, so a stopped service with ``F`` bytes has
+made enough containers due to empty its store within ``F / 8 + 23`` visits
+after its copy reads 0.
 
 Two containers due in a visit cover one service carrying the whole line: 850
 MHz x 16 bytes is 73.9 million containers a second, one every 20 core cycles,

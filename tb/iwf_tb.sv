@@ -1551,6 +1551,89 @@ module iwf_tb;
     check_no_loss();
   endtask
 
+  // Check that every stored word of a stream reached the output
+  task automatic check_emptied(int channel, int service);
+    logic [31:0] fill;
+    read_register(channel, STORE_FILL + service, fill);
+    if (fill[15:0] != 0) begin
+      fail($sformatf("channel %0d service %0d: STORE_FILL reads %0d", channel, service, fill[15:0]));
+    end
+    if (osu_checker.good_limit(channel, service) + 16 <= far_end[channel].sent[service]) begin
+      fail($sformatf("channel %0d service %0d: %0d of %0d bytes delivered", channel, service,
+                     osu_checker.good_limit(channel, service), far_end[channel].sent[service]));
+    end
+  endtask
+
+  task automatic run_take_away();
+    int line = 0;
+    int away = 5;
+    int stopped = 6;
+    int slow = 7;
+    int bound_ns = 6000;
+    int waited_ns = 0;
+    logic [31:0] away_fill;
+    logic [31:0] stopped_fill;
+    logic [31:0] slow_fill;
+    logic [31:0] target;
+    int slow_total = 0;
+
+    // Plan random loads, and three slow services on one line
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int s = 0; s < services; s++) begin
+        int capacity = far_end[c].capacity(s);
+        far_end[c].set_cn(s, int'(mix(seed * 64 + 16 * c + s) % (capacity + 1)), 1);
+      end
+    end
+    far_end[line].set_cn(away, 228, 1);
+    far_end[line].set_cn(stopped, 98, 1);
+    far_end[line].set_cn(stopped, 0, 2);
+    far_end[line].set_cn(slow, 184, 1);
+    check_aligned();
+
+    // Take one service away as the integration notes describe
+    wait_multiframe(line, 1);
+    #2000.0;
+    read_register(line, STORE_FILL + away, away_fill);
+    $display("[%0.3f ns] service %0d holds %0d bytes", $realtime, away, away_fill[15:0]);
+    write_register(line, SVC_CFG + away, svc_cfg_word(0, 0, 0));
+    commit_at(line, line, 2);
+    far_end[line].set_client(away, 0, 2);
+    wait_multiframe(line, 2);
+    #300.0;
+    check_activation(line);
+    check_register(line, SVC_CN + away, 228, 32'hFFFF);
+    $display("[%0.3f ns] service %0d disabled, service %0d stopped", $realtime, away, stopped);
+
+    // Wait for both stores to empty
+    do begin
+      #1000.0;
+      waited_ns += 1000;
+      read_register(line, STORE_FILL + away, away_fill);
+      read_register(line, STORE_FILL + stopped, stopped_fill);
+      $display("[%0.3f ns] STORE_FILL %0d and %0d bytes", $realtime, away_fill[15:0], stopped_fill[15:0]);
+    end while ((away_fill[15:0] != 0 || stopped_fill[15:0] != 0) && waited_ns < bound_ns);
+    check_emptied(line, away);
+    check_emptied(line, stopped);
+
+    // Sample a live slow service, whose fill stays within a container of the target
+    read_register(line, LOOP_TARGET, target);
+    repeat (4) begin
+      #500.0;
+      read_register(line, STORE_FILL + slow, slow_fill);
+      $display("[%0.3f ns] live service %0d holds %0d bytes", $realtime, slow, slow_fill[15:0]);
+      slow_total += slow_fill[15:0];
+      if (slow_fill[15:0] > target[15:0] + PAYLOAD_BYTES) begin
+        fail($sformatf("service %0d: STORE_FILL %0d bytes, target %0d", slow, slow_fill[15:0], target[15:0]));
+      end
+    end
+    if (slow_total == 0) begin
+      fail($sformatf("service %0d: the store of a live service was emptied", slow));
+    end
+    check_drained(2000.0);
+    progress();
+    check_no_loss();
+  endtask
+
   task automatic run_config_in_reset();
     int line = 2;
     int marker = SVC_CFG + services - 1;
@@ -1945,26 +2028,34 @@ module iwf_tb;
     progress();
     check_no_loss();
 
-    // Stop the loop of channel 0, so that every store keeps what it holds
+    // Check that the unmapped services have sent every stored byte
     wait_multiframe(0, first + 5);
-    #1000.0;
-    write_register(0, LOOP_TARGET, 32'hFFFF);
+    #2000.0;
+    for (int s = 0; s < services; s++) begin
+      check_register(0, STORE_FILL + s, 32'h0, 32'hFFFF);
+    end
+
+    // Stop the loop and the line of channel 1, so that every store keeps what it holds
+    // The core's Cn copy is held through the line reset, so no service of the channel counts as stopped.
+    write_register(1, LOOP_TARGET, 32'hFFFF);
+    #400.0;
+    hold_line_reset(1);
     #400.0;
 
     // Empty every region by writing it, and sample what every fourth held before
     for (int s = 0; s < services; s++) begin
       if (s % 4 == 0) begin
-        read_register(0, STORE_FILL + s, value);
+        read_register(1, STORE_FILL + s, value);
         emptied += value[15:0] != 0;
       end
-      osu_checker.quiet[0][s] = 1'b1;
-      write_register(0, STORE_CFG + s, store_cfg_word(1, s * region, region));
-      check_register(0, STORE_FILL + s, 32'h0, 32'hFFFF);
+      osu_checker.quiet[1][s] = 1'b1;
+      write_register(1, STORE_CFG + s, store_cfg_word(1, s * region, region));
+      check_register(1, STORE_FILL + s, 32'h0, 32'hFFFF);
     end
-    $display("[%0.3f ns] channel 0: %0d of %0d sampled regions held data when written", $realtime, emptied,
+    $display("[%0.3f ns] channel 1: %0d of %0d sampled regions held data when written", $realtime, emptied,
              (services + 3) / 4);
     if (emptied < services / 8) begin
-      fail($sformatf("channel 0: only %0d sampled regions held data when written", emptied));
+      fail($sformatf("channel 1: only %0d sampled regions held data when written", emptied));
     end
     #500.0;
     progress();
@@ -2919,6 +3010,7 @@ module iwf_tb;
       "reassign": run_reassign();
       "registers": run_registers();
       "client_change": run_client_change();
+      "take_away": run_take_away();
       "config_in_reset": run_config_in_reset();
       "frame_loss": run_frame_loss();
       "mixed_map": run_mixed_map();

@@ -31,6 +31,7 @@ module chan_loop #(
 
   localparam int INDEX = $clog2(SERVICES);
   localparam logic [63:0] THRESHOLD = 64'd184 << 16;
+  localparam logic [29:0] DRAIN = 30'd8 << 16;
 
   logic [5:0]          next_service;
   logic [SERVICES-1:0] written;
@@ -45,7 +46,10 @@ module chan_loop #(
   logic [21:0]         middle2;
   logic [21:0]         high2;
   logic [27:0]         nominal3;
-  logic signed [28:0]  offset4;
+  logic                stopped1;
+  logic                stopped2;
+  logic signed [29:0]  target3;
+  logic signed [29:0]  offset4;
 
   logic [31:0]         filtered_read2;
   logic [63:0]         phase_read2;
@@ -120,10 +124,24 @@ module chan_loop #(
     nominal3 <= 28'(low2) + 28'(middle2) + {high2, 6'd0};
   end
 
+  // Choose the target, or the drain rate of a stopped service
+  // A service whose Cn copy is 0 (stopped or disabled) receives nothing more, so while it holds bytes
+  // the target is an empty store plus a fixed rate of 8 bytes a visit. With G alone a fill below G
+  // would never be sent.
+  always_ff @(posedge clk) begin
+    stopped1 <= cn == '0;
+    stopped2 <= stopped1;
+    if (stopped2 && fill2 != '0) begin
+      target3 <= -signed'(DRAIN);
+    end else begin
+      target3 <= signed'({4'd0, loop_target, 10'd0});
+    end
+  end
+
   // Take off the target
   // 4 e is 4 q' - 1024 G, and 1024 G leaves the nominal rate a stage early.
   always_ff @(posedge clk) begin
-    offset4 <= signed'({1'b0, nominal3}) - signed'({3'd0, loop_target, 10'd0});
+    offset4 <= signed'({2'b0, nominal3}) - target3;
   end
 
   // Take the state, the fill and the written flag
