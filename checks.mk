@@ -152,3 +152,42 @@ bench-inside-bad:
 	cp -r rtl sim model tb $(INSIDE_BUILD)/mutant_src/
 	patch --no-backup-if-mismatch -p1 -d $(INSIDE_BUILD)/mutant_src < tests/cases/lof_count_loss_wins.patch
 	$(call inside_bench_runs,$(INSIDE_BUILD)/mutant,$(abspath $(INSIDE_BUILD)/mutant_src),lof_count,fail)
+# Fill-to-rate loop runs at 16 services, and on a copy of the partition at 40
+# The bench finds SERVICES from LOOP_SCALE's reset value, so only the partition's default changes.
+.PHONY: check-loop check-loop-bad
+
+LOOP_BUILD = $(CHECKS_BUILD)/loop
+LOOP_SOURCE = $(CURDIR)
+LOOP_RUNS = take_away load_step
+LOOP_THREADS = 2
+loop_files = python3 -c 'import json; d = json.load(open("designs/iwf.json")); \
+  print("\n".join(d["files"] + d["bench"]["files"] + ["sim/ICGx1_ASAP7_75t_R.sv"]))'
+
+check-loop:
+	rm -rf $(LOOP_BUILD) && mkdir -p $(LOOP_BUILD)/16 $(LOOP_BUILD)/40
+	$(loop_files) | sed 's|^|$(LOOP_SOURCE)/|' > $(LOOP_BUILD)/16/files.f
+	sed 's/parameter int SERVICES = 16/parameter int SERVICES = 40/' $(LOOP_SOURCE)/rtl/chan/iwf_chan.sv > $(LOOP_BUILD)/40/iwf_chan.sv
+	grep -q 'parameter int SERVICES = 40' $(LOOP_BUILD)/40/iwf_chan.sv
+	sed 's|^$(LOOP_SOURCE)/rtl/chan/iwf_chan.sv$$|$(LOOP_BUILD)/40/iwf_chan.sv|' $(LOOP_BUILD)/16/files.f > $(LOOP_BUILD)/40/files.f
+	@failed=0; for services in 16 40; do for test in $(LOOP_RUNS); do \
+	  log=$(LOOP_BUILD)/$$services/$$test.log; \
+	  $(call simulate,$(LOOP_BUILD)/$$services/files.f,iwf_tb,$(LOOP_THREADS),+test=$$test) > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log; then verdict=pass; else verdict=fail; failed=$$((failed + 1)); fi; \
+	  grep -h 'ERROR' $$log | head -4; \
+	  echo "check-loop: $$test at $$services services: $$verdict"; \
+	done; done; [ $$failed -eq 0 ]
+
+# The take_away run on a copy without the drain of a stopped service: this target must see it fail
+LOOP_BAD = $(LOOP_BUILD)_bad
+
+check-loop-bad:
+	rm -rf $(LOOP_BAD)_src && mkdir -p $(LOOP_BAD)_src
+	cp -r rtl sim model tb $(LOOP_BAD)_src/
+	patch --no-backup-if-mismatch -p1 -d $(LOOP_BAD)_src < tests/cases/loop_no_drain.patch
+	@$(MAKE) --no-print-directory check-loop LOOP_BUILD=$(LOOP_BAD) LOOP_SOURCE=$(abspath $(LOOP_BAD)_src) \
+	  LOOP_RUNS=take_away > $(LOOP_BAD).log 2>&1; \
+	status=$$?; grep '^check-loop\|ERROR' $(LOOP_BAD).log; \
+	if [ $$status -eq 0 ]; then echo "check-loop-bad: the runs passed on a bad input"; exit 1; fi; \
+	[ "$$(grep -c 'STORE_FILL reads' $(LOOP_BAD).log)" -ge 2 ] || \
+	  { echo "check-loop-bad: the runs failed for another reason"; exit 1; }; \
+	echo "check-loop-bad: take_away fails as it must, a stopped service keeps its bytes"

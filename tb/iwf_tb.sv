@@ -1564,6 +1564,32 @@ module iwf_tb;
     end
   endtask
 
+  task automatic run_load_step();
+    // Plan full load from empty on lines 0 and 1, and from half load in multiframe 4 on lines 2 and 3
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int s = 0; s < services; s++) begin
+        int capacity = far_end[c].capacity(s);
+        if (c < 2) begin
+          far_end[c].set_cn(s, capacity, 1);
+        end else begin
+          far_end[c].set_cn(s, capacity / 2, 1);
+          far_end[c].set_cn(s, capacity, 4);
+        end
+      end
+    end
+    check_aligned();
+
+    // Run into full load on every line
+    wait_multiframe(0, 3);
+    progress();
+    wait_multiframe(2, 6);
+    progress();
+    check_no_loss();
+    check_drained(2000.0);
+    progress();
+    check_counts();
+  endtask
+
   task automatic run_take_away();
     int line = 0;
     int away = 5;
@@ -3010,6 +3036,7 @@ module iwf_tb;
       "reassign": run_reassign();
       "registers": run_registers();
       "client_change": run_client_change();
+      "load_step": run_load_step();
       "take_away": run_take_away();
       "config_in_reset": run_config_in_reset();
       "frame_loss": run_frame_loss();

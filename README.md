@@ -111,6 +111,7 @@ synthesis, place-and-route, simulation and equivalence tools named in
 | `make check-layout` | flat timing of the top with its partitions in both modes at SS, TT, FF, SRAM hold, insertion, skew, SRAM clock lead, hold buffers, SLVT share, utilization, channels and the sum of the static drops (`check-layout-bad` for its bad inputs) |
 | `make check-reset-x` | four-state simulation: no control output unknown after reset |
 | `make check-reset-split` | the bench runs `line_reset_split`, `ring_reset_split` and `ref_reset_split` with the values that a reset falling just before a core edge can leave set inside the design (`check-reset-split-bad` for held reset copies that assert at once) |
+| `make check-loop` | the bench runs `take_away` and `load_step` at 16 services and on a copy of the partition at 40 (`check-loop-bad` for a loop that never drains a stopped service) |
 | `make check-scan-shift` | shift through every scan chain of both placed levels |
 | `make check-equiv-final`, `make check-equiv-top` | equivalence of each level's routed netlist to its RTL (`check-equiv-bad`, `check-equiv-top-bad` for a changed gate) |
 | `make check-router-drc` | no violation in either level's router DRC report |
