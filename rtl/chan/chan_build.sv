@@ -11,6 +11,7 @@ module chan_build #(
   input  logic                      due_valid,
   input  logic [5:0]                due_service,
   input  logic [1:0]                due_count,
+  output logic                      due_room,
 
   // store state
   input  logic [SERVICES-1:0][11:0] fill_halves,
@@ -170,6 +171,17 @@ module chan_build #(
       queue_write <= queue_write + 5'(queue_accepted);
       queue_read <= queue_read + 5'(take);
       queue_count <= queue_count + 6'(queue_accepted) - 6'(take);
+    end
+  end
+
+  // Tell the loop whether the queue has room
+  // The loop may have two visits' events in flight when it reads the flag, so room means at least
+  // six free entries, and a full queue then never meets an event.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      due_room <= 1'b1;
+    end else begin
+      due_room <= queue_count + 6'(queue_accepted) - 6'(take) <= 6'(QUEUE - 6);
     end
   end
 

@@ -12,6 +12,7 @@ module chan_loop #(
   input  logic [SERVICES-1:0]       region_enable,
   input  logic [SERVICES-1:0][11:0] fill_halves,
   input  logic [SERVICES-1:0][15:0] cn_copy,
+  input  logic                      due_room,
 
   // phase-state macros
   output logic                      ps_ren,
@@ -31,6 +32,7 @@ module chan_loop #(
 
   localparam int INDEX = $clog2(SERVICES);
   localparam logic [63:0] THRESHOLD = 64'd184 << 16;
+  localparam logic [31:0] SPREAD = 32'(THRESHOLD / SERVICES);
   localparam logic [29:0] DRAIN = 30'd8 << 16;
 
   logic [5:0]          next_service;
@@ -55,6 +57,7 @@ module chan_loop #(
   logic [63:0]         phase_read2;
   logic [11:0]         fill2;
   logic                known2;
+  logic [31:0]         start2;
   logic [31:0]         base3;
   logic [11:0]         fill3;
   logic [31:0]         filtered4;
@@ -150,6 +153,7 @@ module chan_loop #(
     phase_read2 <= ps_rdata1;
     fill2 <= fill_halves[service[1]];
     known2 <= written[service[1][INDEX-1:0]];
+    start2 <= 32'(service[1]) * SPREAD;
   end
 
   // Filter the fill in two adds
@@ -162,7 +166,7 @@ module chan_loop #(
     shifted = ~filtered >>> 3;
     base3 <= filtered + shifted + 32'(filtered[2:0] == 3'd0);
     fill3 <= fill2;
-    phase3 <= known2 ? phase_read2 : 64'd0;
+    phase3 <= known2 ? phase_read2 : 64'(start2);
   end
 
   always_ff @(posedge clk) begin
@@ -198,8 +202,14 @@ module chan_loop #(
   assign below_one = phase_less_one[64] ^ phase_plain[64];
   assign below_two = phase_less_two[64] ^ phase_plain[64];
 
+  // Keep the credit in the phase while the due queue is short of room
+  // An event dropped at a full queue would lose its T for good, and the fill would climb past the
+  // region after a load step. The next visit with room makes it due instead.
   always_ff @(posedge clk) begin
-    if (!below_two) begin
+    if (!due_room) begin
+      ps_wdata1 <= phase_plain[63:0];
+      due_count <= 2'd0;
+    end else if (!below_two) begin
       ps_wdata1 <= phase_less_two[63:0];
       due_count <= 2'd2;
     end else if (!below_one) begin

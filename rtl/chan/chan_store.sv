@@ -66,9 +66,19 @@ module chan_store #(
   logic [SERVICES-1:0][11:0] grown;
   logic [SERVICES-1:0][11:0] drained;
 
+  logic [2:0]               buffered;
+  logic [1:0]               head;
+  logic [1:0]               tail;
+  logic [3:0][9:0]          buffer_address;
+  logic [127:0]             buffer_data [4];
   logic                     pending_valid;
   logic [9:0]               pending_address;
-  logic [127:0]             pending_data;
+  logic                     incoming;
+  logic                     guard0;
+  logic                     guard1;
+  logic                     read1_free;
+  logic                     defer;
+  logic                     write_now;
   logic                     loss;
   logic [9:0]               read_address;
   logic [1:0]               read_tag;
@@ -93,10 +103,29 @@ module chan_store #(
   end
 
   // Give the write its bank and take the first offered read on another bank
-  // A read blocked by the write would stay one bank behind it for as long as the service's words
-  // keep arriving, so the word after it goes first.
-  assign read_taken0 = read_valid0 && !(pending_valid && pending_address[1:0] == read_address0[1:0]);
-  assign read_taken1 = !read_taken0 && read_valid1 && !(pending_valid && pending_address[1:0] == read_address1[1:0]);
+  // Services filled at equal rates write one bank for many cycles in a row, and a read that always
+  // gave way to them would halve the builder's pace. Where neither offered read can go, the write
+  // waits instead, in a buffer of four words. A read never passes a buffered write of its own word.
+  always_comb begin
+    guard0 = 1'b0;
+    guard1 = 1'b0;
+    for (int entry = 0; entry < 4; entry++) begin
+      if (3'(entry) < buffered) begin
+        guard0 |= read_address0 == buffer_address[head + 2'(entry)];
+        guard1 |= read_address1 == buffer_address[head + 2'(entry)];
+      end
+    end
+  end
+
+  assign pending_valid = buffered != '0;
+  assign pending_address = buffer_address[head];
+  assign read1_free = read_valid1 && !guard1 && !(pending_valid && pending_address[1:0] == read_address1[1:0]);
+  assign defer = read_valid0 && !guard0 && pending_valid && pending_address[1:0] == read_address0[1:0] &&
+                 !read1_free && buffered != 3'd4;
+  assign write_now = pending_valid && !defer;
+  assign read_taken0 = read_valid0 && !guard0 && !(write_now && pending_address[1:0] == read_address0[1:0]);
+  assign read_taken1 = !read_taken0 && read_valid1 && !guard1 &&
+                       !(write_now && pending_address[1:0] == read_address1[1:0]);
   assign read_address = read_taken0 ? read_address0 : read_address1;
   assign read_tag = read_taken0 ? read_tag0 : read_tag1;
 
@@ -165,20 +194,29 @@ module chan_store #(
     end
   end
 
-  // Stage the write
+  // Buffer the writes
+  // A full buffer writes in every cycle, so a word from the crossing always finds an entry.
+  assign incoming = |write_ok;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      pending_valid <= 1'b0;
+      buffered <= '0;
+      head <= '0;
+      tail <= '0;
       loss <= 1'b0;
     end else begin
-      pending_valid <= |write_ok;
-      loss <= word_valid && !(|write_ok);
+      buffered <= buffered + 3'(incoming) - 3'(write_now);
+      head <= head + 2'(write_now);
+      tail <= tail + 2'(incoming);
+      loss <= word_valid && !incoming;
     end
   end
 
   always_ff @(posedge clk) begin
-    pending_address <= write_pointer[word_service];
-    pending_data <= word_data;
+    if (incoming) begin
+      buffer_address[tail] <= write_pointer[word_service];
+      buffer_data[tail] <= word_data;
+    end
   end
 
   // Drive the banks
@@ -196,7 +234,7 @@ module chan_store #(
     end else begin
       for (int bank = 0; bank < 4; bank++) begin
         logic write_here;
-        write_here = pending_valid && pending_address[1:0] == 2'(bank);
+        write_here = write_now && pending_address[1:0] == 2'(bank);
         es_we[bank] <= write_here;
         es_ce[bank] <= write_here || ((read_taken0 || read_taken1) && read_address[1:0] == 2'(bank));
         es_addr[8*bank +: 8] <= write_here ? pending_address[9:2] : read_address[9:2];
@@ -211,7 +249,7 @@ module chan_store #(
   end
 
   always_ff @(posedge clk) begin
-    es_wdata <= pending_data;
+    es_wdata <= buffer_data[head];
   end
 
   // Count lost words

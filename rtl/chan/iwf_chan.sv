@@ -109,6 +109,7 @@ module iwf_chan #(
   logic [19:0]               loop_scale;
   logic [15:0]               loop_target;
   logic                      due_valid;
+  logic                      due_room;
   logic [5:0]                due_service;
   logic [1:0]                due_count;
   logic [15:0]               loss_count;
@@ -305,6 +306,7 @@ module iwf_chan #(
     .ps_waddr     (ps_waddr),
     .ps_wdata0    (ps_wdata0),
     .ps_wdata1    (ps_wdata1),
+    .due_room     (due_room),
     .due_valid    (due_valid),
     .due_service  (due_service),
     .due_count    (due_count)
@@ -319,6 +321,7 @@ module iwf_chan #(
     .due_valid      (due_valid),
     .due_service    (due_service),
     .due_count      (due_count),
+    .due_room       (due_room),
     .fill_halves    (fill_halves),
     .read_pointer   (read_pointer),
     .read_half      (read_half),

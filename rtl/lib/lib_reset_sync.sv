@@ -27,8 +27,10 @@ module lib_reset_sync (
     held <= {held[0], stage[1]};
   end
 
-  // The tester drives reset directly in scan mode.
+  // The tester drives reset directly in scan mode
+  // The held copy needs no bypass, since it only feeds logic that the reset does not clear, and
+  // scan controls its registers. Through a bypass the reset pin would reach that logic's inputs.
   assign rst_out_n = scan_mode ? rst_in_n : stage[1];
-  assign held_n = scan_mode ? rst_in_n : held[1];
+  assign held_n = held[1];
 
 endmodule
