@@ -134,7 +134,7 @@ Where requests meet
 ====================================================== ====================================================================
 case                                                   outcome
 ====================================================== ====================================================================
-store write and builder read on one bank in one cycle  The write is performed, the read waits one cycle.
+store write and builder read on one bank in one cycle  The read goes first and the write waits in the write buffer, unless the buffer holds four words.
 two reads or two writes of the store in one cycle      Cannot happen: the crossing delivers one word a cycle and the builder reads one.
 phase-state read and write of one service              Cannot meet: the write-back comes at most 7 cycles after the read, and the next read of that service 16 or more cycles after it. A read and a write of one address in the same cycle would return the old word.
 phase-state read and write of different services       Independent, both performed (two-port macros).
@@ -145,7 +145,7 @@ MAP_FILL and the shadow map                            A fill is one access, and
 STORE_CFG write                                        Empties the region: both pointers move to the new base and the fill reads 0, so words stored before are discarded. Disable the service on the line side, commit and wait until STORE_FILL reads 0 first, so that no word is lost. The bytes of its last partial word, up to 15, are discarded.
 service's enable changes from 0 to 1 at an activation  Its partial word, chunk count and accumulator are cleared; bytes left from earlier use are discarded.
 due event for a service with an empty store            Dropped and counted in DUE_DROPS.
-32 due events that the builder has not begun           A new event is dropped and counted in DUE_DROPS.
+due queue with fewer than 6 free entries               The loop makes nothing due and keeps the credit in the phase, so no event is dropped for lack of room.
 full region                                            The word is dropped and counted in LOSS_COUNT.
 line word in the first cycles after a line reset       Ignored up to the second edge after the port rises, accepted from the third. The aligner starts in hunt.
 ring access during a core reset                        Answered with an error.

@@ -187,7 +187,7 @@ pointers cross through two-stage synchronizers.
 
 The line side writes at most four words in a cycle but at most 16 bytes, one
 word on average, per cycle. The core side reads 1,475/850 = 1.74 words per
-line cycle and never stalls, because the store gives writes priority. A burst
+line cycle and never stalls, because the store always has room for its word. A burst
 of 4 words therefore drains within 3 line cycles, and the worst backlog is 4
 words written in one cycle on top of at most 1 word per cycle carried over,
 well inside 32 entries. A full FIFO drops the word and counts it in
@@ -210,8 +210,13 @@ the write pointer. If the region is full, or the store side of the service is
 disabled, the word is dropped and counted in ``LOSS_COUNT``.
 
 ``chan_store`` performs at most one write and one read per cycle, on different
-banks. When the builder's read and a write meet on one bank, the write wins and
-the read waits one cycle.
+banks. Words from the crossing pass through a write buffer of four words. When
+the builder's reads and the oldest buffered write meet on one bank, the read
+goes first and the write waits, unless the buffer is full, in which case the
+write goes first and the read waits one cycle. A read of a word that is still
+in the buffer waits until it is written. Services filled at equal rates write
+one bank for many cycles in a row, so without the buffer their reads would wait
+on most cycles and the builder would fall below the line rate.
 
 The read pointer has half-word resolution, because a container holds 184
 payload bytes, 11.5 words. The fill of a service in bytes is
@@ -239,8 +244,10 @@ ps0        [31:0]      rate ``r``, bytes a visit with 16 fractional bits, unsign
 ps1        [63:0]      phase ``f``, bytes with 16 fractional bits, unsigned
 ========== =========== =====================================================
 
-After a core reset a service's phase state is taken as zero until its first
-visit writes it. The update, with ``F`` the service's fill in bytes at the
+After a core reset a service's filtered fill and rate are taken as zero and
+its phase as ``s x floor(T / SERVICES)`` (``s`` the service number) until its
+first visit writes them. Services of equal rate keep their phases apart by that
+spread, so their containers come due in turn and not all in one round. The update, with ``F`` the service's fill in bytes at the
 visit, ``Cn`` its active Cn in the core's copy, ``K`` the channel's
 ``LOOP_SCALE`` and ``G`` its ``LOOP_TARGET``:
 
@@ -249,10 +256,15 @@ visit, ``Cn`` its active Cn in the core's copy, ``K`` the channel's
 | ``r' = max(0, floor(Cn K / 256) + 4 e)``, limited to ``2^31 - 1``
 | ``f1 = f + r'``
 | ``d = 2`` and ``f' = f1 - 2T`` if ``f1 >= 2T``, else ``d = 1`` and ``f' = f1 - T`` if ``f1 >= T``, else ``d = 0`` and ``f' = f1``
+| ``d = 0`` and ``f' = f1`` in any case while the due queue has fewer than 6 free entries
 
 where ``T = 184 x 2^16`` and ``>>>`` is an arithmetic shift. The add of the
 rate to the phase and the comparisons with ``T`` and ``2T`` take one cycle.
-The visit makes ``d`` containers due for the service.
+The visit makes ``d`` containers due for the service. A visit that finds the
+queue short of room keeps the credit in the phase, and a later visit makes the
+containers due, so no due event is lost for lack of room. The margin of 6
+entries covers the events of the two visits that are in flight when the builder
+reports its room.
 
 ``K`` converts Cn, in bytes a multiframe, into bytes a visit. For a multiframe
 of 3,824 line cycles at 850 MHz and a visit every ``SERVICES`` cycles at 1,475
@@ -260,8 +272,9 @@ MHz, ``K = round(2^24 x SERVICES x 850 / (3,824 x 1,475))``, which is 40,453
 at 16 services (80,906 at 32) and is the reset value. The proportional term ``4e`` moves the
 rate by 1/64 byte a visit for each byte of fill error, so the fill settles at
 ``G`` plus the residual error of ``K``. The core's copy of each service's Cn
-comes from the line side over the status handshake and follows a change
-within about 2 us. The copy of a service that is disabled on the line side is 0.
+comes from the line side over the status handshake, one service at a time,
+and follows a change within one round of the handshake (about 0.1 us at 16
+services). The copy of a service that is disabled on the line side is 0.
 While a line reset lasts, the copy keeps its values. A core reset clears it.
 
 A service is stopped at a visit when its Cn copy is 0 and ``F`` is not 0. It
@@ -282,10 +295,8 @@ OSU builder
 For a due service with fill ``F`` bytes the container carries
 ``N = min(184, F)`` payload bytes. If ``N`` is 0 the due event is dropped and
 counted in ``DUE_DROPS``. The queue holds 32 events that the builder has not
-begun, and an event that arrives while 32 such events wait is dropped and
-counted in the same way. Services of equal rate keep their phases close
-together, so up to one due event per service can arrive within one visit
-round, and the queue holds two rounds of them at 16 services. ``N`` is always a multiple of 8.
+begun. The loop makes no event due while fewer than 6 entries are free, so an
+event never finds the queue full. ``N`` is always a multiple of 8.
 
 Container format (192 bytes, 12 beats of 16 bytes):
 
