@@ -177,7 +177,8 @@ check-loop:
 	  echo "check-loop: $$test at $$services services: $$verdict"; \
 	done; done; [ $$failed -eq 0 ]
 
-# The take_away run on a copy without the drain of a stopped service: this target must see it fail
+# The take_away run on a copy without the drain of a stopped service, and load_step on a copy
+# whose store never lets a read pass a write: this target must see both fail
 LOOP_BAD = $(LOOP_BUILD)_bad
 
 check-loop-bad:
@@ -191,3 +192,13 @@ check-loop-bad:
 	[ "$$(grep -c 'STORE_FILL reads' $(LOOP_BAD).log)" -ge 2 ] || \
 	  { echo "check-loop-bad: the runs failed for another reason"; exit 1; }; \
 	echo "check-loop-bad: take_away fails as it must, a stopped service keeps its bytes"
+	rm -rf $(LOOP_BAD)_store_src && mkdir -p $(LOOP_BAD)_store_src
+	cp -r rtl sim model tb $(LOOP_BAD)_store_src/
+	patch --no-backup-if-mismatch -p1 -d $(LOOP_BAD)_store_src < tests/cases/store_write_first.patch
+	@$(MAKE) --no-print-directory check-loop LOOP_BUILD=$(LOOP_BAD)_store LOOP_SOURCE=$(abspath $(LOOP_BAD)_store_src) \
+	  LOOP_RUNS=load_step > $(LOOP_BAD)_store.log 2>&1; \
+	status=$$?; grep '^check-loop' $(LOOP_BAD)_store.log; \
+	if [ $$status -eq 0 ]; then echo "check-loop-bad: load_step passed with writes always first"; exit 1; fi; \
+	grep -q 'load_step at 40 services: fail' $(LOOP_BAD)_store.log || \
+	  { echo "check-loop-bad: load_step did not fail at 40 services"; exit 1; }; \
+	echo "check-loop-bad: load_step fails as it must when the store's writes always go first"

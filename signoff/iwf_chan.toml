@@ -10,7 +10,7 @@ gds = "build/flow/iwf_chan/iwf_chan.final.gds"
 [[extra_bench]]
 top = "iwf_tb"
 files = ["rtl/lib/lib_es_bank.sv", "rtl/lib/lib_ps_bank.sv", "rtl/top/iwf.sv", "rtl/top/top_merge.sv", "rtl/top/top_ref_time.sv", "rtl/top/top_ring_master.sv", "rtl/top/top_xc_pipe.sv", "sim/fakeram_256x128.sv", "sim/fakeregfile_64x64.sv", "model/iwf_model_pkg.sv", "tb/iwf_tb.sv"]
-plusargs = ["+test=store_cfg_in_container", "+test=map_fill_activation", "+test=cn_copy_in_reset"]
+plusargs = ["+test=store_cfg_in_container", "+test=map_fill_activation", "+test=cn_copy_in_reset", "+test=take_away", "+test=load_step"]
 
 # modes, by the SDC's own mode switch
 [[mode]]
@@ -33,6 +33,12 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "unread_input"
 names = ["ps_rdata0[0]", "ps_rdata0[1]", "ps_rdata0[2]", "ps_rdata0[3]", "ps_rdata0[4]", "ps_rdata0[5]", "ps_rdata0[6]", "ps_rdata0[7]", "ps_rdata0[8]", "ps_rdata0[9]", "ps_rdata0[10]", "ps_rdata0[11]", "ps_rdata0[12]", "ps_rdata0[13]", "ps_rdata0[14]", "ps_rdata0[15]", "ps_rdata0[16]", "ps_rdata0[17]", "ps_rdata0[18]", "ps_rdata0[19]", "ps_rdata0[20]", "ps_rdata0[21]", "ps_rdata0[22]", "ps_rdata0[23]", "ps_rdata0[24]", "ps_rdata0[25]", "ps_rdata0[26]", "ps_rdata0[27]", "ps_rdata0[28]", "ps_rdata0[29]", "ps_rdata0[30]", "ps_rdata0[31]"]
 reason = "bits 31 to 0 of phase-state word ps0 hold the rate r, which each visit recomputes from the filtered fill and only writes"
+
+# lockup latches where a scan chain changes clock domain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, inserted by the stitch where a chain passes from one clock domain to the next"
 
 # resets: asserted at once, released through two stages in each domain
 [[crossing]]

@@ -101,6 +101,20 @@ foreach root [lsort $small] {
   lset groups 0 [concat [lindex $groups 0] [dict get $snakes $root]]
 }
 
+# Move the few flops of a domain beyond its whole chains to the largest group
+# Less than half a chain over, they would take a chain of their own that the ports do not have.
+# They follow the largest group's flops behind a lockup latch.
+for {set index 1} {$index < [llength $groups]} {incr index} {
+  set group [lindex $groups $index]
+  set whole [expr {[llength $group] / $longest_allowed}]
+  set excess [expr {[llength $group] - $whole * $longest_allowed}]
+  if {$whole >= 1 && $excess > 0 && $excess < $longest_allowed / 2} {
+    lset groups 0 [concat [lindex $groups 0] [lrange $group end-[expr {$excess - 1}] end]]
+    lset groups $index [lrange $group 0 end-$excess]
+    puts "scan_stitch: $excess flops of group $index join the largest group"
+  }
+}
+
 # Give every group enough chains to stay under the longest allowed, then hand out the rest
 # one at a time to the group with the longest chains
 set shares [lmap group $groups { expr {int(ceil(double([llength $group]) / $longest_allowed))} }]

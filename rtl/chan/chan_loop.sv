@@ -57,7 +57,6 @@ module chan_loop #(
   logic [63:0]         phase_read2;
   logic [11:0]         fill2;
   logic                known2;
-  logic [31:0]         start2;
   logic [31:0]         base3;
   logic [11:0]         fill3;
   logic [31:0]         filtered4;
@@ -153,7 +152,6 @@ module chan_loop #(
     phase_read2 <= ps_rdata1;
     fill2 <= fill_halves[service[1]];
     known2 <= written[service[1][INDEX-1:0]];
-    start2 <= 32'(service[1]) * SPREAD;
   end
 
   // Filter the fill in two adds
@@ -166,7 +164,7 @@ module chan_loop #(
     shifted = ~filtered >>> 3;
     base3 <= filtered + shifted + 32'(filtered[2:0] == 3'd0);
     fill3 <= fill2;
-    phase3 <= known2 ? phase_read2 : 64'(start2);
+    phase3 <= known2 ? phase_read2 : 64'(32'(service[2]) * SPREAD);
   end
 
   always_ff @(posedge clk) begin

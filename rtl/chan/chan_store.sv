@@ -69,6 +69,7 @@ module chan_store #(
   logic [2:0]               buffered;
   logic [1:0]               head;
   logic [1:0]               tail;
+  logic [3:0]               entry_valid;
   logic [3:0][9:0]          buffer_address;
   logic [127:0]             buffer_data [4];
   logic                     pending_valid;
@@ -110,10 +111,8 @@ module chan_store #(
     guard0 = 1'b0;
     guard1 = 1'b0;
     for (int entry = 0; entry < 4; entry++) begin
-      if (3'(entry) < buffered) begin
-        guard0 |= read_address0 == buffer_address[head + 2'(entry)];
-        guard1 |= read_address1 == buffer_address[head + 2'(entry)];
-      end
+      guard0 |= entry_valid[entry] && read_address0 == buffer_address[entry];
+      guard1 |= entry_valid[entry] && read_address1 == buffer_address[entry];
     end
   end
 
@@ -201,11 +200,19 @@ module chan_store #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       buffered <= '0;
+      entry_valid <= '0;
       head <= '0;
       tail <= '0;
       loss <= 1'b0;
     end else begin
       buffered <= buffered + 3'(incoming) - 3'(write_now);
+      for (int entry = 0; entry < 4; entry++) begin
+        if (incoming && tail == 2'(entry)) begin
+          entry_valid[entry] <= 1'b1;
+        end else if (write_now && head == 2'(entry)) begin
+          entry_valid[entry] <= 1'b0;
+        end
+      end
       head <= head + 2'(write_now);
       tail <= tail + 2'(incoming);
       loss <= word_valid && !incoming;
