@@ -174,8 +174,8 @@ and the interface before the patch, or are marked where they stand in release
    * - E1-14
      - The partition's ECO reroutes 1,052 nets against its goal of 600, because the detailed router rips up and routes again 891 nets whose pins did not change while it repairs its violations around the new wires. Keeping the wires of the nets that only gain pins gave 1,030.
      - medium
-     - Not fixed. The goal stands and the figure is a pending row.
-     - sign-off's goals check of ``iwf_chan_eco1`` (signoff-15)
+     - Not fixed in the ECO, which release 2.0 replaces: both levels are laid out anew from sources that hold the count, so no routed net is kept.
+     - sign-off's goals check of ``iwf_chan_eco1`` (signoff-15); release 2.0's whole sign-off runs
    * - E1-15
      - A core reset pulse shorter than about 3.3 ns (five core cycles, above the two cycles that the integration notes allow) leaves a Cn from before the reset in the core's copy for up to about 100 core cycles, against the comments of ``chan_cross_hold`` and ``chan_status``. Stands in release 1.0.
      - low
@@ -184,8 +184,61 @@ and the interface before the patch, or are marked where they stand in release
    * - E1-16
      - During a line reset the handshake is held, so the core's Cn copy keeps the values from before the reset while the line's Cn in use is 0, and the loop goes on at the old rates (80 ``DUE_DROPS`` in a 6.5 us line reset with the ordinary settings). The specification does not say which is meant. Stands in release 1.0.
      - low
-     - Not fixed. The specification must state what the copy holds during a line reset.
-     - the same simulations; no committed run
+     - The specification now states it: the copy keeps its values while a line reset lasts, and a core reset clears it.
+     - run ``cn_copy_in_reset`` (due events in and after a line reset at the rates of the Cn from before it)
+
+Defects found after release 1.1
+-------------------------------
+
+The cases below were worked through the release 1.1 RTL and the workload
+after it. Each was mended in the RTL or the bench, and each has a run that
+fails on the RTL before the mend and passes after it. Release 2.0 lays out
+both levels with the mends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D2-1
+     - A service taken away as the integration notes describe, or whose Cn falls to 0, keeps up to ``G`` bytes in its store for ever, because the rate ``max(0, floor(Cn K / 256) + 4e)`` is 0 below the target (40 bytes left of a service at Cn 228).
+     - high
+     - The status handshake sends Cn 0 for a disabled service, and a service whose Cn copy is 0 and whose store holds bytes aims at an empty store and adds 8 bytes a visit.
+     - run ``take_away`` at 16 services and at 40 (``make check-loop``); ``mixed_map``
+   * - D2-2
+     - A ``STORE_CFG`` write while a container of the service is read leaves the fill at -56 bytes, which then counts as full, so every later word is lost.
+     - high
+     - Each region has an epoch bit that a ``STORE_CFG`` write flips; retires of a container looked up before the write are ignored.
+     - run ``store_cfg_in_container``
+   * - D2-3
+     - A ``MAP_FILL`` that spans an armed activation activates a partly written map (22 and 20 sub-slots where 1 and 0 or 238 and 238 are right).
+     - high
+     - An armed activation waits while a map write is performed, and takes the whole write at the next multiframe start.
+     - run ``map_fill_activation``
+   * - D2-4
+     - Full load reached by one step, from empty stores or from half load, loses words in the stores (LOSS_COUNT 46 over four lines at 16 services, 149 at 40). Services filled at equal rates write one bank for many cycles in a row, the builder's reads wait behind those writes (64 to 70 containers a microsecond against the line's 73.9), the due queue fills, and dropped events lose their credit.
+     - high
+     - A four-word write buffer lets a blocked read go first; the loop keeps the credit in the phase while the due queue has fewer than 6 free entries; services start with phases spread over ``T``.
+     - runs ``workload`` (both steps inside the judged window) and ``load_step`` at 16 and 40 services (``make check-loop``, and its bad input with the writes always first)
+   * - D2-5
+     - A reset asserted within tens of picoseconds of the edge at which a ring access is taken can split the node's or the ring master's state registers and hang the ring until a core reset; a ref reset can freeze ``ref_time`` at a mix of two samples.
+     - high
+     - Every register that a reset does not clear takes a held copy of that reset, whose assertion also passes two flops of the receiving clock.
+     - runs ``line_reset_split``, ``ring_reset_split`` and ``ref_reset_split`` with the split edges set by the bench wrapper (``make check-reset-split``, and its bad input without the held copies)
+   * - D2-6
+     - A line reset that reaches ``in_frame`` one edge before the copy that ECO 1 compared it with counts a loss of frame in ``LOF_COUNT``.
+     - medium
+     - The count takes the aligner's own move from in frame to hunt, which one register holds.
+     - run ``lof_line_reset`` in the bench wrapper (``make bench-inside``)
+   * - D2-7
+     - The workload run raised Cn in two steps and gave its large service extra regions, so it never reached the losses of D2-4, and the throughput figure claimed more than was measured.
+     - medium
+     - Every service of all four lines steps to full load at once, from empty stores and from half load, both steps inside the judged window.
+     - run ``workload`` (1000 permille, no loss)
 
 Changes after the review
 ------------------------

@@ -249,10 +249,19 @@ module chan_config #(
   logic [2:0]  rejects;
   logic [16:0] cn_errors_sum;
   logic [16:0] line_drops_sum;
+  logic [2:0]  drops_taken;
 
   assign rejects = 3'(cn_reject[0]) + 3'(cn_reject[1]) + 3'(cn_reject[2]) + 3'(cn_reject[3]);
   assign cn_errors_sum = 17'(cn_errors) + 17'(rejects);
-  assign line_drops_sum = 17'(line_drops) + 17'(drop_count);
+  assign line_drops_sum = 17'(line_drops) + 17'(drops_taken);
+
+  // Take the crossing's drops a cycle before they are counted
+  // The drop count follows the crossing's hold, which a line reset asserts at once, and the count
+  // behind an adder would put the reset pin's scan bypass in front of the whole counter. A drop in
+  // a cycle in which a reset that clears the counter lasts is not counted.
+  always_ff @(posedge line_clk) begin
+    drops_taken <= access_rst_n ? drop_count : '0;
+  end
 
   always_ff @(posedge line_clk) begin
     if (!access_rst_n) begin
