@@ -76,13 +76,19 @@ proc build_sram_branches {} {
       -load_pins_on_diff_nets -location [list $centre_x $centre_y] \
       -buffer_name sram_clkroot_$channel -net_name sram_clkroot_$channel]
 
-    # One more stage ahead of the root
+    # More stages ahead of the root
     # Routed, the two stages led the partition flops by 53 to 90 ps at SS (run top-9), against
-    # the plan's 50 ps and the window of 25 to 75 ps. A buffer of the root's kind beside it
-    # delays the whole branch by about 20 ps, which leaves its spread of 37 ps inside the window.
-    set delay [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins [get_full_name $root]/A] \
-      -location [list $centre_x [expr {$centre_y + 2.0}]] \
-      -buffer_name sram_clkdelay_$channel -net_name sram_clkdelay_$channel]
+    # the plan's 50 ps and the window of 25 to 75 ps, and one buffer of the root's kind beside it
+    # brought that into the window. The partition's core tree now reaches its flops about 74 ps
+    # later at SS (202 ps in place of 128), so four more buffers delay the branch by as much.
+    set delay_stages 5
+    set delay_load [get_pins [get_full_name $root]/A]
+    for {set stage 0} {$stage < $delay_stages} {incr stage} {
+      set delay [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $delay_load \
+        -location [list $centre_x [expr {$centre_y + 2.0 + 1.0 * $stage}]] \
+        -buffer_name sram_clkdelay_$channel -net_name sram_clkdelay_$channel]
+      set delay_load [get_pins [get_full_name $delay]/A]
+    }
     puts "top_clocks: channel $channel, [dict size $macros] macros on [get_full_name $root] behind [get_full_name $delay] from [$source getName]"
   }
 }
