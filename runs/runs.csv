@@ -82,3 +82,5 @@ signoff-15,iwf_chan,"whole sign-off, first of its configuration",+18.0,0,+2.2,,0
 signoff-16,iwf,"whole sign-off, first of its configuration",+18.5,0,+3.3,,0,10073,"eco1-top in release-1.1 with --record at -j 12: SIGNOFF FAIL, 29 checks passed, levels failed on signoff-15's verdict; frozen 26 of 26, goals 7 of 7; static drop 1.717%; 14 figures written to runs/signoff.csv; 35.1 min",06fd0cc,82c9d07
 drc-seed3-chan,iwf_chan,"DRC, second draw",,,,,0,,"eco1-chan's GDS of release-1.1 with --only drc --seed 3 at -j 3: drc passed on 51 of 252 windows, among them the patch's; 708 s",06fd0cc,82c9d07
 drc-seed3-top,iwf,"DRC, second draw",,,,,0,,eco1-top's GDS of release-1.1 with --only drc --seed 3 at -j 8: drc passed on 380 of 1900 windows (runs/drc_windows_1_1.txt); 2280 s,06fd0cc,82c9d07
+route-13,iwf_chan,GDS,+20.2,0,+11.0,,0,,"release 2.0 sources (RTL defects D2-1 to D2-7, LOF_COUNT in the sources, four-word store write buffer): sign-off slack 39 of 39 and electrical 13 of 13 passed at -j 4; core tree 202 ps at SS (128 before), line 253 ps (211); 106 core flops on the last line chain behind a lockup latch",b48a85d,
+top-23,iwf,GDS,-2.3,-2.3,+10.4,,0,,"route-13 inside, core and line insertion of the constraints measured again, five buffers ahead of each SRAM clock root; sign-off slack 44 of 45 (reset bound at u_chan3/core_rst_n -2.3 ps, func SS) and electrical 13 of 13; the run before with one buffer missed es_wdata setup by 19.5 ps",8124766,

@@ -18,42 +18,34 @@ files (olive) above its partition, the three pass-through stages (red) with a
 sample of the bus that crosses the strip from west to east, and the centre
 column with the merge and the OSU output on the north edge.
 
-**Status: signed off, release 1.0 at commit `ed3732b`.** `make signoff` ran
-once, end to end, from a clean checkout of that commit with an empty build
-folder (run release-1, 155 minutes): it rebuilt the partition route-12 and the
-top top-22 to the same DEFs as before, and with the release bars
-(`SIGNOFF_CHAN_ARGS=--release`, `SIGNOFF_TOP_ARGS=--release`) gave
-SIGNOFF PASS for `iwf_chan` (signoff-13, 28 checks) and for `iwf`
-(signoff-14, 30 checks), and every project check passed (`signoff: 0
-failed`). Nothing was pending at the release. See
-[Release 1.0](#release-10) and `runs/release_1_0.rst`. `make signoff-1.0`
-builds and signs off release 1.0 from this checkout.
+**Status: release 2.0 is laid out and not signed off.** Release 2.0 mends
+the RTL defects found after release 1.1 (review rows D2-1 to D2-7 in
+`doc/design_review.rst`) and carries `LOF_COUNT`, which ECO 1 had added to
+release 1.0, in the sources themselves. Both levels were laid out anew from
+those sources (runs route-13 and top-23, `runs/release_2_0.rst`). Sign-off's
+slack and electrical checks passed on the partition (setup +20.2 ps at SS,
+hold +11.0 ps at FF), and on the top every check of those two passed but one:
+the reset bound at `u_chan3/core_rst_n` misses by 2.3 ps at SS in the
+functional mode (pending row `iwf:slack:setup/func/SS`). No whole sign-off run
+of release 2.0 has been made, so no SIGNOFF PASS stands for it; the bench,
+coverage and mutant checks pass at the partition (mutants 27 of 30 and 18 of
+20). Release 1.0 (commit `ed3732b`, run release-1) remains the last release
+signed off at both levels; `make signoff` at that commit rebuilds and signs it
+off. ECO 1 (release 1.1) was never signed off and is replaced by release 2.0.
+Its scripts and patches stay in `eco/` and `eco.mk`, which run at commit
+`63cb654` and are part of neither `make` nor the landing checks now.
 
-**ECO 1 (`LOF_COUNT`, release 1.1): not signed off.** Run release-1.1 made
-`make signoff` once from a clean clone of `06fd0cc` with an empty build
-folder (80 minutes). It rebuilt route-12 and top-22 to their release DEFs,
-applied the ECO at both levels and signed off the ECO configurations:
-`iwf_chan_eco1` failed sign-off's goals check alone (signoff-15, 27 checks
-passed), because the partition's ECO reroutes 1,052 nets against its goal of
-600, and `iwf_eco1` failed the levels check alone, on that partition verdict
-(signoff-16, 29 checks passed). Every project check on the ECO layouts
-passed, the reset check's bad input after a fix (`02ab0b2`). The hand-off
-views of both modes were written and read back (102 checks), and the second
-DRC draw ran at both levels. See [Release 1.1](#release-11), `runs/eco_1.rst`
-and `runs/release_1_1.rst`. `signoff/pending` names what is open.
-
-**RTL freeze.** The RTL is frozen at the commit that carried this line first
-(`28de388`), and has not changed since. Bench, coverage and mutant bars are met
-at both levels. A later RTL change needs a reason from a report, a review or a
-failing test. With the partition at 64% utilization of its measured cell area
-(15,117 um2 after the scan swap, run place-1), the outline is 752.8 x 247.9 um
-for the die and 178.2 x 135.0 um for each partition (runs place-10 and the
-floorplan check). The locked limits hold that outline as a goal on the die
-area at each level, which both sign-off runs meet.
+**RTL.** The RTL was frozen at `28de388` for release 1.0. Release 2.0
+changes it for the defects in review rows D2-1 to D2-7 and for two reset-bound
+paths that the new layout showed (the configuration read data and the
+`LINE_DROPS` count no longer take the line reset's scan bypass into their
+logic). The outline is unchanged: 752.8 x 247.9 um for the die and
+178.2 x 135.0 um for each partition.
 
 ## Targets and results
 
-Every figure below comes from release-1: `make signoff` from an empty build
+Every figure below but the first two rows comes from release-1, on the
+layouts of release 1.0: `make signoff` from an empty build
 folder at commit `ed3732b`, which built the partition route-12 and the top
 top-22 (the same DEFs as those runs), signed them off with the release bars
 (signoff-13 for the partition, signoff-14 for the top) and ran the project's
@@ -64,8 +56,8 @@ that `signoff run --record` wrote, which the release runs matched within 2%.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, four lines stepped to full load from empty and from half load | at least 1000 permille | 1000 | bench `workload`, signoff-13 and signoff-14 |
-| Bench runs on the RTL, both levels | all pass | 10 of 10 | signoff-13, signoff-14 |
+| Throughput, four lines stepped to full load from empty and from half load | at least 1000 permille | 1000 | bench `workload` on the RTL of release 2.0 (sign-off bench of `iwf_chan` at `b48a85d`) |
+| Bench runs on the RTL | all pass | 12 of 12, and the 5 runs of the extra list (release 2.0 RTL, partition) | sign-off bench of `iwf_chan` at `b48a85d` |
 | RTL lines and branches covered | 90% each | 98.3% and 97.2% (partition), 98.5% and 97.6% (top) | signoff-13, signoff-14 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 27 and 19 (partition), 29 and 19 (top) | signoff-13, signoff-14 |
 | Partition size | about 70,000 placed instances, under 100,000 synthesized cells | 83,732 synthesized, 100,671 routed cells at `SERVICES` = 16 | signoff-13, release-1 layout checks |
@@ -99,11 +91,7 @@ synthesis, place-and-route, simulation and equivalence tools named in
 | `bash .ci/run` | the landing checks (the test command): bench, coverage and mutants on the RTL at both levels; synthesis, placement, clock tree, routing and GDS of both levels; sign-off's early run on both placed levels, whose constraint checks fail on an unconstrained end or a constraint that matches nothing; the floorplan and scan check; the router DRC check; sign-off's slack check on both routed levels in both modes at SS, TT and FF, which fails on any miss that `signoff/pending` does not list; the reset, scan shift and pin checks; the equivalence of both routed netlists to their RTL; each project check also seen to fail on a bad input |
 | `make place` | synthesis and placement of the partition, its views, then the top |
 | `make route` | clock tree, routing, the repair at the ports and GDS of the partition, its routed views, then the same for the top with its second M8 and M9 mesh (`make route-chan` for the partition alone) |
-| `make signoff` | the flow and ECO 1 from a clean checkout, the whole `signoff run` of `iwf_chan_eco1` and then `iwf_eco1` (in `build/signoff/`), and every project check on the ECO layouts; `SIGNOFF_CHAN_THREADS` and `SIGNOFF_TOP_THREADS` set each run's cores (4 unless given), `SIGNOFF_TOP_ARGS=--record` writes a new top layout's figures into `runs/signoff.csv`, and `--release` in both (with nothing pending) applies the release bars, as release-1 did |
-| `make eco` | ECO 1 on the routed release-1.0 databases: the patches of `eco/` on a copy of the sources, the partition's ECO with its views, then the top's (`build/eco1/`) |
-| `make signoff-1.0` | release 1.0 as `make signoff` built it at `ed3732b`: the flow, both whole sign-off runs of `iwf_chan` and `iwf`, and the project checks on the release-1.0 layouts |
-| `make eco-own-checks` | every project check below on the ECO layouts, with the bench runs inside the partitions (`eco-bench-inside`, `eco-bench-inside-bad`) |
-| `make eco-handoff`, `make eco-check-handoff`, `make eco-hold-record` | the hand-off views, their read-back and the hold-buffer record (`runs/hold_record_1_1.rst`) of the ECO layouts |
+| `make signoff` | the flow from a clean checkout, the whole `signoff run` of `iwf_chan` and then `iwf` (in `build/signoff/`), and every project check below; `SIGNOFF_CHAN_THREADS` and `SIGNOFF_TOP_THREADS` set each run's cores (4 unless given), `SIGNOFF_CHAN_ARGS` or `SIGNOFF_TOP_ARGS=--record` writes a new layout's figures into `runs/signoff.csv`, and `--release` in both (with nothing pending) applies the release bars |
 | `make handoff` | the hand-off views of both routed levels in `build/handoff/` (GDS, LEF, Liberty of each mode at SS, TT and FF, netlists with and without supply pins, SPEF, the SDC of each mode) with a manifest; `make check-handoff` reads them back and compares each level's Liberty with its routed timing in the same mode |
 | `make check-pins` | the committed pin orders and black-box modules (`handoff/`) against the routed netlists and layouts (`handoff-pins` writes them again) |
 | `make hold-record` | the hold-buffer record of both levels by class of end and by corner (`runs/hold_record.rst`), from the routed databases, the tree stage's database before hold repair and the last whole sign-off runs |
@@ -111,7 +99,8 @@ synthesis, place-and-route, simulation and equivalence tools named in
 | `make check-layout` | flat timing of the top with its partitions in both modes at SS, TT, FF, SRAM hold, insertion, skew, SRAM clock lead, hold buffers, SLVT share, utilization, channels and the sum of the static drops (`check-layout-bad` for its bad inputs) |
 | `make check-reset-x` | four-state simulation: no control output unknown after reset |
 | `make check-reset-split` | the bench runs `line_reset_split`, `ring_reset_split` and `ref_reset_split` with the values that a reset falling just before a core edge can leave set inside the design (`check-reset-split-bad` for held reset copies that assert at once) |
-| `make check-loop` | the bench runs `take_away` and `load_step` at 16 services and on a copy of the partition at 40 (`check-loop-bad` for a loop that never drains a stopped service) |
+| `make check-loop` | the bench runs `take_away` and `load_step` at 16 services and on a copy of the partition at 40 (`check-loop-bad` for a loop that never drains a stopped service, and for a store whose writes always go ahead of the reads) |
+| `make bench-inside` | the `LOF_COUNT` runs under a wrapper that checks inside the partitions that each run reached the cycles it is built for (`bench-inside-bad` for a loss that wins over a write) |
 | `make check-scan-shift` | shift through every scan chain of both placed levels |
 | `make check-equiv-final`, `make check-equiv-top` | equivalence of each level's routed netlist to its RTL (`check-equiv-bad`, `check-equiv-top-bad` for a changed gate) |
 | `make check-router-drc` | no violation in either level's router DRC report |
@@ -152,18 +141,20 @@ landing keeps no output.
 
 ## Open items
 
-`signoff/pending` holds three rows: the partition ECO's rerouted nets
-(`eco_nets_rerouted`), release 1.1 itself (`release_1_1`), and the two
-surviving Cn status mutants (`cn_status_mutants`), which the specification
-does not decide (`runs/bench_and_mutants.rst`). These weaknesses are known:
+`signoff/pending` holds two rows: the top's reset bound at
+`u_chan3/core_rst_n` on the layout of release 2.0 (`iwf:slack:setup/func/SS`,
+2.3 ps short at SS), and the two surviving Cn status mutants
+(`cn_status_mutants`), which no port shows (`runs/bench_and_mutants.rst`).
+Release 2.0 has had no whole sign-off run, no hand-off, no hold-buffer record
+and no project layout check (`make check-layout`); the landing checks run the
+rest on it. Other known weaknesses:
 
+- Two mutants drawn in the new logic survive the bench: the address compare
+  that keeps a read from passing a buffered write of its own word
+  (`chan_store.sv:114`), which no run reaches, and `chan_build.sv:502`.
 - A core reset pulse shorter than about five core cycles can leave a Cn from
-  before the reset in a channel's core copy for up to about 100 core cycles,
-  and during a line reset the core copy keeps the Cn values from before the
-  reset while the line's Cn in use is 0 (review rows E1-15 and E1-16; found in
-  simulations that are not committed runs). Both stand in release 1.0.
-- Release 1.1's hold slack is thin: +2.2 ps in the partition and +3.3 ps at
-  the top in sign-off, +3.8 ps flat, and its flat setup is +1.4 ps at SS.
+  before the reset in a channel's core copy for up to about 100 core cycles
+  (review row E1-15).
 
 - The Liberty models of both levels cannot give the credit for the clock path
   that launch and capture share inside the block, so through the top's
@@ -197,17 +188,20 @@ the project checks, the view comparison and what was not checked, is
 `runs/release_1_0.rst`; the hold-buffer record of the released layouts is
 `runs/hold_record.rst`.
 
+## Release 2.0
+
+Release 2.0 is the sources of this commit laid out anew at both levels: runs
+route-13 (partition) and top-23 (top), recorded in `runs/release_2_0.rst`.
+It holds `LOF_COUNT` and the mends of review rows D2-1 to D2-7. It is not
+signed off (see Open items).
+
 ## Release 1.1
 
-Release 1.1 adds `LOF_COUNT` (0x0085), a saturating count of losses of frame
-in each partition's line domain, as an ECO on the routed layouts of release
-1.0, which `make` still builds to the same DEFs. Its candidate is commit
-`06fd0cc`, built and checked by run release-1.1 (`runs/release_1_1.rst`).
-It is not signed off: `iwf_chan_eco1` failed sign-off's goals check on the
-rerouted nets alone, and `iwf_eco1` failed its levels check on that verdict
-alone. The ECO's runs and decisions are in `runs/eco_1.rst`, the hold-buffer
-record of its layouts in `runs/hold_record_1_1.rst`, and the integration
-notes give the new register, the longer scan chain and the models.
+Release 1.1 added `LOF_COUNT` (0x0085) as an ECO on the routed layouts of
+release 1.0. Its candidate was commit `06fd0cc`, built and checked by run
+release-1.1 (`runs/release_1_1.rst`). It was not signed off, because the
+partition's ECO rerouted 1,052 nets against the goal of 600, and release 2.0
+replaces it. The tables below are its results.
 
 | Frozen figure (sign-off) | `iwf_chan` (signoff-15) | Goal | `iwf` (signoff-16) | Goal |
 |---|---|---|---|---|
@@ -216,13 +210,6 @@ notes give the new register, the longer scan chain and the models.
 | Cells resized | 3 | at most 16 | 6 | at most 16 |
 | Cells moved | 0 | 0 | 0 | 0 |
 | Nets rerouted | 1,052 (missed) | at most 600 | 0 | 0 |
-
-The 119 cells are the patch's 116 (17 of them registers on chain 13, now 980
-flops), two delay cells on the reset copies and a scan enable buffer. The
-resized cells are registers behind outputs that took the SLVT flavour of the
-same footprint, so that no port group misses through its own mode's model.
-Of the rerouted nets, 119 are new, 42 changed their pins and 891 were ripped
-up and routed again by the detailed router around the new wires.
 
 | Target | Release 1.1 | Run |
 |---|---|---|
