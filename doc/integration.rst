@@ -561,8 +561,30 @@ Once the credit is counted, model and layout agree within 2.9 ps on every
 judged group of release 1.1. Release 1.1 is not signed off (see Open items at
 release).
 
+Release 2.0
+-----------
+
+Release 2.0 lays out both levels anew from sources that hold ``LOF_COUNT``
+and the mends of review rows D2-1 to D2-7 (runs route-13 and top-23). Ports,
+pins, pin order and outline are those of release 1.0. What changes for you:
+
+- Each partition's scan chains hold 969 to 1,000 flops. Chain 18, a line-clock
+  chain, ends with 106 core-clock flops behind a lockup latch. Scan patterns
+  of earlier releases do not fit: generate them again from the netlist.
+- The partition's trees reach its flops later: core 202, 144 and 112 ps and
+  line 253, 184 and 144 ps at SS, TT and FF (route-13). The top delays each
+  SRAM clock branch by four more buffers to keep the SRAMs' lead.
+- The views, the credits of the timing models and the hold-buffer record
+  above are those of release 1.0. Those of release 2.0 have not been written,
+  and release 2.0 is not signed off (see below).
+
 Open items at release
 ---------------------
+
+Release 2.0 is not signed off: no whole sign-off run has been made on it,
+and sign-off's slack check of the top misses the reset bound at
+``u_chan3/core_rst_n`` by 2.3 ps at SS. Release 1.0 is the last release signed
+off at both levels.
 
 Release 1.0 (commit ``ed3732b``) is signed off at both levels with nothing
 pending; the release record (Release 1.0) lists what its runs

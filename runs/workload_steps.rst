@@ -71,15 +71,39 @@ with half load at ``2P - (s mod 3)`` and no step from empty lost no word
 after the step to full load and printed 1000 permille, while the same run at
 ``2P`` lost words on every channel.
 
-Open
-----
+Open at the time
+----------------
 
-- The run has not been seen to pass, because no mended loop was at hand.
-  It is listed in ``signoff/pending`` until it passes.
-- At the partition, sign-off's coverage and mutant checks stop with an error
-  while the run fails. The other eleven runs alone reach 98.3% of lines and
-  97.3% of branches there and catch 27 of 30 mutants and 19 of 20 in control
-  logic, which the new run can only raise. The top was not measured.
-- The goals check of the top finds no throughput figure while the run fails.
-- ``DUE_DROPS`` is printed but not judged, because the specification allows
-  a due event to find an empty store, for example after a step down.
+The run had not been seen to pass, and it stood in ``signoff/pending`` with
+the coverage and mutant checks that it stopped. Those rows left the list once
+the run passed (below). ``DUE_DROPS`` is printed but not judged, because the
+specification allows a due event to find an empty store, for example after a
+step down.
+
+After the mend
+--------------
+
+A probe of the builder on ``load_step`` showed why the steps lost words. In the
+microsecond after the step the builder sent 64 to 70 containers against the
+line's 73.9, while in about 570 of 1,000 cycles neither of its two offered
+reads was taken: services filled at equal rates write one bank for many
+cycles in a row, and every read of that bank waited. The due queue filled,
+dropped events lost their credit, and the fills reached the region's 1,024
+bytes. With the four-word write buffer in the store, the credit kept in the
+phase while the queue is short of room and phases spread at start (commits
+``bcc9d02`` to ``b48a85d``), the same run gave:
+
+=============================== ===================== =====================
+figure                          before                after
+=============================== ===================== =====================
+containers a microsecond, max   70 (step), 109 later  77
+due queue, most entries         32 (full)             13
+fill, most bytes                1,024                 392
+LOSS_COUNT, four channels       46                    0
+=============================== ===================== =====================
+
+At 40 services (``make check-loop``) the fill peaked at 368 of the region's
+384 bytes after the step, with no loss, for seeds 1 to 3; with three words in
+the buffer it still lost words. In sign-off's build the ``workload`` run
+passes and prints 1000 permille, with ``LOSS_COUNT`` and ``DUE_DROPS`` 0 on
+every channel.
