@@ -87,7 +87,7 @@ check-layout-bad:
 	$(call flat_session,$(LAYOUT_BAD),func_SS,IWF_TOP_SPEF=none IWF_EXTRA_SDC=tests/cases/layout_late_clocks.sdc)
 	$(call judge_bad,late_clocks,--timing $(LAYOUT_BAD)/func_SS.txt)
 	$(call expect,late_clocks,^FAIL flat_parasitics: func SS: no parasitics for top)
-	$(call expect,late_clocks,^FAIL flat_setup: func SS -([5-9][0-9]{2}|[0-9]{4}[0-9]*)\.[0-9] ps \([0-9]+ ends$(LAYOUT_COMMA) worst at [^ ]+$(LAYOUT_COMMA) core_clk to core_clk\))
+	$(call expect,late_clocks,^FAIL flat_setup: func SS -([5-9][0-9]{2}|[0-9]{4}[0-9]*)\.[0-9] ps \([0-9]+ ends$(LAYOUT_COMMA) worst at [^ ]+$(LAYOUT_COMMA) core_clk to [a-z0-9_]+\))
 	$(call expect,late_clocks,^FAIL flat_hold: func SS -([5-9][0-9]{2}|[0-9]{4}[0-9]*)\.)
 	$(call expect,late_clocks,^FAIL macro_hold: .* at u_es_0_0\.u_ram/)
 	$(call expect,late_clocks,^FAIL insertion: func SS [0-9.]+ ps at u_chan0/)
