@@ -110,7 +110,13 @@ synthesis, place-and-route, simulation and equivalence tools named in
 on a large disk if you like; every stage is redone when the content of its
 inputs changes.
 
-The landing checks took 24.0 minutes (1,441 s, 12 of 12 steps passed) in a
+On the sources of release 2.0 the landing checks took 35.6 minutes (2,137
+s) in a clean clone of `f45772a`, while an aborted run
+wrote into the same folder, over the 30-minute aim. Two steps failed there: the
+partition's bench build, whose files the other run overwrote, and the layout
+check's bad input, whose expected worst end the next commit mends; each was run
+again alone and passed. Before release 2.0 they took 24.0 minutes (1,441 s, 12
+of 12 steps passed) in a
 clean clone of `1748460` with an empty home folder on an otherwise idle
 machine, against the aim of 30 minutes. They took 29.9 minutes (1,793 s) when
 `9ea36c3` landed, on a
