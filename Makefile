@@ -230,8 +230,12 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMPS)/iwf.route
 	grep '^top_mesh' $(TOP)/top_mesh.log
 	$(call run_layout,iwf,$(TOP_ROUTE_SETTINGS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
+# The final report's set-up makes the closing ECO (flow/scripts/top_eco.tcl) on the routed database
+$(eval $(call signature,$(STAMPS)/iwf.finish,flow/scripts/final_pre.tcl flow/scripts/top_eco.tcl))
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(STAMPS)/iwf.finish
 	$(call run_layout,iwf,$(TOP_ROUTE_SETTINGS) do-finish do-gds)
+	grep '^top_eco' $(TOP)/logs/asap7/iwf/base/6_report.log
 
 $(TOP)/iwf.final.def: $(TOP_RESULTS)/6_final.gds
 	cp $(TOP_RESULTS)/6_final.def $@
