@@ -66,14 +66,6 @@ from = ["u_core_reset.stage[1]", "u_ref_reset.stage[1]", "u_ring_reset.stage[1]"
 modes = ["func"]
 reason = "a domain's synchronized reset is synchronized again into each peer domain of its crossings"
 
-# held copies, two more flops behind a peer synchronizer's output in the same clock
-[[crossing]]
-scheme = "reset"
-from = ["u_ref_reset_core.stage[1]", "u_ring_reset_core.stage[1]", "u_core_reset_ring.stage[1]"]
-to = ["u_ref_reset_core.held", "u_ring_reset_core.held", "u_core_reset_ring.held"]
-modes = ["func"]
-reason = "the held copies feed ref_time, the ring master's request decision and its RING_WAIT answer, none of which the source reset clears, so their assertion passes two more flops and is synchronous there"
-
 # raw resets that reach registers past the synchronizers, and partition reset pins
 [[crossing]]
 scheme = "other"

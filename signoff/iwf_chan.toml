@@ -55,14 +55,6 @@ to = ["u_core_reset.stage", "u_core_reset_line.stage"]
 modes = ["func"]
 reason = "core reset synchronizers of the core and line domains"
 
-# held copies, two more flops behind a synchronizer's output in the same clock
-[[crossing]]
-scheme = "reset"
-from = ["u_line_reset.stage[1]", "u_line_reset_core.stage[1]"]
-to = ["u_line_reset.held", "u_line_reset_core.held"]
-modes = ["func"]
-reason = "the held copy of the line reset feeds the line-side writes of settings and the node's hold, none of which the line reset clears, so its assertion passes two more flops and is synchronous there"
-
 # the assertion passes the synchronizer's clear, and registers take it on their own next edge
 [[crossing]]
 scheme = "other"
