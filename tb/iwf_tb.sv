@@ -1590,6 +1590,38 @@ module iwf_tb;
     check_counts();
   endtask
 
+  // Read the newest words of every service in small containers
+  // Lines 2 and 3 run at three-quarter load with LOOP_TARGET 0 and a twelvefold loop scale, so that a
+  // container often starts at a word whose write still waits in the store's write buffer.
+  task automatic run_small_containers();
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int s = 0; s < services; s++) begin
+        int capacity = far_end[c].capacity(s);
+        if (c < 2) begin
+          far_end[c].set_cn(s, capacity, 1);
+        end else begin
+          far_end[c].set_cn(s, capacity / 2, 1);
+          far_end[c].set_cn(s, capacity * 3 / 4, 4);
+        end
+      end
+    end
+    for (int c = 2; c < CHANNELS; c++) begin
+      write_register(c, LOOP_TARGET, 32'd0);
+      write_register(c, LOOP_SCALE, 12 * loop_scale_reset(services));
+    end
+    check_aligned();
+
+    // Run into the higher load
+    wait_multiframe(0, 3);
+    progress();
+    wait_multiframe(2, 6);
+    progress();
+    check_no_loss();
+    check_drained(2000.0);
+    progress();
+    check_counts();
+  endtask
+
   task automatic run_take_away();
     int line = 0;
     int away = 5;
@@ -3037,6 +3069,7 @@ module iwf_tb;
       "registers": run_registers();
       "client_change": run_client_change();
       "load_step": run_load_step();
+      "small_containers": run_small_containers();
       "take_away": run_take_away();
       "config_in_reset": run_config_in_reset();
       "frame_loss": run_frame_loss();
