@@ -413,7 +413,12 @@ bound, and it takes the references of the port budgets from the top's
 registers alone, as the top's own analysis does. ``core_rst_n`` reaches the
 partitions through a fixed buffer of its own (``core_rst_n_partitions``),
 placed after the floorplan, so that hold repair for the top's reset
-synchronizers stays off the partitions' branch.
+synchronizers stays off the partitions' branch. The repairs may not resize
+that buffer, so a closing ECO on the routed top (``flow/scripts/top_eco.tcl``,
+run by the final report's set-up) swaps it to the SLVT flavour of the same
+outline, which moves no cell or wire. On release 2.0 the swap took 20.2 ps off
+the branch at SS, where the bound at ``u_chan3/core_rst_n`` had been 2.3 ps
+short (top-23), and left it 17.8 ps to spare (top-24).
 
 Every cell and net carries 5% early and late derates, and the SRAMs, whose
 views are typical only, carry 10%. At the top the crossings are ``ref`` to

@@ -84,3 +84,5 @@ drc-seed3-chan,iwf_chan,"DRC, second draw",,,,,0,,"eco1-chan's GDS of release-1.
 drc-seed3-top,iwf,"DRC, second draw",,,,,0,,eco1-top's GDS of release-1.1 with --only drc --seed 3 at -j 8: drc passed on 380 of 1900 windows (runs/drc_windows_1_1.txt); 2280 s,06fd0cc,82c9d07
 route-13,iwf_chan,GDS,+20.2,0,+11.0,,0,,"release 2.0 sources (RTL defects D2-1 to D2-7, LOF_COUNT in the sources, four-word store write buffer): sign-off slack 39 of 39 and electrical 13 of 13 passed at -j 4; core tree 202 ps at SS (128 before), line 253 ps (211); 106 core flops on the last line chain behind a lockup latch",b48a85d,
 top-23,iwf,GDS,-2.3,-2.3,+10.4,,0,,"route-13 inside, core and line insertion of the constraints measured again, five buffers ahead of each SRAM clock root; sign-off slack 44 of 45 (reset bound at u_chan3/core_rst_n -2.3 ps, func SS) and electrical 13 of 13; the run before with one buffer missed es_wdata setup by 19.5 ps",8124766,
+top-24,iwf,"ECO, GDS",+8.7,0,+10.4,,0,,"top-23 with the closing ECO (flow/scripts/top_eco.tcl): core_rst_n_partitions swapped from BUFx4 RVT to SLVT, no cell moved or wire changed; reset bound at u_chan3/core_rst_n -2.3 -> +17.8 ps (func SS), sign-off slack 46 of 46 at -j 4 (worst setup +8.7 ps elsewhere)",49ea943,
+signoff-17,iwf_chan,"whole sign-off, first of its configuration",+20.2,0,+11.0,,0,17053,"route-13 with --record at -j 11 on the sources of fb8b904 (two more bench runs for the store guard and the builder's spare register): SIGNOFF PASS, 27 checks passed; mutants 27 of 30 and 20 of 20 (90% and 90% by the design's own bench); bench 42.0 s, over sign-off's advised 40 s; static drop 0.455%; 64 min. The run before it on 32d09ce failed crossings on an entry for the held reset copies that matched no crossing",fb8b904,

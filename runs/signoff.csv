@@ -14,19 +14,19 @@ iwf,synth_cells,36919
 iwf,timed_endpoints,55484
 iwf,wire_length_um,1.28316e+06
 iwf_chan,bench_throughput_permille,1000
-iwf_chan,cell_area_um2,16350.6
+iwf_chan,cell_area_um2,17053.2
 iwf_chan,core_area_um2,23385.2
 iwf_chan,die_area_um2,24057
-iwf_chan,excepted_endpoints,4256
+iwf_chan,excepted_endpoints,4324
 iwf_chan,exceptions,14
-iwf_chan,hold_slack_ns,0.011717
+iwf_chan,hold_slack_ns,0.011001
 iwf_chan,max_delays_ns,6.078
 iwf_chan,period_ns,0.678
-iwf_chan,power_mw,27.5165
-iwf_chan,setup_slack_ns,0.015088
-iwf_chan,synth_cells,83732
-iwf_chan,timed_endpoints,92749
-iwf_chan,wire_length_um,701962
+iwf_chan,power_mw,28.8182
+iwf_chan,setup_slack_ns,0.020221
+iwf_chan,synth_cells,85814
+iwf_chan,timed_endpoints,94753
+iwf_chan,wire_length_um,708355
 iwf_chan_eco1,bench_throughput_permille,1000
 iwf_chan_eco1,cell_area_um2,16365.4
 iwf_chan_eco1,core_area_um2,23385.2
