@@ -7,9 +7,11 @@ a strip of SRAMs and logic along its north edge. This page tells you what the
 block needs from the chip around it and how to read the views that the
 repository builds. The function is described in the specification
 (Chamaeleon-IWF specification), and every port and register in the interface
-description (Chamaeleon-IWF interface). Figures on this page come from the
-released layouts route-12 (partition) and top-22 (top) of release 1.0 (commit
-``ed3732b``, run release-1) unless a run is named.
+description (Chamaeleon-IWF interface). The timing models' figures come from
+the layouts of release 2.0, route-13 (partition) and top-24 (top). Other
+figures on this page come from the layouts route-12 and top-22 of release 1.0
+(commit ``ed3732b``, run release-1) unless a run is named, and Release 2.0
+below says what it changes.
 
 Clocks
 ------
@@ -365,12 +367,11 @@ credit for the clock path that launch and capture share inside the block.
 Through a model, each group below is therefore pessimistic by its credit, in
 setup and in hold, and you may add the credit back if your timer cannot see
 inside the block. The figures come from ``make check-handoff`` on the
-release-1.0 layouts route-12 and top-22, and the group names are those of
-its table (``build/handoff/compare.txt``). The credit is the same in both
-modes. The input groups get none, and neither do the partition's
-``scan_out`` and the setup of the top's ``scan_out``.
+release 2.0 layouts route-13 and top-24, and the group names are those of
+its table (``build/handoff/compare.txt``). The credit of a functional group is
+the same in the shift mode. The input groups get none.
 
-.. list-table:: Credit for the shared clock path at the top (top-22, ps)
+.. list-table:: Credit for the shared clock path at the top (top-24, ps)
    :header-rows: 1
 
    * - Group
@@ -380,41 +381,41 @@ modes. The input groups get none, and neither do the partition's
      - FF
    * - ``osu`` (``osu_*``)
      - setup
-     - 12.5
-     - 15.3
-     - 7.1
+     - 48.1
+     - 35.5
+     - 27.5
    * - ``osu``
      - hold
-     - 12.5
-     - 22.3
-     - 7.0
+     - 48.0
+     - 35.4
+     - 28.0
    * - ``xc_out`` (``xc_out_*``)
      - setup
-     - 37.0
-     - 27.9
-     - 35.1
+     - 29.4
+     - 38.6
+     - 17.6
    * - ``xc_out``
      - hold
-     - 37.0
-     - 28.0
-     - 35.0
-   * - ``ring_out`` (``ring_out_*``)
-     - setup
-     - 49.8
      - 29.3
-     - 21.5
-   * - ``ring_out``
+     - 43.5
+     - 17.6
+   * - ``ring_out`` (``ring_out_*``)
+     - setup and hold
+     - 54.3
+     - 37.0
+     - 27.3
+   * - ``scan_out`` (shift only)
+     - setup
+     - 17.7
+     - 13.2
+     - 0.0
+   * - ``scan_out`` (shift only)
      - hold
-     - 45.5
-     - 29.4
-     - 21.6
-   * - ``scan_out`` (``scan_out``, shift only)
-     - hold
-     - 0.9
-     - 2.3
-     - 4.7
+     - 64.0
+     - 35.4
+     - 27.2
 
-.. list-table:: Credit for the shared clock path in the partition (route-12, ps)
+.. list-table:: Credit for the shared clock path in the partition (route-13, ps)
    :header-rows: 1
 
    * - Group
@@ -424,25 +425,33 @@ modes. The input groups get none, and neither do the partition's
      - FF
    * - ``osu`` (``osu_*``)
      - setup and hold
-     - 5.5
-     - 7.3 and 7.2
-     - 2.7
+     - 7.6
+     - 4.9
+     - 7.1
    * - ``macro_out`` (the ``es_*`` and ``ps_*`` outputs)
-     - setup and hold
-     - 16.2
+     - setup
+     - 24.7
+     - 10.2
      - 3.6
-     - 6.2
+   * - ``macro_out``
+     - hold
+     - 26.4
+     - 10.2
+     - 3.5
    * - ``ring_out`` (``node_out_*``)
      - setup and hold
-     - 10.5
-     - 3.6
-     - 6.2
+     - 14.6
+     - 10.2
+     - 3.5
 
-Once the credit is counted, model and layout agree within 5 ps on every
-judged group in both modes and at every corner (largest difference 2.9 ps,
-at ``ring_out`` setup of the top and ``ring_in`` setup of the partition).
-Two groups miss through their functional SS model although the layout meets
-them, and neither misses in shift:
+The top's ``osu`` credit at SS is 48.1 ps, against 12.5 ps on release 1.0's
+layout, and its cause was not traced. Once the credit is counted,
+model and layout agree within 5 ps on every judged group but one (largest
+4.0 ps, at ``ring_out`` setup of the top). The exception is the partition's
+``scan_in`` setup in the shift mode, where the model is 4.5, 5.2 and 4.3 ps
+more pessimistic than the layout at SS, TT and FF, with over 4.4 ns of
+slack. Its cause was not traced. Two groups miss through their functional SS
+model although the layout meets them, and neither misses in shift:
 
 .. list-table:: Groups that miss through their model (func, SS, ps)
    :header-rows: 1
@@ -456,27 +465,25 @@ them, and neither misses in shift:
    * - ``iwf``
      - ``osu``
      - setup
-     - -0.5
-     - +12.6
-     - 12.5
-   * - ``iwf_chan``
-     - ``macro_out``
+     - -34.5
+     - +16.7
+     - 48.1
+   * - ``iwf``
+     - ``xc_out``
      - setup
-     - -9.3
-     - +7.7
-     - 16.2
+     - -13.2
+     - +16.9
+     - 29.4
 
-The figures are the same as those of the models that release 1.0 delivered
-in the flow's mode, so the miss comes from the credit and not from the mode.
-The partition's ``macro_out`` ports end inside the block, so only a team that
-times the partition on its own meets the second.
+If your timer reads the block through its models, give these ports the
+credit back, or time them from the layout (``iwf.v`` with ``iwf.spef``).
 
 The models also cannot honour a bound that counts from the pin with the clock
 latency left out, because their checks hold the tree's insertion delay. Time
 the resets in both modes, and ``scan_in`` and ``scan_out`` in the functional
 mode, from the delivered constraints. Through the functional models those
-figures move by about the insertion delay (``scan_in`` 122 to 338 ps more
-slack, ``scan_out`` 103 to 237 ps less) and stay above 3.9 ns of slack. The
+figures move by about the insertion delay (``scan_in`` 109 to 416 ps more
+slack, ``scan_out`` 95 to 295 ps less) and stay above 3.8 ns of slack. The
 models are written without the derates, so your timer's derate applies to
 each whole arc, the block's clock tree included.
 
@@ -565,7 +572,7 @@ Release 2.0
 -----------
 
 Release 2.0 lays out both levels anew from sources that hold ``LOF_COUNT``
-and the mends of review rows D2-1 to D2-7 (runs route-13 and top-23). Ports,
+and the mends of review rows D2-1 to D2-7 (runs route-13 and top-24). Ports,
 pins, pin order and outline are those of release 1.0. What changes for you:
 
 - Each partition's scan chains hold 969 to 1,000 flops. Chain 18, a line-clock
@@ -574,17 +581,22 @@ pins, pin order and outline are those of release 1.0. What changes for you:
 - The partition's trees reach its flops later: core 202, 144 and 112 ps and
   line 253, 184 and 144 ps at SS, TT and FF (route-13). The top delays each
   SRAM clock branch by four more buffers to keep the SRAMs' lead.
-- The views, the credits of the timing models and the hold-buffer record
-  above are those of release 1.0. Those of release 2.0 have not been written,
-  and release 2.0 is not signed off (see below).
+- The credits of the top's timing models are larger (see Timing models), and
+  ``osu_*`` and ``xc_out_*`` miss setup through the functional SS model by
+  34.5 and 13.2 ps where the layout meets them.
+- The static drop of the top is 2.316% (sign-off, signoff-18), against 1.717%
+  in release 1.0, and 2.771% with the partition's.
 
 Open items at release
 ---------------------
 
-Release 2.0 is not signed off: no whole sign-off run has been made on it,
-and sign-off's slack check of the top misses the reset bound at
-``u_chan3/core_rst_n`` by 2.3 ps at SS. Release 1.0 is the last release signed
-off at both levels.
+Release 2.0 is signed off at both levels: SIGNOFF PASS for ``iwf_chan``
+(signoff-17) and ``iwf`` (signoff-18), without the release bars. Two layout
+checks miss. The two phase-state register files of channel 2 lead the
+partition flops by 21.6 to 23.4 ps, under the planned 25 to 75 ps, and the
+partition's utilization is 68.3% against the planned 60 to 68%. The hold-buffer
+record is that of release 2.0 (``runs/hold_record.rst``), and the other figures
+on this page are release 1.0's where no run is named.
 
 Release 1.0 (commit ``ed3732b``) is signed off at both levels with nothing
 pending; the release record (Release 1.0) lists what its runs
@@ -595,9 +607,9 @@ slack is thinner than release 1.0's (+2.2 ps in the partition at FF, +3.3 ps
 at the top, +3.8 ps flat), and its flat setup is +1.4 ps at SS. What a chip
 team should know:
 
-- Through the top's functional SS model, ``osu_*`` shows setup 0.5 ps short,
-  because the model cannot give the credit for the clock path shared inside
-  the block. The routed top meets it (see Timing models).
+- Through the top's functional SS model, ``osu_*`` and ``xc_out_*`` show
+  setup short, because the model cannot give the credit for the clock path
+  shared inside the block. The routed top meets them (see Timing models).
 - The reset bounds, and the functional mode's scan bounds, are not in the
   models. Time them from the delivered constraints.
 - Sign-off's DRC covers a drawn fifth of the die's 10 um windows, and the kit

@@ -178,3 +178,46 @@ runs).
 
 Run time of the ten runs under sign-off was 32.4 s at the partition and 34.3 s
 at the top, with the machine loaded by layout runs, against the limit of 40 s.
+
+Store write buffer and spare beat (release 2.0)
+-----------------------------------------------
+
+Release 2.0's first partition mutants left two survivors in control logic:
+``chan_store.sv:114``, the address compare of write-buffer entry 3 that keeps
+a read from passing a buffered write of its own word, inverted, and
+``chan_build.sv:502``, the spare register's last flag, stuck at 0. A scratch
+wrapper counted reads of a word whose write still waited in the buffer: none
+in any of the 17 runs. The merge lowers a partition's ready only at a quad
+boundary, so the spare register of ``iwf`` never holds beat 11 either.
+
+Two runs were added to the extra lists, since the bench list is at its limit:
+
+- ``small_containers``: lines 0 and 1 at full load, lines 2 and 3 stepped from
+  half to three-quarter load with ``LOOP_TARGET`` 0 and twelve times the reset
+  ``LOOP_SCALE``, so that a container often starts at the newest words. A
+  read behind a buffered write then happens one to three times a channel on
+  channels 2 and 3.
+- ``load_step`` behind ``tb/iwf_merge_stall.sv``, a merge for the partition's
+  bench alone that lowers ready for one to four cycles at random beats.
+
+Each fails on a copy of the RTL with its mutant applied by hand and passes on
+the RTL:
+
+================================ ============ =====================================================
+run                              RTL          mutant
+================================ ============ =====================================================
+``small_containers``, guard 3    BENCH PASS   payload byte 0 of channel 2, service 15: 0c, expected ac
+stall merge, ``load_step``       BENCH PASS   CONTAINERS 1638 against 1846 to 1859 containers out
+================================ ============ =====================================================
+
+Sign-off's partition run signoff-17 then caught 20 of 20 control mutants
+(27 of 30 over all). The design's own twelve runs still catch 90% of each, and
+they cannot reach either case. The partition's runs took 42.0 s together
+under sign-off, over its advised 40 s.
+
+A probe at full load on every line with ``LOOP_TARGET`` 0 and 2 to 12 times
+the reset ``LOOP_SCALE`` lost words (``LOSS_COUNT`` 63 and 15 on channels 2
+and 3). Those settings make containers due at small fills, and the likely
+cause is that containers carrying few bytes then take more of the output than
+it has. It was not traced, and the documents give no lowest ``LOOP_TARGET``
+for full load.

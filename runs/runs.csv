@@ -86,3 +86,4 @@ route-13,iwf_chan,GDS,+20.2,0,+11.0,,0,,"release 2.0 sources (RTL defects D2-1 t
 top-23,iwf,GDS,-2.3,-2.3,+10.4,,0,,"route-13 inside, core and line insertion of the constraints measured again, five buffers ahead of each SRAM clock root; sign-off slack 44 of 45 (reset bound at u_chan3/core_rst_n -2.3 ps, func SS) and electrical 13 of 13; the run before with one buffer missed es_wdata setup by 19.5 ps",8124766,
 top-24,iwf,"ECO, GDS",+8.7,0,+10.4,,0,,"top-23 with the closing ECO (flow/scripts/top_eco.tcl): core_rst_n_partitions swapped from BUFx4 RVT to SLVT, no cell moved or wire changed; reset bound at u_chan3/core_rst_n -2.3 -> +17.8 ps (func SS), sign-off slack 46 of 46 at -j 4 (worst setup +8.7 ps elsewhere)",49ea943,
 signoff-17,iwf_chan,"whole sign-off, first of its configuration",+20.2,0,+11.0,,0,17053,"route-13 with --record at -j 11 on the sources of fb8b904 (two more bench runs for the store guard and the builder's spare register): SIGNOFF PASS, 27 checks passed; mutants 27 of 30 and 20 of 20 (90% and 90% by the design's own bench); bench 42.0 s, over sign-off's advised 40 s; static drop 0.455%; 64 min. The run before it on 32d09ce failed crossings on an entry for the held reset copies that matched no crossing",fb8b904,
+signoff-18,iwf,"whole sign-off, first of its configuration",+8.7,0,+10.4,,0,10098,"top-24 with --record at -j 14 on the sources of fb8b904, levels on signoff-17's report: SIGNOFF PASS, 29 checks passed (DRC on 380 of 1,900 windows, LVS); mutants 29 of 30 and 19 of 20; static drop 2.316%; 70 min. check-layout afterwards 13 of 15 (SRAM clock lead 21.6 ps at u_ps_2_0, partition utilization 68.3%), check-handoff 101 of 102",fb8b904,

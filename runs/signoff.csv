@@ -1,18 +1,18 @@
 name,figure,value
 iwf,bench_throughput_permille,1000
-iwf,cell_area_um2,10137.8
+iwf,cell_area_um2,10098.4
 iwf,core_area_um2,184436
 iwf,die_area_um2,186592
-iwf,excepted_endpoints,1330
+iwf,excepted_endpoints,1326
 iwf,exceptions,14
-iwf,hold_slack_ns,0.010812
-iwf,max_delays_ns,6.695
+iwf,hold_slack_ns,0.010433
+iwf,max_delays_ns,6.579
 iwf,period_ns,0.678
-iwf,power_mw,385.349
-iwf,setup_slack_ns,0.017204
-iwf,synth_cells,36919
-iwf,timed_endpoints,55484
-iwf,wire_length_um,1.28316e+06
+iwf,power_mw,388.219
+iwf,setup_slack_ns,0.008722
+iwf,synth_cells,36903
+iwf,timed_endpoints,55506
+iwf,wire_length_um,1.2938e+06
 iwf_chan,bench_throughput_permille,1000
 iwf_chan,cell_area_um2,17053.2
 iwf_chan,core_area_um2,23385.2
