@@ -9,9 +9,9 @@ four times). The top (`iwf`) holds the 16 elastic-store and 8 phase-state SRAMs,
 the merge onto the output, the reference-time counter, the register-ring master
 and the three-stage pass-through bus of the switch.
 
-![Floorplan of the routed top, run top-22](doc/images/iwf_floorplan.png)
+![Floorplan of the routed top, run top-24](doc/images/iwf_floorplan.png)
 
-The picture is the routed top of run top-22 as built by release-1 (`make
+The picture is the routed top of run top-24 of release 2.0 (`make
 picture-floorplan`), with routing left out: the four partitions along the
 south edge, each channel's elastic stores (mint) and phase-state register
 files (olive) above its partition, the three pass-through stages (red) with a
