@@ -175,7 +175,7 @@ and the interface before the patch, or are marked where they stand in release
      - The partition's ECO reroutes 1,052 nets against its goal of 600, because the detailed router rips up and routes again 891 nets whose pins did not change while it repairs its violations around the new wires. Keeping the wires of the nets that only gain pins gave 1,030.
      - medium
      - Not fixed in the ECO, which release 2.0 replaces: both levels are laid out anew from sources that hold the count, so no routed net is kept.
-     - sign-off's goals check of ``iwf_chan_eco1`` (signoff-15); release 2.0's whole sign-off runs
+     - sign-off's goals check of ``iwf_chan_eco1`` (signoff-15); release 2.0's whole sign-off runs signoff-17 and signoff-18 (SIGNOFF PASS, no frozen layout)
    * - E1-15
      - A core reset pulse shorter than about 3.3 ns (five core cycles, above the two cycles that the integration notes allow) leaves a Cn from before the reset in the core's copy for up to about 100 core cycles, against the comments of ``chan_cross_hold`` and ``chan_status``. Stands in release 1.0.
      - low
