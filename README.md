@@ -105,12 +105,12 @@ synthesis, place-and-route, simulation and equivalence tools named in
 on a large disk if you like; every stage is redone when the content of its
 inputs changes.
 
-On the sources of release 2.0 the landing checks took 35.6 minutes (2,137
-s) in a clean clone of `f45772a`, while an aborted run
-wrote into the same folder, over the 30-minute aim. Two steps failed there: the
-partition's bench build, whose files the other run overwrote, and the layout
-check's bad input, whose expected worst end the next commit mends; each was run
-again alone and passed. Before release 2.0 they took 24.0 minutes (1,441 s, 12
+On the signed-off sources of release 2.0 the landing checks took 33.5
+minutes (2,009 s, 10 of 10 steps passed) in a clean clone of `d5fbf93` with
+an empty home folder, while the layout checks' bad inputs and the hold-buffer
+record ran beside them, over the 30-minute aim. The flow joined at 8.2
+minutes, the partition's routing at 15.0, the top's routing and slack check
+at 30.5 and the function checks at 32.8. Before release 2.0 they took 24.0 minutes (1,441 s, 12
 of 12 steps passed) in a
 clean clone of `1748460` with an empty home folder on an otherwise idle
 machine, against the aim of 30 minutes. They took 29.9 minutes (1,793 s) when
