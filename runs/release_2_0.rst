@@ -191,8 +191,18 @@ sum of static drops            2.771%                             3%
 ============================== ================================== ==========================
 
 The lead misses at the two phase-state register files of channel 2
-(``u_ps_2_0`` and ``u_ps_2_1``, 21.6 to 23.4 ps), and its cause was not
-traced. The partition's cells grew
+(``u_ps_2_0`` and ``u_ps_2_1``, 21.6 to 23.4 ps). At SS with sign-off's
+parasitics, their branch reaches ``u_ps_2_0`` at 507.1 ps and channel 1's
+reaches ``u_ps_1_0`` at 500.3 ps, while ``u_chan1/core_clk`` and
+``u_chan2/core_clk`` are reached at 385.9 and 385.5 ps. Of the 6.8 ps, 4.9 ps
+lie in the first of the five delay buffers, which drives a longer wire from
+its tree leaf (50.7 against 45.8 ps)::
+
+    channel 1  45.79  323.47 ^ sram_clkdelay_139930/Y (BUFx12f_ASAP7_75t_R)
+                5.76  500.32 ^ u_ps_1_0.u_ram/wclk (fakeregfile_64x64)
+    channel 2  50.70  329.09 ^ sram_clkdelay_239942/Y (BUFx12f_ASAP7_75t_R)
+                5.75  507.12 ^ u_ps_2_0.u_ram/wclk (fakeregfile_64x64)
+ The partition's cells grew
 with the store's write buffer (552 flops) and the repairs, from 16,351 um2 in
 release 1.0 to 17,053 um2, inside the same outline. Neither was mended: the
 top was not laid out again.

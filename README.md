@@ -149,8 +149,11 @@ mended, since the top was not laid out again:
 
 - `make check-layout` passes 13 of 15 checks. The phase-state register files
   of channel 2 (`u_ps_2_0`, `u_ps_2_1`) lead the partition flops by 21.6 to
-  23.4 ps at SS, under the planned window of 25 to 75 ps, and the cause was
-  not traced. The partition's utilization is 68.3% of its rows without tree
+  23.4 ps at SS, under the planned window of 25 to 75 ps. Their clock branch
+  reaches them about 7 ps later than channel 1's branch reaches its files,
+  4.9 ps of it in the first of the five delay buffers, which drives a longer
+  wire from its tree leaf (50.7 against 45.8 ps, sign-off's SS parasitics),
+  while both partitions' clock pins are reached within 0.4 ps. The partition's utilization is 68.3% of its rows without tree
   and hold buffers, over the planned 60 to 68%, since the store's write buffer
   added 552 flops inside the same outline. `make signoff` therefore ends with
   one failed project check.
