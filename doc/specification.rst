@@ -415,7 +415,7 @@ four line cycles of the ports.
 reset alone     what it does
 =============== ==============================================================
 ``lineN_rst_n`` Channel N's aligner returns to hunt and its demap state is cleared. The line-side configuration and ``LOF_COUNT`` are kept, ``CN_ERRORS`` and ``LINE_DROPS`` are cleared. Both pointers of the channel's crossing are held at zero. Line-domain ring accesses of the channel are answered with an error. Traffic resumes after realignment without reconfiguration.
-``core_rst_n``  The core side of every channel and the top is cleared: store pointers, loop state (taken as zero), builders, merge, ring master's core side, registers. The line sides keep their alignment, but their configuration and counters (``LOF_COUNT`` included) return to their reset values and their demap state is cleared. Every service's Cn in use is 0 until the next multiframe start, and the received values are kept. Words completed meanwhile are dropped. Only those dropped in the 10 line cycles after the line side's copy of the reset is released are counted in ``LINE_DROPS``, which is held at 0 before. A ring access that meets the reset is answered with an error.
+``core_rst_n``  The core side of every channel and the top is cleared: store pointers, loop state (filtered fill and rate taken as zero, phases spread as in Fill-to-rate loop), builders, merge, ring master's core side, registers. The line sides keep their alignment, but their configuration and counters (``LOF_COUNT`` included) return to their reset values and their demap state is cleared. Every service's Cn in use is 0 until the next multiframe start, and the received values are kept. Words completed meanwhile are dropped. Only those dropped in the 10 line cycles after the line side's copy of the reset is released are counted in ``LINE_DROPS``, which is held at 0 before. A ring access that meets the reset is answered with an error.
 ``ref_rst_n``   The counter returns to 0, ``ref_time`` is frozen in core and follows the count again as described above.
 ``ring_rst_n``  The ring interface abandons the access in flight; no answer is sent for it. The core side finishes it, and its result is discarded. A request made after the reset waits until the abandoned access has drained from the chain, and is then served.
 ``xc_clk``      The pass-through bus has no reset.
