@@ -19,7 +19,8 @@ module chan_build #(
   input  logic [SERVICES-1:0]       read_half,
   input  logic [SERVICES-1:0][7:0]  region_base,
   input  logic [SERVICES-1:0][7:0]  region_last,
-  input  logic [SERVICES-1:0]       region_epoch,
+  input  logic                      region_write,
+  input  logic [5:0]                region_service,
 
   // store reads
   output logic                      read_valid0,
@@ -38,7 +39,6 @@ module chan_build #(
   output logic [9:0]                retire_address,
   output logic                      retire_half,
   output logic [2:0]                retire_halves,
-  output logic                      retire_epoch,
 
   // container beats
   input  logic [31:0]               ref_time,
@@ -87,7 +87,8 @@ module chan_build #(
   logic [7:0]          prep2_base;
   logic [7:0]          prep2_last;
   logic [7:0]          prep2_sequence;
-  logic                prep2_epoch;
+  logic                prep2_stale;
+  logic                prep2_hit;
   logic [4:0]          prep2_halves;
   logic [5:0]          prep2_span;
   logic                prep2_empty;
@@ -105,7 +106,8 @@ module chan_build #(
   logic [7:0]          read_base;
   logic [7:0]          read_last;
   logic                read_first_half;
-  logic                read_epoch;
+  logic                read_cut;
+  logic                cut_now;
   logic                read_partial;
   logic [3:0]          read_words;
   logic [3:0]          read_index;
@@ -124,6 +126,7 @@ module chan_build #(
   logic [1:0]          read_data_tag;
   logic [3:0]          slot_valid;
   logic [127:0]        slot_word [4];
+  logic [3:0]          zero_word;
   logic [2:0]          beat_sequence;
   logic                bypass;
   logic [127:0]        word;
@@ -201,7 +204,7 @@ module chan_build #(
   assign take = (queue_count != '0) && !prep1_valid && !prep2_valid &&
                 (!reads_active || queue_entry[queue_read] != read_service);
   assign read_free = !reads_active || (read_taken0 && index_after == read_words);
-  assign read_load = prep2_valid && !prep2_empty && read_free && !next_valid && !prep3_valid;
+  assign read_load = prep2_valid && !prep2_empty && !prep2_hit && read_free && !next_valid && !prep3_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -230,14 +233,27 @@ module chan_build #(
       prep2_base <= region_base[prep1_service];
       prep2_last <= region_last[prep1_service];
       prep2_sequence <= sequence_number[prep1_service];
-      prep2_epoch <= region_epoch[prep1_service];
+    end
+  end
+
+  // Drop a lookup that a region setting has made stale
+  // The store empties the region at the setting, so the event finds an empty store.
+  assign prep2_hit = region_write && region_service == prep2_service;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      prep2_stale <= 1'b0;
+    end else if (prep1_valid) begin
+      prep2_stale <= region_write && region_service == prep1_service;
+    end else if (prep2_hit) begin
+      prep2_stale <= 1'b1;
     end
   end
 
   // Size the payload and count the words to read
   // The last read takes only the first half when the payload ends inside a word.
   assign prep2_halves = (prep2_fill >= 12'd23) ? 5'd23 : prep2_fill[4:0];
-  assign prep2_empty = prep2_halves == '0;
+  assign prep2_empty = prep2_halves == '0 || prep2_stale;
   assign prep2_span = 6'(prep2_half) + 6'(prep2_halves);
 
   always_ff @(posedge clk) begin
@@ -281,6 +297,32 @@ module chan_build #(
   assign read_address1 = address_next;
   assign read_tag1 = read_sequence[1:0] + 2'd1;
 
+  // Cut the container being read when its region is set
+  // From the cycle after the setting the store may write the new region's words where the rest
+  // of the old sequence lies, so the words read from then on are sent as zeros, and none of the
+  // container's reads from the setting on retires anything.
+  assign cut_now = region_write && reads_active && region_service == read_service;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_cut <= 1'b0;
+    end else if (read_load) begin
+      read_cut <= 1'b0;
+    end else if (cut_now) begin
+      read_cut <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      zero_word <= '0;
+    end else if (read_taken0) begin
+      zero_word[read_tag0] <= read_cut;
+    end else if (read_taken1) begin
+      zero_word[read_tag1] <= read_cut;
+    end
+  end
+
   // Retire the taken words in order
   // A word gives two halves, less the first half already sent and the half left for the next container.
   assign retired_index = second_taken ? read_index + 4'd1 : read_index;
@@ -296,7 +338,7 @@ module chan_build #(
       read_sequence <= '0;
       retire_valid <= 1'b0;
     end else begin
-      retire_valid <= read_taken0;
+      retire_valid <= read_taken0 && !read_cut && !cut_now;
       if (read_taken0) begin
         second_taken <= 1'b0;
         read_sequence <= read_sequence + (second_taken ? 3'd2 : 3'd1);
@@ -319,7 +361,6 @@ module chan_build #(
       read_base <= prep2_base;
       read_last <= prep2_last;
       read_first_half <= prep2_half;
-      read_epoch <= prep2_epoch;
       read_partial <= prep2_span[0];
       read_words <= 4'((prep2_span + 6'd1) >> 1);
       read_index <= '0;
@@ -332,7 +373,6 @@ module chan_build #(
   always_ff @(posedge clk) begin
     if (read_taken0) begin
       retire_service <= read_service;
-      retire_epoch <= read_epoch;
       retire_halves <= second_taken ? halves_first + halves_second : halves_first;
       if (index_after == read_words && read_partial) begin
         retire_address <= second_taken ? address_next : {read_row, read_bank};
@@ -362,7 +402,8 @@ module chan_build #(
   // The word of the next beat comes from its slot, or straight from the read data.
   assign bypass = read_data_valid && read_data_tag == beat_sequence[1:0];
   assign word_ready = slot_valid[beat_sequence[1:0]] || bypass;
-  assign word = slot_valid[beat_sequence[1:0]] ? slot_word[beat_sequence[1:0]] : read_data;
+  assign word = zero_word[beat_sequence[1:0]] ? '0 :
+                slot_valid[beat_sequence[1:0]] ? slot_word[beat_sequence[1:0]] : read_data;
 
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot
     logic         slot_clk;

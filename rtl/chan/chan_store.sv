@@ -30,7 +30,6 @@ module chan_store #(
   input  logic [9:0]                retire_address,
   input  logic                      retire_half,
   input  logic [2:0]                retire_halves,
-  input  logic                      retire_epoch,
 
   // regions
   input  logic                      region_write,
@@ -41,7 +40,6 @@ module chan_store #(
   output logic [SERVICES-1:0]       region_enable,
   output logic [SERVICES-1:0][7:0]  region_base,
   output logic [SERVICES-1:0][7:0]  region_last,
-  output logic [SERVICES-1:0]       region_epoch,
 
   // state seen by the loop, the builder and the registers
   output logic [SERVICES-1:0][11:0] fill_halves,
@@ -89,15 +87,14 @@ module chan_store #(
   logic                     region_clk;
 
   // Check each service for a write and a read
-  // A region is full when both pointers meet while it holds data. A retire whose container was
-  // looked up before the last region setting belongs to the old region and is ignored.
+  // A region is full when both pointers meet while it holds data. The builder sends no retire of
+  // a container that was begun before the last region setting.
   always_comb begin
     for (int service = 0; service < SERVICES; service++) begin
       logic room;
       room = (fill_halves[service] == '0) || (write_pointer[service] != read_pointer[service]);
       write_ok[service] = word_valid && (word_service == 6'(service)) && region_enable[service] && room;
-      retire_hit[service] = retire_valid && (retire_service == 6'(service)) &&
-                            (retire_epoch == region_epoch[service]);
+      retire_hit[service] = retire_valid && (retire_service == 6'(service));
       grown[service] = fill_halves[service] + 12'd2;
       drained[service] = fill_halves[service] - 12'(retire_halves);
     end
@@ -142,7 +139,6 @@ module chan_store #(
         region_enable[service] <= 1'b1;
         region_base[service] <= 8'(service * REGION_ROWS);
         region_last[service] <= 8'(service * REGION_ROWS + REGION_ROWS - 1);
-        region_epoch[service] <= 1'b0;
       end
     end else begin
       for (int service = 0; service < SERVICES; service++) begin
@@ -150,7 +146,6 @@ module chan_store #(
           region_enable[service] <= region_enable_data;
           region_base[service] <= region_base_data;
           region_last[service] <= region_last_data;
-          region_epoch[service] <= !region_epoch[service];
         end
       end
     end

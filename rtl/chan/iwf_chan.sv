@@ -91,7 +91,6 @@ module iwf_chan #(
   logic [9:0]                retire_address;
   logic                      retire_half;
   logic [2:0]                retire_halves;
-  logic                      retire_epoch;
 
   logic                      region_write;
   logic [5:0]                region_service;
@@ -101,7 +100,6 @@ module iwf_chan #(
   logic [SERVICES-1:0]       region_enable;
   logic [SERVICES-1:0][7:0]  region_base;
   logic [SERVICES-1:0][7:0]  region_last;
-  logic [SERVICES-1:0]       region_epoch;
   logic [SERVICES-1:0][11:0] fill_halves;
   logic [SERVICES-1:0][9:0]  read_pointer;
   logic [SERVICES-1:0]       read_half;
@@ -266,7 +264,6 @@ module iwf_chan #(
     .retire_address    (retire_address),
     .retire_half       (retire_half),
     .retire_halves     (retire_halves),
-    .retire_epoch      (retire_epoch),
     .region_write      (region_write),
     .region_service    (region_service),
     .region_enable_data(region_enable_data),
@@ -275,7 +272,6 @@ module iwf_chan #(
     .region_enable     (region_enable),
     .region_base       (region_base),
     .region_last       (region_last),
-    .region_epoch      (region_epoch),
     .fill_halves       (fill_halves),
     .read_pointer      (read_pointer),
     .read_half         (read_half),
@@ -327,7 +323,8 @@ module iwf_chan #(
     .read_half      (read_half),
     .region_base    (region_base),
     .region_last    (region_last),
-    .region_epoch   (region_epoch),
+    .region_write   (region_write),
+    .region_service (region_service),
     .read_valid0    (read_valid0),
     .read_address0  (read_address0),
     .read_tag0      (read_tag0),
@@ -344,7 +341,6 @@ module iwf_chan #(
     .retire_address (retire_address),
     .retire_half    (retire_half),
     .retire_halves  (retire_halves),
-    .retire_epoch   (retire_epoch),
     .ref_time       (ref_time),
     .osu_data       (osu_data),
     .osu_valid      (osu_valid),
