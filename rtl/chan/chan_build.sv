@@ -300,7 +300,8 @@ module chan_build #(
   // Cut the container being read when its region is set
   // From the cycle after the setting the store may write the new region's words where the rest
   // of the old sequence lies, so the words read from then on are sent as zeros, and none of the
-  // container's reads from the setting on retires anything.
+  // container's reads from the setting on retires anything. A word read ahead before the setting
+  // is zeroed too when the word before it is read after, so that the zeros always end the payload.
   assign cut_now = region_write && reads_active && region_service == read_service;
 
   always_ff @(posedge clk) begin
@@ -318,6 +319,9 @@ module chan_build #(
       zero_word <= '0;
     end else if (read_taken0) begin
       zero_word[read_tag0] <= read_cut;
+      if (second_taken) begin
+        zero_word[read_tag1] <= read_cut;
+      end
     end else if (read_taken1) begin
       zero_word[read_tag1] <= read_cut;
     end
