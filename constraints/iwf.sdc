@@ -144,8 +144,8 @@ set reset_ports [get_ports {core_rst_n ref_rst_n ring_rst_n line*_rst_n}]
 # (in ps for each corner, measured on the routed partition), so that it equals the bound on the
 # partition's registers in flat timing. The partition's routed views measure both again and stop
 # when either has moved by more than 2 ps.
-set core_insertion {slow 202 typical 144 fast 112}
-set line_insertion {slow 273 typical 195 fast 151}
+set core_insertion {slow 211 typical 150 fast 117}
+set line_insertion {slow 279 typical 200 fast 155}
 proc bound_resets {ports bound core_cut line_cut} {
   set_max_delay $bound -ignore_clock_latency -from $ports
   if {[info exists ::flat_partitions] || ![info exists ::clock_tree_built] || !$::clock_tree_built} {
