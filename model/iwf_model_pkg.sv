@@ -69,6 +69,14 @@ package iwf_model_pkg;
     int value;
   } event_t;
 
+  // Controls of the stall bench's merge, which sets `stall_merge` when it stands in for the real one.
+  // The merge holds ready low on a channel from the first beat of `hold_service` on, while `hold_armed` is 1,
+  // and reports the hold in `holding`.
+  bit stall_merge = 1'b0;
+  bit hold_armed [4] = '{4{1'b0}};
+  int hold_service [4] = '{4{-1}};
+  bit holding [4] = '{4{1'b0}};
+
   // Count failures and print them; Verilator stops at the first $error, so the bench raises one only at the end
   int failures;
 
@@ -678,6 +686,15 @@ package iwf_model_pkg;
     int unsigned gap_floor [CHANNELS][MAX_SERVICES][$];
     bit gap_required [CHANNELS][MAX_SERVICES];
 
+    // Each STORE_CFG write permits one zero tail in the container it cuts, then one jump to a word boundary
+    // between `low` and `high` at the start of a later container
+    int unsigned cut_low [CHANNELS][MAX_SERVICES][$];
+    int unsigned cut_high [CHANNELS][MAX_SERVICES][$];
+    bit cut_tail [CHANNELS][MAX_SERVICES][$];
+    int unsigned cut_jumps [CHANNELS][MAX_SERVICES];
+    int unsigned cut_tails [CHANNELS][MAX_SERVICES];
+    int unsigned jump_to [CHANNELS][MAX_SERVICES];
+
     // Headers
     int number_next [CHANNELS][MAX_SERVICES];
     bit refused [CHANNELS][MAX_SERVICES];
@@ -710,6 +727,9 @@ package iwf_model_pkg;
           refused[c][s] = 0;
           quiet[c][s] = 0;
           bytes_out[c][s] = 0;
+          cut_jumps[c][s] = 0;
+          cut_tails[c][s] = 0;
+          jump_to[c][s] = 0;
         end
       end
     endfunction
@@ -746,6 +766,105 @@ package iwf_model_pkg;
         int unsigned sent = far_end[channel].sent[s];
         allow_gap(channel, s, after, after + 3, 1, sent > 160 ? sent - 160 : 0);
       end
+    endfunction
+
+    // STORE_CFG write: the words stored before it are lost, and the first word to reach the store after it
+    // starts the stream again
+    function void region_write(int channel, int service, int unsigned low, int unsigned high);
+      cut_low[channel][service].push_back(low);
+      cut_high[channel][service].push_back(high);
+      cut_tail[channel][service].push_back(1'b1);
+    endfunction
+
+    // Drop permits whose jump can no longer come, once a container starts beyond their last boundary
+    function void expire_cuts(int channel, int service);
+      while (cut_high[channel][service].size() != 0 && cut_high[channel][service][0] < position[channel][service]) begin
+        void'(cut_low[channel][service].pop_front());
+        void'(cut_high[channel][service].pop_front());
+        void'(cut_tail[channel][service].pop_front());
+      end
+    endfunction
+
+    function int cuts_open(int channel, int service);
+      return cut_low[channel][service].size();
+    endfunction
+
+    function bit zero_bytes(logic [7:0] payload [PAYLOAD_BYTES], int first, int last);
+      for (int k = first; k < last; k++) begin
+        if (payload[k] != 0) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    // Take a permit of a STORE_CFG write at payload byte `first`. A container begun before the write may end
+    // in zeros from an 8-byte boundary, and the zeros may start before `first`, because a zero byte of the
+    // stream matches one of them. A later container must start at a word boundary that the permit allows.
+    // Taking a jump also uses up the permits granted before it.
+    localparam int CUT_NONE = 0;
+    localparam int CUT_JUMP = 1;
+    localparam int CUT_TAIL = 2;
+
+    function int try_cut(int channel, int service, logic [7:0] payload [PAYLOAD_BYTES], int first, int count);
+      iwf_far_end source = far_end[channel];
+      int unsigned here = position[channel][service];
+
+      // Jump at a container start
+      if (first == 0) begin
+        for (int p = 0; p < cut_low[channel][service].size(); p++) begin
+          int unsigned low = cut_low[channel][service][p];
+          int unsigned high = cut_high[channel][service][p];
+          int unsigned target = word_base[channel][service] + (here - word_base[channel][service] + 15) / 16 * 16;
+          int compare = count < 16 ? count : 16;
+          for (; target <= high; target += 16) begin
+            bit same = 1;
+            if (target < low) begin
+              continue;
+            end
+            for (int k = 0; k < compare; k++) begin
+              if (target + k >= source.sent[service] ||
+                  payload[k] != expected(channel, service, target + k)) begin
+                same = 0;
+              end
+            end
+            if (same) begin
+              skip_from[channel][service].push_back(here);
+              skip_to[channel][service].push_back(target);
+              position[channel][service] = target;
+              word_base[channel][service] = target;
+              jump_to[channel][service] = target;
+              cut_jumps[channel][service]++;
+              for (int k = 0; k <= p; k++) begin
+                void'(cut_low[channel][service].pop_front());
+                void'(cut_high[channel][service].pop_front());
+                void'(cut_tail[channel][service].pop_front());
+              end
+              return CUT_JUMP;
+            end
+          end
+        end
+      end
+
+      // Zero tail of the container that the write cut
+      for (int p = 0; p < cut_tail[channel][service].size(); p++) begin
+        if (cut_tail[channel][service][p]) begin
+          int start = first / 8 * 8;
+          for (int k = start; k < count; k++) begin
+            if (payload[k] != 0) begin
+              return CUT_NONE;
+            end
+          end
+          while (start >= 8 && zero_bytes(payload, start - 8, start)) begin
+            start -= 8;
+          end
+          position[channel][service] = here - (first - start);
+          cut_tail[channel][service][p] = 1'b0;
+          cut_tails[channel][service]++;
+          return CUT_TAIL;
+        end
+      end
+      return CUT_NONE;
     endfunction
 
     function logic [7:0] expected(int channel, int service, int unsigned index);
@@ -860,12 +979,18 @@ package iwf_model_pkg;
             payload[i] == expected(channel, service, position[channel][service])) begin
           position[channel][service]++;
           i++;
-        end else if (!try_gap(channel, service, payload, i, count)) begin
-          fail($sformatf("channel %0d service %0d: payload byte %0d: %s", channel, service, i,
-                         describe(channel, service, payload[i])));
-          broken[channel][service] = 1;
-          broken_at[channel][service] = position[channel][service];
-          return;
+        end else begin
+          int cut = cuts_open(channel, service) != 0 ? try_cut(channel, service, payload, i, count) : CUT_NONE;
+          if (cut == CUT_TAIL) begin
+            return;
+          end
+          if (cut == CUT_NONE && !try_gap(channel, service, payload, i, count)) begin
+            fail($sformatf("channel %0d service %0d: payload byte %0d: %s", channel, service, i,
+                           describe(channel, service, payload[i])));
+            broken[channel][service] = 1;
+            broken_at[channel][service] = position[channel][service];
+            return;
+          end
         end
       end
     endfunction
@@ -925,6 +1050,7 @@ package iwf_model_pkg;
       // Payload
       bytes_out[channel][service] += count;
       if (!broken[channel][service]) begin
+        expire_cuts(channel, service);
         match_payload(channel, service, payload, count);
       end
     endfunction

@@ -10,7 +10,7 @@ gds = "build/flow/iwf/iwf.final.gds"
 [[extra_bench]]
 top = "iwf_tb"
 files = ["sim/fakeram_256x128.sv", "sim/fakeregfile_64x64.sv", "model/iwf_model_pkg.sv", "tb/iwf_tb.sv"]
-plusargs = ["+test=store_cfg_in_container", "+test=map_fill_activation", "+test=cn_copy_in_reset", "+test=take_away", "+test=load_step", "+test=small_containers"]
+plusargs = ["+test=store_cfg_in_container", "+test=map_fill_activation", "+test=cn_copy_in_reset", "+test=take_away", "+test=load_step", "+test=small_containers", "+test=store_cfg_race"]
 
 # modes, by the SDC's own mode switch
 [[mode]]

@@ -10,14 +10,15 @@ gds = "build/flow/iwf_chan/iwf_chan.final.gds"
 [[extra_bench]]
 top = "iwf_tb"
 files = ["rtl/lib/lib_es_bank.sv", "rtl/lib/lib_ps_bank.sv", "rtl/top/iwf.sv", "rtl/top/top_merge.sv", "rtl/top/top_ref_time.sv", "rtl/top/top_ring_master.sv", "rtl/top/top_xc_pipe.sv", "sim/fakeram_256x128.sv", "sim/fakeregfile_64x64.sv", "model/iwf_model_pkg.sv", "tb/iwf_tb.sv"]
-plusargs = ["+test=store_cfg_in_container", "+test=map_fill_activation", "+test=cn_copy_in_reset", "+test=take_away", "+test=load_step", "+test=small_containers"]
+plusargs = ["+test=store_cfg_in_container", "+test=map_fill_activation", "+test=cn_copy_in_reset", "+test=take_away", "+test=load_step", "+test=small_containers", "+test=store_cfg_race"]
 
 # the same bench behind a merge that lowers ready at random beats, since the real one stalls a partition
-# only at a quad boundary and never leaves beat 11 in its spare register
+# only at a quad boundary and never leaves beat 11 in its spare register, and which holds a container
+# across two ring accesses on request
 [[extra_bench]]
 top = "iwf_tb"
 files = ["rtl/lib/lib_es_bank.sv", "rtl/lib/lib_ps_bank.sv", "rtl/top/iwf.sv", "tb/iwf_merge_stall.sv", "rtl/top/top_ref_time.sv", "rtl/top/top_ring_master.sv", "rtl/top/top_xc_pipe.sv", "sim/fakeram_256x128.sv", "sim/fakeregfile_64x64.sv", "model/iwf_model_pkg.sv", "tb/iwf_tb.sv"]
-plusargs = ["+test=load_step"]
+plusargs = ["+test=load_step", "+test=store_cfg_held"]
 
 # modes, by the SDC's own mode switch
 [[mode]]

@@ -2,7 +2,8 @@
 
 // This module replaces rtl/top/top_merge.sv in the partition's stall bench. The real merge lowers
 // a partition's ready only at a quad boundary, so the beat that waits in the builder's spare
-// register is always beat 1, 5 or 9. This one lowers ready at random beats, beat 11 included.
+// register is always beat 1, 5 or 9. This one lowers ready at random beats, beat 11 included, and
+// holds it low from the first beat of a given service's container while the bench asks it to.
 module top_merge (
   input  logic              clk,
   input  logic              reset_n,
@@ -22,6 +23,10 @@ module top_merge (
   int           output_beat;
   int           channel;
   logic [127:0] container [12];
+
+  initial begin
+    iwf_model_pkg::stall_merge = 1'b1;
+  end
 
   // CRC-8 of a header whose only ones are the channel bits
   function automatic logic [7:0] channel_crc(input logic [1:0] number);
@@ -64,6 +69,9 @@ module top_merge (
         if (beat_valid[c] && beat_ready[c]) begin
           logic [127:0] data;
           data = beat_data[c];
+          if (beat_first[c] && iwf_model_pkg::hold_armed[c] && int'(data[125:120]) == iwf_model_pkg::hold_service[c]) begin
+            iwf_model_pkg::holding[c] = 1'b1;
+          end
           if (beat_first[c]) begin
             data[127:126] = 2'(c);
             data[71:64] = data[71:64] ^ channel_crc(2'(c));
@@ -80,7 +88,7 @@ module top_merge (
         end else if (noise[c][2:0] == 3'd0) begin
           held[c] = 1 + int'(noise[c][9:8]);
         end
-        beat_ready[c] <= held[c] == 0;
+        beat_ready[c] <= held[c] == 0 && !(iwf_model_pkg::hold_armed[c] && iwf_model_pkg::holding[c]);
       end
 
       // Send whole containers in three beats each, channels in turn

@@ -231,6 +231,11 @@ module iwf_tb;
     return line_edge_after(n, node_start(n, toggle)) + (EXECUTE_EDGES - 1) * LINE_PS;
   endfunction
 
+  // Edge on which a core-domain register write of node n is performed, one cycle after the node starts
+  function automatic longint core_write_edge(int n, longint toggle);
+    return node_start(n, toggle) + core_ps();
+  endfunction
+
   // Edge on which LOF_COUNT moves for the loss judged in frame `number`, with `slip` filler words before it
   function automatic longint count_edge(int n, int number, int slip);
     return frame_ps[n] + (longint'(number - frame_index[n]) * FRAME_WORDS + slip + JUDGE_EDGES) * LINE_PS + LINE_PS / 2;
@@ -314,6 +319,10 @@ module iwf_tb;
   int beat = 0;
   int core_reset_cycles = 0;
   logic [CONTAINER_BITS-1:0] container;
+  longint sof_ps;
+  int watch_channel = -1;
+  int watch_service = -1;
+  longint watch_sof [$];
   int unsigned osu_count = 0;
   int unsigned channel_count [CHANNELS];
   real last_container_ns = 0.0;
@@ -342,6 +351,7 @@ module iwf_tb;
     if (beat == 0) begin
       if (osu_valid && osu_sof) begin
         container[CONTAINER_BITS - 1 -: 512] = osu_data;
+        sof_ps = now_ps();
         beat = 1;
       end else if (osu_valid) begin
         fail("osu_valid without osu_sof where a container must start");
@@ -364,13 +374,19 @@ module iwf_tb;
     end
   endfunction
 
+  // Containers that the stall bench's merge held on request may carry a stamp this many ticks older
+  int stamp_hold = 0;
+
   function automatic void deliver();
-    osu_checker.stamp_low = ref_count() - 16;
+    osu_checker.stamp_low = ref_count() - 16 - stamp_hold;
     osu_checker.stamp_high = ref_count() + 1;
     osu_checker.stamp_frozen_valid = $realtime < ref_grace_until;
     osu_checker.stamp_frozen_low = ref_frozen - 16;
     osu_checker.stamp_frozen_high = ref_frozen + 4;
     osu_checker.check(container);
+    if (container[CONTAINER_BITS - 1 -: 2] == watch_channel && container[CONTAINER_BITS - 3 -: 6] == watch_service) begin
+      watch_sof.push_back(sof_ps);
+    end
     osu_count++;
     channel_count[container[CONTAINER_BITS - 1 -: 2]]++;
     last_container_ns = $realtime;
@@ -2777,6 +2793,213 @@ module iwf_tb;
     check_no_loss();
   endtask
 
+  // Write STORE_CFG with the request taken on the ring edge at `toggle`, and grant the checker its permit on
+  // the edge that performs the write
+  // The first word to reach the store after the write starts at most 160 bytes behind what the far end had
+  // sent, the words that the demapper, the compaction and the crossing may still hold (as for a loss of frame),
+  // and no later than the far end's count, plus one line word that it may count on that same edge.
+  task automatic write_region_at(int n, int service, logic [31:0] data, longint toggle);
+    bit error;
+    logic [31:0] value;
+    longint performed = core_write_edge(n, toggle);
+    fork
+      begin
+        int unsigned sent;
+        #((performed - now_ps()) / 1000.0);
+        sent = far_end[n].sent[service];
+        osu_checker.region_write(n, service, sent > 160 ? sent - 160 : 0, sent + 16);
+      end
+    join_none
+    ring_send_at(ring_request(OP_WRITE, n, STORE_CFG + service, data), toggle, error, value);
+    if (error) begin
+      fail($sformatf("line %0d: STORE_CFG write of service %0d answered with an error", n, service));
+    end
+  endtask
+
+  // Delay from a container's first beat at the partition port to its osu_sof at the output, with no other
+  // channel sending and the merge always ready
+  localparam int MERGE_CYCLES = 14;
+
+  // Rewrite the region of a fast service a few cycles after one of its containers has begun
+  task automatic run_store_cfg_race();
+    int line = 0;
+    int fast = 5;
+    int writes = 60;
+    int hits = 0;
+    int region = region_reset(services);
+    logic [31:0] setting = store_cfg_word(1, fast * region, region);
+    logic [31:0] fill;
+    iwf_map map = new(services);
+    int unsigned noise = mix(seed ^ 32'h51ce);
+    int capacity;
+
+    // Give the fast service 400 sub-slots at half rate and five others the rest at random rates
+    void'(map.fill(map_fill_word(1, fast, 1, 0, 99)));
+    void'(map.fill(map_fill_word(1, 0, 5, 100, MAP_ROWS - 1)));
+    far_end[line].switch_map(map, 2);
+    capacity = 4 * SUBSLOT_CHUNKS * map.slots(fast);
+    far_end[line].set_cn(fast, capacity / 16, 2);
+    far_end[line].set_cn(fast, capacity / 4, 3);
+    far_end[line].set_cn(fast, capacity / 2, 4);
+    for (int s = 0; s < 5; s++) begin
+      far_end[line].set_cn(s, int'(mix(seed * 64 + s) % (4 * SUBSLOT_CHUNKS * map.slots(s) + 1)), 2);
+    end
+    write_register(line, MAP_FILL, map_fill_word(1, fast, 1, 0, 99));
+    write_register(line, MAP_FILL, map_fill_word(1, 0, 5, 100, MAP_ROWS - 1));
+
+    // Keep the stores near empty, because a region of 24 words overflows while the core's copy of Cn lags a step
+    write_register(line, LOOP_TARGET, 32'd0);
+    write_register(line, LOOP_SCALE, 12 * loop_scale_reset(services));
+    configuration_done();
+    check_aligned();
+    commit_at(line, line, 2);
+    watch_channel = line;
+    watch_service = fast;
+    wait_multiframe(line, 5);
+    #1000.0;
+    progress();
+
+    // Aim each write 2 to 4 cycles after the predicted start of a container
+    for (int k = 0; k < writes; k++) begin
+      longint period;
+      longint last;
+      longint toggle;
+      longint performed;
+      longint began;
+      int offset;
+      int tries = 0;
+      noise = mix(noise + k);
+      #((200 + noise % 401) * core_period);
+      period = (watch_sof[$] - watch_sof[watch_sof.size() - 9]) / 8;
+      last = watch_sof[$] - MERGE_CYCLES * core_ps();
+      toggle = ring_edge_after(now_ps() + 8 * RING_PS);
+      while (tries < 64) begin
+        longint phase = (core_write_edge(line, toggle) - last) % period;
+        if (phase >= 2 * core_ps() && phase <= 4 * core_ps()) begin
+          break;
+        end
+        toggle += RING_PS;
+        tries++;
+      end
+      performed = core_write_edge(line, toggle);
+      write_region_at(line, fast, setting, toggle);
+
+      // Find the container that began last before the write
+      while (watch_sof[$] - MERGE_CYCLES * core_ps() <= performed) begin
+        #10.0;
+      end
+      began = 0;
+      foreach (watch_sof[i]) begin
+        if (watch_sof[i] - MERGE_CYCLES * core_ps() <= performed) begin
+          began = watch_sof[i] - MERGE_CYCLES * core_ps();
+        end
+      end
+      offset = int'((performed - began) / core_ps());
+      hits += offset <= 6;
+      read_register(line, STORE_FILL + fast, fill);
+      $display("[%0.3f ns] write %0d performed %0d cycles after a container began, STORE_FILL %0d", $realtime, k,
+               offset, fill[15:0]);
+      if (fill[15:0] > 16 * region) begin
+        fail($sformatf("write %0d of STORE_CFG: STORE_FILL %0d above the region's %0d bytes", k, fill[15:0],
+                       16 * region));
+      end
+      if (watch_sof.size() > 64) begin
+        watch_sof = watch_sof[watch_sof.size() - 16:$];
+      end
+    end
+    $display("[%0.3f ns] %0d writes within 6 cycles of a container start, %0d containers cut, %0d restarts",
+             $realtime, hits, osu_checker.cut_tails[line][fast], osu_checker.cut_jumps[line][fast]);
+    if (hits < writes / 6) begin
+      fail($sformatf("only %0d of %0d writes met a container start", hits, writes));
+    end
+    check_drained(2000.0);
+    progress();
+    check_no_loss();
+  endtask
+
+  // Rewrite STORE_CFG twice while the merge holds a container of its service
+  // The real merge never holds a partition's ready across two ring accesses, so this run needs
+  // the stall bench's merge, which holds it on request.
+  task automatic run_store_cfg_held();
+    int line = 0;
+    int held = 5;
+    int rounds = 10;
+    int region = region_reset(services);
+    logic [31:0] setting = store_cfg_word(1, held * region, region);
+    logic [31:0] fill;
+
+    if (!stall_merge) begin
+      fail("store_cfg_held needs the merge that holds ready on request");
+      return;
+    end
+
+    // Carry the held service alone, at its whole capacity
+    far_end[line].set_cn(held, far_end[line].capacity(held), 2);
+    configuration_done();
+    check_aligned();
+    wait_multiframe(line, 3);
+    #1000.0;
+    progress();
+
+    for (int k = 0; k < rounds; k++) begin
+      int unsigned sent;
+      int unsigned arrived;
+      logic [31:0] stamp;
+      int waited = 0;
+
+      // Hold the output from the first beat of the next container of the service
+      holding[line] = 1'b0;
+      hold_service[line] = held;
+      hold_armed[line] = 1'b1;
+      stamp_hold = 0;
+      while (!holding[line] && waited < 20000) begin
+        #(core_period);
+        waited++;
+      end
+      if (!holding[line]) begin
+        fail($sformatf("round %0d: no container of service %0d began", k, held));
+        hold_armed[line] = 1'b0;
+        return;
+      end
+      stamp = ref_count();
+      #(20 * core_period);
+
+      // Write the region twice, then let the output go
+      // In odd rounds the output stays held until the new words have filled most of the region, so
+      // that they overwrite the words that the held container has not read yet.
+      sent = far_end[line].sent[held];
+      for (int w = 0; w < 2; w++) begin
+        write_region_at(line, held, setting, ring_edge_after(now_ps() + 8 * RING_PS));
+      end
+      if (k % 2 == 1) begin
+        #(1000.0);
+      end
+      stamp_hold = int'(ref_count() - stamp) + 2;
+      hold_armed[line] = 1'b0;
+      holding[line] = 1'b0;
+
+      // Only words that arrived after the first write may be stored
+      // Up to 160 bytes that the far end had counted may still have been on their way to the store.
+      read_register(line, STORE_FILL + held, fill);
+      arrived = far_end[line].sent[held] - sent + 160;
+      $display("[%0.3f ns] round %0d: STORE_FILL %0d after two writes, at most %0d bytes arrived since",
+               $realtime, k, fill[15:0], arrived);
+      if (fill[15:0] > arrived || fill[15:0] > 16 * region) begin
+        fail($sformatf("round %0d: STORE_FILL %0d after two STORE_CFG writes, at most %0d bytes arrived since",
+                       k, fill[15:0], arrived));
+      end
+      #(1000.0 + 37.0 * k);
+    end
+    $display("[%0.3f ns] %0d containers cut, %0d restarts", $realtime, osu_checker.cut_tails[line][held],
+             osu_checker.cut_jumps[line][held]);
+    if (osu_checker.cut_tails[line][held] == 0) begin
+      fail("no container was cut by a write");
+    end
+    check_drained(2000.0);
+    progress();
+    check_no_loss();
+  endtask
+
   // Fill the whole shadow map across the multiframe start of an armed activation
   task automatic run_map_fill_activation();
     int first = 5;
@@ -3079,6 +3302,8 @@ module iwf_tb;
       "lof_saturation": run_lof_saturation();
       "lof_line_reset": run_lof_line_reset();
       "store_cfg_in_container": run_store_cfg_in_container();
+      "store_cfg_race": run_store_cfg_race();
+      "store_cfg_held": run_store_cfg_held();
       "map_fill_activation": run_map_fill_activation();
       "cn_copy_in_reset": run_cn_copy_in_reset();
       "line_reset_split": run_line_reset_split();
