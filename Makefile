@@ -274,7 +274,7 @@ SIGNOFF_CHAN_ARGS =
 SIGNOFF_TOP_ARGS =
 SIGNOFF_OWN_CHECKS = check-router-drc check-layout check-layout-bad check-scan-shift check-scan-shift-bad \
   check-reset-x check-reset-x-bad check-reset-split check-reset-split-bad check-equiv-final check-equiv-bad check-equiv-top check-equiv-top-bad \
-  check-pins check-pins-bad bench-inside bench-inside-bad check-loop check-loop-bad
+  check-pins check-pins-bad bench-inside bench-inside-bad check-loop check-loop-bad check-store-cfg check-store-cfg-bad
 
 .PHONY: signoff own-checks
 own-checks:

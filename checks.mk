@@ -202,3 +202,46 @@ check-loop-bad:
 	grep -q 'load_step at 40 services: fail' $(LOOP_BAD)_store.log || \
 	  { echo "check-loop-bad: load_step did not fail at 40 services"; exit 1; }; \
 	echo "check-loop-bad: load_step fails as it must when the store's writes always go first"
+
+# STORE_CFG writes into containers in flight
+# store_cfg_race runs at 16 services and on a copy of the partition at 40, store_cfg_held behind
+# the merge that holds a partition's ready on request, since the real merge never holds it that long.
+.PHONY: check-store-cfg check-store-cfg-bad
+
+STORE_CFG_BUILD = $(CHECKS_BUILD)/store_cfg
+STORE_CFG_SOURCE = $(CURDIR)
+STORE_CFG_THREADS = 2
+STORE_CFG_RUNS = 16:store_cfg_race 40:store_cfg_race held:store_cfg_held
+
+check-store-cfg:
+	rm -rf $(STORE_CFG_BUILD) && mkdir -p $(STORE_CFG_BUILD)/16 $(STORE_CFG_BUILD)/40 $(STORE_CFG_BUILD)/held
+	$(loop_files) | sed 's|^|$(STORE_CFG_SOURCE)/|' > $(STORE_CFG_BUILD)/16/files.f
+	sed 's/parameter int SERVICES = 16/parameter int SERVICES = 40/' $(STORE_CFG_SOURCE)/rtl/chan/iwf_chan.sv > $(STORE_CFG_BUILD)/40/iwf_chan.sv
+	grep -q 'parameter int SERVICES = 40' $(STORE_CFG_BUILD)/40/iwf_chan.sv
+	sed 's|^$(STORE_CFG_SOURCE)/rtl/chan/iwf_chan.sv$$|$(abspath $(STORE_CFG_BUILD))/40/iwf_chan.sv|' $(STORE_CFG_BUILD)/16/files.f > $(STORE_CFG_BUILD)/40/files.f
+	sed 's|^$(STORE_CFG_SOURCE)/rtl/top/top_merge.sv$$|$(STORE_CFG_SOURCE)/tb/iwf_merge_stall.sv|' $(STORE_CFG_BUILD)/16/files.f > $(STORE_CFG_BUILD)/held/files.f
+	grep -q 'tb/iwf_merge_stall.sv$$' $(STORE_CFG_BUILD)/held/files.f
+	@for run in $(STORE_CFG_RUNS); do \
+	  build=$(STORE_CFG_BUILD)/$${run%%:*}; test=$${run#*:}; \
+	  $(call simulate,$$build/files.f,iwf_tb,$(STORE_CFG_THREADS),+test=$$test) > $$build/$$test.log 2>&1 & \
+	done; wait
+	@failed=0; for run in $(STORE_CFG_RUNS); do \
+	  build=$(STORE_CFG_BUILD)/$${run%%:*}; test=$${run#*:}; log=$$build/$$test.log; \
+	  if grep -q '^BENCH PASS' $$log; then verdict=pass; else verdict=fail; failed=$$((failed + 1)); fi; \
+	  grep -h 'ERROR' $$log | head -4; \
+	  echo "check-store-cfg: $$test ($${run%%:*}): $$verdict"; \
+	done; [ $$failed -eq 0 ]
+
+# The same runs on a copy of the builder that goes on reading a container through a region setting
+STORE_CFG_BAD = $(STORE_CFG_BUILD)_bad
+
+check-store-cfg-bad:
+	rm -rf $(STORE_CFG_BAD)_src && mkdir -p $(STORE_CFG_BAD)_src
+	cp -r rtl sim model tb $(STORE_CFG_BAD)_src/
+	patch --no-backup-if-mismatch -p1 -d $(STORE_CFG_BAD)_src < tests/cases/store_cfg_no_cut.patch
+	@$(MAKE) --no-print-directory check-store-cfg STORE_CFG_BUILD=$(STORE_CFG_BAD) \
+	  STORE_CFG_SOURCE=$(abspath $(STORE_CFG_BAD)_src) > $(STORE_CFG_BAD).log 2>&1; \
+	grep '^check-store-cfg\|ERROR' $(STORE_CFG_BAD).log; \
+	[ "$$(grep -c '^check-store-cfg: .*: fail$$' $(STORE_CFG_BAD).log)" -eq 3 ] || \
+	  { echo "check-store-cfg-bad: a run passed on the builder without the cut"; exit 1; }; \
+	echo "check-store-cfg-bad: every run fails as it must when a container reads on through a region setting"

@@ -18,7 +18,8 @@ ci-function:
 	mkdir -p $(CI_BUILD)
 	signoff run signoff/iwf_chan.toml --only $(FUNCTION_CHECKS) -j $(CI_THREADS) --out $(CI_BUILD)/iwf_chan.function
 	signoff run signoff/iwf.toml --only $(FUNCTION_CHECKS) -j $(CI_THREADS) --out $(CI_BUILD)/iwf.function
-	$(MAKE) --no-print-directory bench-inside bench-inside-bad check-reset-split check-reset-split-bad check-loop check-loop-bad
+	$(MAKE) --no-print-directory bench-inside bench-inside-bad check-reset-split check-reset-split-bad check-loop check-loop-bad \
+	  check-store-cfg check-store-cfg-bad
 
 # Constraints and taps of each placed level
 # The two levels' runs are independent and go side by side. The Makefile runs its recipes one at
