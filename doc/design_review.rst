@@ -212,7 +212,7 @@ both levels with the mends.
    * - D2-2
      - A ``STORE_CFG`` write while a container of the service is read leaves the fill at -56 bytes, which then counts as full, so every later word is lost.
      - high
-     - Each region has an epoch bit that a ``STORE_CFG`` write flips; retires of a container looked up before the write are ignored.
+     - The builder sends no retire for the reads of a container from the cycle of a ``STORE_CFG`` write of its service on (D3-1).
      - run ``store_cfg_in_container``
    * - D2-3
      - A ``MAP_FILL`` that spans an armed activation activates a partly written map (22 and 20 sub-slots where 1 and 0 or 238 and 238 are right).
@@ -239,6 +239,32 @@ both levels with the mends.
      - medium
      - Every service of all four lines steps to full load at once, from empty stores and from half load, both steps inside the judged window.
      - run ``workload`` (1000 permille, no loss)
+
+Defects found after release 2.0
+-------------------------------
+
+The cases below were worked through the release 2.0 RTL. Each run fails on
+that RTL and passes on release 2.1, which lays out both levels with the mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D3-1
+     - A container looked up before a ``STORE_CFG`` write goes on reading the old read sequence while the store writes the new region from its base, so where the two meet the container carries words delivered after the write, which the next container sends again, and old words are skipped.
+     - high
+     - The builder watches the region setting. The payload words that the container being read takes from the cycle after the write on are sent as 0, as is a word that it read ahead of one of them, none of its reads from the write's cycle on retires, and a lookup of the service that is not yet begun is dropped as empty.
+     - run ``store_cfg_race`` (writes aimed 2 to 4 core cycles after a container start of a service that owns 400 of 476 sub-slots) at 16 services and at 40 (``make check-store-cfg``, and its bad input without the cut)
+   * - D3-2
+     - Two ``STORE_CFG`` writes while one container is held by ``osu_ready`` leave the fill at -56 or -40 bytes (``STORE_FILL`` 32,712 or 32,728), because the one-bit region epoch of release 2.0 matched the region again after the second write.
+     - high
+     - As D3-1, which needs no epoch, so it holds for any number of writes.
+     - run ``store_cfg_held`` behind the merge that holds ``osu_ready`` low on request (``tb/iwf_merge_stall.sv``, ``make check-store-cfg``)
 
 Changes after the review
 ------------------------

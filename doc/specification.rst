@@ -296,7 +296,9 @@ For a due service with fill ``F`` bytes the container carries
 ``N = min(184, F)`` payload bytes. If ``N`` is 0 the due event is dropped and
 counted in ``DUE_DROPS``. The queue holds 32 events that the builder has not
 begun. The loop makes no event due while fewer than 6 entries are free, so an
-event never finds the queue full. ``N`` is always a multiple of 8.
+event never finds the queue full. ``N`` is always a multiple of 8. A
+``STORE_CFG`` write can leave zeros in place of the payload of a container
+that the builder has begun (interface, Where requests meet).
 
 Container format (192 bytes, 12 beats of 16 bytes):
 
