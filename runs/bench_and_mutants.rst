@@ -221,3 +221,60 @@ and 3). Those settings make containers due at small fills, and the likely
 cause is that containers carrying few bytes then take more of the output than
 it has. It was not traced, and the documents give no lowest ``LOOP_TARGET``
 for full load.
+
+STORE_CFG writes into containers in flight
+------------------------------------------
+
+Review rows D3-1 and D3-2 have two runs, in the extra lists and in
+``make check-store-cfg``. Each ``STORE_CFG`` write gives the checker one
+permit: a zero tail from an 8-byte boundary to the end of the payload in the
+container that the write cut, and one restart at the first byte of a later
+container, on a word boundary between 160 bytes before and 16 bytes after what
+the far end had sent at the write. Payloads are judged byte by byte
+throughout.
+
+- ``store_cfg_race``: service 5 of line 0 owns 400 of the 476 sub-slots, the
+  other 76 go to five services at random Cn, and the region is rewritten with
+  its own value 60 times, 200 to 600 core cycles apart, each write aimed 2 to
+  4 core cycles after a predicted container start. 21 of the 60 writes landed
+  within 6 cycles of a start at 16 services, and 12 at 40.
+- ``store_cfg_held``: the stall merge holds line 0's ready from the first beat
+  of a container of service 5, the region is written twice, and ready is
+  released at once in even rounds and after 1 us in odd ones, so that the new
+  words overwrite the held container's unread ones. ``STORE_FILL`` must not
+  exceed what arrived since the first write, 160 bytes included.
+
+Each bad input below is a copy of the RTL with one part of the mend taken
+out, run with ``poppy sim`` at seed 1:
+
+====================================== ===================== ===================== ==========================================
+RTL                                    race, 16 services     race, 40 services     held
+====================================== ===================== ===================== ==========================================
+mended (``68d8e64``)                   pass                  pass                  pass
+release 2.0 (``108bdbc``)              pass                  fail, payload byte 80 fail, ``STORE_FILL`` 31,808 after two writes
+no cut (``check-store-cfg-bad``)       fail                  fail                  fail, ``STORE_FILL`` 31,808
+cut, but stored data in place of zeros pass                  fail, payload byte 80 fail, payload byte 112
+stale lookup not dropped               fail, payload byte 0  fail, payload byte 8  pass
+read-ahead word not zeroed (c7bd762)   fail, payload byte 0  pass                  pass
+====================================== ===================== ===================== ==========================================
+
+The last row is the first form of the mend, which the race run caught at 16
+services: the second word of a pair was read in the write's cycle and sent as
+data after a zeroed first word.
+
+Weaknesses of these runs:
+
+- The setting of review row D3-1 as first worked, Cn = 4P on the 400 sub-slots with the reset region
+  of 24 words at 40 services, overflowed the region on both RTLs in a probe
+  (``LOSS_COUNT`` 2,417 and 2,525), so the race run steps Cn to half the
+  capacity and runs with ``LOOP_TARGET`` 0 and twelve times the reset
+  ``LOOP_SCALE``. The overflow was not traced.
+- The bench cannot see a partition's ``osu_first``, so the race run predicts
+  a container's start from ``osu_sof`` less 14 core cycles, which holds while
+  the other lines send nothing.
+- A zero tail would also be accepted in a container that had been read in
+  full before the write and still waited in the merge, and the lower bound of
+  160 bytes is the loss-of-frame permit's figure, not derived from the
+  pipeline.
+- At 16 services the release 2.0 RTL passes the race run, because the
+  regions of 64 words keep the new words away from the old container's reads.
