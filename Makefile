@@ -213,16 +213,14 @@ TOP_ROUTE_SETTINGS += 'WC_MACRO_LIBS=$(SRAM_VIEW_LIBS) $(abspath $(CHAN_ROUTED_V
 SRAM_VIEW_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 
 $(eval $(call signature,$(STAMPS)/iwf.cts,$(CTS_SCRIPTS) flow/scripts/top_clocks.tcl flow/iwf/config.mk constraints/iwf.sdc tools/tools.mk,threads=$(FLOW_THREADS) $(TOP_ROUTE_SETTINGS)))
-# The top's global route gives long late nets wider wires (tools/grt_top.tcl)
-TOP_GRT_SETTINGS = PRE_GLOBAL_ROUTE_TCL=$(abspath tools/grt_top.tcl)
-$(eval $(call signature,$(STAMPS)/iwf.grt,$(GRT_SCRIPTS) tools/grt_top.tcl flow/iwf/config.mk tools/tools.mk,threads=$(FLOW_THREADS) $(TOP_ROUTE_SETTINGS) $(TOP_GRT_SETTINGS)))
+$(eval $(call signature,$(STAMPS)/iwf.grt,$(GRT_SCRIPTS) flow/iwf/config.mk tools/tools.mk,threads=$(FLOW_THREADS) $(TOP_ROUTE_SETTINGS)))
 $(eval $(call signature,$(STAMPS)/iwf.route,flow/route.mk tools/route_repair.tcl flow/scripts/port_repair.tcl flow/scripts/top_mesh.tcl flow/iwf/config.mk tools/tools.mk,threads=$(FLOW_THREADS) $(TOP_ROUTE_SETTINGS) mesh=$(TOP_MESH_STEP)))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(CHAN_ROUTED_VIEWS)/iwf_chan.lef $(STAMPS)/iwf.cts
 	$(call run_layout,iwf,$(TOP_ROUTE_SETTINGS) do-cts)
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/iwf.grt
-	$(call run_layout,iwf,$(TOP_ROUTE_SETTINGS) $(TOP_GRT_SETTINGS) do-5_1_grt)
+	$(call run_layout,iwf,$(TOP_ROUTE_SETTINGS) do-5_1_grt)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMPS)/iwf.route
 	$(call run_layout,iwf,$(TOP_ROUTE_SETTINGS) do-5_2_route)
