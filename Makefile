@@ -214,7 +214,7 @@ SRAM_VIEW_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLO
 
 $(eval $(call signature,$(STAMPS)/iwf.cts,$(CTS_SCRIPTS) flow/scripts/top_clocks.tcl flow/iwf/config.mk constraints/iwf.sdc tools/tools.mk,threads=$(FLOW_THREADS) $(TOP_ROUTE_SETTINGS)))
 $(eval $(call signature,$(STAMPS)/iwf.grt,$(GRT_SCRIPTS) flow/iwf/config.mk tools/tools.mk,threads=$(FLOW_THREADS) $(TOP_ROUTE_SETTINGS)))
-$(eval $(call signature,$(STAMPS)/iwf.route,flow/route.mk tools/route_repair.tcl flow/scripts/port_repair.tcl flow/scripts/top_mesh.tcl flow/iwf/config.mk tools/tools.mk,threads=$(FLOW_THREADS) $(TOP_ROUTE_SETTINGS) mesh=$(TOP_MESH_STEP)))
+$(eval $(call signature,$(STAMPS)/iwf.route,flow/route.mk tools/route_repair.tcl flow/scripts/port_repair.tcl flow/scripts/top_reset_branch.tcl flow/scripts/top_mesh.tcl flow/iwf/config.mk tools/tools.mk,threads=$(FLOW_THREADS) $(TOP_ROUTE_SETTINGS) mesh=$(TOP_MESH_STEP)))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(CHAN_ROUTED_VIEWS)/iwf_chan.lef $(STAMPS)/iwf.cts
 	$(call run_layout,iwf,$(TOP_ROUTE_SETTINGS) do-cts)
@@ -226,6 +226,8 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMPS)/iwf.route
 	$(call run_layout,iwf,$(TOP_ROUTE_SETTINGS) do-5_2_route)
 	$(call run_router,flow/scripts/port_repair.tcl,$(TOP)/port_repair.log,$(TOP_PORT_REPAIR_VARS))
 	grep '^port_repair' $(TOP)/port_repair.log
+	$(call run_router,flow/scripts/top_reset_branch.tcl,$(TOP)/top_reset_branch.log,$(TOP_PORT_REPAIR_VARS))
+	grep '^top_reset_branch' $(TOP)/top_reset_branch.log
 	$(call run_router,flow/scripts/top_mesh.tcl,$(TOP)/top_mesh.log,IWF_ODB=$(TOP_RESULTS)/5_2_route.odb IWF_MESH_STEP=$(TOP_MESH_STEP))
 	grep '^top_mesh' $(TOP)/top_mesh.log
 	$(call run_layout,iwf,$(TOP_ROUTE_SETTINGS) do-5_3_fillcell do-5_route do-5_route.sdc)
