@@ -1,6 +1,6 @@
 # Reset branch heads of the routed top
 
-# Each partitions' reset branch starts at a fixed buffer (top_resets.tcl), which the repairs may
+# The partitions' reset branch starts at a fixed buffer (top_resets.tcl), which the repairs may
 # not touch, so they drove the branch's long wire from a BUFx12f placed beside it. On the branch
 # into u_chan3 that pair cost 48 ps at SS, and the reset bound at u_chan3/core_rst_n missed by
 # 14.6 ps (top-25) once the partition's core tree came out 9 ps later. The fixed buffer now takes
