@@ -11,8 +11,8 @@ HANDOFF_MODES = func shift
 HANDOFF_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 # Routed runs that the views are taken from, as the manifest names them
-HANDOFF_CHAN_RUN ?= route-13
-HANDOFF_TOP_RUN ?= top-24
+HANDOFF_CHAN_RUN ?= route-14
+HANDOFF_TOP_RUN ?= top-26
 
 # Corner of the delivered constraints
 # Setup is signed off at the slow corner, so the port budgets take their reference registers there.

@@ -41,8 +41,8 @@ HOLD_RECORD_HOLD_MARGIN_iwf_chan = $(call hold_record_setting,HOLD_SLACK_MARGIN,
 HOLD_RECORD_HOLD_MARGIN_iwf = $(call hold_record_setting,HOLD_SLACK_MARGIN,$(TOP_ROUTE_SETTINGS))
 
 # Names of the runs that the figures are recorded under, and the commit that built them
-HOLD_RECORD_RUN_iwf_chan ?= $(HANDOFF_CHAN_RUN),signoff-17
-HOLD_RECORD_RUN_iwf ?= $(HANDOFF_TOP_RUN),signoff-18
+HOLD_RECORD_RUN_iwf_chan ?= $(HANDOFF_CHAN_RUN),signoff-19
+HOLD_RECORD_RUN_iwf ?= $(HANDOFF_TOP_RUN),signoff-20
 HOLD_RECORD_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git --no-optional-locks status --porcelain --untracked-files=no),+changes)
 
 hold-record hold-record-%: FLOW_THREADS = $(HOLD_RECORD_THREADS)

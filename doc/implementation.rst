@@ -389,21 +389,21 @@ insertion delay of the partition's own trees, which its view folds into the
 check there, where ``-ignore_clock_latency`` cannot take it out. Without it,
 flat timing missed the reset bound by 24.1 ps (top-16).
 
-.. list-table:: Partition insertion delays in the top's constraints (route-12)
+.. list-table:: Partition insertion delays in the top's constraints (route-14)
    :header-rows: 1
 
    * - Corner
      - ``line_clk`` (ps)
      - ``core_clk`` (ps)
    * - SS
+     - 279
      - 211
-     - 128
    * - TT
-     - 162
-     - 99
+     - 200
+     - 150
    * - FF
-     - 136
-     - 83
+     - 155
+     - 117
 
 The partition's routed views measure both again and stop the flow when either
 has moved by more than 2 ps. Before the top's tree is built the top reads the
@@ -414,11 +414,21 @@ registers alone, as the top's own analysis does. ``core_rst_n`` reaches the
 partitions through a fixed buffer of its own (``core_rst_n_partitions``),
 placed after the floorplan, so that hold repair for the top's reset
 synchronizers stays off the partitions' branch. The repairs may not resize
-that buffer, so a closing ECO on the routed top (``flow/scripts/top_eco.tcl``,
-run by the final report's set-up) swaps it to the SLVT flavour of the same
-outline, which moves no cell or wire. On release 2.0 the swap took 20.2 ps off
-the branch at SS, where the bound at ``u_chan3/core_rst_n`` had been 2.3 ps
-short (top-23), and left it 17.8 ps to spare (top-24).
+that buffer, and they left a BUFx12f beside it to drive the long wire east.
+After the port repair a step of its own (``flow/scripts/top_reset_branch.tcl``)
+gives the fixed buffer the master, place and output net of that BUFx12f, which
+is removed, and routes the nets around it again. On release 2.1 this took
+22 ps off the branch into ``u_chan3`` at SS, where the bound had been 14.6 ps
+short (top-25). The path crosses about 470 um of the die from the north pin in
+eight repeaters on M6 and M7, about 0.5 ps/um at SS, and wider wires on it were
+slower.
+
+A closing ECO on the routed top (``flow/scripts/top_eco.tcl``, run by the final
+report's set-up) gives the RVT and LVT buffers between the partitions' store
+outputs and the SRAMs the SLVT flavour of the same outline, which moves no
+cell or wire. Hold buffers keep their flavour. On release 2.1 it swapped 1,055
+of 3,145 buffers, and the SRAM write-data inputs of channels 2 and 3, which had
+missed setup by up to 7.5 ps (top-25), met it.
 
 Every cell and net carries 5% early and late derates, and the SRAMs, whose
 views are typical only, carry 10%. At the top the crossings are ``ref`` to
@@ -681,6 +691,11 @@ go between a port's buffer and the logic where the port misses hold by less
 than 10 ps of margin, in up to three rounds. On route-12 the stage swapped the
 register behind ``es_rsel[0]``, which missed setup by 1.9 ps, and found no
 hold miss.
+
+At the top two steps follow it: the reset branch step
+(``flow/scripts/top_reset_branch.tcl``) and, in the final report's set-up, the
+closing ECO on the store outputs (``flow/scripts/top_eco.tcl``), both
+described with the reset bound above.
 
 Layout checks
 ~~~~~~~~~~~~~

@@ -87,3 +87,7 @@ top-23,iwf,GDS,-2.3,-2.3,+10.4,,0,,"route-13 inside, core and line insertion of 
 top-24,iwf,"ECO, GDS",+8.7,0,+10.4,,0,,"top-23 with the closing ECO (flow/scripts/top_eco.tcl): core_rst_n_partitions swapped from BUFx4 RVT to SLVT, no cell moved or wire changed; reset bound at u_chan3/core_rst_n -2.3 -> +17.8 ps (func SS), sign-off slack 46 of 46 at -j 4 (worst setup +8.7 ps elsewhere)",49ea943,
 signoff-17,iwf_chan,"whole sign-off, first of its configuration",+20.2,0,+11.0,,0,17053,"route-13 with --record at -j 11 on the sources of fb8b904 (two more bench runs for the store guard and the builder's spare register): SIGNOFF PASS, 27 checks passed; mutants 27 of 30 and 20 of 20 (90% and 90% by the design's own bench); bench 42.0 s, over sign-off's advised 40 s; static drop 0.455%; 64 min. The run before it on 32d09ce failed crossings on an entry for the held reset copies that matched no crossing",fb8b904,
 signoff-18,iwf,"whole sign-off, first of its configuration",+8.7,0,+10.4,,0,10098,"top-24 with --record at -j 14 on the sources of fb8b904, levels on signoff-17's report: SIGNOFF PASS, 29 checks passed (DRC on 380 of 1,900 windows, LVS); mutants 29 of 30 and 19 of 20; static drop 2.316%; 70 min. check-layout afterwards 13 of 15 (SRAM clock lead 21.6 ps at u_ps_2_0, partition utilization 68.3%), check-handoff 101 of 102",fb8b904,
+route-14,iwf_chan,GDS,+19.0,0,+10.9,,0,,"release 2.1 sources (builder cuts a container in flight at a STORE_CFG write, review rows D3-1 and D3-2); router estimate +11.0/+11.0 ps; core tree 211 ps and line tree 279 ps at SS (202 and 253 before), so constraints/iwf.sdc takes the new figures; the first run of the mend (c7bd762) was stopped at its views when the store_cfg_race run found the read-ahead word",68d8e64,
+top-25,iwf,GDS,-14.6,-40.8,+9.3,,0,,"route-14 inside; sign-off slack 44 of 45 at -j 4: reset bound at u_chan3/core_rst_n -14.6 ps and SRAM write data of channels 2 and 3 up to -7.5 ps (u_es_2_3 wd_in), 7 of 26,568 ends at func SS; a try with wider late nets at global route (five times the least width) changed nothing, and wide wires on the reset branch in a scratch session were slower (338 against 256 ps to u_chan3)",ccd7730,
+top-26,iwf,"ECO, GDS",+3.3,0,+9.3,,0,,"top-25 with the reset branch step (flow/scripts/top_reset_branch.tcl: core_rst_n_partitions takes over the BUFx12f behind it) and the closing ECO on the store outputs (1,055 of 3,145 buffers to SLVT); reset bound at u_chan3/core_rst_n -14.6 -> +7.6 ps (func SS), sign-off slack 45 of 45",d7ab3eb,
+signoff-19,iwf_chan,"whole sign-off, first of its configuration",+19.0,0,+10.9,,0,16899,"route-14 with --record at -j 7 on the sources of 6df25ce (runs store_cfg_race and store_cfg_held in the extra lists): SIGNOFF PASS, 27 checks passed; mutants 27 of 30 and 20 of 20 (90% and 85% by the design's own bench); lines 98.7%, branches 97.6%; static drop 0.372%; 84 min",6df25ce,

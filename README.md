@@ -95,6 +95,7 @@ synthesis, place-and-route, simulation and equivalence tools named in
 | `make check-reset-x` | four-state simulation: no control output unknown after reset |
 | `make check-reset-split` | the bench runs `line_reset_split`, `ring_reset_split` and `ref_reset_split` with the values that a reset falling just before a core edge can leave set inside the design (`check-reset-split-bad` for held reset copies that assert at once) |
 | `make check-loop` | the bench runs `take_away` and `load_step` at 16 services and on a copy of the partition at 40 (`check-loop-bad` for a loop that never drains a stopped service, and for a store whose writes always go ahead of the reads) |
+| `make check-store-cfg` | the bench runs `store_cfg_race` at 16 services and on a copy of the partition at 40, and `store_cfg_held` behind the merge that holds a container on request (`check-store-cfg-bad` for a builder that reads on through a region setting) |
 | `make bench-inside` | the `LOF_COUNT` runs under a wrapper that checks inside the partitions that each run reached the cycles it is built for (`bench-inside-bad` for a loss that wins over a write) |
 | `make check-scan-shift` | shift through every scan chain of both placed levels |
 | `make check-equiv-final`, `make check-equiv-top` | equivalence of each level's routed netlist to its RTL (`check-equiv-bad`, `check-equiv-top-bad` for a changed gate) |
