@@ -278,3 +278,9 @@ Weaknesses of these runs:
   pipeline.
 - At 16 services the release 2.0 RTL passes the race run, because the
   regions of 64 words keep the new words away from the old container's reads.
+
+Sign-off then caught 27 of 30 mutants and 20 of 20 control mutants at the
+partition (signoff-19) and 29 of 30 and 19 of 20 at the top (signoff-20). No
+survivor lies in the logic of the mend: they are ``chan_status.sv:78`` and
+``:36`` (``cn_status_mutants``), ``lib_clock_gate.sv:10``,
+``chan_demap_rf.sv:42`` and ``top_merge.sv:141``.

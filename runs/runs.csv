@@ -91,3 +91,4 @@ route-14,iwf_chan,GDS,+19.0,0,+10.9,,0,,"release 2.1 sources (builder cuts a con
 top-25,iwf,GDS,-14.6,-40.8,+9.3,,0,,"route-14 inside; sign-off slack 44 of 45 at -j 4: reset bound at u_chan3/core_rst_n -14.6 ps and SRAM write data of channels 2 and 3 up to -7.5 ps (u_es_2_3 wd_in), 7 of 26,568 ends at func SS; a try with wider late nets at global route (five times the least width) changed nothing, and wide wires on the reset branch in a scratch session were slower (338 against 256 ps to u_chan3)",ccd7730,
 top-26,iwf,"ECO, GDS",+3.3,0,+9.3,,0,,"top-25 with the reset branch step (flow/scripts/top_reset_branch.tcl: core_rst_n_partitions takes over the BUFx12f behind it) and the closing ECO on the store outputs (1,055 of 3,145 buffers to SLVT); reset bound at u_chan3/core_rst_n -14.6 -> +7.6 ps (func SS), sign-off slack 45 of 45",d7ab3eb,
 signoff-19,iwf_chan,"whole sign-off, first of its configuration",+19.0,0,+10.9,,0,16899,"route-14 with --record at -j 7 on the sources of 6df25ce (runs store_cfg_race and store_cfg_held in the extra lists): SIGNOFF PASS, 27 checks passed; mutants 27 of 30 and 20 of 20 (90% and 85% by the design's own bench); lines 98.7%, branches 97.6%; static drop 0.372%; 84 min",6df25ce,
+signoff-20,iwf,"whole sign-off, first of its configuration",+3.3,0,+9.3,,0,10140,"top-26 with --record at -j 14 on the sources of d7ab3eb, levels on signoff-19's report: SIGNOFF PASS, 29 checks passed (DRC on 380 of 1,900 windows, LVS); reset bound at u_chan3/core_rst_n +7.6 ps; mutants 29 of 30 and 19 of 20 (93.3% and 95.0% by the design's own bench); lines 98.8%, branches 97.9%; static drop 2.284%; bench 45 s; 74 min. make route afterwards rebuilt the same final DEF of the top under 9e4685d, whose closing ECO no longer carries the reset buffer swap",d7ab3eb,
