@@ -8,10 +8,10 @@ block needs from the chip around it and how to read the views that the
 repository builds. The function is described in the specification
 (Chamaeleon-IWF specification), and every port and register in the interface
 description (Chamaeleon-IWF interface). The timing models' figures come from
-the layouts of release 2.0, route-13 (partition) and top-24 (top). Other
+the layouts of release 2.1, route-14 (partition) and top-26 (top). Other
 figures on this page come from the layouts route-12 and top-22 of release 1.0
-(commit ``ed3732b``, run release-1) unless a run is named, and Release 2.0
-below says what it changes.
+(commit ``ed3732b``, run release-1) unless a run is named, and Release 2.0 and
+Release 2.1 below say what they change.
 
 Clocks
 ------
@@ -367,11 +367,11 @@ credit for the clock path that launch and capture share inside the block.
 Through a model, each group below is therefore pessimistic by its credit, in
 setup and in hold, and you may add the credit back if your timer cannot see
 inside the block. The figures come from ``make check-handoff`` on the
-release 2.0 layouts route-13 and top-24, and the group names are those of
+release 2.1 layouts route-14 and top-26, and the group names are those of
 its table (``build/handoff/compare.txt``). The credit of a functional group is
 the same in the shift mode. The input groups get none.
 
-.. list-table:: Credit for the shared clock path at the top (top-24, ps)
+.. list-table:: Credit for the shared clock path at the top (top-26, ps)
    :header-rows: 1
 
    * - Group
@@ -381,41 +381,36 @@ the same in the shift mode. The input groups get none.
      - FF
    * - ``osu`` (``osu_*``)
      - setup
-     - 48.1
-     - 35.5
-     - 27.5
+     - 38.3
+     - 27.2
+     - 19.8
    * - ``osu``
      - hold
-     - 48.0
-     - 35.4
-     - 28.0
+     - 43.0
+     - 35.8
+     - 24.2
    * - ``xc_out`` (``xc_out_*``)
-     - setup
-     - 29.4
-     - 38.6
-     - 17.6
-   * - ``xc_out``
-     - hold
-     - 29.3
-     - 43.5
-     - 17.6
+     - setup and hold
+     - 42.0
+     - 23.2
+     - 18.6
    * - ``ring_out`` (``ring_out_*``)
      - setup and hold
-     - 54.3
-     - 37.0
-     - 27.3
+     - 50.9
+     - 35.0
+     - 26.1
    * - ``scan_out`` (shift only)
      - setup
-     - 17.7
-     - 13.2
+     - 0.0
+     - 0.0
      - 0.0
    * - ``scan_out`` (shift only)
      - hold
-     - 64.0
-     - 35.4
-     - 27.2
+     - 47.1
+     - 40.7
+     - 24.1
 
-.. list-table:: Credit for the shared clock path in the partition (route-13, ps)
+.. list-table:: Credit for the shared clock path in the partition (route-14, ps)
    :header-rows: 1
 
    * - Group
@@ -424,34 +419,31 @@ the same in the shift mode. The input groups get none.
      - TT
      - FF
    * - ``osu`` (``osu_*``)
-     - setup and hold
-     - 7.6
-     - 4.9
-     - 7.1
-   * - ``macro_out`` (the ``es_*`` and ``ps_*`` outputs)
      - setup
-     - 24.7
-     - 10.2
-     - 3.6
-   * - ``macro_out``
+     - 12.6
+     - 8.2
+     - 5.8
+   * - ``osu``
      - hold
-     - 26.4
-     - 10.2
-     - 3.5
+     - 10.5
+     - 6.5
+     - 4.1
+   * - ``macro_out`` (the ``es_*`` and ``ps_*`` outputs)
+     - setup and hold
+     - 13.6
+     - 14.5
+     - 11.3
    * - ``ring_out`` (``node_out_*``)
      - setup and hold
-     - 14.6
-     - 10.2
-     - 3.5
+     - 13.6
+     - 14.5
+     - 11.3
 
-The top's ``osu`` credit at SS is 48.1 ps, against 12.5 ps on release 1.0's
-layout, and its cause was not traced. Once the credit is counted,
-model and layout agree within 5 ps on every judged group but one (largest
-4.0 ps, at ``ring_out`` setup of the top). The exception is the partition's
-``scan_in`` setup in the shift mode, where the model is 4.5, 5.2 and 4.3 ps
-more pessimistic than the layout at SS, TT and FF, with over 4.4 ns of
-slack. Its cause was not traced. Two groups miss through their functional SS
-model although the layout meets them, and neither misses in shift:
+Once the credit is counted, model and layout agree within 5 ps on every
+judged group (largest 2.7 ps, at ``osu`` setup of the top at SS), and the
+partition's ``scan_in`` in the shift mode agrees within 2.0 ps. Three groups
+miss through their functional SS model although the layout meets them, and
+none misses in shift:
 
 .. list-table:: Groups that miss through their model (func, SS, ps)
    :header-rows: 1
@@ -465,15 +457,21 @@ model although the layout meets them, and neither misses in shift:
    * - ``iwf``
      - ``osu``
      - setup
-     - -34.5
-     - +16.7
-     - 48.1
+     - -38.0
+     - +3.0
+     - 38.3
    * - ``iwf``
      - ``xc_out``
      - setup
-     - -13.2
-     - +16.9
-     - 29.4
+     - -37.5
+     - +5.4
+     - 42.0
+   * - ``iwf_chan``
+     - ``ring_out``
+     - setup
+     - -6.1
+     - +8.6
+     - 13.6
 
 If your timer reads the block through its models, give these ports the
 credit back, or time them from the layout (``iwf.v`` with ``iwf.spef``).
@@ -587,16 +585,39 @@ pins, pin order and outline are those of release 1.0. What changes for you:
 - The static drop of the top is 2.316% (sign-off, signoff-18), against 1.717%
   in release 1.0, and 2.771% with the partition's.
 
+Release 2.1
+-----------
+
+Release 2.1 lays out both levels anew from sources whose builder cuts a
+container in flight at a ``STORE_CFG`` write (review rows D3-1 and D3-2, runs
+route-14 and top-26). Ports, pins, pin order and outline are those of
+release 1.0. What changes for you:
+
+- A ``STORE_CFG`` write while a container of its service is in flight now
+  sends zeros in place of that container's unread payload words, as the
+  interface's table of cases describes. Software that follows the documented
+  order (disable, commit, wait for ``STORE_FILL`` 0) sees no difference.
+- The scan chains are stitched again by location on the new layouts (969 to
+  1,000 flops a partition chain, 816 to 939 at the top): generate the scan
+  patterns again from the release 2.1 netlists.
+- The partition's trees reach its flops later: core 211, 150 and 117 ps and
+  line 279, 200 and 155 ps at SS, TT and FF (route-14).
+- The timing models' credits changed (see Timing models), and the partition's
+  ``node_out_*`` now miss setup through the functional SS model by 6.1 ps
+  where the layout meets them by 8.6 ps.
+- The static drop of the top is 2.284% (signoff-20), and 2.656% with the
+  partition's.
+
 Open items at release
 ---------------------
 
-Release 2.0 is signed off at both levels: SIGNOFF PASS for ``iwf_chan``
-(signoff-17) and ``iwf`` (signoff-18), without the release bars. Two layout
-checks miss. The two phase-state register files of channel 2 lead the
-partition flops by 21.6 to 23.4 ps, under the planned 25 to 75 ps, and the
-partition's utilization is 68.3% against the planned 60 to 68%. The hold-buffer
-record is that of release 2.0 (``runs/hold_record.rst``), and the other figures
-on this page are release 1.0's where no run is named.
+Release 2.1 is signed off at both levels: SIGNOFF PASS for ``iwf_chan``
+(signoff-19) and ``iwf`` (signoff-20), without the release bars, and every
+project check passed on its layouts, the layout checks 15 of 15 and the model
+comparison 102 of 102. The hold-buffer record is that of release 2.1
+(``runs/hold_record.rst``), and the other figures on this page are release
+1.0's where no run is named. Release 2.0 (commit ``117e511``) was signed off
+at both levels, with two layout checks missed.
 
 Release 1.0 (commit ``ed3732b``) is signed off at both levels with nothing
 pending; the release record (Release 1.0) lists what its runs

@@ -9,41 +9,42 @@ four times). The top (`iwf`) holds the 16 elastic-store and 8 phase-state SRAMs,
 the merge onto the output, the reference-time counter, the register-ring master
 and the three-stage pass-through bus of the switch.
 
-![Floorplan of the routed top, run top-24](doc/images/iwf_floorplan.png)
+![Floorplan of the routed top, run top-26](doc/images/iwf_floorplan.png)
 
-The picture is the routed top of run top-24 of release 2.0 (`make
+The picture is the routed top of run top-26 of release 2.1 (`make
 picture-floorplan`), with routing left out: the four partitions along the
 south edge, each channel's elastic stores (mint) and phase-state register
 files (olive) above its partition, the three pass-through stages (red) with a
 sample of the bus that crosses the strip from west to east, and the centre
 column with the merge and the OSU output on the north edge.
 
-**Status: release 2.0 is signed off at both levels.** Release 2.0 mends
-the RTL defects found after release 1.1 (review rows D2-1 to D2-7 in
-`doc/design_review.rst`) and carries `LOF_COUNT`, which ECO 1 had added to
-release 1.0, in the sources themselves. Both levels were laid out anew from
-those sources (runs route-13 and top-24, `runs/release_2_0.rst`), and a
-closing ECO on the routed top swaps the partitions' reset branch buffer to
-SLVT. The whole sign-off runs signoff-17 (`iwf_chan`, 27 checks) and
-signoff-18 (`iwf`, 29 checks) gave SIGNOFF PASS with `--record`, not with the
-release bars, and nothing is pending against slack. Two project layout checks
-miss (see Open items): the lead of channel 2's phase-state register files
-(21.6 ps against 25 to 75 ps) and the partition's utilization (68.3% against
-60 to 68%). ECO 1 (release 1.1) was never signed off and is replaced by
-release 2.0. Its scripts and patches stay in `eco/` and `eco.mk`, which run at
-commit `63cb654` and are part of neither `make` nor the landing checks now.
+**Status: release 2.1 is signed off at both levels.** Release 2.1 mends a
+`STORE_CFG` write into a container in flight (review rows D3-1 and D3-2 in
+`doc/design_review.rst`): the builder now sends zeros in place of the words
+that such a container had not read at the write, and no longer retires them
+into the new region. Both levels were laid out anew from those sources (runs
+route-14 and top-26, `runs/release_2_1.rst`). The routed top gets a step that
+lets the partitions' fixed reset branch buffer take over the buffer behind it,
+and a closing ECO that gives the buffers on the partitions' store outputs the
+SLVT flavour. The whole sign-off runs signoff-19 (`iwf_chan`, 27 checks) and
+signoff-20 (`iwf`, 29 checks) gave SIGNOFF PASS with `--record`, not with the
+release bars, and every project check passed on the result. Release 2.0's
+closing ECO, a swap of the reset branch buffer, has nothing left to do on
+top-26 and stays in `eco/top_eco_2_0.tcl`, which runs as
+`flow/scripts/top_eco.tcl` at commit `117e511`. ECO 1 (release 1.1) was never
+signed off. Its scripts and patches stay in `eco/` and `eco.mk`, which run at
+commit `63cb654`. Neither is part of `make` or the landing checks.
 
 **RTL.** The RTL was frozen at `28de388` for release 1.0. Release 2.0
-changes it for the defects in review rows D2-1 to D2-7 and for two reset-bound
-paths that the new layout showed (the configuration read data and the
-`LINE_DROPS` count no longer take the line reset's scan bypass into their
-logic). The outline is unchanged: 752.8 x 247.9 um for the die and
-178.2 x 135.0 um for each partition.
+changed it for the defects in review rows D2-1 to D2-7 and for two reset-bound
+paths that its layout showed, and release 2.1 changes the builder and the
+store for rows D3-1 and D3-2 alone. The outline is unchanged: 752.8 x 247.9 um
+for the die and 178.2 x 135.0 um for each partition.
 
 ## Targets and results
 
-Every figure below comes from release 2.0's layouts route-13 and top-24:
-the whole sign-off runs signoff-17 and signoff-18, and the project's checks
+Every figure below comes from release 2.1's layouts route-14 and top-26:
+the whole sign-off runs signoff-19 and signoff-20, and the project's checks
 in the same build folder (`build/layout_checks/report.txt` for the layout
 figures). `runs/runs.csv` holds every run with the commit that it built and
 the commit that recorded it, `runs/*.rst` the records, and `runs/signoff.csv`
@@ -51,25 +52,25 @@ the figures that `signoff run --record` wrote.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, four lines stepped to full load from empty and from half load | at least 1000 permille | 1000 | bench `workload`, signoff-17 |
-| Bench runs on the RTL | all pass | 16 of 16 items (partition), 22 of 22 (top), the extra lists included | signoff-17, signoff-18 |
-| RTL lines and branches covered | 90% each | 98.7% and 97.6% (partition), 98.8% and 97.8% (top) | signoff-17, signoff-18 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 27 and 20 (partition), 29 and 19 (top) | signoff-17, signoff-18 |
-| Partition size | about 70,000 placed instances, under 100,000 synthesized cells | 85,814 synthesized, 106,289 placed cells at `SERVICES` = 16 | signoff-17 |
-| Setup and hold, sign-off, partition | met in func and shift at SS, TT, FF | all met; setup +20.2 ps at SS, hold +11.0 ps at FF | signoff-17 |
-| Setup and hold, sign-off, top | met in func and shift at SS, TT, FF | all met; setup +8.7 ps at SS, hold +10.4 ps at FF | signoff-18 |
-| DRC and LVS | clean | both pass at both levels | signoff-17, signoff-18 |
+| Throughput, four lines stepped to full load from empty and from half load | at least 1000 permille | 1000 | bench `workload`, signoff-19 |
+| Bench runs on the RTL | all pass | 16 of 16 items (partition), 22 of 22 (top), the extra lists included | signoff-19, signoff-20 |
+| RTL lines and branches covered | 90% each | 98.7% and 97.6% (partition), 98.8% and 97.9% (top) | signoff-19, signoff-20 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 27 and 20 (partition), 29 and 19 (top) | signoff-19, signoff-20 |
+| Partition size | about 70,000 placed instances, under 100,000 synthesized cells | 85,488 synthesized, 104,411 placed cells at `SERVICES` = 16 | signoff-19 |
+| Setup and hold, sign-off, partition | met in func and shift at SS, TT, FF | all met; setup +19.0 ps at SS, hold +10.9 ps at FF | signoff-19 |
+| Setup and hold, sign-off, top | met in func and shift at SS, TT, FF | all met; setup +3.3 ps at SS, hold +9.3 ps at FF | signoff-20 |
+| DRC and LVS | clean | both pass at both levels | signoff-19, signoff-20 |
 | Router DRC | no violation | 0 at both levels | `make check-router-drc` |
-| Flat timing of the top with its partitions | met in both modes at SS, TT, FF | all met; setup +9.1 ps at SS, hold +11.0 ps at FF | layout checks |
-| Hold on every SRAM input (DR-9) | met at SS, TT, FF | worst +52.7 ps at FF | layout checks |
-| `core_clk` insertion to partition flops | at most 650 ps | 607.2 ps at SS | layout checks |
-| Skew within a domain, across the hierarchy | 60 ps, 120 ps | 36.1 ps, 90.3 ps | layout checks |
-| SRAM clock pins ahead of partition flops | about 50 ps (25 to 75 ps) | 21.6 to 57.9 ps at SS, **missed** at `u_ps_2_0` and `u_ps_2_1` | layout checks |
-| Hold buffers | under 7% of standard-cell area | 4.92% (partition), 5.00% (top, 505.1 of 10,098.4 um2) | layout checks, `runs/hold_record.rst` |
-| SLVT share | at most 32% of cells | 9.83% (partition), 22.37% (top) | layout checks |
-| Partition utilization | 64% of the measured area (60 to 68%) | 68.3% of rows without tree and hold buffers, **missed** | layout checks |
-| Static drop, sign-off (DR-10) | 0.5% partition, 2.5% top, 3% in sum | 0.455% (partition), 2.316% (top), sum 2.771% | signoff-17, signoff-18, layout checks |
-| Die area (locked goal) | 24,060 um2 partition, 186,600 um2 top | 24,057 and 186,592 um2 | signoff-17, signoff-18 |
+| Flat timing of the top with its partitions | met in both modes at SS, TT, FF | all met; setup +0.4 ps at SS, hold +9.4 ps at FF | layout checks |
+| Hold on every SRAM input (DR-9) | met at SS, TT, FF | worst +59.0 ps at FF | layout checks |
+| `core_clk` insertion to partition flops | at most 650 ps | 561.8 ps at SS | layout checks |
+| Skew within a domain, across the hierarchy | 60 ps, 120 ps | 28.8 ps, 76.3 ps | layout checks |
+| SRAM clock pins ahead of partition flops | about 50 ps (25 to 75 ps) | 36.1 to 70.9 ps at SS | layout checks |
+| Hold buffers | under 7% of standard-cell area | 4.57% (partition), 5.05% (top, 512.1 of 10,140.2 um2) | layout checks, `runs/hold_record.rst` |
+| SLVT share | at most 32% of cells | 8.92% (partition), 23.43% (top) | layout checks |
+| Partition utilization | 64% of the measured area (60 to 68%) | 67.9% of rows without tree and hold buffers | layout checks |
+| Static drop, sign-off (DR-10) | 0.5% partition, 2.5% top, 3% in sum | 0.372% (partition), 2.284% (top), sum 2.656% | signoff-19, signoff-20, layout checks |
+| Die area (locked goal) | 24,060 um2 partition, 186,600 um2 top | 24,057 and 186,592 um2 | signoff-19, signoff-20 |
 | Plain channels between partitions | at most 12 um | 9.72 to 10.15 um | layout checks |
 | Scan chains | at most about 1,000 flops | 969 to 1,000 (partition), 816 to 939 (top) | `make check-scan-shift` |
 | Equivalence of the routed netlists to the RTL | proved | both levels; each bad copy caught | `make check-equiv-final`, `make check-equiv-top` |
@@ -85,7 +86,7 @@ synthesis, place-and-route, simulation and equivalence tools named in
 |---|---|
 | `bash .ci/run` | the landing checks (the test command): bench, coverage and mutants on the RTL at both levels; synthesis, placement, clock tree, routing and GDS of both levels; sign-off's early run on both placed levels, whose constraint checks fail on an unconstrained end or a constraint that matches nothing; the floorplan and scan check; the router DRC check; sign-off's slack check on both routed levels in both modes at SS, TT and FF, which fails on any miss that `signoff/pending` does not list; the reset, scan shift and pin checks; the equivalence of both routed netlists to their RTL; each project check also seen to fail on a bad input |
 | `make place` | synthesis and placement of the partition, its views, then the top |
-| `make route` | clock tree, routing, the repair at the ports and GDS of the partition, its routed views, then the same for the top with its second M8 and M9 mesh (`make route-chan` for the partition alone) |
+| `make route` | clock tree, routing, the repair at the ports and GDS of the partition, its routed views, then the same for the top with its reset branch step, its second M8 and M9 mesh and its closing ECO (`make route-chan` for the partition alone) |
 | `make signoff` | the flow from a clean checkout, the whole `signoff run` of `iwf_chan` and then `iwf` (in `build/signoff/`), and every project check below; `SIGNOFF_CHAN_THREADS` and `SIGNOFF_TOP_THREADS` set each run's cores (4 unless given), `SIGNOFF_CHAN_ARGS` or `SIGNOFF_TOP_ARGS=--record` writes a new layout's figures into `runs/signoff.csv`, and `--release` in both (with nothing pending) applies the release bars |
 | `make handoff` | the hand-off views of both routed levels in `build/handoff/` (GDS, LEF, Liberty of each mode at SS, TT and FF, netlists with and without supply pins, SPEF, the SDC of each mode) with a manifest; `make check-handoff` reads them back and compares each level's Liberty with its routed timing in the same mode |
 | `make check-pins` | the committed pin orders and black-box modules (`handoff/`) against the routed netlists and layouts (`handoff-pins` writes them again) |
@@ -145,36 +146,29 @@ landing keeps no output.
 
 `signoff/pending` holds one row, the two surviving Cn status mutants
 (`cn_status_mutants`), which no port shows (`runs/bench_and_mutants.rst`).
-Misses of the project's own checks on release 2.0, each listed and not
-mended, since the top was not laid out again:
+Every project check passed on release 2.1.
 
-- `make check-layout` passes 13 of 15 checks. The phase-state register files
-  of channel 2 (`u_ps_2_0`, `u_ps_2_1`) lead the partition flops by 21.6 to
-  23.4 ps at SS, under the planned window of 25 to 75 ps. Their clock branch
-  reaches them about 7 ps later than channel 1's branch reaches its files,
-  4.9 ps of it in the first of the five delay buffers, which drives a longer
-  wire from its tree leaf (50.7 against 45.8 ps, sign-off's SS parasitics),
-  while both partitions' clock pins are reached within 0.4 ps. The partition's utilization is 68.3% of its rows without tree
-  and hold buffers, over the planned 60 to 68%, since the store's write buffer
-  added 552 flops inside the same outline. `make signoff` therefore ends with
-  one failed project check.
-- `make check-handoff` passes 101 of 102 checks. The partition's shift-mode
-  models are 4.3 to 5.2 ps more pessimistic than the layout at `scan_in`
-  setup, beyond the 5.0 ps tolerance at TT, with 4.5 ns of slack. The cause
-  was not traced.
-- Through the top's functional SS model, `osu_*` and `xc_out_*` show setup
-  34.5 and 13.2 ps short where the routed top meets them by 16.7 and 16.9 ps,
-  because a Liberty model cannot give the credit for the clock path that
-  launch and capture share inside the block (48.1 and 29.4 ps). Once the
-  credit is counted, model and layout agree within 5 ps on every other judged
-  port group (`doc/integration.rst`, Timing models).
+Known weaknesses:
 
-Other known weaknesses:
-
-- The partition's bench runs took 42.0 s together under sign-off, over its
-  advised 40 s. The two runs that catch the store-guard and spare-beat mutants
-  are in the extra lists, which do not count at a release, and the design's
-  own twelve runs catch 90% of each mutant draw.
+- Through the functional SS models, the top's `osu_*` and `xc_out_*` show
+  setup 38.0 and 37.5 ps short and the partition's `node_out_*` 6.1 ps short,
+  where the layouts meet them by 3.0, 5.4 and 8.6 ps, because a Liberty model
+  cannot give the credit for the clock path that launch and capture share
+  inside the block (38.3, 42.0 and 13.6 ps). Once the credit is counted, model
+  and layout agree within 5 ps on every judged port group
+  (`doc/integration.rst`, Timing models).
+- Flat timing of the top meets setup at SS in the functional mode by 0.4 ps,
+  the thinnest margin of the release. Sign-off's own check of the top, through
+  the partition's views, meets it by 3.3 ps.
+- The bench runs took 45 s under sign-off at the top and 50 s at the
+  partition in a bench-only run, over the advised 40 s. The runs for the
+  store guard, the spare beat and `STORE_CFG` in flight are in the extra
+  lists, which do not count at a release.
+- The `STORE_CFG` runs aim their writes at container starts that the bench
+  predicts from `osu_sof`, and a setting of review row D3-1 with Cn = 4P at 40
+  services overflowed the 24-word region on both releases in a probe, so
+  `store_cfg_race` runs that service at half its capacity
+  (`runs/bench_and_mutants.rst`).
 - A probe at full load with `LOOP_TARGET` 0 and 2 to 12 times the reset
   `LOOP_SCALE` lost words in the stores. The documents give no lowest
   `LOOP_TARGET` for full load, and the loss was not traced
@@ -184,38 +178,33 @@ Other known weaknesses:
   (review row E1-15).
 - The Liberty models are written without the derates, which the chip's timer
   applies to each whole arc.
-- The reset groups are not judged in the hand-off comparison. Their figures
-  there (hold -34.6 to -44.0 ps in the partition's flow mode) were traced:
-  they are paths from `core_rst_n` that end at gate inputs which
-  `scan_mode` at 0 holds constant, where the timer checks the flow mode's
-  60 ps minimum delay at a path end inside the block; with those gates'
-  outputs constant, the paths reach no register. The reset pins' own removal checks meet that minimum delay by
-  +34.8 ps (FF), and sign-off's func and shift modes meet every reset check.
+- The reset groups are not judged in the hand-off comparison. In release 1.0
+  their figures there (hold -34.6 to -44.0 ps in the partition's flow mode)
+  were traced to paths from `core_rst_n` that end at gate inputs which
+  `scan_mode` at 0 holds constant; sign-off's func and shift modes meet every
+  reset check.
 - Sign-off's DRC checks a drawn sample of the die's 10 um windows (a fifth),
-  and the kit has no antenna rules; `runs/release_2_0.rst` lists what the
-  release 2.0 runs did not check.
+  and the kit has no antenna rules; `runs/release_2_1.rst` lists what the
+  release 2.1 runs did not check.
 - Every SRAM figure rests on the SRAMs' typical-only views and is an estimate.
 
-## Release 1.0
+## Release 2.1
 
-Release 1.0 is commit `ed3732b`. Run release-1 built it from a clean clone
-with an empty build folder and signed it off in one `make signoff` with the
-release bars at both levels: SIGNOFF PASS for `iwf_chan` (signoff-13, 28
-checks) and `iwf` (signoff-14, 30 checks), every project check passed, and
-`make handoff` then wrote the views, which `make check-handoff` read back
-(84 checks passed). The record, with each step's time, the verdict lines,
-the project checks, the view comparison and what was not checked, is
-`runs/release_1_0.rst`; the hold-buffer record of the released layouts is
+Release 2.1 is the sources of this commit laid out at both levels: runs
+route-14 (partition) and top-26 (top, with the reset branch step and the
+closing ECO on the store outputs), signed off by signoff-19 and signoff-20 and
+recorded in `runs/release_2_1.rst`. It holds the mend of review rows D3-1 and
+D3-2. `make handoff` wrote its views, which `make check-handoff` read back
+(102 of 102 checks passed), and `make hold-record` wrote
 `runs/hold_record.rst`.
 
 ## Release 2.0
 
-Release 2.0 is the sources of this commit laid out at both levels: runs
-route-13 (partition) and top-24 (top-23 with the closing ECO), signed off by
-signoff-17 and signoff-18 and recorded in `runs/release_2_0.rst`. It holds
-`LOF_COUNT` and the mends of review rows D2-1 to D2-7. `make handoff` wrote
-its views, which `make check-handoff` read back (101 of 102 checks passed),
-and `make hold-record` wrote `runs/hold_record.rst`.
+Release 2.0 is commit `117e511`: runs route-13 (partition) and top-24
+(top-23 with the closing ECO that is now `eco/top_eco_2_0.tcl`), signed off by
+signoff-17 and signoff-18 and recorded in `runs/release_2_0.rst`, with two
+layout checks missed (SRAM clock lead 21.6 ps at `u_ps_2_0`, partition
+utilization 68.3%).
 
 ## Release 1.1
 
@@ -244,3 +233,14 @@ replaces it. The tables below are its results.
 | Hand-off models against the routed levels | 102 checks passed, no judged group misses through its mode's model | release-1.1 (`make eco-check-handoff`) |
 | DRC, second draw (`--seed 3`) | passed on another 51 of 252 windows (partition) and 380 of 1,900 (top) | drc-seed3-chan, drc-seed3-top |
 
+## Release 1.0
+
+Release 1.0 is commit `ed3732b`. Run release-1 built it from a clean clone
+with an empty build folder and signed it off in one `make signoff` with the
+release bars at both levels: SIGNOFF PASS for `iwf_chan` (signoff-13, 28
+checks) and `iwf` (signoff-14, 30 checks), every project check passed, and
+`make handoff` then wrote the views, which `make check-handoff` read back
+(84 checks passed). The record, with each step's time, the verdict lines,
+the project checks, the view comparison and what was not checked, is
+`runs/release_1_0.rst`; the hold-buffer record of those layouts is
+`runs/hold_record.rst` at commit `ed3732b`.
