@@ -142,7 +142,7 @@ ring write to a counter in a cycle in which it counts  The write wins: the count
 write of 1 to COMMIT in the activation cycle           The activation happens, and the write arms a new one at the next multiframe start.
 shadow write in the activation cycle                   An ``SVC_CFG`` write lands in the shadow only, and the activation copies the shadow as it was before the write. A map write holds the activation, as below.
 MAP_FILL and the shadow map                            A fill is one access, and no other access reaches the line side until it is answered. An armed activation is held while a ``MAP_FILL`` or ``MAP_ROW`` write is performed and takes place at the next multiframe start, so it takes the whole write.
-STORE_CFG write                                        Empties the region: both pointers move to the new base and the fill reads 0, so words stored before are discarded, as is a word that reaches the store in the cycle of the write. A container of the service that the builder has begun keeps its header, and every payload word that it has not read from the store by then is sent as 0, because the new region's words may already lie there. A due event of the service that the builder has looked up but not begun is dropped and counted in ``DUE_DROPS``. Later words are stored from the new base and sent in order. Disable the service on the line side, commit and wait until STORE_FILL reads 0 first, so that no word is lost. The bytes of its last partial word, up to 15, are discarded.
+STORE_CFG write                                        Empties the region: both pointers move to the new base and the fill reads 0, so words stored before are discarded, as is a word that reaches the store in the cycle of the write. A container of the service that the builder has begun keeps its header, and from the first payload word that it has not read from the store by then, every word is sent as 0, because the new region's words may already lie there. A due event of the service that the builder has looked up but not begun is dropped and counted in ``DUE_DROPS``. Later words are stored from the new base and sent in order. Disable the service on the line side, commit and wait until STORE_FILL reads 0 first, so that no word is lost. The bytes of its last partial word, up to 15, are discarded.
 service's enable changes from 0 to 1 at an activation  Its partial word, chunk count and accumulator are cleared; bytes left from earlier use are discarded.
 due event for a service with an empty store            Dropped and counted in DUE_DROPS.
 due queue with fewer than 6 free entries               The loop makes nothing due and keeps the credit in the phase, so no event is dropped for lack of room.
