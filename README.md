@@ -107,7 +107,13 @@ synthesis, place-and-route, simulation and equivalence tools named in
 on a large disk if you like; every stage is redone when the content of its
 inputs changes.
 
-On the signed-off sources of release 2.0 the landing checks took 33.5
+On the signed-off sources of release 2.1 the landing checks took 35.4
+minutes (2,126 s, 10 of 10 steps passed) in a clean clone of `22588e5` with
+an empty home folder on an otherwise idle machine, over the 30-minute aim, and
+rebuilt the signed-off final DEFs of both levels. The flow joined at 9.8
+minutes, the partition's routing at 16.7, the top's routing and slack check at
+30.5 and the function checks, now with the `STORE_CFG` runs, at 35.4. On
+release 2.0 they took 33.5
 minutes (2,009 s, 10 of 10 steps passed) in a clean clone of `d5fbf93` with
 an empty home folder, while the layout checks' bad inputs and the hold-buffer
 record ran beside them, over the 30-minute aim. The flow joined at 8.2
